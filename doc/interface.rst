@@ -1,0 +1,167 @@
+.. ============================================================================
+.. interface.rst - ports, register map and access ordering
+.. ============================================================================
+
+=============================
+FRLTX: interface description
+=============================
+
+1. Ports
+========
+
+The top module is ``frltx`` with the parameter ``RULE_COUNT`` (default 48). Every
+output is driven by a register. The ports are listed in the following table.
+
+==================  ====  =====  =========  ====  ================================================
+Port                Dir   Width  Clock      Edge  Function
+==================  ====  =====  =========  ====  ================================================
+core_clk            in    1      -          N     core clock, 1.35 GHz
+dma_clk             in    1      -          N     table-load clock, core_clk / 2, edges aligned
+phy_clk             in    1      -          E     PHY clock, 75 to 300 MHz
+bus_clk             in    1      -          S     capture bus clock, 1.2 GHz
+reg_clk             in    1      -          W     register port clock, 100 MHz
+scan_clk            in    1      -          W     scan shift clock, 200 MHz
+core_rst_n          in    1      async      N     core reset, active low
+dma_rst_n           in    1      async      N     table-load reset, active low
+phy_rst_n           in    1      async      E     PHY reset, active low
+bus_rst_n           in    1      async      S     capture bus reset, active low
+reg_rst_n           in    1      async      W     register port reset, active low
+test_mode           in    1      static     W     selects scan_clk at every root mux
+scan_en             in    1      scan_clk   W     scan shift enable, clock gate test enable
+scan_in             in    16     scan_clk   W     scan chain inputs
+scan_out            out   16     scan_clk   W     scan chain outputs
+axis_tdata          in    128    dma_clk    W     table-load beat
+axis_tvalid         in    1      dma_clk    W     beat valid
+axis_tlast          in    1      dma_clk    W     last beat of a frame
+axis_tready         out   1      dma_clk    W     beat accepted when set with axis_tvalid
+csr_req             in    1      reg_clk    W     register request
+csr_write           in    1      reg_clk    W     1 write, 0 read
+csr_addr            in    14     reg_clk    W     word address
+csr_wdata           in    32     reg_clk    W     write data
+csr_ack             out   1      reg_clk    W     acknowledge
+csr_rdata           out   32     reg_clk    W     read data, valid while csr_ack is set after a read
+phy_tx_data         out   160    phy_clk    E     lane n in bits 40n+39 to 40n
+phy_tx_valid        out   4      phy_clk    E     lane word valid
+cap_in_data         in    512    bus_clk    S     capture bus data in
+cap_in_ecc          in    64     bus_clk    S     capture bus check bits in
+cap_out_data        out   512    bus_clk    N     capture bus data out
+cap_out_ecc         out   64     bus_clk    N     capture bus check bits out
+==================  ====  =====  =========  ====  ================================================
+
+The timing budgets at the ports are given in the following table. They count
+from the mean clock arrival at the port registers, except for the PHY
+outputs, which count from the phy_clk pin, because the TX PHY samples them on
+the clock that it sends.
+
+===================  =========  =========================
+Interface            Clock      Input and output delay
+===================  =========  =========================
+AXI4-Stream          dma_clk    600 ps
+Register port        reg_clk    5 ns
+PHY outputs          phy_clk    1.65 ns at the clock pin
+Capture bus          bus_clk    375 ps on each side
+===================  =========  =========================
+
+2. Table load
+=============
+
+A beat is transferred in a dma_clk cycle in which ``axis_tvalid`` and
+``axis_tready`` are both set. The sender must keep ``axis_tdata`` and ``axis_tlast``
+stable while ``axis_tvalid`` is set and ``axis_tready`` is clear. ``axis_tready`` is
+clear while the loader is in reset on either side, while its beat buffer is
+full, while it discards the rest of a frame after a core reset, and for the
+data beats of a sequence-table frame while ``swap_pending`` is set. The frame
+format is given in the specification, section 7.
+
+3. Register port
+================
+
+3.1 Handshake
+-------------
+
+A transfer has four phases:
+
+1. The requester sets ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
+   stable.
+2. The block sets ``csr_ack``. For a read, ``csr_rdata`` holds the data from
+   this cycle on.
+3. The requester clears ``csr_req``.
+4. The block clears ``csr_ack``. A new request may start in the next cycle.
+
+``csr_rdata`` keeps the value of the last read until the next read completes,
+and is 0 after a write. A request takes about 10 reg_clk cycles. Unmapped
+addresses read 0, ignore writes and are acknowledged.
+
+3.2 Register map
+----------------
+
+The registers are listed in the following table. Addresses are word
+addresses.
+
+=======================  =================  ======  ==================================================================
+Address                  Name               Access  Content
+=======================  =================  ======  ==================================================================
+0x0000                   ID                 RO      0x46524C54
+0x0001                   CONFIG             RO      [7:0] RULE_COUNT, [11:8] lanes built (4)
+0x0002                   CONTROL            RW      [0] run (reset 0), [1] four_lanes (reset 1)
+0x0003                   COMMAND            WO      [0] sequence swap, [1] fault-log swap, [2] clear counters; reads 0
+0x0004                   STATUS             RO      [0] running, [1] swap_pending, [2] active sequence table,
+                                                    [3] filling fault log, [4] filling log full, [5] PHY started
+0x0005                   SUPERBLOCK         RO      [15:0] super-block number of the read pass
+0x0006                   ACTIVE_CYCLES      RO      core cycles in which the lanes advanced (wraps)
+0x0007                   HELD_CYCLES        RO      core cycles in which the lanes ran but were held (wraps)
+0x0008 to 0x000B         LANE_CHARS_0 to 3  RO      characters sent by lane n (wraps)
+0x000C                   LOG_STATUS         RO      [8:0] records in the read-side log, [9] read-side log full,
+                                                    [24:16] records in the filling log
+0x000D                   LOG_DROPPED        RO      records dropped by the read-side log (saturates)
+0x0800 + 8r + w          RULE r word w      RW/RO   w0 to w3 configuration (RW), w4 [0] armed and [31:16] next
+                                                    occurrence (RO), w5 [15:0] remaining count (RO), w6 and w7 read 0
+0x1000 + 2n + h          LOG_WINDOW         RO      record n (0 to 255) of the read-side log, h = 0 low word, 1 high
+=======================  =================  ======  ==================================================================
+
+Reserved bits read 0. Rule words of a rule number at or above ``RULE_COUNT``
+read 0 and ignore writes. ``CONTROL.four_lanes`` may change only while
+``STATUS.running`` is clear. Counters are cleared by the core reset and by
+``COMMAND[2]``. The rule fields are defined in the specification, section 5.
+
+4. PHY outputs
+==============
+
+``phy_tx_data`` and ``phy_tx_valid`` change on the rising edge of phy_clk. In every
+cycle with ``phy_tx_valid[n]`` set, lane n delivers its next 40-bit word. The
+data of a lane is 0 in a cycle without a word. After the start the four lanes
+deliver their words in the same phy_clk cycles.
+
+5. Capture bus
+==============
+
+``cap_out_data`` and ``cap_out_ecc`` show the values that ``cap_in_data`` and
+``cap_in_ecc`` held three bus_clk cycles earlier. They are 0 while ``bus_rst_n``
+is in effect and until the first word after it arrives.
+
+6. Requests that meet
+=====================
+
+Requests from different ports can reach the same word or resource. The
+outcome, or the fact that the order is free, is given in the following table.
+
+==============================================  ==============================================================
+Requests                                        Outcome
+==============================================  ==============================================================
+table write and lane read of the same pattern   Order free. The lane sends either the old or the new word.
+or packet word while the sequence runs          Writes never stall the lane.
+sequence-table swap and a sequence load         Data beats of a sequence frame wait while ``swap_pending`` is
+                                                set. A swap waits for the end of a sequence frame in progress.
+                                                A load always writes the inactive table.
+swap command while stopped                      Takes effect at once; ``swap_pending`` clears.
+fault-log swap and a register read of the       Cannot meet, because register requests are served one at a time.
+log window                                      A read after the swap reads the new read-side log.
+fault-log swap and a record being written       The record goes to the log that fills after the swap.
+register write and a running rule               The new value applies from the next position compared. Writing
+                                                word 0 arms the rule afresh. To change a rule consistently,
+                                                disable it (word 0), write words 1 to 3, then enable it.
+register write to CONTROL.run and a stop        A start while the lanes are still stopping takes effect after
+in progress                                     ``STATUS.running`` clears.
+AXI4-Stream back-pressure                       A beat is held by the sender until accepted. Packet frames are
+                                                limited by the table write rate and see back-pressure.
+==============================================  ==============================================================

@@ -1,0 +1,637 @@
+.. ============================================================================
+.. specification.rst - FRLTX block specification
+.. ============================================================================
+
+==========================================
+Doldenhorn-FRLTX FRL source: specification
+==========================================
+
+1. Design
+=========
+
+Doldenhorn-FRLTX is the source engine of an HDMI 2.1 fixed-rate-link (FRL)
+compliance source. A sequence table steps through pattern, packet, gap and
+training segments. Four lanes build 16-bit FRL characters into character
+blocks and super-blocks, scramble them, add Reed-Solomon parity, code them
+16b/18b and pack them into 40-bit words for the transmit PHY. A bank of fault
+rules corrupts characters, parity, markers or training patterns at exact lane
+positions, so that a sink under test sees correctable or uncorrectable blocks
+exactly as programmed. A 576-bit capture bus of the analyzer passes through
+the block on its own clock.
+
+The block is flat, with one sign-off level named ``frltx``. It is built on
+ASAP7 at a 1.35 GHz core clock. Its size parameter is ``RULE_COUNT`` (12 to
+56). Three or four lanes are active, chosen by register. The number of lanes
+built is four.
+
+The main figures are given in the following table.
+
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+Core clock                         1.35 GHz (740.74 ps)
+Lanes                              4 built, 3 or 4 active
+Lane rate                          3 to 12 Gbit/s (phy_clk 75 to 300 MHz)
+Characters per lane                one per core cycle, 24.3 Gbit/s coded
+Fault rules                        ``RULE_COUNT``, 12 to 56
+Character block                    510 characters (502 message, 8 parity)
+Super-block                        4 blocks, 2040 characters, 918 PHY words
+SRAMs                              20 single-port macros, 9,340 um2
+Capture bus                        576 bits, 3 bus_clk cycles
+=================================  ==========================================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has six clock inputs. Each functional clock enters its tree through
+a root mux, which selects ``scan_clk`` while ``test_mode`` is high. The clocks
+are listed in the following table.
+
+==========  ==========  ===========  ===================================  ===================================================
+Clock       Frequency   Period       Relation                             Logic clocked
+==========  ==========  ===========  ===================================  ===================================================
+core_clk    1.35 GHz    740.74 ps    main clock                           sequencer, assemblers, rule bank, lanes, PHY FIFO
+                                                                          write side, register file, fault log, all SRAMs
+dma_clk     675 MHz     1481.48 ps   core_clk divided by two at the       AXI4-Stream side of the table loader
+                                     source, rising edges aligned
+phy_clk     75-300 MHz  3333.33 ps   asynchronous                         PHY FIFO read side and output registers
+bus_clk     1.2 GHz     833.33 ps    asynchronous                         capture bus ranks
+reg_clk     100 MHz     10 ns        asynchronous                         register port handshake
+scan_clk    200 MHz     5 ns         scan shift only                      every register through the root muxes
+==========  ==========  ===========  ===================================  ===================================================
+
+dma_clk is timed with core_clk in both directions. Every other pair of
+functional clocks is asynchronous. Signals cross between them only through
+the structures of section 2.4.
+
+2.2 Resets
+----------
+
+Each clock domain has its own active-low reset input: ``core_rst_n``,
+``dma_rst_n``, ``phy_rst_n``, ``bus_rst_n`` and ``reg_rst_n``. A reset input is
+asserted asynchronously and is taken into its domain by a reset synchronizer
+of two flops with asynchronous reset. Two further flops without asynchronous
+reset follow it, and every synchronous reset and every clock gate enable of
+the domain is taken from the last of them. Both edges of every internal reset
+are therefore clocked, so a reset that falls just before a clock edge cannot
+clear part of a register bank one cycle before the rest. Only the synchronizer
+flops have an asynchronous reset. They are kept off the scan chains. While
+``test_mode`` is high the synchronized resets are held inactive.
+
+A structure that spans two domains takes the reset of each side into the
+other side through a reset synchronizer of that side's clock. Both sides stay
+idle until both are out of reset. The crossed resets are listed in the
+following table.
+
+=====================  ==========  ===========================================
+Reset                  Clock       Asserted while
+=====================  ==========  ===========================================
+loader core side       core_clk    ``core_rst_n`` or ``dma_rst_n`` is low
+loader DMA side        dma_clk     ``dma_rst_n`` or ``core_rst_n`` is low
+PHY FIFO write side    core_clk    ``core_rst_n`` or ``phy_rst_n`` is low
+PHY FIFO read side     phy_clk     ``phy_rst_n`` or ``core_rst_n`` is low
+register port, core    core_clk    ``core_rst_n`` or ``reg_rst_n`` is low
+register port, reg     reg_clk     ``reg_rst_n`` or ``core_rst_n`` is low
+=====================  ==========  ===========================================
+
+The effect of each reset asserted alone is given in the following table. No
+port accepts a transfer while the logic behind it is in reset.
+
+============  ======================================================================================
+Reset         Effect
+============  ======================================================================================
+core_rst_n    The sequencer stops and every core register returns to its reset value. Rules are
+              disabled, counters and both fault logs are cleared, and the active sequence table is
+              table 0. The PHY FIFOs are emptied and ``phy_tx_valid`` goes low. ``axis_tready`` goes
+              low. A frame in progress is abandoned, and after the reset the loader discards beats
+              up to and including the next ``axis_tlast`` before it looks for a header. ``csr_ack``
+              is not raised while the core is in reset. A request still held after the reset is
+              served then.
+dma_rst_n     The loader returns to idle on both sides and ``axis_tready`` goes low. Table words
+              already written are kept. The sender must restart at a header beat.
+phy_rst_n     The PHY FIFO read sides and output registers reset, and ``phy_tx_valid`` goes low.
+              The FIFO write sides reset too, so the words in the FIFOs are discarded. While the
+              write sides are in reset they report almost-full, so the lanes hold and no character
+              is lost or repeated in the core. After the reset the PHY receives the stream from the
+              first word that was not yet in a FIFO.
+bus_rst_n     The three capture ranks are cleared, so ``cap_out_data`` and ``cap_out_ecc`` are 0
+              until the first bus word arrives three cycles after the reset ends.
+reg_rst_n     The register port returns to idle and ``csr_ack`` goes low. A request in progress is
+              abandoned. A write that already reached the core is kept.
+============  ======================================================================================
+
+2.3 Minimum reset length
+------------------------
+
+Every reset input must be held low for at least 120 ns while every clock
+runs. The slowest clock that any reset must reach is phy_clk at its lowest
+frequency of 75 MHz (13.33 ns). A reset crossing into the phy_clk domain
+passes a synchronizer (2 cycles) and two plain flops (2 cycles). Registers
+behind a clock gate need one more cycle for the gate latch, and the PHY start
+flag needs its own synchronizer (2 cycles) to clear. That is 7 cycles, or
+93 ns, which 8 cycles (107 ns) covers with one cycle of margin for the phase
+of the asynchronous reset edge. The register clock needs 8 cycles of 10 ns
+(80 ns) for the same chain. 120 ns covers both with margin.
+
+2.4 Clock-domain crossings
+--------------------------
+
+The crossings of the block are listed in the following table.
+
+=====================================  =================  ==================================================
+Crossing                               Clocks             Structure
+=====================================  =================  ==================================================
+register request and data              reg to core        request through a two-flop synchronizer, address
+                                                          and data held by the requester (qualified)
+register acknowledge and read data     core to reg        acknowledge through a two-flop synchronizer, read
+                                                          data held by the core side (qualified)
+PHY FIFO pointers                      core and phy       Gray-coded pointers through two-flop synchronizers
+PHY start flag                         core to phy        one two-flop synchronizer for all four read sides
+table loader                           dma and core       synchronous 2:1, timed both ways
+reset crossings                        every pair above   reset synchronizers of the receiving clock
+=====================================  =================  ==================================================
+
+2.5 Modes
+---------
+
+Two modes are signed off. In ``func`` both ``test_mode`` and ``scan_en`` are 0.
+In ``shift`` both are 1, and every register shifts on ``scan_clk`` through the
+root muxes. Scan capture runs with ``test_mode`` and ``scan_en`` both 0, pulsing
+the functional clock of one domain at a time (core_clk and dma_clk together),
+with every clock stopped while ``test_mode`` or ``scan_en`` changes. Capture is
+not a signed-off mode. Each capture stays inside one domain, because the paths
+between domains are asynchronous in ``func``, and the integration notes give
+the procedure.
+
+3. Character stream
+===================
+
+3.1 Characters, blocks and super-blocks
+---------------------------------------
+
+A character is a 16-bit value with a control flag. Data characters (flag 0)
+are pattern, packet and gap characters, and parity. Control characters
+(flag 1) are the super-block marker and training characters.
+
+A character block holds 510 characters at positions 0 to 509. Positions 0 to
+501 are the 502 message characters, and positions 502 to 509 are the 8
+parity characters. A super-block holds 4 blocks, with block index 0 to 3.
+Position 0 of block 0 holds the super-block marker, and every other message
+position holds the next stream character. Block 0 therefore carries 501
+stream characters and blocks 1 to 3 carry 502 each.
+
+Super-blocks are numbered from 0 at every start of the sequence. The marker
+codes are given in the following table.
+
+=========================  ===========  ==========================================
+Marker                     Code         Used in super-block sb
+=========================  ===========  ==========================================
+Scrambler reset (SRM)      0xC3A5       sb mod 8 = 0
+Start (SM)                 0x3C5A       every other super-block
+=========================  ===========  ==========================================
+
+3.2 Scrambler
+-------------
+
+Each lane scrambles with a 16-bit LFSR with the polynomial
+x^16 + x^5 + x^4 + x^3 + 1. One step of the state S is
+S <= {S[14:0], S[15] ^ S[4] ^ S[3] ^ S[2]}. The seeds are 0xFFFF, 0xFFFE,
+0xFFFD and 0xFFFC for lanes 0 to 3. The state is loaded with the seed by reset
+and at every start of the sequence.
+
+For every message position 0 to 501 of every block, in order:
+
+1. If the position is the marker position of a super-block whose number is a
+   multiple of 8, S is loaded with the seed. This depends on the position only,
+   so a MARKER fault on the marker does not change it.
+2. The key is S (key bit 15 is the first bit out). S then takes 16 steps.
+3. A data character is sent as its value XOR the key. A control character is
+   sent unchanged.
+
+Parity positions neither use nor step the LFSR. For lane 0 the first keys
+after an SRM are 0xFFFF for the marker position itself (unused) and the
+values that the reference model lists for the following positions.
+
+3.3 Reed-Solomon parity
+-----------------------
+
+The parity is that of four interleaved systematic RS(255,251) codewords over
+GF(2^8) with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and
+alpha = 2. The generator is
+
+   g(x) = (x + 1)(x + a)(x + a^2)(x + a^3) = x^4 + 0x0F x^3 + 0x36 x^2 + 0x78 x + 0x40
+
+and the parity of a codeword is the remainder of m(x) x^4 divided by g(x).
+Message character i (0 to 501) with the value v as sent puts v[15:8] into
+codeword 2(i mod 2) and v[7:0] into codeword 2(i mod 2) + 1. Within a codeword
+the message bytes follow character order, and the first byte is the
+coefficient of x^254. Each codeword thus takes at most one byte a cycle, and
+the encoder needs no look-ahead.
+
+Parity character j (0 to 7) at position 502 + j holds parity byte k = j div 2
+of codeword 2(j mod 2) in its high byte and of codeword 2(j mod 2) + 1 in its
+low byte. Parity byte k is the coefficient of x^(3-k) of the parity
+polynomial. The parity is computed over the characters as sent, after the
+scrambler and after content faults, and before parity faults.
+
+3.4 16b/18b code
+----------------
+
+Each character is sent as an 18-bit code word {header, payload}. The code
+table is given below. The headers 00 and 11 never occur, and a sink treats
+them as code errors.
+
+================================  ========  ===================================
+Character                         Header    Payload
+================================  ========  ===================================
+data, including parity            01        value as sent (scrambled)
+control (marker, training)        10        value
+================================  ========  ===================================
+
+3.5 Gearbox
+-----------
+
+The code words are packed into one bit stream, least significant bit first.
+Code word n occupies stream bits 18n to 18n + 17, with its header in bits
+18n + 16 and 18n + 17. PHY word w holds stream bits 40w to 40w + 39, with
+stream bit 40w in bit 0. A super-block of 2040 code words is 36,720 bits or
+exactly 918 PHY words, so the gearbox is empty at every super-block boundary.
+
+3.6 Training patterns
+---------------------
+
+A training segment sends one control character for each stream position.
+The pattern depends on the training id, the lane l and the index n of the
+character within the segment, as given in the following table.
+
+========  =================================
+Id        Character
+========  =================================
+0         0xFFFF
+1         0x0000
+2         0xAAAA
+3         {l[1:0], n[13:0]}
+========  =================================
+
+4. Sequence and tables
+======================
+
+4.1 Sequence entries
+--------------------
+
+The sequence tables hold 128 entries of 64 bits each. The fields of an entry
+are given in the following table.
+
+=========  ======  ==============================================================
+Bits       Field   Meaning
+=========  ======  ==============================================================
+[1:0]      kind    0 pattern, 1 packet, 2 gap, 3 training
+[2]        last    after this segment the sequencer continues at entry 0
+[23:8]     pairs   segment length in character pairs (0 acts as 1)
+[31:24]    base    first table word of a pattern or packet segment
+[39:32]    words   number of table words in the loop (0 acts as 256)
+[55:40]    value   gap character (gap), training id in [41:40] (training)
+=========  ======  ==============================================================
+
+Other bits are reserved and must be written 0.
+
+4.2 Segments
+------------
+
+A pattern table word holds four characters and a packet table word two, with
+character c at bits [16c+15:16c]. A pattern or packet segment sends the
+characters of words base, base + 1, up to base + words - 1 in order, then
+starts again at base, with addresses modulo 256. A gap segment sends its value
+repeatedly. A training segment sends the pattern of section 3.6. Every segment
+starts at character 0 of its base word, and segments follow one another
+without a gap across block and super-block boundaries.
+
+The sequencer starts at entry 0 at every start of the sequence and after every
+entry with ``last`` set. After entry 127 it continues at entry 0. Every lane
+sends the same segment at the same time, each from its own tables.
+
+4.3 Table swap
+--------------
+
+The sequencer reads the active sequence table while the loader writes only the
+inactive one. A swap command sets ``swap_pending``. While the sequencer is
+stopped the swap takes effect at once. While it runs, the swap takes effect at
+the next super-block boundary of the write pass at which the loader is not
+inside a sequence-table frame, and the next super-block starts at entry 0 of
+the new table. ``swap_pending`` clears when the swap takes effect. While it is
+set the loader holds ``axis_tready`` low for the data beats of a
+sequence-table frame.
+
+4.4 Start and stop
+------------------
+
+Setting ``CONTROL.run`` while the sequence is stopped starts it. Positions and
+super-block numbers restart at 0, the sequencer starts at entry 0 of the
+active table, and the scramblers load their seeds. Clearing ``CONTROL.run`` lets
+the write pass finish its super-block. The read pass then sends that
+super-block to its end, and the lanes stop one block slot later.
+``STATUS.running`` stays set until the lanes have stopped. Rules keep their
+state over a stop, and positions restart at the next start, so a rule must be
+armed again (rule word 0 written) before each start.
+
+5. Fault rules
+==============
+
+5.1 Fields
+----------
+
+The block holds ``RULE_COUNT`` rules. The fields of rule r are given in the
+following table. The register words are listed in the interface description.
+
+============  ========  =====================================================================
+Field         Bits      Meaning
+============  ========  =====================================================================
+enable        w0[0]     the rule may fire
+kind          w0[3:1]   1 DATA, 2 MARKER, 3 TRAINING, 4 FEC_CORR, 5 FEC_UNCORR; 0, 6, 7 never fire
+lane_mask     w0[7:4]   lanes the rule applies to
+block         w0[9:8]   block index within the super-block
+first_char    w0[24:16] first position of the window (0 to 509)
+burst         w1[4:0]   positions in the window (0 acts as 1)
+repeat        w1[31:16] occurrences (0 means no limit)
+first_sb      w2[15:0]  super-block of the first occurrence
+period        w2[31:16] super-blocks between occurrences (0 means one occurrence)
+mask          w3[15:0]  XOR word; FEC_UNCORR: value v in [7:0] (0 acts as 1), codeword mask
+                        in [11:8] (0 acts as 0001)
+============  ========  =====================================================================
+
+Writing word 0 arms the rule afresh: it is armed if enabled, its next
+occurrence is ``first_sb`` and its remaining count is ``repeat``. Writes to words
+1 to 3 take effect from the next position compared and do not arm the rule.
+
+5.2 Occurrences
+---------------
+
+An armed rule has an occurrence in the read-pass super-block whose number
+equals its next occurrence. In that super-block it matches the positions of
+block ``block`` from ``first_char`` to ``first_char + burst - 1`` (up to 509). A
+FEC_UNCORR rule always matches positions 502 to 509 of its block. At the end
+of a super-block with an occurrence, a rule with ``period`` 0 is disarmed, and
+otherwise its next occurrence moves on by ``period`` (modulo 2^16). If
+``repeat`` is not 0 the remaining count decreases, and the rule is disarmed when
+it reaches 0. This happens whether or not a character was changed.
+
+5.3 Winner and kinds
+--------------------
+
+Each position is compared with every rule in the cycle before the character
+is merged. For each lane the winner is the lowest-numbered rule that matches
+the position, has the lane's mask bit set and has a kind from 1 to 5. The
+winner's kind decides what happens. If the kind does not fit the character
+at that position, the character is not changed and the rule is not logged, and
+a higher-numbered rule is not tried. A rule whose kind fits is applied and
+logged even when its mask is 0. The kinds and the outcome that the sink
+sees are given in the following table.
+
+============  =======================  =================================================  ==========================================
+Kind          Applies to               Change                                             Outcome at the sink
+============  =======================  =================================================  ==========================================
+DATA          data character, 0-501    value XOR mask before scrambling                   block decodes clean, data character wrong
+MARKER        marker (block 0, pos 0)  value XOR mask, stays a control character          block decodes clean, marker wrong or unknown
+TRAINING      training character       value XOR mask, stays a control character          block decodes clean, training character wrong
+FEC_CORR      any position 0-509       value as sent XOR mask, after the parity tap       decoder corrects, content is the clean one
+FEC_UNCORR    parity 502-509           parity bytes of each selected codeword XOR v e_k   block uncorrectable, always detected
+============  =======================  =================================================  ==========================================
+
+For FEC_UNCORR, parity byte k of each codeword in the codeword mask is XORed
+with v times e_k, where (e_0, e_1, e_2, e_3) = (0x01, 0x07, 0x0E, 0x08) are the
+coefficients of (x + 1)(x + a)(x + a^2), from x^3 down. The error polynomial of
+that codeword is then v (x + 1)(x + a)(x + a^2), whose syndromes S0, S1 and S2
+are 0 and whose S3 is not. No error of one or two bytes has these syndromes,
+because one error gives S0 = v and two errors with S0 = 0 need equal
+locations. A two-error decoder therefore always detects the block.
+
+FEC_CORR changes are limited so that the outcome is always a correction. In
+each lane and block at most two bytes of each codeword are changed by
+FEC_CORR. A FEC_CORR change that would take any codeword past two changed
+bytes is not applied and not logged. A zero byte of the mask changes nothing
+and does not count. Three changed bytes in one codeword are decoded wrongly
+about half of the time, which is why the limit is needed. A block in which
+FEC_UNCORR and FEC_CORR both change the same codeword has no guaranteed
+outcome.
+
+5.4 Fault log
+-------------
+
+The fault log writes one 64-bit record for each lane and block in which at
+least one rule was applied. The record fields are given in the following
+table.
+
+================================  ==============================================================
+Bits                              Field
+================================  ==============================================================
+[1:0]                             lane
+[RULE_COUNT+1:2]                  mask of the rules applied in the block (bit r for rule r)
+[63:RULE_COUNT+2]                 low bits of the block number (4 sb + block)
+================================  ==============================================================
+
+At ``RULE_COUNT`` = 48 the block number field has 14 bits. The records of one
+block are written in lane order. Four lanes give at most four records in 510
+cycles. Two SRAMs of 256 records are used alternately. One fills while the
+other is read through the register window, and a register command swaps them.
+A full log keeps its first 256 records, sets its full flag and counts the
+records dropped. The log never holds a lane.
+
+6. Lanes
+========
+
+6.1 Block slots and lockstep
+----------------------------
+
+All active lanes advance together. A slot counter with the write super-block,
+block and position advances one position in every core cycle in which the
+lanes are running and not held. In the slot of block b the assembler of each
+lane writes block b into one of the lane's two re-encode buffers, while the
+lane reads block b - 1 from the other buffer and sends it. The first slot after
+a start sends nothing.
+
+The lanes are held by one registered OR of the four PHY FIFOs' almost-full
+flags. Every unit that follows the slot counter keeps its own registered copy
+of that OR and of the run flag, so all copies move in the same cycle. The
+lanes therefore share one character position, which is broadcast to the rule
+bank.
+
+6.2 Lane pipeline
+-----------------
+
+The read pass of a lane reads one buffer word (two characters) every second
+position and registers the SRAM output at once. In the next cycle the rule
+bank compares the position of that character with every rule and registers
+the winner beside the lane. In the cycle after that the lane merges the
+winner's change into the character. The lane then scrambles the character,
+computes the parity, applies parity faults, codes the character 16b/18b and
+packs it into PHY words.
+
+6.3 Throughput
+--------------
+
+Each lane sends one character per core cycle, or 1.35 G characters per second.
+After 16b/18b coding this is 24.3 Gbit/s, twice the 12 Gbit/s of the fastest
+lane rate. The PHY FIFO therefore fills, and the almost-full hold stops the
+lanes about half of the time at 12 Gbit/s. A fault in every block costs no
+cycle, because every position is compared in its own cycle.
+
+6.4 PHY FIFO
+------------
+
+Each lane has a PHY FIFO of 16 words of 40 bits, written on core_clk and read
+on phy_clk with Gray-coded pointers. The write side flags almost-full at 12
+words. The flag reaches the lanes two cycles later, in which two more words
+can be written, so 14 words is the most that a FIFO holds. The read side is
+never starved at 12 Gbit/s, because the lanes refill a word in about 2.2 core
+cycles while the PHY takes one every 4.5.
+
+The four read sides start together. The core side sets a start flag when every
+active FIFO holds at least 8 words, and one synchronizer takes it to phy_clk.
+From then on each read side delivers one word in every phy_clk cycle in which
+it has one, with ``phy_tx_valid`` set. Data is 0 in a cycle without a word. The
+start flag clears when the lanes have stopped and every FIFO is empty.
+
+With ``CONTROL.four_lanes`` clear, lane 3 is inactive. Its FIFO is not written,
+it is left out of the hold, its clock gate is closed, and ``phy_tx_valid[3]``
+stays 0. Three active lanes serve the 3 and 6 Gbit/s rates.
+
+7. Table loader
+===============
+
+Tables are loaded over AXI4-Stream on dma_clk. A frame is a header beat
+followed by data beats, with ``axis_tlast`` on the last beat. The header fields
+are given in the following table.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+[1:0]      table: 0 pattern, 1 packet, 2 sequence, 3 reserved (frame discarded)
+[3:2]      lane (pattern and packet)
+[4]        all lanes (pattern and packet)
+[15:8]     first word address (sequence: [14:8])
+=========  ===================================================================
+
+A data beat holds two pattern words (word n in [63:0]), four packet words
+(word n in [31:0]) or two sequence entries (entry n in [63:0]). Addresses
+wrap within the table. A header with ``axis_tlast`` set is an empty frame.
+
+Pattern and packet table writes use cycles in which the lane does not read
+that table, so a load never stalls a lane. The order of a table write and a
+lane read of the same word during a running sequence is free. Sequence frames
+always write the inactive table. A packet frame delivers four words a dma_clk
+cycle into one single-port SRAM, so the loader then applies back-pressure.
+
+8. Register port
+================
+
+The register port is a four-phase request and acknowledge handshake on
+reg_clk with a 14-bit word address and 32-bit data. The requester holds the
+request, direction, address and write data until ``csr_ack`` rises. Requests are
+served one at a time. The register map is given in the interface description.
+
+9. Capture bus
+==============
+
+The capture bus passes through three ranks of 576 bus_clk registers: one at
+the south edge, one at mid-height in the capture band and one at the north
+edge. ``cap_out_data`` and ``cap_out_ecc`` show the values of ``cap_in_data`` and
+``cap_in_ecc`` three bus_clk cycles later, which meets the bound of four cycles.
+
+10. Memories
+============
+
+The block uses 20 single-port ASAP7 SRAM macros, all on core_clk, as listed in
+the following table.
+
+====================  =============================  ================  ============  =================================
+Use                   Instances                      Macro             Size (um)     Access
+====================  =============================  ================  ============  =================================
+Pattern tables        u_pattern_table_0 to 3         fakeram_256x64    16.72 x 42.0  one read in four cycles per lane
+Packet tables         u_packet_table_0 to 3          fakeram7_256x32   8.36 x 42.0   one read in two cycles
+Sequence tables       u_sequence_table_0, 1          fakeram7_128x64   16.72 x 21.6  one entry a segment
+Re-encode buffers     u_reencode_buffer_0 to 7       fakeram7_256x34   8.93 x 42.0   one access in two cycles
+Fault log             u_fault_log_0, 1               fakeram_256x64    16.72 x 42.0  one record a lane and block
+====================  =============================  ================  ============  =================================
+
+The kit's Liberty view of these macros is typical only (218 ps clock to
+output, 50 ps setup and hold), so it is derated by 10% at every corner, and
+timing figures that rest on it are estimates. The project's own behavioural
+model of each macro overwrites the word on a write, returns the old word on
+the read port in a write cycle, and holds its output in a cycle with no
+access. It is used in every RTL and netlist simulation.
+
+11. Floorplan and clocking
+==========================
+
+11.1 Regions
+------------
+
+The floorplan follows the data flow from west to east. The outline is a 1.6:1
+rectangle with the long edges north and south, sized at RTL freeze for a
+starting utilization of 62%. The regions are listed in the following table.
+
+==================  ==========  =========================================================================
+Region              Width       Contents
+==================  ==========  =========================================================================
+Control column      about 40    register port, register file, loader, sequencer, fault log logic;
+                                sequence tables south-west, fault log SRAMs north-west
+Capture band        about 35    the three capture ranks and the bus_clk spine
+Lane array          about 131   lanes 0 and 1 with their SRAMs on the south edge, lanes 2 and 3 on the
+                                north edge, rule bank between the rows
+PHY strip           about 22    PHY FIFO storage, read sides and output registers
+==================  ==========  =========================================================================
+
+Each lane's four SRAMs stand as two facing pairs, one mirrored, so that the
+pins of each pair face a shared channel of about 11 um that holds the
+registers which drive and capture them. The SRAMs touch the core edge. The
+channels are too short for the placer's automatic taps, so taps are placed in
+every row segment of the channels and of the control column before
+placement.
+
+11.2 Pins
+---------
+
+The AXI4-Stream, register and test ports stand on the west edge, with
+``reg_clk`` and ``scan_clk``. The PHY ports and ``phy_clk`` stand on the east edge.
+``core_clk`` and ``dma_clk`` enter side by side at the middle of the north edge.
+The capture bus enters on the south edge and leaves on the north edge in one
+window, each bit at the same x and on the same layer at both edges,
+alternating between M5 and M7, since one layer holds only about 470 pins in
+the 45 um window. ``bus_clk`` enters on the south edge inside that window. Each
+reset pin stands beside its clock.
+
+11.3 Clock trees
+----------------
+
+Every functional tree must have at most 60 ps of skew and at most 380 ps of
+insertion delay at SS. The core_clk tree starts at the middle of the north
+edge, runs a trunk to the centre and an H-tree on M7 and M6 with a
+non-default rule. From there the farthest sink is about 255 um away, which
+gives about 325 ps. The SRAM clock pins are hung on the register tree at the
+register latency. dma_clk is padded at its root so that its latency at the
+crossing registers is within 20 ps of core_clk's. The bus_clk spine runs up the
+capture band from the south pin.
+
+11.4 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps and M8 and M9 straps over the
+whole block, with the supply pins on M9. Each SRAM's M4 supply pins are
+strapped by a macro grid. The static drop must stay within 3% on each rail with
+2 mW on every SRAM.
+
+12. Test
+========
+
+The block has full scan with sixteen chains between ``scan_in[15:0]`` and
+``scan_out[15:0]``. Each chain stays inside one functional domain. Chains 0 to 11
+serve core_clk and dma_clk, with a lockup latch where a chain passes between
+those two trees. Chains 12 and 13 serve bus_clk, chain 14 phy_clk and chain 15
+reg_clk. Flip-flops become scan flops after the floorplan and are stitched by
+location after the first global placement. The reset synchronizer flops are
+the only registers left off the chains, and no chain ends on the first stage
+of a synchronizer. Until the chains are stitched, ``scan_out`` is tied low.
+Clock gates take ``scan_en`` as their test enable.

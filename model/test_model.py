@@ -1,0 +1,597 @@
+# =============================================================================
+# test_model.py - tests of the reference model and RS decoder
+# =============================================================================
+
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import frltx_model as model  # noqa: E402
+import make_scenario  # noqa: E402
+import rs_decoder  # noqa: E402
+from frltx_model import RuleConfig, Segment  # noqa: E402
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+
+FINE_SEQUENCE = [
+    Segment(kind=model.SEGMENT_PATTERN, pairs=10, base=0, words=16),
+    Segment(kind=model.SEGMENT_TRAINING, pairs=3, value=3),
+    Segment(kind=model.SEGMENT_GAP, pairs=2, value=0x1234),
+    Segment(kind=model.SEGMENT_PACKET, pairs=5, base=8, words=6),
+    Segment(kind=model.SEGMENT_TRAINING, pairs=1, value=0, last=True),
+]
+PATTERN_ONLY = [Segment(kind=model.SEGMENT_PATTERN, pairs=4, base=0, words=16, last=True)]
+
+
+def filled_model(sequence=FINE_SEQUENCE, rule_count=model.DEFAULT_RULES, seed=7):
+    generator = random.Random(seed)
+    instance = model.FrltxModel(rule_count)
+    for lane in range(model.LANE_COUNT):
+        instance.tables.pattern[lane] = [generator.getrandbits(64) for _ in range(256)]
+        instance.tables.packet[lane] = [generator.getrandbits(32) for _ in range(256)]
+    for index, segment in enumerate(sequence):
+        instance.tables.sequence[0][index] = segment.entry()
+    return instance
+
+
+def start(instance, rules=(), four_lanes=True):
+    for index, config in rules:
+        instance.write_rule(index, config)
+    instance.csr_write(model.ADDR_CONTROL, 0x3 if four_lanes else 0x1)
+
+
+def codeword_from_message(message):
+    return list(message) + model.rs_parity(message)
+
+
+def bit_serial_keys(seed, count):
+    """Scrambler keys from a bit list, x^16 + x^5 + x^4 + x^3 + 1."""
+    bits = [(seed >> (15 - i)) & 1 for i in range(16)]
+    keys = []
+    for _ in range(count):
+        keys.append(int("".join(str(b) for b in bits), 2))
+        for _ in range(16):
+            feedback = bits[0] ^ bits[11] ^ bits[12] ^ bits[13]
+            bits = bits[1:] + [feedback]
+    return keys
+
+
+# -----------------------------------------------------------------------------
+# Scrambler
+# -----------------------------------------------------------------------------
+
+FIRST_KEYS = {
+    0: (0xFFFF, 0x1483, 0x513E, 0x9FC4, 0x7580),
+    1: (0xFFFE, 0x2906, 0xA27D, 0x3F88, 0xEB00),
+    2: (0xFFFD, 0x6F88, 0xB7B9, 0xDF5D, 0x4881),
+    3: (0xFFFC, 0x520D, 0x44FA, 0x7F11, 0xD601),
+}
+
+
+@pytest.mark.parametrize("lane", range(model.LANE_COUNT))
+def test_scrambler_first_keys(lane):
+    scrambler = model.Scrambler(lane)
+    keys = [scrambler.next_key() for _ in range(40)]
+    assert tuple(keys[:5]) == FIRST_KEYS[lane]
+    assert keys == bit_serial_keys(model.SCRAMBLER_SEEDS[lane], 40)
+
+
+def test_scrambler_reload_at_every_eighth_superblock():
+    instance = filled_model()
+    start(instance)
+    instance.run_superblocks(9)
+    for lane in range(model.LANE_COUNT):
+        blocks = [b for b in instance.blocks[lane] if b.block == 0]
+        markers = [b.clean[0] for b in blocks]
+        assert markers[0] == (model.MARKER_SRM, True)
+        assert markers[8] == (model.MARKER_SRM, True)
+        assert all(marker == (model.MARKER_SM, True) for marker in markers[1:8])
+        keys = [b.sent[1] ^ b.clean[1][0] for b in blocks]
+        assert keys[8] == keys[0] == bit_serial_keys(model.SCRAMBLER_SEEDS[lane], 2)[1]
+        assert keys[1] != keys[0]
+
+
+# -----------------------------------------------------------------------------
+# Reed-Solomon code
+# -----------------------------------------------------------------------------
+
+def test_generator_polynomial():
+    assert model.generator_polynomial() == [0x01, 0x0F, 0x36, 0x78, 0x40]
+    assert list(model.GENERATOR) == model.generator_polynomial()
+    for i in range(4):
+        root = rs_decoder.alpha_power(i)
+        assert rs_decoder.evaluate(list(reversed(model.GENERATOR)), root) == 0
+
+
+def test_uncorrectable_pattern_syndromes():
+    e = [1]
+    for i in range(3):
+        e = model.polynomial_multiply(e, [1, model.gf_power(2, i)])
+    assert tuple(e) == model.UNCORRECTABLE_E == (0x01, 0x07, 0x0E, 0x08)
+
+    generator = random.Random(3)
+    for value in range(1, 256):
+        message = [generator.randrange(256) for _ in range(251)]
+        codeword = codeword_from_message(message)
+        for k in range(4):
+            codeword[251 + k] ^= model.gf_multiply(value, model.UNCORRECTABLE_E[k])
+        syndrome = rs_decoder.syndromes(codeword)
+        assert syndrome[0] == syndrome[1] == syndrome[2] == 0
+        assert syndrome[3] != 0
+        assert rs_decoder.decode(codeword).status == rs_decoder.UNCORRECTABLE
+
+
+def test_encoder_decoder_round_trip():
+    generator = random.Random(11)
+    for _ in range(200):
+        message = [generator.randrange(256) for _ in range(251)]
+        codeword = codeword_from_message(message)
+        assert rs_decoder.decode(codeword).status == rs_decoder.CLEAN
+        for errors in (1, 2):
+            positions = sorted(generator.sample(range(255), errors))
+            received = list(codeword)
+            for position in positions:
+                received[position] ^= generator.randrange(1, 256)
+            result = rs_decoder.decode(received)
+            assert result.status == rs_decoder.CORRECTED
+            assert sorted(result.positions) == positions
+            assert result.codeword == codeword
+
+
+def test_block_interleave_gives_valid_codewords():
+    generator = random.Random(5)
+    message = [generator.randrange(65536) for _ in range(model.MESSAGE_CHARS)]
+    values = message + model.block_parity(message)
+    codewords = model.split_codewords(values)
+    assert codewords[0][:3] == [message[0] >> 8, message[2] >> 8, message[4] >> 8]
+    assert codewords[3][:3] == [message[1] & 0xFF, message[3] & 0xFF, message[5] & 0xFF]
+    assert codewords[1][251] == values[502] & 0xFF
+    assert codewords[2][252] == values[505] >> 8
+    for codeword in codewords:
+        assert rs_decoder.decode(codeword).status == rs_decoder.CLEAN
+    assert model.join_codewords(codewords) == values
+
+
+def test_three_byte_error_is_miscorrected():
+    generator = random.Random(13)
+    message = [generator.randrange(256) for _ in range(251)]
+    codeword = codeword_from_message(message)
+    received = list(codeword)
+    first = 40
+    for offset in range(3):
+        received[first + offset] ^= model.GENERATOR[offset]
+    result = rs_decoder.decode(received)
+
+    # the decoder takes the last two terms of x^k g(x) for a two-byte error
+    assert result.status == rs_decoder.CORRECTED
+    assert sorted(result.positions) == [first + 3, first + 4]
+    assert result.codeword != codeword
+
+
+def test_three_byte_fault_is_refused_by_the_limit():
+    masks = [0x0100, 0x0F00, 0x3600]
+    rules = [
+        (index, RuleConfig(enable=True, kind=model.KIND_FEC_CORR, lane_mask=0x1, block=1,
+                           first_char=80 + 2 * index, burst=1, mask=mask))
+        for index, mask in enumerate(masks)
+    ]
+    limited = filled_model()
+    start(limited, rules)
+    limited.run_superblocks(1)
+    reference = filled_model()
+    start(reference)
+    reference.run_superblocks(1)
+    sent = limited.blocks[0][1].sent
+    clean = reference.blocks[0][1].sent
+    changed = [p for p in range(model.BLOCK_CHARS) if sent[p] != clean[p]]
+    assert changed == [80, 82]
+    assert limited.blocks[0][1].rule_mask == 0b011
+
+    # the refused third byte would turn the block into a wrong correction
+    forced = list(sent)
+    forced[84] ^= 0x3600
+    codes = [model.encode_18b(v, c) for v, c in zip(forced, limited.blocks[0][1].control)]
+    lane_codes = [model.encode_18b(v, c) for v, c in zip(limited.blocks[0][0].sent,
+                                                         limited.blocks[0][0].control)]
+    words = model.Gearbox().push(lane_codes + codes)
+    received = model.receive(words, 0)[1]
+    assert received.outcome == rs_decoder.CORRECTED
+    assert received.content != limited.blocks[0][1].clean
+
+
+# -----------------------------------------------------------------------------
+# Rule outcomes
+# -----------------------------------------------------------------------------
+
+KIND_ORDER = (model.KIND_DATA, model.KIND_MARKER, model.KIND_TRAINING,
+              model.KIND_FEC_CORR, model.KIND_FEC_UNCORR)
+KIND_WINDOW = {
+    model.KIND_DATA: (40, 20, 0x5A5A),
+    model.KIND_MARKER: (0, 3, 0x0F0F),
+    model.KIND_TRAINING: (300, 31, 0x0300),
+    model.KIND_FEC_CORR: (200, 4, 0x1111),
+    model.KIND_FEC_UNCORR: (0, 1, 0x0F35),
+}
+
+
+def kind_of(lane, block):
+    return KIND_ORDER[(lane + block) % len(KIND_ORDER)]
+
+
+def every_kind_rules():
+    rules = []
+    for block in range(model.BLOCKS_PER_SB):
+        for kind in KIND_ORDER:
+            lanes = sum(1 << lane for lane in range(model.LANE_COUNT) if kind_of(lane, block) == kind)
+            if not lanes:
+                continue
+            first, burst, mask = KIND_WINDOW[kind]
+            rules.append(RuleConfig(enable=True, kind=kind, lane_mask=lanes, block=block,
+                                    first_char=first, burst=burst, first_sb=0, period=1, mask=mask))
+    return list(enumerate(rules))
+
+
+def expected_changes(kind, block, clean):
+    first, burst, mask = KIND_WINDOW[kind]
+    changes = {}
+    for position in range(first, first + burst):
+        value, control = clean[position]
+        marker = block == 0 and position == 0
+        if ((kind == model.KIND_DATA and not control)
+                or (kind == model.KIND_MARKER and marker)
+                or (kind == model.KIND_TRAINING and control and not marker)):
+            changes[position] = (value ^ mask, control)
+    return changes
+
+
+def test_every_rule_kind_gives_its_outcome():
+    superblocks = 3
+    instance = filled_model()
+    rules = every_kind_rules()
+    start(instance, rules)
+    instance.run_superblocks(superblocks)
+
+    checked = {kind: 0 for kind in KIND_ORDER}
+    for lane in range(model.LANE_COUNT):
+        received = model.receive(instance.words[lane], lane)
+        assert len(received) == superblocks * model.BLOCKS_PER_SB
+        for sent_block, block in zip(instance.blocks[lane], received):
+            kind = kind_of(lane, block.block)
+            assert block.code_errors == 0
+            if kind == model.KIND_FEC_UNCORR:
+                assert block.outcome == rs_decoder.UNCORRECTABLE
+                assert sent_block.rule_mask
+                for codeword in model.split_codewords(sent_block.sent):
+                    syndrome = rs_decoder.syndromes(codeword)
+                    assert syndrome[:3] == [0, 0, 0] and syndrome[3] != 0
+            elif kind == model.KIND_FEC_CORR:
+                assert block.outcome == rs_decoder.CORRECTED
+                assert block.content == sent_block.clean
+                assert sum(len(p) for p in block.positions) == 8
+            else:
+                assert block.outcome == rs_decoder.CLEAN
+                expected = list(sent_block.clean)
+                for position, character in expected_changes(kind, block.block, sent_block.clean).items():
+                    expected[position] = character
+                assert block.content == expected
+                assert bool(sent_block.rule_mask) == (expected != sent_block.clean)
+            checked[kind] += 1
+
+    # every kind was seen applied, the marker on block 0 included
+    assert all(count >= 6 for count in checked.values())
+    marker_hits = [b for lane in range(model.LANE_COUNT) for b in instance.blocks[lane]
+                   if b.block == 0 and b.applied.get(0) is not None]
+    assert marker_hits
+    training_hits = [b for lane in range(model.LANE_COUNT) for b in instance.blocks[lane]
+                     if kind_of(lane, b.block) == model.KIND_TRAINING and b.applied]
+    assert len(training_hits) == 3 * superblocks
+
+
+def test_lowest_rule_wins_even_when_it_does_not_fit():
+    rules = [
+        (0, RuleConfig(enable=True, kind=model.KIND_TRAINING, lane_mask=0xF, block=2,
+                       first_char=2, burst=4, mask=0x0001)),
+        (1, RuleConfig(enable=True, kind=6, lane_mask=0xF, block=2, first_char=10, burst=4,
+                       mask=0xFFFF)),
+        (2, RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0xF, block=2,
+                       first_char=0, burst=16, mask=0x8000)),
+        (3, RuleConfig(enable=False, kind=model.KIND_DATA, lane_mask=0xF, block=2,
+                       first_char=20, burst=4, mask=0x8000)),
+        (4, RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x2, block=2,
+                       first_char=30, burst=2, mask=0x0040)),
+    ]
+    instance = filled_model(sequence=PATTERN_ONLY)
+    start(instance, rules)
+    instance.run_superblocks(1)
+    for lane in range(model.LANE_COUNT):
+        applied = instance.blocks[lane][2].applied
+        expected = {p: 2 for p in (0, 1, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15)}
+        if lane == 1:
+            expected.update({30: 4, 31: 4})
+        assert applied == expected
+
+
+def test_fec_corr_two_byte_limit():
+    cases = {
+        0x0101: [100, 101, 102, 103],
+        0x0100: [100, 101, 102, 103],
+        0x0001: [100, 101, 102, 103],
+        0x0000: [100, 101, 102, 103, 104, 105],
+    }
+    reference = filled_model()
+    start(reference)
+    reference.run_superblocks(1)
+    for mask, applied in cases.items():
+        instance = filled_model()
+        rule = RuleConfig(enable=True, kind=model.KIND_FEC_CORR, lane_mask=0x1, block=3,
+                          first_char=100, burst=6, mask=mask)
+        start(instance, [(0, rule)])
+        instance.run_superblocks(1)
+        sent_block = instance.blocks[0][3]
+        assert sorted(sent_block.applied) == applied
+        corrupted = [0, 0, 0, 0]
+        for position in range(model.BLOCK_CHARS):
+            difference = sent_block.sent[position] ^ reference.blocks[0][3].sent[position]
+            if difference >> 8:
+                corrupted[model.codeword_of_byte(position, True)] += 1
+            if difference & 0xFF:
+                corrupted[model.codeword_of_byte(position, False)] += 1
+        assert max(corrupted) <= 2
+        received = model.receive(instance.words[0], 0)[3]
+        assert received.content == sent_block.clean
+        assert received.outcome == (rs_decoder.CORRECTED if mask else rs_decoder.CLEAN)
+
+
+def test_zero_fields_act_as_one():
+    rules = [
+        (0, RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x1, block=1, first_char=7,
+                       burst=0, mask=0x0010)),
+        (1, RuleConfig(enable=True, kind=model.KIND_FEC_UNCORR, lane_mask=0x1, block=2,
+                       first_char=3, burst=2, mask=0x0000)),
+    ]
+    instance = filled_model(sequence=PATTERN_ONLY)
+    reference = filled_model(sequence=PATTERN_ONLY)
+    start(instance, rules)
+    start(reference)
+    instance.run_superblocks(1)
+    reference.run_superblocks(1)
+    assert instance.blocks[0][1].applied == {7: 0}
+    differences = [instance.blocks[0][2].sent[p] ^ reference.blocks[0][2].sent[p]
+                   for p in range(model.BLOCK_CHARS)]
+    assert differences[:model.MESSAGE_CHARS] == [0] * model.MESSAGE_CHARS
+    assert differences[model.MESSAGE_CHARS:] == [0x0100, 0, 0x0700, 0, 0x0E00, 0, 0x0800, 0]
+
+
+# -----------------------------------------------------------------------------
+# Rule schedule
+# -----------------------------------------------------------------------------
+
+def test_rule_schedule_and_state_words():
+    instance = filled_model(sequence=PATTERN_ONLY)
+    rule = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x1, block=1, first_char=5,
+                      burst=1, repeat=3, first_sb=1, period=2, mask=0x0004)
+    start(instance, [(0, rule)])
+    base = model.ADDR_RULE_BASE
+    hits = []
+    states = []
+    for superblock in range(8):
+        instance.run_superblocks(1)
+        hits.append(bool(instance.blocks[0][4 * superblock + 1].applied))
+        states.append((instance.csr_read(base + 4), instance.csr_read(base + 5)))
+    assert hits == [False, True, False, True, False, True, False, False]
+    assert states[0] == (1 | (1 << 16), 3)
+    assert states[1] == (1 | (3 << 16), 2)
+    assert states[5] == (0 | (7 << 16), 0)
+    assert instance.csr_read(base + 6) == 0
+
+    # word 0 re-arms, word 2 alone does not
+    instance.csr_write(base + 2, (1 << 16) | 9)
+    assert instance.csr_read(base + 4) == 7 << 16
+    instance.csr_write(base + 0, rule.words()[0])
+    assert instance.csr_read(base + 4) == 1 | (9 << 16)
+    assert instance.csr_read(base + 5) == 3
+
+
+def test_single_occurrence_and_unlimited_repeat():
+    instance = filled_model(sequence=PATTERN_ONLY)
+    once = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x1, block=0, first_char=9,
+                      burst=1, repeat=5, first_sb=2, period=0, mask=0x0100)
+    always = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x4, block=3, first_char=9,
+                        burst=1, repeat=0, first_sb=0, period=1, mask=0x0100)
+    start(instance, [(0, once), (1, always)])
+    instance.run_superblocks(5)
+    assert [bool(b.applied) for b in instance.blocks[0] if b.block == 0] == [False, False, True, False, False]
+    assert all(b.applied for b in instance.blocks[2] if b.block == 3)
+    assert instance.csr_read(model.ADDR_RULE_BASE + 4) == 2 << 16
+    assert instance.csr_read(model.ADDR_RULE_BASE + 13) == 0
+
+
+# -----------------------------------------------------------------------------
+# Gearbox and fault log
+# -----------------------------------------------------------------------------
+
+def test_gearbox_packing():
+    codes = [(index * 0x2F3D + 7) & 0x3FFFF for index in range(model.CODES_PER_SB)]
+    gearbox = model.Gearbox()
+    words = gearbox.push(codes)
+    assert len(words) == model.WORDS_PER_SB == 918
+    assert gearbox.bits == 0
+    assert words[0] & 0x3FFFF == codes[0]
+    assert (words[0] >> 18) & 0x3FFFF == codes[1]
+    assert (words[0] >> 36) | ((words[1] & 0x3FFF) << 4) == codes[2]
+    assert model.unpack_words(words) == codes
+
+    instance = filled_model()
+    start(instance)
+    instance.run_superblocks(2)
+    for lane in range(model.LANE_COUNT):
+        assert len(instance.words[lane]) == 2 * model.WORDS_PER_SB
+        headers = {code >> 16 for code in model.unpack_words(instance.words[lane])}
+        assert headers == {model.HEADER_DATA, model.HEADER_CONTROL}
+        first = instance.words[lane][0] & 0x3FFFF
+        assert first == (model.HEADER_CONTROL << 16) | model.MARKER_SRM
+
+
+@pytest.mark.parametrize("rule_count", [12, 48])
+def test_fault_log_records(rule_count):
+    instance = filled_model(rule_count=rule_count)
+    rules = [
+        (0, RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0xF, block=2, first_char=3,
+                       burst=1, first_sb=1, mask=0x0001)),
+        (5, RuleConfig(enable=True, kind=model.KIND_FEC_CORR, lane_mask=0x6, block=2,
+                       first_char=300, burst=1, first_sb=1, mask=0x0100)),
+        (rule_count - 1, RuleConfig(enable=True, kind=model.KIND_FEC_UNCORR, lane_mask=0x8,
+                                    block=0, first_sb=0, mask=0x0001)),
+        (7, RuleConfig(enable=True, kind=model.KIND_MARKER, lane_mask=0xF, block=1, first_char=0,
+                       burst=4, first_sb=0, mask=0x0001)),
+    ]
+    start(instance, rules)
+    instance.run_superblocks(2)
+    last = rule_count - 1
+    expected = [(3, 0, 1 << last), (0, 6, 0b1), (1, 6, 0b100001), (2, 6, 0b100001), (3, 6, 0b1)]
+    records = []
+    for record in instance.log:
+        lane = record & 0x3
+        mask = (record >> 2) & ((1 << rule_count) - 1)
+        block_number = record >> (rule_count + 2)
+        records.append((lane, block_number, mask))
+    assert records == [(lane, number, mask) for lane, number, mask in expected]
+    assert all(record < (1 << 64) for record in instance.log)
+
+    tag_bits = 62 - rule_count
+    wrapped = instance.log_record(2, (1 << tag_bits) + 5, 0b10)
+    assert wrapped == 2 | (0b10 << 2) | (5 << (rule_count + 2))
+
+
+def test_three_lane_operation():
+    instance = filled_model()
+    rule = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0xF, block=0, first_char=3,
+                      burst=1, mask=0x0001)
+    start(instance, [(0, rule)], four_lanes=False)
+    instance.run_superblocks(1)
+    assert instance.words[3] == []
+    assert [record & 0x3 for record in instance.log] == [0, 1, 2]
+
+
+# -----------------------------------------------------------------------------
+# Tables and loader
+# -----------------------------------------------------------------------------
+
+def test_segment_expansion():
+    tables = model.Tables()
+    tables.pattern[1][0xFF] = 0x4444333322221111
+    tables.pattern[1][0x00] = 0x8888777766665555
+    tables.packet[1][0x20] = 0xBBBBAAAA
+    tables.packet[1][0x21] = 0xDDDDCCCC
+    sequence = [
+        Segment(kind=model.SEGMENT_PATTERN, pairs=5, base=0xFF, words=2),
+        Segment(kind=model.SEGMENT_PACKET, pairs=3, base=0x20, words=2),
+        Segment(kind=model.SEGMENT_GAP, pairs=0, value=0x0BAD),
+        Segment(kind=model.SEGMENT_TRAINING, pairs=1, value=2),
+        Segment(kind=model.SEGMENT_TRAINING, pairs=2, value=3, last=True),
+        Segment(kind=model.SEGMENT_GAP, pairs=1, value=0xDEAD),
+    ]
+    for index, segment in enumerate(sequence):
+        assert Segment.from_entry(segment.entry()) == segment
+        tables.sequence[0][index] = segment.entry()
+    sequencer = model.Sequencer(tables)
+    lane = sequencer.next_characters(26)[1]
+    data = [value for value, control in lane if not control]
+    assert data[:10] == [0x1111, 0x2222, 0x3333, 0x4444, 0x5555, 0x6666, 0x7777, 0x8888,
+                         0x1111, 0x2222]
+    assert data[10:16] == [0xAAAA, 0xBBBB, 0xCCCC, 0xDDDD, 0xAAAA, 0xBBBB]
+    assert data[16:18] == [0x0BAD, 0x0BAD]
+    training = [(value, control) for value, control in lane[18:24]]
+    assert training == [(0xAAAA, True), (0xAAAA, True),
+                        (0x4000, True), (0x4001, True), (0x4002, True), (0x4003, True)]
+    assert lane[24] == (0x1111, False)
+
+
+def test_entry_index_wraps_after_127():
+    tables = model.Tables()
+    for index in range(128):
+        tables.sequence[0][index] = Segment(kind=model.SEGMENT_GAP, pairs=1, value=index).entry()
+    sequencer = model.Sequencer(tables)
+    values = [value for value, _ in sequencer.next_characters(2 * 130)[0]]
+    assert values[::2] == list(range(128)) + [0, 1]
+
+
+def test_loader_frames():
+    instance = model.FrltxModel()
+    beats = []
+    beats += make_scenario.frame(make_scenario.header(model.TABLE_PATTERN, all_lanes=True, address=0xFF),
+                                 [0x11, 0x22, 0x33], 2, 64)
+    beats += make_scenario.frame(make_scenario.header(model.TABLE_PATTERN, lane=2, address=0x00),
+                                 [0x99], 2, 64)
+    beats += make_scenario.frame(make_scenario.header(model.TABLE_PACKET, lane=3, address=0x10),
+                                 [1, 2, 3, 4, 5], 4, 32)
+    beats += make_scenario.frame(make_scenario.header(3, lane=0, address=0x00), [0xEE, 0xEE], 2, 64)
+    beats += [(1, make_scenario.header(model.TABLE_PATTERN, lane=1, address=0x05))]
+    beats += make_scenario.frame(make_scenario.header(model.TABLE_SEQUENCE, address=0x7F),
+                                 [0xA, 0xB, 0xC], 2, 64)
+    instance.load_beats(beats)
+    tables = instance.tables
+    assert [tables.pattern[lane][0xFF] for lane in range(4)] == [0x11] * 4
+    assert [tables.pattern[lane][0x00] for lane in range(4)] == [0x22, 0x22, 0x99, 0x22]
+    assert tables.pattern[0][0x01] == 0x33
+    assert tables.packet[3][0x10:0x15] == [1, 2, 3, 4, 5]
+    assert tables.packet[2][0x10] == 0
+    assert tables.sequence[1][0x7F] == 0xA
+    assert tables.sequence[1][0:2] == [0xB, 0xC]
+    assert tables.sequence[0][0x7F] == 0
+
+    # stopped swap takes effect at once, so the next load goes to table 0
+    instance.csr_write(model.ADDR_COMMAND, 1)
+    assert tables.active == 1 and not instance.swap_pending
+    instance.load_beats(make_scenario.frame(make_scenario.header(model.TABLE_SEQUENCE, address=0),
+                                            [0xD], 2, 64))
+    assert tables.sequence[0][0] == 0xD
+
+
+def test_swap_while_running_waits_for_the_superblock():
+    instance = filled_model()
+    instance.tables.sequence[1][0] = Segment(kind=model.SEGMENT_GAP, pairs=1, value=0x7777,
+                                             last=True).entry()
+    start(instance)
+    instance.run_superblocks(1)
+    instance.csr_write(model.ADDR_COMMAND, 1)
+    assert instance.swap_pending and instance.tables.active == 0
+    instance.run_superblocks(1)
+    block = instance.blocks[0][4]
+    assert instance.tables.active == 1
+    assert all(character == (0x7777, False) for character in block.clean[1:])
+
+
+# -----------------------------------------------------------------------------
+# Scenario files
+# -----------------------------------------------------------------------------
+
+def test_scenario_files_are_current(tmp_path):
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                             "..", "tests", "cases", "model_scenario")
+    make_scenario.write_scenario(str(tmp_path))
+    for name in ["axis.hex", "csr.hex"] + ["lane%d.hex" % lane for lane in range(4)]:
+        with open(os.path.join(committed, name)) as old, open(tmp_path / name) as new:
+            assert old.read() == new.read(), name
+
+
+def test_scenario_covers_every_kind():
+    beats, writes, lanes, scenario = make_scenario.build_scenario()
+    assert writes[-1] == (model.ADDR_CONTROL, 0x3)
+    assert all(len(words) == make_scenario.LANE_WORDS for words in lanes)
+    applied = {}
+    for lane in range(model.LANE_COUNT):
+        for sent_block in scenario.blocks[lane]:
+            for rule in sent_block.applied.values():
+                applied.setdefault(rule, set()).add(lane)
+    kinds = {scenario.rules[rule].config.kind for rule in applied}
+    assert kinds == set(KIND_ORDER)
+    assert 8 not in applied and 9 not in applied and 5 not in applied
+    outcomes = {block.outcome for lane in range(4) for block in model.receive(lanes[lane], lane)}
+    assert outcomes == {rs_decoder.CLEAN, rs_decoder.CORRECTED, rs_decoder.UNCORRECTABLE}
