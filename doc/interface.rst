@@ -69,8 +69,11 @@ A beat is transferred in a dma_clk cycle in which ``axis_tvalid`` and
 ``axis_tready`` are both set. The sender must keep ``axis_tdata`` and ``axis_tlast``
 stable while ``axis_tvalid`` is set and ``axis_tready`` is clear. ``axis_tready`` is
 clear while the loader is in reset on either side, while its beat buffer is
-full, while it discards the rest of a frame after a core reset, and for the
-data beats of a sequence-table frame while ``swap_pending`` is set. The frame
+full, and for the first data beat of a sequence-table frame while
+``swap_pending`` is set. A sequence frame whose data has started is finished,
+because the swap waits for it. After a core reset in mid-frame the loader
+accepts and drops the remaining beats up to and including ``axis_tlast``, and
+takes the next beat as a header. The frame
 format is given in the specification, section 7.
 
 3. Register port
@@ -119,10 +122,16 @@ Address                  Name               Access  Content
 0x1000 + 2n + h          LOG_WINDOW         RO      record n (0 to 255) of the read-side log, h = 0 low word, 1 high
 =======================  =================  ======  ==================================================================
 
-Reserved bits read 0. Rule words of a rule number at or above ``RULE_COUNT``
-read 0 and ignore writes. ``CONTROL.four_lanes`` may change only while
-``STATUS.running`` is clear. Counters are cleared by the core reset and by
-``COMMAND[2]``. The rule fields are defined in the specification, section 5.
+Reserved bits read 0. Rule words of a rule number at or above ``RULE_COUNT``,
+and rule words 4 to 7, ignore writes, and the former read 0.
+``CONTROL.four_lanes`` changes only while ``STATUS.running`` is clear. A write
+of CONTROL while running updates ``run`` and leaves ``four_lanes`` as it is.
+``COMMAND[2]`` clears ACTIVE_CYCLES, HELD_CYCLES and the LANE_CHARS counters.
+LOG_DROPPED is cleared by the core reset and when its log becomes the filling
+one at a swap. A window read of a record at or above the read-side count
+returns 0. LANE_CHARS counts every position of every block that the lane
+sends, parity included. The rule fields are defined in the specification,
+section 5.
 
 4. PHY outputs
 ==============
@@ -153,7 +162,8 @@ or packet word while the sequence runs          Writes never stall the lane.
 sequence-table swap and a sequence load         Data beats of a sequence frame wait while ``swap_pending`` is
                                                 set. A swap waits for the end of a sequence frame in progress.
                                                 A load always writes the inactive table.
-swap command while stopped                      Takes effect at once; ``swap_pending`` clears.
+swap command while stopped                      Takes effect at once, or at the end of a sequence frame in
+                                                progress; ``swap_pending`` clears.
 fault-log swap and a register read of the       Cannot meet, because register requests are served one at a time.
 log window                                      A read after the swap reads the new read-side log.
 fault-log swap and a record being written       The record goes to the log that fills after the swap.

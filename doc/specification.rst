@@ -97,8 +97,11 @@ register port, core    core_clk    ``core_rst_n`` or ``reg_rst_n`` is low
 register port, reg     reg_clk     ``reg_rst_n`` or ``core_rst_n`` is low
 =====================  ==========  ===========================================
 
-The effect of each reset asserted alone is given in the following table. No
-port accepts a transfer while the logic behind it is in reset.
+The effect of each reset asserted alone is given in the following table. A
+reset takes effect in its domain at most four cycles of that domain's clock
+after it is asserted, because both of its edges pass the synchronizer and the
+two plain flops, and an output register follows. From then on no port accepts
+a transfer while the logic behind it is in reset.
 
 ============  ======================================================================================
 Reset         Effect
@@ -108,8 +111,8 @@ core_rst_n    The sequencer stops and every core register returns to its reset v
               table 0. The PHY FIFOs are emptied and ``phy_tx_valid`` goes low. ``axis_tready`` goes
               low. A frame in progress is abandoned, and after the reset the loader discards beats
               up to and including the next ``axis_tlast`` before it looks for a header. ``csr_ack``
-              is not raised while the core is in reset. A request still held after the reset is
-              served then.
+              is never raised for a request that the core side did not complete. A request still
+              held after the reset is served as a new request once both sides are out of reset.
 dma_rst_n     The loader returns to idle on both sides and ``axis_tready`` goes low. Table words
               already written are kept. The sender must restart at a header beat.
 phy_rst_n     The PHY FIFO read sides and output registers reset, and ``phy_tx_valid`` goes low.
@@ -318,12 +321,14 @@ sends the same segment at the same time, each from its own tables.
 
 The sequencer reads the active sequence table while the loader writes only the
 inactive one. A swap command sets ``swap_pending``. While the sequencer is
-stopped the swap takes effect at once. While it runs, the swap takes effect at
-the next super-block boundary of the write pass at which the loader is not
-inside a sequence-table frame, and the next super-block starts at entry 0 of
-the new table. ``swap_pending`` clears when the swap takes effect. While it is
-set the loader holds ``axis_tready`` low for the data beats of a
-sequence-table frame.
+stopped the swap takes effect at once, unless a sequence-table frame is being
+loaded, in which case it takes effect at the end of that frame. While it runs,
+the swap takes effect at the next super-block boundary of the write pass at
+which the loader is not inside a sequence-table frame, and the next
+super-block starts at entry 0 of the new table. ``swap_pending`` clears when the
+swap takes effect. While it is set the loader holds ``axis_tready`` low before
+the first data beat of a sequence-table frame, so a load sent right after a
+swap command waits for the swap.
 
 4.4 Start and stop
 ------------------
@@ -462,12 +467,22 @@ bank.
 -----------------
 
 The read pass of a lane reads one buffer word (two characters) every second
-position and registers the SRAM output at once. In the next cycle the rule
-bank compares the position of that character with every rule and registers
-the winner beside the lane. In the cycle after that the lane merges the
-winner's change into the character. The lane then scrambles the character,
-computes the parity, applies parity faults, codes the character 16b/18b and
-packs it into PHY words.
+position and registers the SRAM output at once. The rule bank works on the
+same positions one cycle ahead. Each rule registers whether it matches the
+position that the character will hold in the next cycle, from the rule's
+contents as they will be after that clock edge, so register writes and
+occurrence updates are seen from the next position compared. In the next
+cycle the bank selects the lowest-numbered matching rule for each lane, in
+groups of 12 and then across groups, and registers the winner beside the
+lane. In the cycle after that the lane merges the winner's change into the
+character. The lane then scrambles the character, computes the parity,
+applies parity faults, codes the character 16b/18b and packs it into PHY
+words.
+
+With ``repeat`` not 0, the remaining count of a rule drops at the end of every
+occurrence and the rule disarms when it goes from 1 to 0. A count that is
+already 0 because ``repeat`` was written without arming the rule again wraps to
+65535 and does not disarm the rule.
 
 6.3 Throughput
 --------------
