@@ -17,7 +17,6 @@ module frltx_fault_rule
 
   input  logic        advance,
   input  logic        position_last,
-  input  logic        after_sb_end,
   input  logic        upcoming_valid,
   input  logic [15:0] upcoming_sb,
   input  logic [1:0]  upcoming_block,
@@ -61,9 +60,7 @@ module frltx_fault_rule
   logic gated_clk;
   logic clock_enable;
 
-  // The tick after a super-block end refreshes next_sb_plus_period from the
-  // new next_sb, so the gate stays open for that cycle too.
-  assign clock_enable = (|write_word) | (armed & (position_last | after_sb_end));
+  assign clock_enable = (|write_word) | (armed & position_last);
 
   frltx_clock_gate u_clock_gate (
     .clk         (clk),
@@ -141,21 +138,8 @@ module frltx_fault_rule
     end
   end
 
-  // One cycle after an occurrence end this sum still holds the old next_sb
-  // plus period. The next use is a super-block later, so the lag is harmless.
-  logic [15:0] sum_base;
-  logic [15:0] sum_period;
-
-  assign sum_base   = write_word[0] ? first_sb : next_sb;
-  assign sum_period = write_word[2] ? write_data[31:16] : period;
-
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      next_sb_plus_period <= 16'd0;
-    end else begin
-      next_sb_plus_period <= sum_base + sum_period;
-    end
-  end
+  // Summed from registers alone, so no write strobe reaches the adder
+  assign next_sb_plus_period = next_sb + period;
 
   // ---------------------------------------------------------------------------
   // Compare, one cycle ahead

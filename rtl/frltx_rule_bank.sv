@@ -140,7 +140,6 @@ module frltx_rule_bank
     logic [1:0]  position_block;
     logic [8:0]  position_char;
     logic        position_last;
-    logic        after_sb_end;
 
     always_comb begin
       if (~pipe_run_q) begin
@@ -180,14 +179,6 @@ module frltx_rule_bank
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        after_sb_end <= 1'b0;
-      end else begin
-        after_sb_end <= advance & position_last;
-      end
-    end
-
     // -------------------------------------------------------------------------
     // Rules
     // -------------------------------------------------------------------------
@@ -219,7 +210,6 @@ module frltx_rule_bank
           .read_data      (rule_read_data[FIRST_RULE + i]),
           .advance        (advance),
           .position_last  (position_last),
-          .after_sb_end   (after_sb_end),
           .upcoming_valid (upcoming_valid),
           .upcoming_sb    (upcoming_sb),
           .upcoming_block (upcoming_block),
