@@ -51,11 +51,17 @@ module frltx_lane
   // Lane clock gate
   // ---------------------------------------------------------------------------
 
+  // The lane runs only while the sequence runs. The gate stays open for the
+  // edge after pipe_run falls, so the local copy sees the stop.
   logic gclk;
+  logic lane_enable;
+  logic pipe_run_q;
+
+  assign lane_enable = lane_active & (pipe_run | pipe_run_q);
 
   frltx_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (lane_active),
+    .enable      (lane_enable),
     .test_enable (scan_en),
     .rst         (rst),
     .gclk        (gclk)
@@ -65,7 +71,6 @@ module frltx_lane
   // Run and hold copies
   // ---------------------------------------------------------------------------
 
-  logic pipe_run_q;
   logic hold_q;
   logic advance;
   logic stream;
