@@ -5,7 +5,7 @@
 module frltx
   import frltx_pkg::*;
 #(
-  parameter int RULE_COUNT = 48
+  parameter int RULE_COUNT = 33
 ) (
   // Clocks and resets
   input  logic           core_clk,

@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/frltx.v"
-def   = "build/flow/final/frltx.def"
-gds   = "build/flow/final/frltx.gds"
+synth = "build/flow/synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

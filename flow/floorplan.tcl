@@ -1,0 +1,138 @@
+# =============================================================================
+# floorplan.tcl - outline, rows and SRAM placement of frltx
+# =============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+# -----------------------------------------------------------------------------
+# Outline and rows
+# -----------------------------------------------------------------------------
+
+# Cell area as it will stand after the scan swap, which puts an SDFH or SDFL
+# flop in place of each DFFHQN or DFFLQN flop of synthesis
+set db         [ord::get_db]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(.+)$} [$master getName] -> edge drive vt]} {
+        set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# The die height h solves (aspect h - 2 margin) (h - 2 margin) = core area.
+# Rows come in multiples of eight, which keeps the SRAMs along the north edge
+# on the M4 track grid.
+set site_width  0.054
+set row_height  0.27
+set core_target [expr {($cell_area + $macro_area) * 100.0 / $utilization_target}]
+set linear      [expr {2 * $core_margin * ($die_aspect + 1)}]
+set constant    [expr {4 * $core_margin * $core_margin - $core_target}]
+set die_exact   [expr {($linear + sqrt($linear * $linear - 4 * $die_aspect * $constant)) / (2 * $die_aspect)}]
+set core_rows   [expr {8 * round(($die_exact - 2 * $core_margin) / $row_height / 8)}]
+set core_height [expr {$core_rows * $row_height}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_sites  [expr {round(($die_aspect * $die_height - 2 * $core_margin) / $site_width)}]
+set core_width  [expr {$core_sites * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+
+puts [format "Cells %.1f um2 after the scan swap, SRAMs %.1f um2" $cell_area $macro_area]
+puts [format "Core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um, utilization %.1f %%" \
+    $core_width $core_height $core_sites $core_rows $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# SRAM placement
+# -----------------------------------------------------------------------------
+
+# Each SRAM wrapper holds one macro, found by the wrapper's instance name. MY
+# turns the pins, which sit on the west edge in R0, to the east.
+set ::srams [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set ::srams [lindex [split [$inst getName] .] 0] $inst
+    }
+}
+if {[dict size $::srams] != 20} {
+    error "expected 20 SRAMs, found [dict size $::srams]"
+}
+
+proc sram_width {wrapper} {
+    return [ord::dbu_to_microns [[[dict get $::srams $wrapper] getMaster] getWidth]]
+}
+
+proc sram_height {wrapper} {
+    return [ord::dbu_to_microns [[[dict get $::srams $wrapper] getMaster] getHeight]]
+}
+
+proc place_sram {wrapper x y orientation} {
+    set inst [dict get $::srams $wrapper]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Control column: the sequence tables stack in the south-west corner and the
+# fault logs in the north-west corner, all against the west edge with their
+# pins toward the control logic.
+place_sram u_sequence_table_0 $core_left $core_bottom MY
+place_sram u_sequence_table_1 $core_left [expr {$core_bottom + [sram_height u_sequence_table_0]}] MY
+place_sram u_fault_log_0 $core_left [expr {$core_top - [sram_height u_fault_log_0]}] MY
+place_sram u_fault_log_1 $core_left \
+    [expr {$core_top - [sram_height u_fault_log_0] - [sram_height u_fault_log_1]}] MY
+
+# Lane array: lanes 0 and 1 along the south edge, 2 and 3 above them along the
+# north edge. Each lane is two facing pairs (pattern and packet table, then
+# its two re-encode buffers) whose pins meet in a shared channel. The width
+# that the SRAM rows leave lies at the east end of the array, beside the PHY
+# strip.
+set lane_left   [expr {$core_left + $control_width + $band_width}]
+set lane_width  [expr {$core_width - $control_width - $band_width - $phy_width}]
+set macro_width [expr {[sram_width u_pattern_table_0] + [sram_width u_packet_table_0] \
+                       + [sram_width u_reencode_buffer_0] + [sram_width u_reencode_buffer_1]}]
+if {2 * ($macro_width + 2 * $channel_width) > $lane_width} {
+    error "the SRAM rows need [expr {2 * ($macro_width + 2 * $channel_width)}] um, the lane array is $lane_width um"
+}
+
+foreach lane {0 1 2 3} {
+    set x [expr {$lane_left + ($lane % 2) * (2 * $channel_width + $macro_width)}]
+    if {$lane < 2} {
+        set y $core_bottom
+    } else {
+        set y [expr {$core_top - [sram_height u_pattern_table_$lane]}]
+    }
+    set first_buffer  u_reencode_buffer_[expr {2 * $lane}]
+    set second_buffer u_reencode_buffer_[expr {2 * $lane + 1}]
+
+    place_sram u_pattern_table_$lane $x $y MY
+    set x [expr {$x + [sram_width u_pattern_table_$lane] + $channel_width}]
+    place_sram u_packet_table_$lane $x $y R0
+    set x [expr {$x + [sram_width u_packet_table_$lane]}]
+    place_sram $first_buffer $x $y MY
+    set x [expr {$x + [sram_width $first_buffer] + $channel_width}]
+    place_sram $second_buffer $x $y R0
+}
+
+# -----------------------------------------------------------------------------
+# Rows around the macros
+# -----------------------------------------------------------------------------
+
+# Rows are cut here with the macro halo so that taps and placement see the
+# same free area. tapcell cuts them the same way later.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $build/floorplan.odb

@@ -1,0 +1,73 @@
+# =============================================================================
+# pdn.tcl - power grid of frltx
+# =============================================================================
+
+set stage_input taps
+source [file dirname [info script]]/setup.tcl
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M5 straps run at the normal pitch over the control column and the lane
+# array, and at twice that over the capture-bus band, where the 576 bus wires
+# need the vertical tracks.
+set m5_width   0.12
+set m5_spacing 0.072
+set m5_pair    [expr {2 * $m5_width + $m5_spacing}]
+set m5_offset  0.3
+set band_left  $control_width
+set band_right [expr {$control_width + $band_width}]
+set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $strap_pitch -offset $m5_offset \
+    -number_of_straps [expr {int(($band_left - $m5_offset - $m5_pair) / $strap_pitch) + 1}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $band_strap_pitch -offset [expr {$band_left + $band_strap_pitch / 2}] \
+    -number_of_straps [expr {int(($band_width - $band_strap_pitch / 2 - $m5_pair) / $band_strap_pitch) + 1}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $strap_pitch -offset [expr {$band_right + $m5_offset}] \
+    -number_of_straps [expr {int(($core_width - $band_right - $m5_offset - $m5_pair) / $strap_pitch) + 1}]
+
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+
+add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -pitch $upper_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch -offset 2.0
+
+# The kit's spacing rules on V6 to V8 want wider cut pitches than the default
+# via arrays give.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# -----------------------------------------------------------------------------
+# SRAM grid
+# -----------------------------------------------------------------------------
+
+# The SRAMs bring their supplies out as M4 bars across the macro, joined to
+# the core M5 straps that pass over them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+write_db $build/pdn.odb

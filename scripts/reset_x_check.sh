@@ -1,0 +1,109 @@
+#!/bin/sh
+# =============================================================================
+# reset_x_check.sh - four-state reset simulation of frltx
+# =============================================================================
+
+set -e
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
+work=${WORK_DIR:-$root/build/scan/reset_x}
+simulate=${SIM_RUN:-$root/tools/sim_run.sh}
+stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
+mkdir -p "$work"
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+# The RTL list comes from design.json, and RTL_DIR runs it from a patched
+# copy of rtl/, such as an ECO tree. A netlist given as the argument runs on
+# the kit's cell models instead, with copies renamed for LVT and SLVT.
+netlist=$1
+if [ -n "$netlist" ]; then
+    mode=gate
+    readlink -f "$netlist" > "$work/files.f"
+    mkdir -p "$work/cells"
+    for model in "$stdcell"/asap7sc7p5t_*.v "$stdcell/empty.v"; do
+        echo "$model" >> "$work/files.f"
+        for vt in L SL; do
+            copy=$work/cells/$(basename "$model" .v)_$vt.v
+            sed "s/^\(module [A-Za-z0-9_]*\)_ASAP7_75t_R\b/\1_ASAP7_75t_$vt/" "$model" > "$copy"
+            echo "$copy" >> "$work/files.f"
+        done
+    done
+else
+    mode=rtl
+    python3 -c '
+import json
+import sys
+from pathlib import Path
+
+design = json.loads(Path(sys.argv[1]).read_text())
+for name in design["files"]:
+    print(Path(sys.argv[2]) / Path(name).relative_to("rtl"))
+' "$root/design.json" "$rtl" > "$work/files.f"
+    echo "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$work/files.f"
+fi
+ls "$root"/tb/models/fakeram*.sv >> "$work/files.f"
+echo "$root/tests/reset_x/reset_x_tb.sv" >> "$work/files.f"
+
+# -----------------------------------------------------------------------------
+# Runs at the slowest and fastest phy_clk
+# -----------------------------------------------------------------------------
+
+# A lane gate stays open after reset because CONTROL.four_lanes resets to 1
+# and every lane is active. Every other gate must be closed, and every gate
+# must have passed the clock during the reset.
+failed=0
+for phy_half in 6.667 1.667; do
+    log=$work/reset_x_phy_$phy_half.log
+    if ! "$simulate" reset_x_tb "$work/files.f" $mode "+phy_half=$phy_half" > "$log" 2>&1; then
+        echo "FAIL: phy_clk half period $phy_half ns: the simulation reported errors, see $log"
+        grep -i "error" "$log" | head -20
+        failed=1
+        continue
+    fi
+
+    if ! grep -q "CONTROL OUTPUTS unknown samples 0$" "$log"; then
+        echo "FAIL: phy_clk half period $phy_half ns: a control output is unknown, see $log"
+        failed=1
+    fi
+
+    if ! awk -v half="$phy_half" '
+        $1 == "GATE" {
+            gates++
+            path = $2
+            sub(/^reset_x_tb\.dut\./, "", path)
+            sub(/\.u_reset_x_probe$/, "", path)
+            lane = (path ~ /^\\?u_lane_[0-9]+\.u_clock_gate\./)
+            if ($4 !~ /^[01]$/ || $6 !~ /^[01]$/ || $12 != 0) {
+                printf "FAIL: %s enable %s, latch %s, %d unknown levels\n", path, $4, $6, $12
+                bad++
+            } else if ($8 == 0) {
+                printf "FAIL: %s stayed closed during reset\n", path
+                bad++
+            } else if (lane && ($4 != 1 || $10 == 0)) {
+                printf "FAIL: %s closed on an active lane\n", path
+                bad++
+            } else if (!lane && ($4 != 0 || $6 != 0 || $10 != 0)) {
+                printf "FAIL: %s open after reset (enable %s, %d pulses)\n", path, $4, $10
+                bad++
+            } else if (lane) {
+                printf "open   %s\n", path
+                open_gates++
+            }
+        }
+        END {
+            printf "phy_clk half period %s ns: %d clock gates, %d open, %d failed\n", half, gates, open_gates, bad
+            exit (gates == 0 || bad > 0)
+        }' "$log"; then
+        failed=1
+    fi
+done
+
+if [ $failed -ne 0 ]; then
+    echo "RESET X CHECK FAIL"
+    exit 1
+fi
+echo "RESET X CHECK PASS"
