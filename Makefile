@@ -116,3 +116,5 @@ $(BUILD)/place.png: $(BUILD)/place.def flow/picture.tcl
 $(BUILD)/density.rpt: $(BUILD)/place.def scripts/region_density.py flow/settings.tcl
 	python3 scripts/region_density.py $< > $@
 	cat $@
+
+include checks.mk

@@ -52,9 +52,8 @@ echo "$root/tests/reset_x/reset_x_tb.sv" >> "$work/files.f"
 # Runs at the slowest and fastest phy_clk
 # -----------------------------------------------------------------------------
 
-# A lane gate stays open after reset because CONTROL.four_lanes resets to 1
-# and every lane is active. Every other gate must be closed, and every gate
-# must have passed the clock during the reset.
+# Every gate must have passed the clock during the reset and be closed after
+# it. The lane gates open only while the sequence runs.
 failed=0
 for phy_half in 6.667 1.667; do
     log=$work/reset_x_phy_$phy_half.log
@@ -76,26 +75,19 @@ for phy_half in 6.667 1.667; do
             path = $2
             sub(/^reset_x_tb\.dut\./, "", path)
             sub(/\.u_reset_x_probe$/, "", path)
-            lane = (path ~ /^\\?u_lane_[0-9]+\.u_clock_gate\./)
             if ($4 !~ /^[01]$/ || $6 !~ /^[01]$/ || $12 != 0) {
                 printf "FAIL: %s enable %s, latch %s, %d unknown levels\n", path, $4, $6, $12
                 bad++
             } else if ($8 == 0) {
                 printf "FAIL: %s stayed closed during reset\n", path
                 bad++
-            } else if (lane && ($4 != 1 || $10 == 0)) {
-                printf "FAIL: %s closed on an active lane\n", path
-                bad++
-            } else if (!lane && ($4 != 0 || $6 != 0 || $10 != 0)) {
+            } else if ($4 != 0 || $6 != 0 || $10 != 0) {
                 printf "FAIL: %s open after reset (enable %s, %d pulses)\n", path, $4, $10
                 bad++
-            } else if (lane) {
-                printf "open   %s\n", path
-                open_gates++
             }
         }
         END {
-            printf "phy_clk half period %s ns: %d clock gates, %d open, %d failed\n", half, gates, open_gates, bad
+            printf "phy_clk half period %s ns: %d clock gates, %d failed\n", half, gates, bad
             exit (gates == 0 || bad > 0)
         }' "$log"; then
         failed=1
