@@ -196,7 +196,7 @@ module frltx
     .RULE_COUNT (RULE_COUNT)
   ) u_csr_regs (
     .clk               (core_clk_root),
-    .rst               (csr_core_rst),
+    .rst               (core_rst),
     .scan_en           (scan_en),
     .req_valid         (req_valid),
     .req_write         (req_write),

@@ -67,6 +67,7 @@ module frltx_sequencer
   logic        pipe_run_q;
   logic        hold_q;
   logic        advance;
+  logic [1:0]  tail_slots;
   logic        tail;
   logic        flush;
   logic        swap_now;
@@ -104,10 +105,14 @@ module frltx_sequencer
   assign sb_end           = (slot_block == 2'd3) & char_last_parity;
   assign swap_point       = (slot_block == 2'd3) & char_last_stream;
 
-  // The last advance of the tail slot is the one that leaves position 509.
-  // pipe_run is cleared one cycle ahead of it, because every consumer sees
-  // pipe_run through its own register and hold_req through another.
-  assign tail_end_next = tail & ((slot_char == 9'd508) & advance | char_last_parity & ~advance);
+  // After the last written super-block come two slots without writes: the
+  // read pass sends the last block in the first, and the second lets its
+  // last characters leave the merge stage. The last advance of the second is
+  // the one that leaves position 509. pipe_run is cleared one cycle ahead of
+  // it, because every consumer sees pipe_run through its own register and
+  // hold_req through another.
+  assign tail          = |tail_slots;
+  assign tail_end_next = tail_slots[1] & ((slot_char == 9'd508) & advance | char_last_parity & ~advance);
 
   assign swap_now  = swap_pending & ~seq_frame_busy &
                      ((state == STATE_STOPPED) | (state == STATE_RUNNING) & advance & swap_point & ~tail);
@@ -120,7 +125,7 @@ module frltx_sequencer
       state        <= STATE_STOPPED;
       pipe_run     <= 1'b0;
       running      <= 1'b0;
-      tail         <= 1'b0;
+      tail_slots   <= 2'd0;
       swap_pending <= 1'b0;
       active_table <= 1'b0;
       sb_count     <= '0;
@@ -150,8 +155,12 @@ module frltx_sequencer
         end
 
         default: begin
-          if (advance & sb_end & ~run) begin
-            tail <= 1'b1;
+          if (advance & sb_end & ~run & ~tail) begin
+            tail_slots <= 2'd1;
+          end
+
+          if (advance & char_last_parity & tail_slots[0]) begin
+            tail_slots <= 2'd2;
           end
 
           if (advance & (slot_block == 2'd0) & char_last_parity & ~tail) begin
@@ -159,10 +168,10 @@ module frltx_sequencer
           end
 
           if (stop_now) begin
-            state    <= STATE_STOPPED;
-            pipe_run <= 1'b0;
-            running  <= 1'b0;
-            tail     <= 1'b0;
+            state      <= STATE_STOPPED;
+            pipe_run   <= 1'b0;
+            running    <= 1'b0;
+            tail_slots <= 2'd0;
           end
         end
       endcase
