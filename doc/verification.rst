@@ -1,0 +1,291 @@
+.. ============================================================================
+.. verification.rst - testbench and test plan
+.. ============================================================================
+
+============================
+FRLTX: testbench and runs
+============================
+
+1. Testbench
+============
+
+The top-level testbench ``frltx_tb`` holds the block once, as ``dut``, with
+its default parameters. It drives and observes the ports only. Every check
+compares the ports with a reference that was written from the specification
+and the interface description, not from the RTL. The reference was checked
+word for word against the reference model's scenario before the RTL existed.
+
+The files of the testbench are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/frltx_tb.sv``
+     - clocks, resets, port drivers and monitors, the runs
+   * - ``tb/frltx_tb_ref_pkg.sv``
+     - shadow tables, loader frames, the lane stream of every lane (segments,
+       markers, training, rules, scrambler, parity, 16b/18b, gearbox), fault
+       log records and a two-error RS(255,251) decoder
+   * - ``tb/frltx_tb_board_pkg.sv``
+     - PHY word scoreboard and sink decode check
+   * - ``tb/frltx_tb.f``
+     - file list (RTL, SRAM models, testbench)
+
+A run is chosen with ``+test=NAME``. ``+period_ns=P`` sets the core_clk
+period, ``+seed=N`` changes the stimulus and ``+verbose`` reports every
+super-block of a running swap. A run ends with ``BENCH PASS`` or with
+``BENCH FAIL`` and the number of errors. A watchdog ends a run that hangs
+with ``BENCH FAIL``.
+
+2. Clocks and resets
+====================
+
+Every run toggles every clock at the period given in the following table.
+dma_clk toggles on each core_clk rising edge, so its rising edges are aligned
+with every second rising edge of core_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Clock
+     - Period (ns)
+     - Runs that change it
+   * - core_clk
+     - 0.74075
+     - set by ``+period_ns``
+   * - dma_clk
+     - 1.4815
+     - always twice core_clk
+   * - phy_clk
+     - 3.33334
+     - ``three_lanes`` 13.33334, ``burst`` 3.33334 and 3.5 with a random
+       stretch of each cycle, ``workload`` pauses it while it reads the
+       counters
+   * - bus_clk
+     - 0.83334
+     - none
+   * - reg_clk
+     - 10.0
+     - none
+   * - scan_clk
+     - 5.0
+     - ``scan`` pulses it by hand
+
+Every run starts with all five resets low for 120 ns while every clock runs,
+which is the specification's minimum length. Every later reset pulse is also
+exactly 120 ns long, and no edge of a reset falls on a clock edge. Inputs
+change 0.1 ns after the rising edge of their clock, and outputs are sampled
+at that time.
+
+3. Reference and checks
+=======================
+
+3.1 Lane stream
+---------------
+
+The bench mirrors every table write that the loader accepts and every
+register write that it issues. From these the reference builds each
+super-block of all four lanes when the first PHY word of that super-block
+arrives: the segments of the active sequence table, the marker, the rule
+winner at each position with its kind check and the FEC_CORR limit, the
+scrambler, the parity, the parity-side faults, the 16b/18b code and the 918
+PHY words. It also gives the fault log records and the rule state (armed,
+next occurrence, remaining count) after each super-block.
+
+3.2 PHY scoreboard
+------------------
+
+Every valid PHY word of every active lane is compared with the reference. The
+scoreboard also checks the following rules:
+
+* all active lanes deliver a word in the same phy_clk cycles (R2);
+* the data of a lane is 0 in a cycle without a word, and lane 3 never gives a
+  word while ``CONTROL.four_lanes`` is clear;
+* no word arrives while no sequence runs, and a stopped sequence has sent a
+  whole number of super-blocks, exactly those that the reference built;
+* after a running swap, each super-block is compared with both the old and the
+  new table until the new one is seen, and the swap must be seen within four
+  super-blocks;
+* after ``phy_rst_n`` the stream resumes at a later word of the same stream,
+  at most 16 words on, with no stale or repeated word (R7).
+
+3.3 Sink view
+-------------
+
+Each complete super-block of each lane is also taken apart as a sink would
+take it. The 16b/18b headers must be 01 or 10 and parity must be data. Each of
+the four codewords of every block goes through the two-error decoder (R1). A
+codeword hit by FEC_UNCORR must have syndromes S0 = S1 = S2 = 0 and S3 not 0
+and must fail to decode. A codeword hit by FEC_CORR must be corrected, and any
+other codeword must be clean. The corrected block is descrambled and compared
+with the clean content, where only the positions changed by DATA, MARKER and
+TRAINING rules may differ, by exactly their masks. The numbers of clean,
+corrected and uncorrectable blocks and of wrong data, marker and training
+characters are counted. In ``burst`` every lane must be hit at the same
+positions.
+
+3.4 Register and load ports
+---------------------------
+
+``csr_ack`` may rise only with ``csr_req`` set and may fall only after
+``csr_req`` has been cleared, ``csr_rdata`` must be 0 after a write, and every
+request must be acknowledged within 300 reg_clk cycles. A beat is held stable
+until ``axis_tready`` takes it. From the fourth edge of a clock after a reset
+falls until the third edge after it rises, ``axis_tready``, ``csr_ack`` and
+``phy_tx_valid`` must be 0 where that reset is behind the port. Control
+outputs must never be unknown after the first reset.
+
+3.5 Capture bus
+---------------
+
+Random data enters the capture bus in every bus_clk cycle, and
+``cap_out_data`` and ``cap_out_ecc`` must equal the input of exactly three
+cycles before. From the fourth edge after ``bus_rst_n`` falls they must be 0.
+After the reset they must stay 0 until the delayed input appears, within 12
+cycles, and never show a value from before the reset.
+
+4. Runs
+=======
+
+The runs, what each one drives and checks, and the review findings that each
+one covers are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 36 12
+
+   * - Run
+     - Drives
+     - Checks
+     - Findings
+   * - ``workload``
+     - Four lanes at 12 Gbit/s, a fault in every block of every lane (DATA,
+       FEC_CORR, FEC_UNCORR, burst DATA, MARKER, TRAINING), at least five
+       super-blocks
+     - every PHY word, an applied rule in every lane block, rule state after
+       the stop, counters read while phy_clk is paused, both figures of
+       section 5
+     - R3, R5
+   * - ``model``
+     - The beats and register writes of the reference model's scenario
+     - the first 2000 words of every lane against the model's files, and the
+       bench reference against the same files
+     - R1, S4
+   * - ``decode``
+     - Every rule kind, kinds 0 and 6, a rule whose kind does not fit, a
+       FEC_CORR burst past the two-byte limit, adjacent positions with
+       different rules, period, repeat and first super-block
+     - sink decode of every block, each outcome and each class of wrong
+       character seen at least once, rule state, fault log
+     - R1, R5
+   * - ``burst``
+     - Burst rules of up to 31 positions on all lanes, two sequences with
+       phy_clk at 3.33334 ns and 3.5 ns stretched at random in every cycle
+     - lockstep, identical hit positions on every lane, sink decode
+     - R2
+   * - ``log``
+     - Every rule on every lane in every block, 18 or more super-blocks
+     - full log with 256 records, LOG_STATUS, LOG_DROPPED, records through the
+       window, both log swaps, no lost PHY word
+     - R10
+   * - ``loads``
+     - Loads with 40% tvalid gaps, swap while stopped, pattern, packet and
+       sequence loads during traffic, a sequence frame right after a running
+       swap, a second running swap
+     - swap at once while stopped, no sequence data beat while
+       ``swap_pending``, both swaps in the stream
+     - R11, S4
+   * - ``resets``
+     - ``dma_rst_n`` in a frame, ``reg_rst_n`` in a read, ``bus_rst_n``,
+       ``phy_rst_n`` and ``core_rst_n`` in a frame, each alone in traffic,
+       with a register read, a frame and capture data in the first cycle
+       after each
+     - ports idle in reset, registers kept over ``reg_rst_n``, PHY resume
+       point, discarded frame after ``core_rst_n`` and use of the next header,
+       registers, counters and log cleared by ``core_rst_n``
+     - R7, S2
+   * - ``reset_min``
+     - 120 ns resets swept over each reg_clk cycle of a register write,
+       each phy_clk cycle of running traffic, the first PHY words, each
+       dma_clk cycle of a table frame, and all five resets together
+     - outcome of the interrupted write, PHY resume point, no table word
+       written out of place, a clean sequence afterwards
+     - R7, S1
+   * - ``three_lanes``
+     - Three lanes with phy_clk at 75 MHz
+     - lane 3 silent, LANE_CHARS, fault log without lane 3
+     - R2
+   * - ``capture``
+     - Random capture data and a ``bus_rst_n`` pulse
+     - three-cycle latency, reset behaviour
+     -
+   * - ``registers``
+     - Every register, unmapped addresses, rule words of rules 0, 1, 2, 17,
+       the last two rules and rule 63, a short sequence
+     - reset values, read-only and write-only behaviour, reserved bits, rule
+       state words, STATUS, SUPERBLOCK and counters, counter clear
+     -
+   * - ``scan``
+     - ``test_mode`` with the functional clocks stopped, scan_clk pulses,
+       ``scan_en``
+     - capture bus moved by scan_clk alone, ``bus_rst_n`` held off, scan_out
+       0, normal function after leaving test_mode
+     - R9
+
+``reset_min`` is meant to run also from a random start state, which the
+simulator gives (``+verilator+rand+reset+2`` in Verilator; tools/ names the
+four-state simulator's option).
+
+5. Figures
+==========
+
+``workload`` prints two figures, which sign-off reads as goals. The
+measurement of each is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Measurement
+   * - ``lane_chars_per_kcycle``
+     - The counters are cleared in steady traffic. One super-block later
+       phy_clk is paused, so every lane holds and the counters stand still,
+       and LANE_CHARS_0 to 3 and ACTIVE_CYCLES are read. The figure is the
+       smallest LANE_CHARS times 1000 divided by ACTIVE_CYCLES, rounded.
+   * - ``phy_words_per_kcycle``
+     - Valid words of each lane are counted in consecutive windows of 1000
+       phy_clk cycles, from 200 words after the start until the third
+       super-block. The figure is the smallest count.
+
+6. Running
+==========
+
+The testbench runs in Verilator and in the four-state simulator, from the
+root of the repository, one process per run::
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module frltx_tb -f tb/frltx_tb.f
+   obj_dir/Vfrltx_tb +test=workload +period_ns=0.74075
+
+The four-state simulator's command and the cell model of the clock gate are
+described in tools/. The twelve runs take about 8 seconds together in
+Verilator at its default optimization, and the build about one minute.
+
+7. Limits
+=========
+
+The following behaviour is not checked:
+
+* the word that a lane sends when a table write and a lane read of the same
+  word meet, which the specification leaves free (loads use other words);
+* the scrambler reload when a MARKER rule changes an SRM in a super-block
+  after the first, since every run stays below super-block 8 and the
+  reference reloads by position;
+* the remaining count of a rule with ``period`` 0 and ``repeat`` not 0;
+* scan chains, which exist only in the netlist;
+* a swap command while a sequence frame is in progress, because the frame's
+  data beats wait for the swap while the swap waits for the frame to end.
