@@ -378,10 +378,11 @@ An armed rule has an occurrence in the read-pass super-block whose number
 equals its next occurrence. In that super-block it matches the positions of
 block ``block`` from ``first_char`` to ``first_char + burst - 1`` (up to 509). A
 FEC_UNCORR rule always matches positions 502 to 509 of its block. At the end
-of a super-block with an occurrence, a rule with ``period`` 0 is disarmed, and
-otherwise its next occurrence moves on by ``period`` (modulo 2^16). If
-``repeat`` is not 0 the remaining count decreases, and the rule is disarmed when
-it reaches 0. This happens whether or not a character was changed.
+of a super-block with an occurrence, its next occurrence moves on by
+``period`` (modulo 2^16), and a rule with ``period`` 0 is disarmed. If ``repeat``
+is not 0 the remaining count decreases, also with ``period`` 0, and the rule is
+disarmed when the count goes from 1 to 0. This happens whether or not a
+character was changed.
 
 5.3 Winner and kinds
 --------------------

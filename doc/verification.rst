@@ -285,7 +285,7 @@ The following behaviour is not checked:
 * the scrambler reload when a MARKER rule changes an SRM in a super-block
   after the first, since every run stays below super-block 8 and the
   reference reloads by position;
-* the remaining count of a rule with ``period`` 0 and ``repeat`` not 0;
 * scan chains, which exist only in the netlist;
-* a swap command while a sequence frame is in progress, because the frame's
-  data beats wait for the swap while the swap waits for the frame to end.
+* a swap command while a sequence frame is in progress (the swap waits for
+  the end of a frame whose data has started, and holds a frame whose data has
+  not).

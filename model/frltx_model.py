@@ -414,14 +414,13 @@ class Rule:
         if not self.occurs(superblock):
             return
         config = self.config
-        if config.period == 0:
-            self.armed = False
-            return
-        self.next_sb = (self.next_sb + config.period) & 0xFFFF
+        final = config.period == 0
         if config.repeat != 0:
+            final = final or self.remaining == 1
             self.remaining = (self.remaining - 1) & 0xFFFF
-            if self.remaining == 0:
-                self.armed = False
+        self.next_sb = (self.next_sb + config.period) & 0xFFFF
+        if final:
+            self.armed = False
 
 
 def uncorrectable_delta(value, codeword_mask, parity_index):
