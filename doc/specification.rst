@@ -651,3 +651,64 @@ location after the first global placement. The reset synchronizer flops are
 the only registers left off the chains, and no chain ends on the first stage
 of a synchronizer. Until the chains are stitched, ``scan_out`` is tied low.
 Clock gates take ``scan_en`` as their test enable.
+
+13. Sizes and margins
+=====================
+
+13.1 Rule count and outline
+---------------------------
+
+The rule bank costs about 860 synthesized cells a rule, and the rest of the
+block about 40,190 cells. Taps add 3.5% of the synthesized cells on this
+floorplan, and the plan counts about 3,000 tree and repair cells and 6,000
+hold cells. The placed instance count is therefore about
+1.035 (40,190 + 860 ``RULE_COUNT``) + 9,000, which comes nearest 80,000 at
+``RULE_COUNT`` = 33. At that size synthesis gives 68,583 cells with 15,511
+registers.
+
+The outline is sized for a starting utilization of 62%: the synthesized cells
+after the scan swap, the taps and the 20 SRAMs (9,340 um2) over the core
+area. At 33 rules this gives a core of 227.2 x 140.4 um in a die of
+231.6 x 144.7 um (1.6:1). The outline is fixed again at RTL freeze.
+
+13.2 Regions
+------------
+
+The region widths follow the unit areas. The placed design at 33 rules fills
+the regions as the following table shows, before clock tree, repair and hold
+cells. Every region must stay under 65%.
+
+==================  ==========  =========
+Region              Width (um)  Density
+==================  ==========  =========
+Control column      31.0        57%
+Capture band        35.0        17%
+Lane array          139.2       61%
+PHY strip           22.0        63%
+==================  ==========  =========
+
+The capture band holds only the three ranks of 576 registers and the bus_clk
+spine. Its vertical tracks on M3, M5 and M7 carry the 576 bus wires, which
+leaves the lane array's tracks to the rule bank's broadcast and merge.
+
+13.3 Rule compare timing
+------------------------
+
+A core_clk path has 740.7 ps, less 22.2 ps of setup uncertainty, about
+60 ps of skew and 5% derate on data and clock, which leaves about 620 ps of
+logic and wire. The rule path is split over two cycles so that each half fits
+with margin. The first registers each rule's match: a 16-bit comparison of the
+next super-block number, a 9-bit window comparison and the lane mask, about
+350 ps. The second selects the winner: a four-level priority tree over twelve
+rules, a two-level tree over the groups and the wire to the lane, about
+450 ps. The merge in the lane is then a 16-bit XOR after a kind decode.
+
+13.4 Lane hold
+--------------
+
+A PHY FIFO of 16 words flags almost-full at 12. The flag is a register, and
+each consumer registers the OR of the flags again, so two more words can be
+written before the lanes stop. Each lane writes at most 0.45 words a core
+cycle, so the FIFO never holds more than 14 words and never overflows. The
+read side takes one word in 4.5 core cycles at 300 MHz, so 12 words cover
+54 core cycles, far more than the few cycles that the lanes need to restart.
