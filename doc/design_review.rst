@@ -135,4 +135,6 @@ run that covers it. Bench runs are named by their plusargs.
      - minor
      - Capture defined with one functional domain pulsed at a time and clocks
        stopped while ``test_mode`` or ``scan_en`` change.
-     - integration notes; capture simulation per domain on the netlist (open)
+     - integration notes; ``make scan-capture`` loads, captures and unloads
+       each domain on the routed netlist, and every flop of the other domains
+       holds its loaded value

@@ -68,7 +68,23 @@ runs as follows:
    domains' flops hold, so a path from another domain launches nothing.
 4. Stop the clock, set ``test_mode`` and ``scan_en``, and shift the response out.
 
-The synchronized resets are held inactive while ``test_mode`` is set.
+The synchronized resets are held inactive while ``test_mode`` is set. Some
+captured flops depend on another domain or on an SRAM and must be masked by
+the tester. The capture simulation on the routed netlist counts them as
+given in the following table.
+
+==========  =======  ======================  ===================
+Domain      Flops    Fed by another domain   Fed by SRAM data
+==========  =======  ======================  ===================
+core, dma   13,431   68                      1,072
+bus         1,730    0                       0
+phy         248      181                     0
+reg         85       33                      0
+==========  =======  ======================  ===================
+
+The flops fed by another domain are the synchronizer first stages, the
+register-port request fields on the core side and read data on the reg side,
+and the PHY output data registers.
 
 6. Hand-off views
 =================
