@@ -166,7 +166,8 @@ swap command while stopped                      Takes effect at once, or at the 
                                                 progress; ``swap_pending`` clears.
 fault-log swap and a register read of the       Cannot meet, because register requests are served one at a time.
 log window                                      A read after the swap reads the new read-side log.
-fault-log swap and a record being written       The record goes to the log that fills after the swap.
+fault-log swap and a record being posted        A record posted before the swap cycle goes to the log that was
+                                                filling; a record posted in the swap cycle goes to the new one.
 register write and a running rule               The new value applies from the next position compared. Writing
                                                 word 0 arms the rule afresh. To change a rule consistently,
                                                 disable it (word 0), write words 1 to 3, then enable it.

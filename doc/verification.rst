@@ -139,7 +139,26 @@ falls until the third edge after it rises, ``axis_tready``, ``csr_ack`` and
 ``phy_tx_valid`` must be 0 where that reset is behind the port. Control
 outputs must never be unknown after the first reset.
 
-3.5 Capture bus
+Every output is driven by a register on the rising edge of its clock, so in
+functional mode no output may change at a falling edge. A request that is
+still held when ``core_rst_n`` ends must be acknowledged again.
+
+3.5 Fault log
+-------------
+
+The fault log is checked while the sequence is stopped. The bench swaps the
+logs, checks STATUS, LOG_STATUS and LOG_DROPPED, and compares the records of
+the new read side, read through the window, with the records that the
+reference gave since the previous swap. A full log is read at every third
+record. Both words of the record after the last one must read 0.
+
+A swap during traffic cannot be placed against the block ends in the core,
+so the reference does not follow it. Instead, the records of both logs
+together must equal the records of the reference in order, and the two
+parts must meet between two blocks, because the records of a block are
+posted in one cycle.
+
+3.6 Capture bus
 ---------------
 
 Random data enters the capture bus in every bus_clk cycle, and
@@ -178,9 +197,12 @@ one covers are given in the following table.
    * - ``decode``
      - Every rule kind, kinds 0 and 6, a rule whose kind does not fit, a
        FEC_CORR burst past the two-byte limit, adjacent positions with
-       different rules, period, repeat and first super-block
+       different rules, period, repeat and first super-block, six one-pair
+       segments back to back before the return to entry 0, a fault-log swap
+       in traffic
      - sink decode of every block, each outcome and each class of wrong
-       character seen at least once, rule state, fault log
+       character seen at least once, rule state, fault log records parted
+       between the two logs at a block boundary
      - R1, R5
    * - ``burst``
      - Burst rules of up to 31 positions on all lanes, two sequences with
@@ -188,9 +210,11 @@ one covers are given in the following table.
      - lockstep, identical hit positions on every lane, sink decode
      - R2
    * - ``log``
-     - Every rule on every lane in every block, 18 or more super-blocks
+     - Every rule on every lane in every block, with its own burst, mask and
+       repeat count, half of the rules in every second super-block and every
+       fifth one disarmed after three occurrences, 18 or more super-blocks
      - full log with 256 records, LOG_STATUS, LOG_DROPPED, records through the
-       window, both log swaps, no lost PHY word
+       window, both log swaps, rule state after the stop, no lost PHY word
      - R10
    * - ``loads``
      - Loads with 40% tvalid gaps, swap while stopped, pattern, packet and
@@ -211,23 +235,30 @@ one covers are given in the following table.
    * - ``reset_min``
      - 120 ns resets swept over each reg_clk cycle of a register write,
        each phy_clk cycle of running traffic, the first PHY words, each
-       dma_clk cycle of a table frame, and all five resets together
-     - outcome of the interrupted write, PHY resume point, no table word
-       written out of place, a clean sequence afterwards
+       dma_clk cycle of a table frame, and all five resets together, and
+       ``core_rst_n`` during a read whose request is held on
+     - outcome of the interrupted write, second acknowledge of the held
+       read, PHY resume point, no table word written out of place, a clean
+       sequence afterwards
      - R7, S1
    * - ``three_lanes``
-     - Three lanes with phy_clk at 75 MHz
-     - lane 3 silent, LANE_CHARS, fault log without lane 3
+     - Three lanes with phy_clk at 75 MHz, a fault-log swap before the start
+     - lane 3 silent, LANE_CHARS, fault log without lane 3, written to and
+       read from the second log SRAM
      - R2
    * - ``capture``
      - Random capture data and a ``bus_rst_n`` pulse
      - three-cycle latency, reset behaviour
      -
    * - ``registers``
-     - Every register, unmapped addresses, rule words of rules 0, 1, 2, 17,
-       the last two rules and rule 63, a short sequence
-     - reset values, read-only and write-only behaviour, reserved bits, rule
-       state words, STATUS, SUPERBLOCK and counters, counter clear
+     - Every register, unmapped addresses, every rule armed and then disarmed
+       with a random word and its complement, words 1 to 3 rewritten after
+       each, words 4 to 7 of rules 0, 1, 2, 17, the last two rules and rule
+       63, a short sequence
+     - reset values of every rule, every rule bit at both values, rule state
+       kept over writes of words 1 to 3, every rule cleared by ``core_rst_n``,
+       read-only and write-only behaviour, reserved bits, STATUS, SUPERBLOCK
+       and counters, counter clear
      -
    * - ``scan``
      - ``test_mode`` with the functional clocks stopped, scan_clk pulses,
@@ -272,11 +303,14 @@ root of the repository, one process per run::
    obj_dir/Vfrltx_tb +test=workload +period_ns=0.74075
 
 The four-state simulator's command and the cell model of the clock gate are
-described in tools/. The twelve runs take about 8 seconds together in
+described in tools/. The twelve runs take about 10 seconds together in
 Verilator at its default optimization, and the build about one minute.
 
 7. Limits
 =========
+
+7.1 Behaviour not checked
+-------------------------
 
 The following behaviour is not checked:
 
@@ -289,3 +323,76 @@ The following behaviour is not checked:
 * a swap command while a sequence frame is in progress (the swap waits for
   the end of a frame whose data has started, and holds a frame whose data has
   not).
+
+7.2 Surviving mutants
+---------------------
+
+With the default draw of sign-off, the runs catch 28 of 30 mutants over all
+modules and 17 of 20 in control logic. The survivors are listed in the
+following table. None of them can change an output under any sequence of
+port inputs that the interface description allows, but each is too deep in
+the design for the equivalence proof to finish.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason it cannot be caught
+   * - ``position_valid`` of rule group 0 stuck at 1 (frltx_rule_bank.sv)
+     - The register is read only while the lanes are held, and it differs
+       only in the first slot after a start, before the slot counter is
+       valid. A compare may then match, but that slot carries no character
+       into stage C, so nothing is merged or logged, and no occurrence ends
+       because ``position_last`` stays 0.
+   * - Seed of lane 1 with bit 9 inverted in the key at a reload
+       (frltx_scrambler.sv)
+     - The key is only taken at a reload on the marker position, which
+       always holds a control character and is sent unscrambled. The state
+       after the reload comes from the unchanged SEED_NEXT.
+   * - ``run`` stuck at 1 in the return from STATE_STARTING to
+       STATE_STOPPED (frltx_sequencer.sv)
+     - The sequencer leaves STATE_STARTING four core cycles after the
+       start. Clearing ``CONTROL.run`` takes a second register write, which
+       reaches the core a full handshake, several reg_clk cycles, later.
+   * - ``write_now`` inverted as the load enable of ``buf_wr_addr`` in lane
+       assembler 2 (frltx_lane_assembler.sv)
+     - Before a write cycle, stage S2 holds either the same odd position or
+       the even position before it, so the register loaded one cycle earlier
+       already holds the same word address when ``buf_wr_en`` is set.
+   * - ``in_valid`` stuck at 1 in the gearbox output of lane 3
+       (frltx_gearbox.sv)
+     - Within a super-block the gearbox receives a code in every cycle in
+       which it moves, and its fill level is 0 at every super-block boundary
+       and after every reset, so a cycle without a code never finds 22 or
+       more bits waiting.
+
+A second draw (``--seed 2``) gives 30 of 30 and 16 of 20. Two of its
+survivors hold a lane clock gate open, which costs only power. The other two
+can change an output, but no run sets up the case. One changes the log of a
+record that is still queued when a fault-log swap arrives, in the three
+cycles after a block end. The other disarms rule 15 in the compare for the
+first position after one of its occurrences, which shows only if that rule
+also matches position 0 of block 0 in the next super-block.
+
+7.3 Code not reached
+--------------------
+
+All runs together reach 99% of the RTL lines and branches. The two branches
+that no run reaches are given in the following table. Neither can be reached
+from the ports, so sign-off lists them as exclusions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Branch
+     - Reason
+   * - frltx_sequencer.sv, ``if (!run)`` in STATE_STARTING
+     - The same case as the third surviving mutant above.
+   * - frltx_sequencer.sv, ``else if (segment_step & segment_done)`` that
+       clears ``segment_valid``
+     - A segment ends with no entry waiting only if the prefetch falls
+       behind. It fetches one entry every two cycles, and the shortest
+       segment (one pair) takes two positions, so at least one entry is
+       always waiting. ``decode`` sends six one-pair segments back to back.
