@@ -90,7 +90,12 @@ read_rtl -top frltx -parameter RULE_COUNT=$rule_count -ignore_assertions {*}$sou
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+if {[info exists ::env(SYNTH_STAGES)]} {
+    synthesize -stages $::env(SYNTH_STAGES)
+} else {
+    synthesize
+}
 
 report_results
 report_cell_usage       > $report_dir/synth_cells.rpt

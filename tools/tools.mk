@@ -15,3 +15,10 @@ SYNTH_COMMAND = gatesyn $(SYNTH_SCRIPT)
 
 # Runs one script of flow/ in OpenROAD's Tcl and exits
 PNR_COMMAND   = laypnr -exit
+
+# The tree builder trades skew for slack unless a limit is given. 40 ps
+# leaves 20 ps of the 60 ps limit for routing and extraction.
+export CTS_ARGS = -max_skew 40
+
+# Repair, reroute and extraction in rounds after detailed routing
+export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
