@@ -14,6 +14,7 @@ BUILD        ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_SDC    ?= constraints/frltx_func.sdc
 FLOW_SDC     ?= constraints/frltx_flow.sdc
+PYTHON_EXE   ?= python3
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL)),)
@@ -27,13 +28,20 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place picture density check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts route final gds flow picture density checks \
+        check-floorplan check-clocks check-hold check-vt check-utilization clean-flow FORCE
 
 synth:     $(BUILD)/synth.v $(BUILD)/synth_units.rpt
 floorplan: $(BUILD)/scan.odb
 place:     $(BUILD)/place.def
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+final:     $(BUILD)/final.def
+gds:       $(BUILD)/final.gds
+flow:      gds checks
 picture:   $(BUILD)/place.png
 density:   $(BUILD)/density.rpt
+checks:    check-clocks check-hold check-vt check-utilization
 
 check-floorplan: $(BUILD)/place.def
 	python3 scripts/floorplan_check.py $(BUILD)/place.def
@@ -53,6 +61,7 @@ $(BUILD)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 STAMP_synth      := RULE_COUNT=$(RULE_COUNT)
+STAMP_tree       := CTS_ARGS=$(CTS_ARGS)
 INPUTS_synth      = $(RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 INPUTS_floorplan  = $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_taps       = $(BUILD)/floorplan.odb flow/taps.tcl $(FLOW_COMMON)
@@ -60,6 +69,13 @@ INPUTS_pdn        = $(BUILD)/taps.odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_pins       = $(BUILD)/pdn.odb flow/pins.tcl $(FLOW_COMMON)
 INPUTS_scan       = $(BUILD)/pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_place      = $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON)
+INPUTS_stitch     = $(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+INPUTS_detail     = $(BUILD)/stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+INPUTS_tree       = $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
+INPUTS_cts        = $(BUILD)/clock_tree.odb flow/cts_repair.tcl $(FLOW_COMMON)
+INPUTS_route      = $(BUILD)/cts.odb flow/route.tcl $(POST_DETAIL_ROUTE_TCL) $(FLOW_COMMON)
+INPUTS_final      = $(BUILD)/route.odb flow/final.tcl $(FLOW_COMMON)
+INPUTS_gds        = $(BUILD)/final.def flow/stream.py
 
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v
 $(BUILD)/taps.sum:      $(BUILD)/floorplan.odb
@@ -67,6 +83,13 @@ $(BUILD)/pdn.sum:       $(BUILD)/taps.odb
 $(BUILD)/pins.sum:      $(BUILD)/pdn.odb
 $(BUILD)/scan.sum:      $(BUILD)/pins.odb
 $(BUILD)/place.sum:     $(BUILD)/scan.odb
+$(BUILD)/stitch.sum:    $(BUILD)/global_place.odb
+$(BUILD)/detail.sum:    $(BUILD)/stitch.odb
+$(BUILD)/tree.sum:      $(BUILD)/place.def
+$(BUILD)/cts.sum:       $(BUILD)/clock_tree.odb
+$(BUILD)/route.sum:     $(BUILD)/cts.odb
+$(BUILD)/final.sum:     $(BUILD)/route.odb
+$(BUILD)/gds.sum:       $(BUILD)/final.def
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -102,8 +125,36 @@ $(BUILD)/pins.odb: $(BUILD)/pins.sum
 $(BUILD)/scan.odb: $(BUILD)/scan.sum
 	$(call run_stage,scan_swap,scan)
 
-$(BUILD)/place.def: $(BUILD)/place.sum
+$(BUILD)/global_place.odb: $(BUILD)/place.sum
 	$(call run_stage,place,place)
+
+$(BUILD)/stitch.odb: $(BUILD)/stitch.sum
+	$(call run_stage,scan_stitch,stitch)
+
+$(BUILD)/place.def: $(BUILD)/detail.sum
+	$(call run_stage,detail_place,detail_place)
+
+# -----------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# -----------------------------------------------------------------------------
+
+$(BUILD)/clock_tree.odb: $(BUILD)/tree.sum
+	$(call run_stage,cts,cts)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_stage,cts_repair,cts_repair)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call run_stage,route,route)
+
+$(BUILD)/final.def: $(BUILD)/final.sum
+	$(call run_stage,final,final)
+
+# The kit's cell layouts are merged by KLayout. The SRAMs have LEF views only
+# and stay empty cells, which sign-off takes as black boxes.
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	$(PYTHON_EXE) flow/stream.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -118,3 +169,21 @@ $(BUILD)/density.rpt: $(BUILD)/place.def scripts/region_density.py flow/settings
 	cat $@
 
 include checks.mk
+
+# Each corner in its own session, so no corner's timing mixes with another's
+check-clocks: $(BUILD)/final.def scripts/clock_report.tcl
+	@for corner in SS TT FF; do \
+	    CORNER=$$corner LAYOUT_DEF=$(BUILD)/final.def openroad -no_init -exit scripts/clock_report.tcl \
+	        > $(BUILD)/clocks_$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(corner|SS|TT|FF|clock trees)' $(BUILD)/clocks_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-hold: $(BUILD)/final.def scripts/hold_cells.py
+	python3 scripts/hold_cells.py $(BUILD)/final.def
+
+check-vt: $(BUILD)/final.def scripts/vt_share.py
+	python3 scripts/vt_share.py $(BUILD)/final.def
+
+check-utilization: $(BUILD)/final.def scripts/utilization.py
+	python3 scripts/utilization.py $(BUILD)/final.def

@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG := signoff/frltx.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci bench model-test sram-model-check reset-x early negative-checks
+.PHONY: ci bench function model-test sram-model-check reset-x early negative-checks \
+        scan-flush scan-capture
 
 # -----------------------------------------------------------------------------
 # Function
@@ -13,6 +14,11 @@ SIGNOFF_OUT    := build/signoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# The bench with coverage and mutants, as CI runs it
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/function
 
 model-test:
 	python3 -m pytest -q model
@@ -36,12 +42,41 @@ negative-checks: $(BUILD)/place.def
 	    --settings tests/cases/floorplan_check/wide_layers.tcl > build/checks/floorplan_bad.log 2>&1
 
 # -----------------------------------------------------------------------------
+# Scan on the final netlist
+# -----------------------------------------------------------------------------
+
+scan-flush: $(BUILD)/final.def
+	THREADS=4 python3 scripts/scan_flush.py $(BUILD)/final.v $(BUILD)/chains.txt
+
+scan-capture: $(BUILD)/final.def
+	THREADS=4 python3 scripts/scan_capture.py $(BUILD)/final.v $(BUILD)/chains.txt --work build/capture
+
+# -----------------------------------------------------------------------------
+# Equivalence of the flow's netlists with the RTL
+# -----------------------------------------------------------------------------
+
+EQUIV_LAYOUT ?= $(BUILD)/final.odb
+
+.PHONY: equiv equiv-reference equiv-negative
+
+equiv: equiv-reference $(BUILD)/final.def
+	tools/equiv.sh check synth $(BUILD)/synth.v
+	tools/equiv.sh check layout $(EQUIV_LAYOUT)
+
+equiv-reference: $(BUILD)/synth.v
+	tools/equiv.sh reference $(BUILD)/synth.v
+
+# A netlist with one gate changed must be found different
+equiv-negative: equiv-reference
+	tools/equiv.sh negative $(BUILD)/synth.v
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 ci:
 	mkdir -p build/checks
-	$(MAKE) bench
+	$(MAKE) function
 	$(MAKE) model-test
 	$(MAKE) sram-model-check
 	$(MAKE) reset-x

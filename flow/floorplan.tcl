@@ -88,12 +88,15 @@ proc place_sram {wrapper x y orientation} {
 
 # Control column: the sequence tables stack in the south-west corner and the
 # fault logs in the north-west corner, all against the west edge with their
-# pins toward the control logic.
+# pins toward the control logic. The SRAMs of a stack stand sram_stack_gap
+# apart, because the bottom pin of the upper one lies 48 nm above its edge
+# and its wire broke M4 spacing to the lower one's obstruction.
 place_sram u_sequence_table_0 $core_left $core_bottom MY
-place_sram u_sequence_table_1 $core_left [expr {$core_bottom + [sram_height u_sequence_table_0]}] MY
+place_sram u_sequence_table_1 $core_left \
+    [expr {$core_bottom + [sram_height u_sequence_table_0] + $sram_stack_gap}] MY
 place_sram u_fault_log_0 $core_left [expr {$core_top - [sram_height u_fault_log_0]}] MY
 place_sram u_fault_log_1 $core_left \
-    [expr {$core_top - [sram_height u_fault_log_0] - [sram_height u_fault_log_1]}] MY
+    [expr {$core_top - [sram_height u_fault_log_0] - [sram_height u_fault_log_1] - $sram_stack_gap}] MY
 
 # Lane array: lanes 0 and 1 along the south edge, 2 and 3 above them along the
 # north edge. Each lane is two facing pairs (pattern and packet table, then

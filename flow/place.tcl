@@ -1,5 +1,5 @@
 # =============================================================================
-# place.tcl - fences, global and detailed placement of frltx
+# place.tcl - fences and global placement of frltx
 # =============================================================================
 
 set stage_input scan
@@ -109,27 +109,3 @@ make_fence capture_spine  [list [list $band_left $south_top $band_right $middle_
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 write_db $build/global_place.odb
-
-# -----------------------------------------------------------------------------
-# Electrical repair and detailed placement
-# -----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-repair_design
-
-detailed_placement
-improve_placement
-check_placement -verbose
-
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_checks -path_delay max -group_path_count 5 -format end
-
-write_db  $build/place.odb
-write_def $build/place.def

@@ -22,10 +22,6 @@ set chain_groups {
     {15 15 {reg_clk}}
 }
 
-# Height of one serpentine band in um. Eight rows gave the least scan wire
-# at full size, against four to twenty-four rows.
-set band_height 2.16
-
 # -----------------------------------------------------------------------------
 # Clock domain of every sequential cell
 # -----------------------------------------------------------------------------
@@ -145,35 +141,69 @@ proc is_crossing_receiver {inst roots} {
 # Chain order
 # -----------------------------------------------------------------------------
 
-# Flops run west to east in even bands and east to west in odd ones, and the
-# ordered list of a group is cut into chains whose lengths differ by at most
-# one. A chain is reversed where that brings its ends nearer its ports.
-set band_dbu [ord::microns_to_dbu $band_height]
-set chains   [dict create]
+# Each chain takes one horizontal strip of its group, the strips equal in
+# flop count. It runs east along the lower half of the strip and back west
+# along the upper half, so that both ends lie near the scan ports on the west
+# edge. In a group of two roots the first root's flops of the strip lead,
+# north to south down the control column, so that a chain passes between the
+# two trees once and next to where the second part starts.
+# Within a half the flops run in columns of column_width, up and down in
+# turn, which keeps the hops short in tall strips such as the capture ranks.
+set column_width [ord::microns_to_dbu 2.0]
+
+proc column_order {items direction} {
+    set keyed {}
+    foreach item $items {
+        set column [expr {$direction * ([lindex $item 0] / $::column_width)}]
+        set y      [lindex $item 1]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $item]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc strip_order {items} {
+    set count [llength $items]
+    set items [lsort -integer -index 1 $items]
+    return [concat [column_order [lrange $items 0 [expr {$count / 2 - 1}]] 1] \
+                   [column_order [lrange $items [expr {$count / 2}] end] -1]]
+}
+
+set chains [dict create]
 foreach group $chain_groups {
     lassign $group first last roots
-    set ordered {}
+    set keyed {}
     foreach root $roots {
-        set keyed {}
+        set rank [lsearch $roots $root]
         foreach inst [dict get $flops_of $root] {
-            set box  [$inst getBBox]
-            set x    [expr {([$box xMin] + [$box xMax]) / 2}]
-            set band [expr {(([$box yMin] + [$box yMax]) / 2) / $band_dbu}]
-            lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
-        }
-        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-            lappend ordered [lindex $item 2]
+            set box [$inst getBBox]
+            lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                [expr {([$box yMin] + [$box yMax]) / 2}] $rank $inst]
         }
     }
+    set keyed [lsort -integer -index 1 $keyed]
 
     set count [expr {$last - $first + 1}]
-    set size  [expr {[llength $ordered] / $count}]
-    set extra [expr {[llength $ordered] % $count}]
+    set size  [expr {[llength $keyed] / $count}]
+    set extra [expr {[llength $keyed] % $count}]
     set start 0
     for {set chain $first} {$chain <= $last} {incr chain} {
         set length [expr {$size + ($chain - $first < $extra ? 1 : 0)}]
-        set flops  [lrange $ordered $start [expr {$start + $length - 1}]]
+        set strip  [lrange $keyed $start [expr {$start + $length - 1}]]
         incr start $length
+
+        set leading  {}
+        set trailing {}
+        foreach item $strip {
+            if {[llength $roots] > 1 && [lindex $item 2] == 0} {
+                lappend leading $item
+            } else {
+                lappend trailing $item
+            }
+        }
+        set flops {}
+        foreach item [concat [lsort -integer -decreasing -index 1 $leading] [strip_order $trailing]] {
+            lappend flops [lindex $item 3]
+        }
 
         lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] in_found in_x in_y
         lassign [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] out_found out_x out_y
@@ -244,6 +274,7 @@ proc remove_unloaded {inst} {
 # -----------------------------------------------------------------------------
 
 set scan_en_net   [[$block findBTerm scan_en] getNet]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 set latch_master  [$db findMaster DLLx1_ASAP7_75t_R]
 set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
 
@@ -342,12 +373,14 @@ foreach chain [lsort -integer [dict keys $chains]] {
     foreach driver $drivers {
         remove_unloaded $driver
     }
-    # scan_out is the last bit ANDed with scan_en, so that it stays 0 in
+    # scan_out is the last bit ANDed with test_mode, so that it stays 0 in
     # functional mode as in the RTL and never shows a flop without reset.
+    # scan_en would serve as well but makes a path from port to port, which
+    # the layout constraints time since they leave scan_en free.
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     place_beside $gate $previous
     [$gate findITerm A] connect $link
-    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm B] connect $test_mode_net
     [$gate findITerm Y] connect $out_net
 
     puts [format "%-6d %-6d %-8d %-10.0f %s" $chain [llength $flops] $lockups \

@@ -34,6 +34,10 @@ set rank_height         16.2
 set macro_halo          1.0
 set channel_width       11.28
 
+# Eight rows, a whole number of M4 pitches, so the upper SRAM of a stack
+# stays on the track grid
+set sram_stack_gap      2.16
+
 # -----------------------------------------------------------------------------
 # Taps
 # -----------------------------------------------------------------------------
@@ -69,3 +73,35 @@ set upper_strap_width   1.6
 
 set place_density       0.62
 set place_seed          1
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, whose resistance is about a third of the
+# platform's default clock wire, because the trunks route on M5 to M7.
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_port_buffer   BUFx12f_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# dma_clk and early SRAM clocks are padded one buffer at a time, to within
+# half a buffer of their target latency
+set clock_pad_cell      BUFx4_ASAP7_75t_R
+set clock_pad_balance   16
+set clock_pad_limit     8
+
+# -----------------------------------------------------------------------------
+# Timing repair, times in ps
+# -----------------------------------------------------------------------------
+
+set setup_margin        5
+set hold_margin         10
+set slew_margin         10
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

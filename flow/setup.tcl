@@ -47,8 +47,18 @@ if {[info exists stage_input]} {
     link_design frltx
 }
 
-read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+
+# Once the clock trees stand, the port budgets count from the mean clock
+# arrival at the registers, so the tree's wires are estimated before the
+# constraints are read.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
+if {![info exists constraints_after_extraction]} {
+    read_sdc $::env(FLOW_SDC)
+}
 
 # Cells with no scan twin and the fractional drives that the platform keeps
 # out for routability

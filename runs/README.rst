@@ -15,7 +15,19 @@ Run         Commit   Stage        WNS        TNS     Hold   Overflow  DRC    Are
 ==========  =======  ===========  =========  ======  =====  ========  =====  ========  ==========================
 place-r48   2e9a4ac  placement    -24.0      -106    -      -        -      13,546    trial_synthesis.rst
 place-r33   ba256ee  placement    +26.1      0       -      -        -      11,086    trial_synthesis.rst
+route-1     -        GDS          -17.5      -81.5   -26.4  0         2      11,850    routing.rst
+route-2     -        GDS          -30.4      -199    -46.3  0         0      -         clock_trees.rst
+route-3     -        GDS          -12.2      -22.9   +9.6   0         0      11,850    clock_trees.rst
+route-4     -        GDS          -24.5      -51.9   +9.6   0         0      11,870    routing.rst
+route-5     -        GDS          +8.4       0       +9.5   0         0      11,731    routing.rst
+route-6     -        GDS          -21.6      -46.4   +10.0  0         0      11,870    routing.rst
+route-7     -        GDS          -5.8       -5.8    +8.7   0         0      11,928    routing.rst
 ==========  =======  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 Placement slack is taken with ideal clocks. Hold is not judged before the
-clock tree.
+clock tree. The route runs were made on a working tree between commits, at
+RULE_COUNT 33, and their slack is the router's own reading on extracted
+wires after fill. Run route-2 placed the root muxes wrongly and was stopped
+before its area was read. Sign-off read route-5 and route-7 as met in both
+modes at every corner (route-7: setup +45.2 at SS, hold +15.6 at FF). The
+scan chain order of every route run is described in scan_stitch.rst.

@@ -1,0 +1,272 @@
+# =============================================================================
+# cts.tcl - clock trees of frltx
+# =============================================================================
+
+set stage_input place
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $clock_routing_layer-$max_routing_layer
+
+proc um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+# -----------------------------------------------------------------------------
+# Root muxes
+# -----------------------------------------------------------------------------
+
+# Each clock port drives the root mux of its tree, which is moved beside
+# the pin. core_clk and dma_clk enter at the middle of the north edge, so
+# that both trees start level and the core tree reaches both ends of the
+# block. bus_clk enters at the foot of the band and its tree runs up it.
+proc root_mux {port} {
+    set loads {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        lappend loads [$iterm getInst]
+    }
+    set loads [lsort -unique $loads]
+    if {[llength $loads] != 1} {
+        error "$port drives [llength $loads] cells, expected its root mux alone"
+    }
+    return [lindex $loads 0]
+}
+
+# Place beside a pin in um, a step into the core from the nearest edge
+proc beside_pin {port} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set die   [$block getDieArea]
+    lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+    set step [ord::microns_to_dbu 2.0]
+    set gaps [list \
+        north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+        west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    switch $edge {
+        north { set y [expr {[$core yMax] - $step}] }
+        south { set y [expr {[$core yMin] + $step}] }
+        west  { set x [expr {[$core xMin] + $step}] }
+        east  { set x [expr {[$core xMax] - $step}] }
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set root_places {}
+foreach port {core_clk dma_clk reg_clk bus_clk phy_clk} {
+    lappend root_places $port {*}[beside_pin $port]
+}
+
+foreach {port x y} $root_places {
+    set mux [root_mux $port]
+    $mux setLocation [um $x] [um $y]
+    $mux setPlacementStatus PLACED
+    set root_mux($port) $mux
+    puts [format "Root mux of %-8s %-10s at %6.1f %6.1f um" $port [$mux getName] $x $y]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers that they talk to. Their clock pins are taken off
+# here and clocked from the register leaves of the core_clk tree once it
+# stands.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm clk] disconnect
+        lappend srams $inst
+    }
+}
+puts "SRAM clock pins taken off the tree: [llength $srams]"
+
+# -----------------------------------------------------------------------------
+# Clock tree synthesis
+# -----------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
+
+# -----------------------------------------------------------------------------
+# Port to root mux
+# -----------------------------------------------------------------------------
+
+# The tree builder gives every clock its own root and leaf buffer, also
+# where the port drives one mux two microns away. Those buffers are replaced
+# by one strong buffer at the pin, which takes about 30 ps out of every
+# functional tree. scan_clk keeps its tree to the five muxes.
+foreach port {core_clk dma_clk phy_clk bus_clk reg_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set buffers  {}
+    set pending  [list $port_net]
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            if {$inst eq $root_mux($port)} {
+                $iterm disconnect
+                $iterm connect $port_net
+            } elseif {[[$inst getMaster] findMTerm Y] ne "NULL" && [[$inst getMaster] findMTerm A] ne "NULL"} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    foreach inst $buffers {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+    set buffer [insert_buffer -net [$port_net getName] -buffer_cell $clock_port_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered]
+    set_dont_touch $buffer
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    puts "Buffers between $port and its mux: [llength $buffers] removed, one put at the pin"
+}
+
+# -----------------------------------------------------------------------------
+# SRAMs on the register tree
+# -----------------------------------------------------------------------------
+
+# A leaf buffer of the ungated core_clk tree drives register clock pins and
+# nothing else. Each SRAM gets a copy of the leaf buffer nearest its clock
+# pin, fed from the same net, so that it is clocked at the latency of those
+# registers without loading their leaf with its 25 fF.
+set leaf_buffers {}
+set pending      [list [[$root_mux(core_clk) findITerm Y] getNet]]
+while {[llength $pending] > 0} {
+    set net     [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set driver    {}
+    set registers 0
+    set others    0
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $inst
+        } elseif {[$master isSequential]} {
+            incr registers
+        } else {
+            incr others
+            if {[$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {$registers > 0 && $others == 0 && $driver ne "" && [[$driver getMaster] findMTerm A] ne "NULL"} {
+        lappend leaf_buffers $driver
+    }
+}
+puts "Register leaf buffers of core_clk: [llength $leaf_buffers]"
+
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest  {}
+    set distance 0
+    foreach leaf $leaf_buffers {
+        lassign [$leaf getLocation] x y
+        set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $gap < $distance} {
+            set nearest  $leaf
+            set distance $gap
+        }
+    }
+    set name   [lindex [split [$sram getName] .] 0]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$name"]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_sram_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts [format "%-22s copies %-28s %5.1f um away" $name [$nearest getName] [ord::dbu_to_microns $distance]]
+}
+global_connect
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Propagated clocks
+# -----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Latency padding
+# -----------------------------------------------------------------------------
+
+# Late latency of the registers of one clock whose names match a pattern.
+# scan_clk is held off while this is used, so that arrivals are those of the
+# functional clocks.
+proc mean_latency {clock pattern} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]] && [get_name [get_property $pin clocks]] eq $clock} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Buffers are put at the driver of a clock net, one at a time, until the
+# latency that a command measures is within clock_pad_balance ps of a target.
+proc pad_clock {net measure target} {
+    for {set pads 0} {$pads < $::clock_pad_limit} {incr pads} {
+        set latency [eval $measure]
+        if {$target - $latency < $::clock_pad_balance} {
+            break
+        }
+        set pad [insert_buffer -net $net -buffer_cell $::clock_pad_cell -buffer_name clkpad -net_name clkpad]
+        [[[[ord::get_db_block] findInst [get_full_name $pad]] findITerm Y] getNet] setSigType CLOCK
+        estimate_parasitics -placement
+    }
+    puts [format "%-34s %d pads, %6.1f ps against %6.1f ps" $net $pads [eval $measure] $target]
+}
+
+set_case_analysis 0 [get_ports scan_clk]
+
+# The loader's registers on both clocks exchange data every cycle, so the dma
+# tree is delayed to the latency of the core registers of the loader. The
+# delay goes between the port and the mux, because the scan_clk tree was
+# balanced to the dma tree as built and would otherwise reach the dma
+# registers late in shift.
+pad_clock [[[$block findBTerm dma_clk] getNet] getName] {mean_latency dma_clk *} \
+    [mean_latency core_clk u_table_loader.*]
+
+# An SRAM whose copied leaf comes out early is brought to the mean latency
+# of the core registers.
+set core_mean [mean_latency core_clk *]
+foreach sram $srams {
+    set pin [get_pins [$sram getName]/clk]
+    pad_clock [[[$sram findITerm clk] getNet] getName] [list get_property $pin arrival_max_rise] $core_mean
+}
+
+unset_case_analysis [get_ports scan_clk]
+detailed_placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+
+write_db $build/clock_tree.odb

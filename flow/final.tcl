@@ -1,0 +1,42 @@
+# =============================================================================
+# final.tcl - fill, supplies and the final views of frltx
+# =============================================================================
+
+# The constraints are read once the wires are extracted, so that the port
+# budgets count from the mean clock arrival that sign-off sees.
+set ::clock_tree_built 1
+set constraints_after_extraction 1
+set stage_input route
+source [file dirname [info script]]/setup.tcl
+
+# -----------------------------------------------------------------------------
+# Fill and supplies
+# -----------------------------------------------------------------------------
+
+# Every row is filled, so that each n-well reaches a tap
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog $build/final.v
+
+# -----------------------------------------------------------------------------
+# Timing on extracted wires
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(FLOW_SDC)
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end

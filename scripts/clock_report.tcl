@@ -1,0 +1,95 @@
+# =============================================================================
+# clock_report.tcl - insertion delay and skew of every functional tree
+# =============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(CORNER)
+set layout   $::env(LAYOUT_DEF)
+
+set latency_limit 380.0
+set skew_limit    60.0
+
+# -----------------------------------------------------------------------------
+# Design at one corner
+# -----------------------------------------------------------------------------
+
+set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+foreach vt {LVT RVT SLVT} {
+    foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                        OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                        SEQ_${vt}_${corner}_nldm_220123.lib] {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+    }
+}
+foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+read_def $layout
+set ::clock_tree_built 1
+read_sdc constraints/frltx_func.sdc
+source $platform/setRC.tcl
+
+# A routed layout is extracted, a placed one estimated. The extraction goes
+# to the timer through a SPEF file, since it only annotates the database.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set spef [file rootname $layout]_$corner.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Latency at every register and SRAM clock pin
+# -----------------------------------------------------------------------------
+
+# Late arrivals with the derates of the constraints, so the insertion delay
+# is the one that setup sees. Clock gates are not registers and are left out.
+foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    foreach clock [get_property $pin clocks] {
+        lappend latencies([get_name $clock]) [list $arrival [get_full_name $pin]]
+    }
+}
+
+puts [format "%-10s %-8s %7s %9s %9s %8s  %s" corner clock sinks "min ps" "max ps" "skew ps" result]
+set failed 0
+foreach clock [lsort [array names latencies]] {
+    set sorted [lsort -real -index 0 $latencies($clock)]
+    set early  [lindex $sorted 0]
+    set late   [lindex $sorted end]
+    set skew   [expr {[lindex $late 0] - [lindex $early 0]}]
+    set result PASS
+    if {[lindex $late 0] > $latency_limit || $skew > $skew_limit} {
+        set result FAIL
+        set failed 1
+    }
+    puts [format "%-10s %-8s %7d %9.1f %9.1f %8.1f  %s" $corner $clock [llength $sorted] \
+        [lindex $early 0] [lindex $late 0] $skew $result]
+    puts [format "%-10s %-8s   earliest %s, latest %s" "" "" [lindex $early 1] [lindex $late 1]]
+}
+
+if {$failed} {
+    puts "clock trees over $latency_limit ps of insertion delay or $skew_limit ps of skew at $corner"
+    exit 1
+}
