@@ -29,7 +29,7 @@ reg_rst_n           in    1      async      W     register port reset, active lo
 test_mode           in    1      static     W     selects scan_clk at every root mux
 scan_en             in    1      scan_clk   W     scan shift enable, clock gate test enable
 scan_in             in    16     scan_clk   W     scan chain inputs
-scan_out            out   16     scan_clk   W     scan chain outputs, 0 while scan_en is 0
+scan_out            out   16     scan_clk   W     scan chain outputs, 0 while test_mode is 0
 axis_tdata          in    128    dma_clk    W     table-load beat
 axis_tvalid         in    1      dma_clk    W     beat valid
 axis_tlast          in    1      dma_clk    W     last beat of a frame

@@ -24,6 +24,9 @@ ASAP7 at a 1.35 GHz core clock. Its size parameter is ``RULE_COUNT`` (12 to
 56). Three or four lanes are active, chosen by register. The number of lanes
 built is four.
 
+The RTL is frozen at commit baa3cf7. Any later change to it needs a reason
+from a report, a review or a failing test, named in its commit message.
+
 The main figures are given in the following table.
 
 =================================  ==========================================
@@ -668,8 +671,9 @@ registers.
 
 The outline is sized for a starting utilization of 62%: the synthesized cells
 after the scan swap, the taps and the 20 SRAMs (9,340 um2) over the core
-area. At 33 rules this gives a core of 227.2 x 140.4 um in a die of
-231.6 x 144.7 um (1.6:1). The outline is fixed again at RTL freeze.
+area. At 33 rules this gives a core of 227.232 x 140.400 um (31,903 um2) in a
+die of 231.552 x 144.720 um (33,510 um2), a 1.6:1 rectangle with the long
+edges north and south. This is the outline of the frozen RTL.
 
 13.2 Regions
 ------------
