@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/frltx.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci bench function model-test sram-model-check reset-x early negative-checks \
-        scan-flush scan-capture
+        layout-checks scan-flush scan-capture
 
 # -----------------------------------------------------------------------------
 # Function
@@ -35,6 +35,14 @@ reset-x:
 
 early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
+
+# The routed design: legal placement and macros, connected supplies, every
+# net routed without a router DRC marker, every endpoint constrained, every
+# constraint matching, and no negative slack in either mode at any corner
+layout-checks: $(BUILD)/final.def
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) \
+	    --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
+	    --out $(SIGNOFF_OUT)/layout
 
 # The floorplan check must reject settings that break the plan
 negative-checks: $(BUILD)/place.def
@@ -77,9 +85,8 @@ equiv-negative: equiv-reference
 ci:
 	mkdir -p build/checks
 	$(MAKE) function
-	$(MAKE) model-test
-	$(MAKE) sram-model-check
-	$(MAKE) reset-x
-	$(MAKE) place density check-floorplan
-	$(MAKE) negative-checks
+	$(MAKE) model-test sram-model-check reset-x
+	$(MAKE) final density check-floorplan negative-checks
+	$(MAKE) layout-checks
+	$(MAKE) equiv scan-flush
 	$(MAKE) early

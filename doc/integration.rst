@@ -68,7 +68,9 @@ runs as follows:
    domains' flops hold, so a path from another domain launches nothing.
 4. Stop the clock, set ``test_mode`` and ``scan_en``, and shift the response out.
 
-The synchronized resets are held inactive while ``test_mode`` is set. Some
+The synchronized resets are held inactive while ``test_mode`` is set. Shifting
+leaves every register with chain data, so all five resets must be applied
+after test mode before the block is used again. Some
 captured flops depend on another domain or on an SRAM and must be masked by
 the tester. The capture simulation on the routed netlist counts them as
 given in the following table.
