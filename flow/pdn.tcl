@@ -47,15 +47,28 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
 
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
+# The regular M6 pitch leaves the top rows 4.9 um from the last pair, where the
+# capture-bus output buffers draw their current. One more pair mirrors the
+# bottom one there.
+set core_height [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dy]]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+    -offset [expr {$core_height - 0.513 - 0.672}] -number_of_straps 1
+
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -pitch $upper_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch -offset 2.0
 
-# The kit's spacing rules on V6 to V8 want wider cut pitches than the default
-# via arrays give.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+
+# The M6 to M9 stack lands on M7, which may be at most 0.64 um wide. Only two
+# columns of the kit's 0.288 um V6 bars fit there 45 nm apart, so the bars are
+# left out and single cuts at 0.078 um give eight columns on a 0.578 um
+# landing. V8 widens its own pitch to 0.098 um.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078} -max_columns 8 \
+    -dont_use_vias {M7_M6widePWR.*}
+
+# V8 arrays at the default pitch fail the kit's spacing between V8 cuts.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # -----------------------------------------------------------------------------
