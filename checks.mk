@@ -37,11 +37,12 @@ early: $(BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 # The routed design: legal placement and macros, connected supplies, every
-# net routed without a router DRC marker, every endpoint constrained, every
-# constraint matching, and no negative slack in either mode at any corner
+# net routed without a router DRC marker, and no negative slack in either
+# mode at any corner. Unconstrained endpoints and constraints that match
+# nothing are judged by the early run.
 layout-checks: $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) \
-	    --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
+	    --only placement,macros,grid,routing,slack \
 	    --out $(SIGNOFF_OUT)/layout
 
 # The floorplan check must reject settings that break the plan
