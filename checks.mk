@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/frltx.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci bench function model-test sram-model-check reset-x early negative-checks \
-        layout-checks scan-flush scan-capture
+        layout-checks scan-flush scan-capture picture-final
 
 # -----------------------------------------------------------------------------
 # Function
@@ -49,6 +49,13 @@ layout-checks: $(BUILD)/final.def
 negative-checks: $(BUILD)/place.def
 	! python3 scripts/floorplan_check.py $(BUILD)/place.def \
 	    --settings tests/cases/floorplan_check/wide_layers.tcl > build/checks/floorplan_bad.log 2>&1
+
+# Picture of the routed design
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(BUILD)/picture_final.log 2>&1 || { tail -20 $(BUILD)/picture_final.log; exit 1; }
+
+picture-final: $(BUILD)/final.png
 
 # -----------------------------------------------------------------------------
 # Scan on the final netlist

@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl - layout picture of the placed design
+# picture.tcl - layout picture of a stage's DEF
 # =============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -11,7 +11,11 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
     read_lef $platform/lef/$macro.lef
 }
-read_def $build/place.def
+set stage place
+if {[info exists ::env(PICTURE_STAGE)]} {
+    set stage $::env(PICTURE_STAGE)
+}
+read_def $build/$stage.def
 
 # Power straps over the whole block hide the cells, so layers above M4 and
 # the supply nets are left out.
@@ -20,4 +24,4 @@ foreach control {Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Ne
     lappend options -display_option [list $control false]
 }
 
-save_image -width 1600 {*}$options $build/place.png
+save_image -width 1600 {*}$options $build/$stage.png
