@@ -87,6 +87,17 @@ equiv-negative: equiv-reference
 	tools/equiv.sh negative $(BUILD)/synth.v
 
 # -----------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) flow
+	$(MAKE) reset-x scan-flush scan-capture
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/frltx
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 

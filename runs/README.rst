@@ -22,9 +22,14 @@ route-4     -        GDS          -24.5      -51.9   +9.6   0         0      11,
 route-5     -        GDS          +8.4       0       +9.5   0         0      11,731    routing.rst
 route-6     -        GDS          -21.6      -46.4   +10.0  0         0      11,870    routing.rst
 route-7     -        GDS          -5.8       -5.8    +8.7   0         0      11,928    routing.rst
+flow-1      d5a9e12  sign-off     +45.2      0       +15.6  0         0      11,928    signoff_first_pass.rst
+irfix       d0019fb  sign-off     +30.8      0       +15.0  0         0      11,862    power_grid.rst
+flow-2      d0019fb  sign-off     +30.8      0       +15.0  0         0      11,862    signoff_second_pass.rst
 ==========  =======  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
-Placement slack is taken with ideal clocks. Hold is not judged before the
+The slack of the flow and sign-off runs is the sign-off command's own reading
+on the extracted layout, in both modes at every corner. Placement slack is
+taken with ideal clocks. Hold is not judged before the
 clock tree. The route runs were made on a working tree between commits, at
 RULE_COUNT 33, and their slack is the router's own reading on extracted
 wires after fill. Run route-2 placed the root muxes wrongly and was stopped

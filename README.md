@@ -21,35 +21,38 @@ PHY strip on the east.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit baa3cf7. The
-flow takes it from RTL to a routed database and GDS in about four minutes,
-and the whole sign-off run in both modes at SS, TT and FF passes every check
-but the ones listed in `signoff/pending`: the kit's DRC deck finds two rules
-broken in the power grid's M6 to M9 via stacks, and the static drop on VDD
-stands at 3.01% against 3%. Setup and hold are met in both modes at every
-corner, and the hold budget is met.
+The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
+builds at commit d0019fb: both modes (`func`, `shift`) at SS, TT and FF, with
+the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS,
+static IR drop and the hold budget
+([runs/signoff_second_pass.rst](runs/signoff_second_pass.rst)). The project's
+own checks pass on the same build. The RTL is frozen at commit baa3cf7. Still
+open: the hand-off views (LEF, Liberty per corner, SPEF) are not built by make
+yet, and the core_clk tree is the tree builder's from the north-middle root
+rather than the plan's hand-built central H-tree.
 
 The targets and the measured figures are listed below. Each figure names the
 run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload` | d5a9e12 |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload` | d5a9e12 |
-| Setup at SS with 5% OCV, func | no negative slack | +45.2 ps | sign-off, first pass | d5a9e12 |
-| Setup at SS, shift | no negative slack | +398.4 ps | sign-off, first pass | d5a9e12 |
-| Hold at SS, TT and FF, both modes | no negative slack | +15.6 ps worst | sign-off, first pass | d5a9e12 |
-| Clock skew within each domain, SS | at most 60 ps | 53.0 ps (core_clk) | `make check-clocks` | d5a9e12 |
-| Insertion delay of every functional tree, SS | at most 380 ps | 376 ps (core_clk) | `make check-clocks` | d5a9e12 |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.8% | `make check-hold` | d5a9e12 |
-| SLVT share of cells | at most 28% | 0% | `make check-vt` | d5a9e12 |
-| Static IR drop per rail | within 3% | VDD 3.01%, VSS 2.60% | sign-off, first pass | d5a9e12 |
-| DRC, kit deck | no rule beyond a stock block's | M7.W.2 (68), V6.S.1-2-3 (776) | sign-off, first pass | d5a9e12 |
-| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 63% | `make density` | ba256ee |
-| Outline | 1.6:1, long edges N and S, 62% start | 231.552 x 144.720 um die, 33,510 um2 | `make floorplan` | d5a9e12 |
-| Placed instances | about 80,000 | 84,349 (81,580 cells, 2,749 taps, 20 SRAMs) | `make flow` | d5a9e12 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off `mutants` | f15a855 |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off `coverage` | f15a855 |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload` | d0019fb |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload` | d0019fb |
+| Setup at SS with 5% OCV, func | no negative slack | +30.8 ps | sign-off, second pass | d0019fb |
+| Setup at SS, shift | no negative slack | +416.5 ps | sign-off, second pass | d0019fb |
+| Hold at SS, TT and FF, both modes | no negative slack | +15.0 ps worst | sign-off, second pass | d0019fb |
+| Clock skew within each domain, SS | at most 60 ps | 39.9 ps (core_clk) | `make check-clocks` | d0019fb |
+| Insertion delay of every functional tree, SS | at most 380 ps | 344 ps (core_clk) | `make check-clocks` | d0019fb |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.8% | `make check-hold` | d0019fb |
+| SLVT share of cells | at most 28% | 0% | `make check-vt` | d0019fb |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.54%, VSS 2.95% | sign-off, second pass | d0019fb |
+| DRC, kit deck | no rule beyond a stock block's | none | sign-off, second pass | d0019fb |
+| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make density` | d0019fb |
+| Outline | 1.6:1, long edges N and S, 62% start | 231.552 x 144.720 um die, 33,510 um2 | sign-off, second pass | d0019fb |
+| Placed instances | about 80,000 | 83,745 (80,976 cells, 2,749 taps, 20 SRAMs) | sign-off, second pass | d0019fb |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, second pass | d0019fb |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, second pass | d0019fb |
+| Power on the workload, TT | - | 148.1 mW (SRAMs at 2 mW each) | sign-off, second pass | d0019fb |
 
 ## Building and testing
 
@@ -69,8 +72,9 @@ simulation, the flow at full size through the routed database with the
 floorplan check, the sign-off command's placement, macro, grid, routing,
 constraint and slack checks on that database, the equivalence check of the
 synthesized and routed netlists against the RTL, the scan chain flush, and
-`signoff run --early` on the placed DEF. The whole sign-off is
-`signoff run signoff/frltx.toml` after `make flow`; it runs outside CI.
+`signoff run --early` on the placed DEF. `make signoff` rebuilds the design to
+the GDS, runs the project's scan and reset checks, and runs the whole
+sign-off command; it runs outside CI and takes about 40 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make flow` (to the GDS with the
