@@ -187,3 +187,63 @@ check-vt: $(BUILD)/final.def scripts/vt_share.py
 
 check-utilization: $(BUILD)/final.def scripts/utilization.py
 	python3 scripts/utilization.py $(BUILD)/final.def
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_WORK     := $(HANDOFF)/work
+HANDOFF_SDC      := $(HANDOFF_WORK)/frltx_func_model.sdc
+HANDOFF_VIEWS    := frltx.gds frltx.lef frltx.spef frltx.v frltx_func.sdc frltx_shift.sdc \
+                    frltx_SS.lib frltx_TT.lib frltx_FF.lib
+HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
+HANDOFF_CASE     := tests/cases/handoff_check/fast_view_from_slow.txt
+
+.PHONY: handoff handoff-check handoff-negative
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+
+$(HANDOFF)/frltx.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frltx.v: $(BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+
+$(HANDOFF)/frltx_func.sdc $(HANDOFF)/frltx_shift.sdc: $(HANDOFF)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing model counts the driving cell of the clock ports into every arc,
+# so the views are written from a copy of the constraints without it
+$(HANDOFF_SDC): constraints/frltx_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(HANDOFF)/frltx.lef $(HANDOFF)/frltx.spef &: $(BUILD)/final.def flow/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=abstract $(PNR_COMMAND) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# One session a corner
+$(HANDOFF)/frltx_%.lib: $(HANDOFF)/frltx.spef $(HANDOFF_SDC) flow/handoff.tcl
+	HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_SDC) $(PNR_COMMAND) flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+
+handoff-check: handoff scripts/handoff_check.py
+	python3 scripts/handoff_check.py $(HANDOFF) --layout $(BUILD)/final.def
+
+# A view set whose fast timing view is the slow one must fail the check
+handoff-negative: handoff scripts/handoff_check.py $(HANDOFF_CASE)
+	rm -rf $(HANDOFF_NEGATIVE)
+	mkdir -p $(HANDOFF_NEGATIVE)
+	for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_NEGATIVE)/$$view; done
+	grep -v '^#' $(HANDOFF_CASE) | while read view source; do \
+	    [ -z "$$view" ] || ln -sfn $(abspath $(HANDOFF))/$$source $(HANDOFF_NEGATIVE)/$$view; \
+	done
+	! python3 scripts/handoff_check.py $(HANDOFF_NEGATIVE) --layout $(BUILD)/final.def \
+	    > $(HANDOFF_NEGATIVE)/check.log 2>&1
+	grep '^FAIL' $(HANDOFF_NEGATIVE)/check.log
+	grep -q '^FAIL  corner order' $(HANDOFF_NEGATIVE)/check.log

@@ -91,7 +91,162 @@ and the PHY output data registers.
 6. Hand-off views
 =================
 
-``make handoff`` builds the views for chip integration: the GDS, the LEF
-abstract, Liberty timing views for each corner (each written in a session of
-its own, from an SDC without the driving cells of the slow library), the
-netlist, the SPEF and the SDC of both modes.
+``make handoff`` builds the views of the routed block for chip integration in
+``build/flow/handoff``, in about 45 seconds, from the routed database and GDS
+that ``make gds`` leaves. ``make handoff-check`` holds the views to each other
+and to the routed layout. No view is kept in the repository.
+
+6.1 Views
+---------
+
+The views and the way each one is made are listed in the following table.
+
+===============  ==========================================  ==========================================
+File             Content                                     Made from
+===============  ==========================================  ==========================================
+frltx.gds        merged layout, SRAMs as empty cells         routed GDS, copied
+frltx.lef        abstract with pins and obstructions         routed database
+frltx_SS.lib     timing model at SS, 0.63 V, 100 C           SS cell libraries, frltx.spef, func SDC
+frltx_TT.lib     timing model at TT, 0.70 V, 25 C            TT cell libraries, frltx.spef, func SDC
+frltx_FF.lib     timing model at FF, 0.77 V, 0 C             FF cell libraries, frltx.spef, func SDC
+frltx.spef       extracted parasitics, typical RC model      routed database, kit extraction rules
+frltx.v          routed netlist with fill and tap cells      routed netlist, copied
+frltx_func.sdc   functional mode constraints                 block constraints, copied
+frltx_shift.sdc  scan shift mode constraints                 block constraints, copied
+===============  ==========================================  ==========================================
+
+Each timing model is written in a layout session of its own, in which only the
+LVT and RVT libraries of its corner are loaded. With several corners in one
+session, the fast model would take the slow clock-to-output and hide hold
+misses at the top. The SRAMs have a single typical view, which every corner
+uses. The model writer counts the driving cell of the clock ports into every
+arc, so make filters the functional SDC into ``build/flow/handoff/work``
+without its ``set_driving_cell`` line, and the models are written from that
+copy. Scan shift has no timing model. ``scan_clk``, ``test_mode`` and
+``scan_en`` are plain pins of the models and ``scan_out`` has no arc, because
+functional mode holds them constant.
+
+The extraction rules of the kit hold a single RC model, the typical one, so one
+SPEF serves all three corners. Sign-off also extracts with that model at every
+corner. The views rest on the layout tool's own extraction. Timed in the same
+session, it gives a functional setup slack of 23.5 ps at SS and a hold slack of
+15.8 ps at FF, where the sign-off extraction gives 30.4 and 15.1 ps. Every timing
+session reads the SPEF back and stops if a driver with a load has no
+parasitics. The 310 drivers without parasitics are unused SRAM read bits and
+carry outputs of adder cells, which drive nothing.
+
+The arcs of the models carry no on-chip variation derate. The block was signed
+off with 0.95 early and 1.05 late on cells and nets (0.90 and 1.10 on the
+SRAMs), and the top must derate the models as it derates its own cells. Each
+output arc has two tables. The one with an ``sdf_cond`` holds the early delay
+for hold checks, and the other the late delay for setup checks. The reset
+inputs carry setup arcs, which are the recovery checks of the first
+synchronizer stages. These inputs are asynchronous, and the top bounds their
+wires as the block does (Timing constraints, section 5).
+
+Both SDC files source the sign-off helper that sets the port budgets from the
+mean clock arrival (Timing constraints, section 1), so the top needs it as
+well when it reads them.
+
+6.2 Interface timing
+--------------------
+
+The figures in this section are read from the timing models at an input
+transition of 20 ps and a load of 5 fF, without derate. They count from the
+clock pin of the block and include its clock insertion delay. Clock-to-output
+delays are given in the following table as the latest over the ports of an
+interface and, after the slash, the earliest.
+
+=============  ============================  =========  =========  =========  =========
+Interface      Outputs                       Clock      SS (ps)    TT (ps)    FF (ps)
+=============  ============================  =========  =========  =========  =========
+Table load     axis_tready                   dma_clk    503 / 471  359 / 337  277 / 261
+Register port  csr_ack, csr_rdata            reg_clk    349 / 282  246 / 204  188 / 159
+PHY            phy_tx_data, phy_tx_valid     phy_clk    364 / 283  253 / 202  191 / 156
+Capture bus    cap_out_data, cap_out_ecc     bus_clk    445 / 326  313 / 238  239 / 187
+=============  ============================  =========  =========  =========  =========
+
+The input setup and hold times are given in the following table, each the
+largest over the ports of an interface, setup before the slash.
+
+=============  ============================  =========  =========  =========  =========
+Interface      Inputs                        Clock      SS (ps)    TT (ps)    FF (ps)
+=============  ============================  =========  =========  =========  =========
+Table load     axis_tdata, tvalid, tlast     dma_clk    290 / 184  175 / 147  114 / 128
+Register port  csr_req, write, addr, wdata   reg_clk    388 / 49   250 / 44   173 / 42
+Capture bus    cap_in_data, cap_in_ecc       bus_clk    113 / 81   51 / 70    18 / 69
+=============  ============================  =========  =========  =========  =========
+
+The hold times are large because the paths from these inputs to their
+registers are short against the clock insertion delay. The port budgets of the
+block count from its mean clock arrival, so the top meets them when it clocks
+its registers at these ports about as late as the block clocks its own. The
+insertion delay of each clock is given in the following table, earliest and
+latest. The core_clk figures include the SRAM clock pins, whose loads come from
+the typical-only SRAM views, and are estimates.
+
+==========  =========  =========  =========
+Clock       SS (ps)    TT (ps)    FF (ps)
+==========  =========  =========  =========
+core_clk    254 / 325  186 / 245  148 / 200
+dma_clk     286 / 336  212 / 242  166 / 190
+phy_clk     136 / 167   99 / 124   79 / 101
+bus_clk     195 / 242  145 / 180  116 / 147
+reg_clk     151 / 179  111 / 132   89 / 107
+==========  =========  =========  =========
+
+6.3 Pins
+--------
+
+The abstract is 231.552 um by 144.720 um, the size of the die, and has one pin
+for every port at the die edge. The edges and layers of the pins are listed in
+the following table.
+
+=====  ======  ==========================================================================
+Edge   Layer   Ports
+=====  ======  ==========================================================================
+West   M6      ``axis_*``, ``csr_*``, ``scan_*``, test_mode, reg_clk, reg_rst_n
+East   M6      ``phy_tx_data``, ``phy_tx_valid``, phy_clk, phy_rst_n
+South  M5, M7  ``cap_in_*`` (bits alternate), bus_clk (M7), bus_rst_n (M5)
+North  M5, M7  ``cap_out_*`` (bits alternate), core_clk, dma_clk (M7), core_rst_n, dma_rst_n (M5)
+=====  ======  ==========================================================================
+
+Each bit of the capture bus leaves on the same layer and at the same x as it
+enters. VDD and VSS are eleven straps each on M9, 1.6 um wide and 21.6 um
+apart, which run from y = 2.151 um to y = 142.569 um. The VDD straps start at
+x = 3.36 um and the VSS straps at x = 14.16 um. The top joins them from above.
+M1 to M9 are blocked over the whole die, so the top routes nothing across the
+block. The abstract carries no antenna figures, as the kit's cell abstracts
+carry none.
+
+6.4 Checks
+----------
+
+``make handoff-check`` applies the checks in the following table and fails on
+any view that it cannot read.
+
+========  =========================================================================
+Check     Rule
+========  =========================================================================
+Outline   LEF size and GDS box equal the die of the routed layout, GDS top cell frltx
+Pins      LEF pin shapes equal the layout's, signal pins on M2 to M7 at one edge
+Supplies  VDD and VSS on M9 only, M1 to M9 blocked
+Ports     LEF, netlist, SPEF and each model have the same ports and directions
+Clocks    each model marks exactly the clocks of the functional SDC as clock pins
+Corners   kit operating point and units of each model
+Order     five arcs grow from FF to TT to SS
+========  =========================================================================
+
+The ordered arcs are the clock-to-output of ``phy_tx_data[0]`` and
+``cap_out_data[0]``, both early and late, the setup of ``cap_in_data[0]`` and
+``axis_tdata[0]``, and the latest core_clk insertion. ``make handoff-negative``
+builds a view set whose FF model is the SS one, as named in
+``tests/cases/handoff_check``, and expects the check to fail on it. It fails on
+the FF operating point and on the order of all five arcs.
+
+The following were not checked. The pin shapes in the GDS are not compared
+with the abstract. The models were compared with in-context timing on one arc
+only: the late clock-to-output of ``phy_tx_data[0]`` at SS, with no input
+transition and 5 fF, is 308.1 ps in the model and 308.7 ps in the timer
+without derate. Flat timing of the block inside a chip, the supply connection
+at the top and scan shift timing at the top have not been run.

@@ -1,0 +1,537 @@
+#!/usr/bin/env python3
+# =============================================================================
+# handoff_check.py - hand-off views against each other and the layout
+# =============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import klayout.db
+
+DESIGN = "frltx"
+CORNERS = ["SS", "TT", "FF"]
+SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYER = "M9"
+SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
+
+# Kit operating points, volts and degrees C
+OPERATING_POINTS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
+
+# Arcs that must grow from FF to TT to SS: pin, related clock, timing type
+ORDERED_ARCS = [
+    ("phy_tx_data[0]", "phy_clk", "rising_edge"),
+    ("cap_out_data[0]", "bus_clk", "rising_edge"),
+    ("cap_in_data[0]", "bus_clk", "setup_rising"),
+    ("axis_tdata[0]", "dma_clk", "setup_rising"),
+    ("core_clk", None, "max_clock_tree_path"),
+]
+
+# Table lookup point: 20 ps on every transition axis, 5 fF of load
+LOOKUP_TRANSITION = 20.0
+LOOKUP_LOAD = 5.0
+
+
+class ParseError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<24} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def listed(names, limit=6):
+    names = sorted(names)
+    more = f" and {len(names) - limit} more" if len(names) > limit else ""
+    return ", ".join(names[:limit]) + more
+
+
+# -----------------------------------------------------------------------------
+# Liberty
+# -----------------------------------------------------------------------------
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.groups = []
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
+
+
+def liberty_tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\\\r?\n", " ", text)
+    return LIBERTY_TOKEN.findall(text)
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+def read_liberty(path):
+    tokens = liberty_tokens(Path(path).read_text())
+    position = 0
+
+    def expect(token):
+        nonlocal position
+        if position >= len(tokens) or tokens[position] != token:
+            found = tokens[position] if position < len(tokens) else "end of file"
+            raise ParseError(f"{path}: expected '{token}', found '{found}' at token {position}")
+        position += 1
+
+    def arguments():
+        nonlocal position
+        expect("(")
+        values = []
+        while position < len(tokens) and tokens[position] != ")":
+            if tokens[position] != ",":
+                values.append(unquote(tokens[position]))
+            position += 1
+        expect(")")
+        return values
+
+    def body(group):
+        nonlocal position
+        while position < len(tokens) and tokens[position] != "}":
+            name = tokens[position]
+            position += 1
+            if position >= len(tokens):
+                raise ParseError(f"{path}: file ends inside group {group.kind}")
+            if tokens[position] == ":":
+                position += 1
+                group.attributes[name] = unquote(tokens[position])
+                position += 1
+                if position < len(tokens) and tokens[position] == ";":
+                    position += 1
+            elif tokens[position] == "(":
+                values = arguments()
+                if position < len(tokens) and tokens[position] == "{":
+                    position += 1
+                    child = Group(name, values)
+                    body(child)
+                    expect("}")
+                    group.groups.append(child)
+                else:
+                    group.attributes[name] = values
+                    if position < len(tokens) and tokens[position] == ";":
+                        position += 1
+            else:
+                raise ParseError(f"{path}: unexpected '{tokens[position]}' after '{name}'")
+
+    root = Group("file", [])
+    body(root)
+    if position != len(tokens):
+        raise ParseError(f"{path}: unbalanced '}}' at token {position}")
+    libraries = root.children("library")
+    if len(libraries) != 1:
+        raise ParseError(f"{path}: {len(libraries)} library groups")
+    return libraries[0]
+
+
+class Liberty:
+    def __init__(self, path):
+        self.library = read_liberty(path)
+        self.templates = {group.args[0]: group for group in self.library.children("lu_table_template")}
+        cells = [cell for cell in self.library.children("cell") if cell.args == [DESIGN]]
+        if len(cells) != 1:
+            raise ParseError(f"{path}: no single cell {DESIGN}")
+        self.pins = {}
+        for pin in cells[0].children("pin"):
+            self.add_pin(pin, pin.attributes.get("direction"))
+        for bus in cells[0].children("bus"):
+            for pin in bus.children("pin"):
+                self.add_pin(pin, pin.attributes.get("direction", bus.attributes.get("direction")))
+
+    def add_pin(self, group, direction):
+        for name in group.args:
+            if name in self.pins:
+                raise ParseError(f"pin {name} given twice")
+            self.pins[name] = (group, direction)
+
+    def number(self, name):
+        try:
+            return float(self.library.attributes[name])
+        except (KeyError, ValueError):
+            raise ParseError(f"library attribute {name} missing or not a number")
+
+    def clock_pins(self):
+        return {name for name, (group, _) in self.pins.items() if group.attributes.get("clock") == "true"}
+
+    def arcs(self, pin, related, timing_type):
+        """Late and early timing groups of one arc; early groups carry an sdf_cond."""
+        if pin not in self.pins:
+            raise ParseError(f"no pin {pin}")
+        late, early = [], []
+        for timing in self.pins[pin][0].children("timing"):
+            if timing.attributes.get("timing_type") != timing_type:
+                continue
+            if related is not None and timing.attributes.get("related_pin") != related:
+                continue
+            (early if "sdf_cond" in timing.attributes else late).append(timing)
+        return late, early
+
+    def table_value(self, table):
+        values = [[float(value) for value in row.split(",")] for row in table.attributes.get("values", [])]
+        if not values:
+            raise ParseError(f"table {table.kind} without values")
+        template_name = table.args[0] if table.args else "scalar"
+        if template_name == "scalar":
+            return values[0][0]
+        if template_name not in self.templates:
+            raise ParseError(f"unknown table template {template_name}")
+        template = self.templates[template_name]
+        axes = []
+        for number in (1, 2):
+            variable = template.attributes.get(f"variable_{number}")
+            if variable is None:
+                break
+            index = table.attributes.get(f"index_{number}", template.attributes.get(f"index_{number}"))
+            if index is None:
+                raise ParseError(f"template {template_name} without index_{number}")
+            point = LOOKUP_LOAD if "capacitance" in variable else LOOKUP_TRANSITION
+            axes.append(([float(value) for value in index[0].split(",")], point))
+        if len(axes) == 1:
+            if len(values) == 1:
+                return interpolate(axes[0][0], values[0], axes[0][1])
+            return interpolate(axes[0][0], [row[0] for row in values], axes[0][1])
+        rows = [interpolate(axes[1][0], row, axes[1][1]) for row in values]
+        return interpolate(axes[0][0], rows, axes[0][1])
+
+
+def interpolate(index, values, point):
+    if len(index) != len(values):
+        raise ParseError(f"table of {len(values)} values on an index of {len(index)}")
+    if len(index) == 1:
+        return values[0]
+    for lower in range(len(index) - 1):
+        if point <= index[lower + 1] or lower == len(index) - 2:
+            break
+    span = index[lower + 1] - index[lower]
+    share = (point - index[lower]) / span
+    return values[lower] + share * (values[lower + 1] - values[lower])
+
+
+def arc_figure(liberty, timings, kinds):
+    """Worst rise or fall of the given table kinds over the timing groups."""
+    figures = [liberty.table_value(table) for timing in timings for table in timing.groups if table.kind in kinds]
+    if not figures:
+        raise ParseError("arc without tables")
+    return max(figures)
+
+
+# -----------------------------------------------------------------------------
+# LEF, DEF, netlist, SPEF, SDC and GDS
+# -----------------------------------------------------------------------------
+
+def read_lef(path):
+    text = Path(path).read_text()
+    macro = re.search(rf"^MACRO\s+{DESIGN}\s*$(.*?)^END\s+{DESIGN}\s*$", text, flags=re.M | re.S)
+    if not macro:
+        raise ParseError(f"{path}: no MACRO {DESIGN}")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", macro.group(1), flags=re.M)
+    if not size:
+        raise ParseError(f"{path}: no SIZE")
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1), flags=re.M | re.S):
+        name, block = match.groups()
+        direction = re.search(r"DIRECTION\s+(\w+)", block)
+        use = re.search(r"USE\s+(\w+)", block)
+        shapes = []
+        layer = None
+        for line in block.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                if layer is None:
+                    raise ParseError(f"{path}: pin {name} has a RECT before a LAYER")
+                shapes.append((layer, tuple(round(float(value) * 1000) for value in words[1:5])))
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1), flags=re.M | re.S)
+    obstruction_layers = set(re.findall(r"LAYER\s+(\S+)", obstructions.group(1))) if obstructions else set()
+    width, height = (round(float(value) * 1000) for value in size.groups())
+    return (width, height), pins, obstruction_layers
+
+
+def read_def_pins(path):
+    """Die area and pin shapes of the routed layout, in DEF units."""
+    die = None
+    units = None
+    pins = {}
+    name = None
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif words[0] == "PINS":
+                inside = True
+            elif inside and words[:2] == ["END", "PINS"]:
+                break
+            elif inside and words[0] == "-":
+                name = words[1]
+                pins[name] = {"shapes": [], "pending": []}
+            elif inside and "LAYER" in words:
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                pins[name]["pending"].append((words[words.index("LAYER") + 1], numbers))
+            elif inside and ("PLACED" in words or "FIXED" in words):
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                orient = words[-2] if words[-1] == ";" else words[-1]
+                if orient != "N":
+                    raise ParseError(f"{path}: pin {name} in orientation {orient}")
+                x, y = numbers[0], numbers[1]
+                for layer, (left, bottom, right, top) in pins[name].pop("pending"):
+                    pins[name]["shapes"].append((layer, (x + left, y + bottom, x + right, y + top)))
+    if die is None or units is None or not inside:
+        raise ParseError(f"{path}: no die area, units or pins")
+    if units != 1000:
+        raise ParseError(f"{path}: {units} DEF units a micron, expected 1000")
+    return die, pins
+
+
+def read_netlist_ports(path):
+    ports = {}
+    with open(path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", line)
+            if match:
+                direction, high, low, name = match.groups()
+                if high is None:
+                    ports[name] = direction
+                else:
+                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        ports[f"{name}[{bit}]"] = direction
+            elif re.match(r"\s*(wire|assign|\w+\s+\w+\s*\()", line) and ports:
+                break
+            elif re.match(r"\s*endmodule", line):
+                break
+    if not ports:
+        raise ParseError(f"{path}: no ports")
+    return ports
+
+
+def read_spef_ports(path):
+    design = None
+    names = {}
+    ports = {}
+    section = None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*DESIGN "):
+                design = line.split('"')[1]
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET") or line.startswith("*R_NET"):
+                break
+            elif line.startswith("*") and section == "map" and not line.startswith("*NAME_MAP"):
+                words = line.split()
+                if len(words) == 2 and words[0][1:].isdigit():
+                    names[words[0]] = words[1]
+                else:
+                    section = None
+            elif section == "ports" and line.strip():
+                words = line.split()
+                ports[names.get(words[0], words[0])] = words[1]
+    if design is None or not ports:
+        raise ParseError(f"{path}: no design name or ports")
+    return design, ports
+
+
+def read_sdc_clocks(path):
+    clocks = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*create_clock\s.*-name\s+(\S+).*\[get_ports\s+(\S+)\]", line)
+        if match:
+            clocks[match.group(1)] = match.group(2)
+    if not clocks:
+        raise ParseError(f"{path}: no create_clock")
+    return clocks
+
+
+def read_gds_top(path):
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ParseError(f"{path}: {len(tops)} top cells")
+    box = tops[0].dbbox()
+    return tops[0].name, tuple(round(value * 1000) for value in (box.left, box.bottom, box.right, box.top))
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+def pin_sides(shapes, die):
+    left, bottom, right, top = die
+    sides = set()
+    for _, (x0, y0, x1, y1) in shapes:
+        if x0 <= left:
+            sides.add("W")
+        if x1 >= right:
+            sides.add("E")
+        if y0 <= bottom:
+            sides.add("S")
+        if y1 >= top:
+            sides.add("N")
+    return sides
+
+
+def check_layout_views(report, views, layout):
+    die, def_pins = read_def_pins(layout)
+    die_size = (die[2] - die[0], die[3] - die[1])
+    size, lef_pins, obstruction_layers = read_lef(views / f"{DESIGN}.lef")
+    report.item("lef size", size == die_size,
+                f"LEF {size[0] / 1000} x {size[1] / 1000} um, die {die_size[0] / 1000} x {die_size[1] / 1000} um")
+
+    missing = set(def_pins) - set(lef_pins)
+    extra = set(lef_pins) - set(def_pins)
+    report.item("lef pins", not missing and not extra,
+                f"{len(lef_pins)} pins; missing {listed(missing) or 'none'}; not in layout {listed(extra) or 'none'}")
+
+    moved = [name for name in set(def_pins) & set(lef_pins)
+             if sorted(def_pins[name]["shapes"]) != sorted(lef_pins[name]["shapes"])]
+    report.item("lef pin shapes", not moved, f"{len(moved)} pins differ from the layout {listed(moved)}")
+
+    supplies = [name for name, use in SUPPLY_PINS.items()
+                if name in lef_pins and lef_pins[name]["use"] == use and lef_pins[name]["shapes"]
+                and {layer for layer, _ in lef_pins[name]["shapes"]} == {SUPPLY_LAYER}]
+    report.item("supply pins", len(supplies) == len(SUPPLY_PINS),
+                f"{listed(supplies)} on {SUPPLY_LAYER} of {listed(SUPPLY_PINS)}")
+
+    signals = {name: pin for name, pin in lef_pins.items() if name not in SUPPLY_PINS}
+    off_layer = [name for name, pin in signals.items()
+                 if not pin["shapes"] or {layer for layer, _ in pin["shapes"]} - SIGNAL_LAYERS]
+    report.item("signal pin layers", not off_layer,
+                f"{len(off_layer)} pins off {listed(SIGNAL_LAYERS)} {listed(off_layer)}")
+    inside = [name for name, pin in signals.items() if len(pin_sides(pin["shapes"], (0, 0) + size)) != 1]
+    report.item("signal pin sides", not inside, f"{len(inside)} pins not on exactly one edge {listed(inside)}")
+
+    unblocked = {f"M{number}" for number in range(1, 10)} - obstruction_layers
+    report.item("obstructions", not unblocked, f"M1-M9 blocked, open: {listed(unblocked) or 'none'}")
+
+    gds_name, gds_box = read_gds_top(views / f"{DESIGN}.gds")
+    report.item("gds", gds_name == DESIGN and gds_box == die,
+                f"top cell {gds_name}, box {tuple(value / 1000 for value in gds_box)}")
+    return signals
+
+
+def check_ports(report, views, lef_signals):
+    netlist = read_netlist_ports(views / f"{DESIGN}.v")
+    lef = {name: (pin["direction"] or "none").lower() for name, pin in lef_signals.items()}
+    differ = {port for port in set(netlist) | set(lef) if netlist.get(port) != lef.get(port)}
+    report.item("lef = netlist", not differ, f"{len(netlist)} ports, {len(differ)} differ {listed(differ)}")
+
+    design, spef = read_spef_ports(views / f"{DESIGN}.spef")
+    spef_directions = {name: {"I": "input", "O": "output", "B": "inout"}.get(code, code) for name, code in spef.items()}
+    differ = {port for port in set(netlist) | set(spef_directions) if netlist.get(port) != spef_directions.get(port)}
+    report.item("spef = netlist", design == DESIGN and not differ,
+                f"design {design}, {len(spef)} ports, {len(differ)} differ {listed(differ)}")
+    return netlist
+
+
+def check_liberty(report, views, netlist):
+    clocks = read_sdc_clocks(views / f"{DESIGN}_func.sdc")
+    shift_clocks = read_sdc_clocks(views / f"{DESIGN}_shift.sdc")
+    unknown = {port for port in list(clocks.values()) + list(shift_clocks.values()) if port not in netlist}
+    report.item("sdc clock ports", not unknown,
+                f"func {listed(clocks)}, shift {listed(shift_clocks)}; not ports: {listed(unknown) or 'none'}")
+
+    libraries = {}
+    for corner in CORNERS:
+        liberty = Liberty(views / f"{DESIGN}_{corner}.lib")
+        libraries[corner] = liberty
+        directions = {name: direction for name, (_, direction) in liberty.pins.items()}
+        differ = {port for port in set(netlist) | set(directions) if netlist.get(port) != directions.get(port)}
+        report.item(f"{corner} pins = netlist", not differ,
+                    f"{len(directions)} pins, {len(differ)} differ {listed(differ)}")
+
+        found = liberty.clock_pins()
+        expected = set(clocks.values())
+        missing = listed(expected - found) or "none"
+        extra = listed(found - expected) or "none"
+        report.item(f"{corner} clock pins", found == expected, f"{listed(found)}; missing {missing}; extra {extra}")
+
+        point = (liberty.number("nom_voltage"), liberty.number("nom_temperature"))
+        kit = OPERATING_POINTS[corner]
+        report.item(f"{corner} operating point", point == kit,
+                    f"{point[0]} V, {point[1]} C, kit {kit[0]} V, {kit[1]} C")
+        units = (liberty.library.attributes.get("time_unit"), liberty.library.attributes.get("capacitive_load_unit"))
+        report.item(f"{corner} units", units == ("1ps", ["1", "fF"]),
+                    f"time {units[0]}, load {' '.join(units[1] or ['none'])}")
+    return libraries
+
+
+def check_corner_order(report, libraries):
+    print()
+    print(f"{'arc':<44} {'figure':<10}" + "".join(f"{corner:>9}" for corner in CORNERS))
+    misses = []
+    for pin, related, timing_type in ORDERED_ARCS:
+        name = f"{related} to {pin} {timing_type}" if related else f"{pin} {timing_type}"
+        figures = {}
+        for corner in CORNERS:
+            late, early = libraries[corner].arcs(pin, related, timing_type)
+            if not late:
+                raise ParseError(f"{corner}: no {timing_type} arc of {pin} from {related}")
+            if timing_type.startswith("setup"):
+                kinds = {"rise_constraint", "fall_constraint"}
+                sides = {"setup": late}
+            else:
+                kinds = {"cell_rise", "cell_fall"}
+                sides = {"max delay": late, "min delay": early}
+            for side, timings in sides.items():
+                if timings:
+                    figures.setdefault(side, {})[corner] = arc_figure(libraries[corner], timings, kinds)
+        for side, values in figures.items():
+            print(f"{name:<44} {side:<10}" + "".join(f"{values.get(corner, float('nan')):9.1f}" for corner in CORNERS))
+            if not (len(values) == len(CORNERS) and values["FF"] < values["TT"] < values["SS"]):
+                misses.append(f"{name} ({side})")
+    print()
+    report.item("corner order", not misses,
+                f"{len(ORDERED_ARCS)} arcs, not FF < TT < SS: {listed(misses, 3) or 'none'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views of the routed block.")
+    parser.add_argument("views", type=Path, help="folder of the hand-off views")
+    parser.add_argument("--layout", required=True, help="routed DEF of the block")
+    options = parser.parse_args()
+
+    report = Report()
+    try:
+        signals = check_layout_views(report, options.views, options.layout)
+        netlist = check_ports(report, options.views, signals)
+        libraries = check_liberty(report, options.views, netlist)
+        check_corner_order(report, libraries)
+    except (OSError, ParseError, ValueError, IndexError, KeyError) as error:
+        report.item("views readable", False, str(error))
+
+    if report.failures:
+        sys.exit(f"FAIL  hand-off views: {report.failures} checks failed")
+    print("PASS  hand-off views")
+
+
+if __name__ == "__main__":
+    main()
