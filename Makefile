@@ -29,7 +29,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan place cts route final gds flow picture density checks \
-        check-floorplan check-clocks check-hold check-vt check-utilization clean-flow FORCE
+        check-floorplan check-clocks check-trunk check-hold check-vt check-utilization clean-flow FORCE
 
 synth:     $(BUILD)/synth.v $(BUILD)/synth_units.rpt
 floorplan: $(BUILD)/scan.odb
@@ -41,7 +41,7 @@ gds:       $(BUILD)/final.gds
 flow:      gds checks
 picture:   $(BUILD)/place.png
 density:   $(BUILD)/density.rpt
-checks:    check-clocks check-hold check-vt check-utilization
+checks:    check-clocks check-trunk check-hold check-vt check-utilization
 
 check-floorplan: $(BUILD)/place.def
 	python3 scripts/floorplan_check.py $(BUILD)/place.def
@@ -178,6 +178,9 @@ check-clocks: $(BUILD)/final.def scripts/clock_report.tcl
 	    grep -E '^(corner|SS|TT|FF|clock trees)' $(BUILD)/clocks_$$corner.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+check-trunk: $(BUILD)/final.def scripts/clock_trunk.py
+	python3 scripts/clock_trunk.py $(BUILD)/final.def
 
 check-hold: $(BUILD)/final.def scripts/hold_cells.py
 	python3 scripts/hold_cells.py $(BUILD)/final.def

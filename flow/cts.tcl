@@ -18,10 +18,10 @@ proc um {value} {
 # Root muxes
 # -----------------------------------------------------------------------------
 
-# Each clock port drives the root mux of its tree, which is moved beside
-# the pin. core_clk and dma_clk enter at the middle of the north edge, so
-# that both trees start level and the core tree reaches both ends of the
-# block. bus_clk enters at the foot of the band and its tree runs up it.
+# Each clock port drives the root mux of its tree. The muxes of dma_clk,
+# reg_clk, bus_clk and phy_clk stand beside their pins, and bus_clk's tree
+# runs up the band from its foot. core_clk's mux stands at the centre of its
+# sinks, below.
 proc root_mux {port} {
     set loads {}
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
@@ -54,8 +54,39 @@ proc beside_pin {port} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-set root_places {}
-foreach port {core_clk dma_clk reg_clk bus_clk phy_clk} {
+# Centre of the box that holds the registers and gates of one root mux,
+# reached through the clock gates, in um
+proc sink_centre {mux} {
+    set x_values {}
+    set y_values {}
+    set pending  [list [[$mux findITerm Y] getNet]]
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            lappend x_values $x
+            lappend y_values $y
+            set gated [[$inst getMaster] findMTerm GCLK]
+            if {$gated ne "NULL"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    set x [expr {([tcl::mathfunc::min {*}$x_values] + [tcl::mathfunc::max {*}$x_values]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$y_values] + [tcl::mathfunc::max {*}$y_values]) / 2}]
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The core_clk mux stands at the centre of its sinks, so that its tree
+# reaches the far corners in about 180 um. The port buffer at the north pin
+# drives it over a trunk on M7.
+set root_places [list core_clk {*}[sink_centre [root_mux core_clk]]]
+foreach port {dma_clk reg_clk bus_clk phy_clk} {
     lappend root_places $port {*}[beside_pin $port]
 }
 
@@ -92,7 +123,8 @@ puts "SRAM clock pins taken off the tree: [llength $srams]"
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+    {*}$::env(CTS_ARGS)
 
 # -----------------------------------------------------------------------------
 # Port to root mux
@@ -265,6 +297,67 @@ foreach sram $srams {
 
 unset_case_analysis [get_ports scan_clk]
 detailed_placement
+
+# -----------------------------------------------------------------------------
+# Trunk and H-tree
+# -----------------------------------------------------------------------------
+
+# The trunk from the port buffer to the mux and the upper levels of the
+# core_clk tree route on M6 and M7, the thickest signal layers, at twice
+# the spacing, so that neighbours couple less into an edge that every core
+# register sees. The kit's width table has no double width on these layers
+# (0.032 um, then 0.16 um), so the rule keeps the width. A level is upper
+# where its net drives no register or SRAM and spans at least
+# trunk_span_min.
+create_ndr -name $trunk_rule -spacing [list $trunk_layers *2]
+
+# The root mux takes the clock on two pins, so a net can be reached twice
+set trunk_nets {}
+set pending    [list [list [[[$block findBTerm core_clk] getNet] getName] 0]]
+while {[llength $pending] > 0} {
+    lassign [lindex $pending end] name level
+    set pending [lrange $pending 0 end-1]
+    if {[info exists visited($name)]} {
+        continue
+    }
+    set visited($name) 1
+    set net     [$block findNet $name]
+    set leaf    0
+    set outputs {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[$master isBlock] || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL")} {
+            set leaf 1
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                set out_net [[[$iterm getInst] findITerm [$mterm getName]] getNet]
+                if {$out_net ne "NULL"} {
+                    lappend outputs [$out_net getName]
+                }
+            }
+        }
+    }
+    if {$leaf} {
+        continue
+    }
+    set box  [$net getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    if {$span >= $trunk_span_min} {
+        assign_ndr -ndr $trunk_rule -net $name
+        lappend trunk_nets $name
+        puts [format "Trunk level %2d %-36s %3d loads %6.1f um" $level $name \
+            [expr {[llength [$net getITerms]] - 1}] $span]
+    }
+    foreach out_net $outputs {
+        lappend pending [list $out_net [expr {$level + 1}]]
+    }
+}
+set_net_routing -layers $trunk_layer_range {*}$trunk_nets
+puts "core_clk nets on the trunk rule: [llength $trunk_nets]"
 
 report_clock_skew -setup
 report_clock_skew -hold

@@ -9,6 +9,17 @@ source [file dirname [info script]]/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $clock_routing_layer-$max_routing_layer
 
+# The core_clk trunk keeps its layers, found by its rule
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $trunk_rule} {
+        lappend trunk_nets [$net getName]
+    }
+}
+set_net_routing -layers $trunk_layer_range {*}$trunk_nets
+puts "Trunk nets on $trunk_layer_range: [llength $trunk_nets]"
+
 # -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------

@@ -85,6 +85,12 @@ set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_port_buffer   BUFx12f_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# core_clk trunk and upper tree levels
+set trunk_rule          clock_trunk
+set trunk_layers        M6:M7
+set trunk_layer_range   M6-M7
+set trunk_span_min      40.0
+
 # dma_clk and early SRAM clocks are padded one buffer at a time, to within
 # half a buffer of their target latency
 set clock_pad_cell      BUFx4_ASAP7_75t_R
