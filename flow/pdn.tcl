@@ -57,6 +57,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -pitch $upper_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch -offset 2.0
 
+# The regular VSS straps start 12.8 um in from the west edge, which leaves
+# the sequence tables and fault logs there with a single column of ground
+# stacks. One more VSS strap, halfway between the first VDD and VSS straps,
+# lies over them.
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch \
+    -offset [expr {2.0 + $upper_strap_pitch / 4}] -nets VSS -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

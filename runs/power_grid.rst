@@ -39,6 +39,7 @@ Hold slack                  +15.6 ps                +15.0 ps
 ==========================  ======================  ======================
 
 The drop on VSS rose with the single-cut stacks and now peaks at the
-south-west sequence-table SRAM, with 0.05% left. Its cause was not found. The
+south-west sequence-table SRAM, with 0.05% left. Its cause and fix are given
+in power_grid_vss.rst. The
 deck judges 72 of the die's 360 windows, so the other windows were not read
 by it; a reduced deck for M4 to M9 over the whole die found no marker.
