@@ -63,8 +63,11 @@ run that covers it. Bench runs are named by their plusargs.
    * - R6
      - A west-edge core_clk root reaches the PHY FIFO sinks at 357 to 380 ps.
      - serious
-     - Root at the middle of the north edge with a central H-tree.
-     - insertion-delay and skew report per domain after the clock tree
+     - Pin at the middle of the north edge, trunk to a root mux at the
+       centre, H-tree with its upper levels on M6 and M7 under the rule
+       ``clock_trunk``.
+     - ``make check-clocks`` (insertion delay and skew per domain at SS, TT
+       and FF on the routed layout) and ``make check-trunk``
    * - R7
      - A reset of one side of a PHY FIFO corrupts the pointers, so stale or
        repeated words reach the PHY.

@@ -626,10 +626,14 @@ reset pin stands beside its clock.
 ----------------
 
 Every functional tree must have at most 60 ps of skew and at most 380 ps of
-insertion delay at SS. The core_clk tree starts at the middle of the north
-edge, runs a trunk to the centre and an H-tree on M7 and M6 with a
-non-default rule. From there the farthest sink is about 255 um away, which
-gives about 325 ps. The SRAM clock pins are hung on the register tree at the
+insertion delay at SS. core_clk enters at the middle of the north edge. A
+buffer at the pin drives a 70 um trunk on M7 to the root mux, which stands at
+the centre of the core_clk sinks, and the tree is built from there as an
+H-tree. The trunk and every upper net of the tree that spans 40 um or more
+route on M6 and M7 with the non-default rule ``clock_trunk``, which doubles
+the spacing. The kit allows no double width on these layers (0.032 um, then
+0.16 um). From the centre the farthest sink is about 185 um away, which gives
+about 325 ps. The SRAM clock pins are hung on the register tree at the
 register latency. dma_clk is padded at its root so that its latency at the
 crossing registers is within 20 ps of core_clk's. The bus_clk spine runs up the
 capture band from the south pin.

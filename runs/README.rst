@@ -25,6 +25,8 @@ route-7     -        GDS          -5.8       -5.8    +8.7   0         0      11,
 flow-1      d5a9e12  sign-off     +45.2      0       +15.6  0         0      11,928    signoff_first_pass.rst
 irfix       d0019fb  sign-off     +30.8      0       +15.0  0         0      11,862    power_grid.rst
 flow-2      d0019fb  sign-off     +30.8      0       +15.0  0         0      11,862    signoff_second_pass.rst
+htree-1     -        GDS          -5.9       -9.2    +10.2  0         0      -         clock_trunk.rst
+htree-2     ddb48b4  sign-off     +24.1      0       +13.9  0         0      -         clock_trunk.rst
 ==========  =======  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -36,3 +38,7 @@ wires after fill. Run route-2 placed the root muxes wrongly and was stopped
 before its area was read. Sign-off read route-5 and route-7 as met in both
 modes at every corner (route-7: setup +45.2 at SS, hold +15.6 at FF). The
 scan chain order of every route run is described in scan_stitch.rst.
+Run htree-1 gives the router's reading, whose worst path is a scan input
+path that only the flow's constraints time (scan_en free). Run htree-2 was
+read by the sign-off command with ``--only slack,clocks,electrical``, so its
+area was not read.
