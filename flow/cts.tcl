@@ -264,15 +264,33 @@ proc mean_latency {clock pattern} {
 
 # Buffers are put at the driver of a clock net, one at a time, until the
 # latency that a command measures is within clock_pad_balance ps of a target.
+# A pad that takes the latency further from the target than it was is taken
+# out again, because a pad that drives an SRAM pin adds about 40 ps.
 proc pad_clock {net measure target} {
+    set block [ord::get_db_block]
     for {set pads 0} {$pads < $::clock_pad_limit} {incr pads} {
         set latency [eval $measure]
         if {$target - $latency < $::clock_pad_balance} {
             break
         }
-        set pad [insert_buffer -net $net -buffer_cell $::clock_pad_cell -buffer_name clkpad -net_name clkpad]
-        [[[[ord::get_db_block] findInst [get_full_name $pad]] findITerm Y] getNet] setSigType CLOCK
+        set pad     [$block findInst [get_full_name [insert_buffer -net $net -buffer_cell $::clock_pad_cell \
+            -buffer_name clkpad -net_name clkpad]]]
+        set pad_in  [[$pad findITerm A] getNet]
+        set pad_out [[$pad findITerm Y] getNet]
+        $pad_out setSigType CLOCK
         estimate_parasitics -placement
+        if {abs([eval $measure] - $target) >= $target - $latency} {
+            foreach iterm [$pad_out getITerms] {
+                if {[$iterm getInst] ne $pad} {
+                    $iterm disconnect
+                    $iterm connect $pad_in
+                }
+            }
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_out
+            estimate_parasitics -placement
+            break
+        }
     }
     puts [format "%-34s %d pads, %6.1f ps against %6.1f ps" $net $pads [eval $measure] $target]
 }
@@ -287,11 +305,30 @@ set_case_analysis 0 [get_ports scan_clk]
 pad_clock [[[$block findBTerm dma_clk] getNet] getName] {mean_latency dma_clk *} \
     [mean_latency core_clk u_table_loader.*]
 
-# An SRAM whose copied leaf comes out early is brought to the mean latency
-# of the core registers.
+# Each SRAM is brought to the mean latency of the core registers. The SRAM
+# pin loads its copy more than the registers load the leaf, so a copy can
+# come out up to 40 ps late. Such a copy is fed from the net one level
+# higher, where that is closer to the mean. An early one is padded.
 set core_mean [mean_latency core_clk *]
 foreach sram $srams {
-    set pin [get_pins [$sram getName]/clk]
+    set pin    [get_pins [$sram getName]/clk]
+    set copy   [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+    set source [[$copy findITerm A] getNet]
+    set parent [[$source getFirstOutput] getInst]
+    set late   [expr {[get_property $pin arrival_max_rise] - $core_mean}]
+    if {$late > $clock_pad_balance && [[$parent getMaster] findMTerm A] ne "NULL"} {
+        [$copy findITerm A] disconnect
+        [$copy findITerm A] connect [[$parent findITerm A] getNet]
+        estimate_parasitics -placement
+        set higher [expr {[get_property $pin arrival_max_rise] - $core_mean}]
+        if {abs($higher) >= $late} {
+            [$copy findITerm A] disconnect
+            [$copy findITerm A] connect $source
+            estimate_parasitics -placement
+        }
+        puts [format "%-34s %+6.1f ps fed beside its leaf, %+6.1f ps one level higher" \
+            [$sram getName] $late $higher]
+    }
     pad_clock [[[$sram findITerm clk] getNet] getName] [list get_property $pin arrival_max_rise] $core_mean
 }
 
