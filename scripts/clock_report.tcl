@@ -89,6 +89,26 @@ foreach clock [lsort [array names latencies]] {
     puts [format "%-10s %-8s   earliest %s, latest %s" "" "" [lindex $early 1] [lindex $late 1]]
 }
 
+# -----------------------------------------------------------------------------
+# Balance of the loader's two clocks
+# -----------------------------------------------------------------------------
+
+# The loader's core_clk and dma_clk registers exchange data every dma cycle,
+# and the dma tree is padded to the core tree there
+foreach clock {core_clk dma_clk} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[string match u_table_loader.* [get_full_name $pin]] && [get_name [get_property $pin clocks]] eq $clock} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    set loader_mean($clock) [expr {$total / $count}]
+}
+puts [format "%-10s loader   core_clk %6.1f ps, dma_clk %6.1f ps, %5.1f ps apart (mean of its registers)" \
+    $corner $loader_mean(core_clk) $loader_mean(dma_clk) [expr {abs($loader_mean(core_clk) - $loader_mean(dma_clk))}]]
+
 if {$failed} {
     puts "clock trees over $latency_limit ps of insertion delay or $skew_limit ps of skew at $corner"
     exit 1
