@@ -129,8 +129,8 @@ functional mode holds them constant.
 The extraction rules of the kit hold a single RC model, the typical one, so one
 SPEF serves all three corners. Sign-off also extracts with that model at every
 corner. The views rest on the layout tool's own extraction. Timed in the same
-session, it gives a functional setup slack of 23.5 ps at SS and a hold slack of
-15.8 ps at FF, where the sign-off extraction gives 30.4 and 15.1 ps. Every timing
+session, it gives a functional setup slack of 24.8 ps at SS and a hold slack of
+14.4 ps at FF, where the sign-off extraction gives 24.4 and 14.4 ps. Every timing
 session reads the SPEF back and stops if a driver with a load has no
 parasitics. The 310 drivers without parasitics are unused SRAM read bits and
 carry outputs of adder cells, which drive nothing.
@@ -160,10 +160,10 @@ interface and, after the slash, the earliest.
 =============  ============================  =========  =========  =========  =========
 Interface      Outputs                       Clock      SS (ps)    TT (ps)    FF (ps)
 =============  ============================  =========  =========  =========  =========
-Table load     axis_tready                   dma_clk    503 / 471  359 / 337  277 / 261
-Register port  csr_ack, csr_rdata            reg_clk    349 / 282  246 / 204  188 / 159
-PHY            phy_tx_data, phy_tx_valid     phy_clk    364 / 283  253 / 202  191 / 156
-Capture bus    cap_out_data, cap_out_ecc     bus_clk    445 / 326  313 / 238  239 / 187
+Table load     axis_tready                   dma_clk    490 / 460  347 / 328  266 / 252
+Register port  csr_ack, csr_rdata            reg_clk    340 / 277  240 / 200  184 / 156
+PHY            phy_tx_data, phy_tx_valid     phy_clk    375 / 296  260 / 210  194 / 161
+Capture bus    cap_out_data, cap_out_ecc     bus_clk    453 / 356  319 / 259  243 / 203
 =============  ============================  =========  =========  =========  =========
 
 The input setup and hold times are given in the following table, each the
@@ -172,9 +172,9 @@ largest over the ports of an interface, setup before the slash.
 =============  ============================  =========  =========  =========  =========
 Interface      Inputs                        Clock      SS (ps)    TT (ps)    FF (ps)
 =============  ============================  =========  =========  =========  =========
-Table load     axis_tdata, tvalid, tlast     dma_clk    290 / 184  175 / 147  114 / 128
-Register port  csr_req, write, addr, wdata   reg_clk    388 / 49   250 / 44   173 / 42
-Capture bus    cap_in_data, cap_in_ecc       bus_clk    113 / 81   51 / 70    18 / 69
+Table load     axis_tdata, tvalid, tlast     dma_clk    261 / 162  156 / 130  101 / 114
+Register port  csr_req, write, addr, wdata   reg_clk    270 / 46   173 / 44   119 / 41
+Capture bus    cap_in_data, cap_in_ecc       bus_clk    60 / 98    18 / 84    -2 / 77
 =============  ============================  =========  =========  =========  =========
 
 The hold times are large because the paths from these inputs to their
@@ -188,11 +188,11 @@ the typical-only SRAM views, and are estimates.
 ==========  =========  =========  =========
 Clock       SS (ps)    TT (ps)    FF (ps)
 ==========  =========  =========  =========
-core_clk    254 / 325  186 / 245  148 / 200
-dma_clk     286 / 336  212 / 242  166 / 190
-phy_clk     136 / 167   99 / 124   79 / 101
-bus_clk     195 / 242  145 / 180  116 / 147
-reg_clk     151 / 179  111 / 132   89 / 107
+core_clk    231 / 313  174 / 235  139 / 195
+dma_clk     263 / 306  193 / 222  152 / 175
+phy_clk     139 / 167  101 / 122   80 / 98
+bus_clk     196 / 235  146 / 175  119 / 144
+reg_clk     137 / 166  102 / 123   82 / 101
 ==========  =========  =========  =========
 
 6.3 Pins
@@ -212,9 +212,11 @@ North  M5, M7  ``cap_out_*`` (bits alternate), core_clk, dma_clk (M7), core_rst_
 =====  ======  ==========================================================================
 
 Each bit of the capture bus leaves on the same layer and at the same x as it
-enters. VDD and VSS are eleven straps each on M9, 1.6 um wide and 21.6 um
-apart, which run from y = 2.151 um to y = 142.569 um. The VDD straps start at
-x = 3.36 um and the VSS straps at x = 14.16 um. The top joins them from above.
+enters. VDD and VSS are eleven straps each on M9, 1.6 um wide, which run from
+y = 2.151 um to y = 142.569 um. The VDD straps are 21.6 um apart and start at
+x = 3.36 um. Ten VSS straps are placed at the same pitch from x = 14.16 um. The
+eleventh starts at x = 8.76 um (centre 9.56 um), halfway between the first VDD
+and VSS straps, over the SRAMs at the west edge. The top joins them from above.
 M1 to M9 are blocked over the whole die, so the top routes nothing across the
 block. The abstract carries no antenna figures, as the kit's cell abstracts
 carry none.
@@ -247,6 +249,6 @@ the FF operating point and on the order of all five arcs.
 The following were not checked. The pin shapes in the GDS are not compared
 with the abstract. The models were compared with in-context timing on one arc
 only: the late clock-to-output of ``phy_tx_data[0]`` at SS, with no input
-transition and 5 fF, is 308.1 ps in the model and 308.7 ps in the timer
+transition and 5 fF, is 340.5 ps in the model and 341.5 ps in the timer
 without derate. Flat timing of the block inside a chip, the supply connection
 at the top and scan shift timing at the top have not been run.
