@@ -96,7 +96,7 @@ equiv-negative: equiv-reference
 
 signoff:
 	$(MAKE) flow
-	$(MAKE) reset-x scan-flush scan-capture
+	$(MAKE) reset-x scan-flush scan-capture handoff-check
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/frltx
 
 # -----------------------------------------------------------------------------
@@ -107,7 +107,8 @@ ci:
 	mkdir -p build/checks
 	$(MAKE) function
 	$(MAKE) model-test sram-model-check reset-x
-	$(MAKE) final density check-floorplan negative-checks
+	$(MAKE) final density check-floorplan check-trunk negative-checks
 	$(MAKE) layout-checks
 	$(MAKE) equiv scan-flush
+	$(MAKE) handoff-check handoff-negative
 	$(MAKE) early

@@ -27,6 +27,10 @@ irfix       d0019fb  sign-off     +30.8      0       +15.0  0         0      11,
 flow-2      d0019fb  sign-off     +30.8      0       +15.0  0         0      11,862    signoff_second_pass.rst
 htree-1     -        GDS          -5.9       -9.2    +10.2  0         0      -         clock_trunk.rst
 htree-2     ddb48b4  sign-off     +24.1      0       +13.9  0         0      -         clock_trunk.rst
+vss-1       -        sign-off     +35.9      0       +11.5  0         0      -         power_grid_vss.rst
+flow-3a     627bab3  GDS          -17.3      -33.6   +6.4   0         0      -         signoff_third_pass.rst
+flow-3b     -        GDS          -13.3      -31.7   +9.0   0         0      -         signoff_third_pass.rst
+flow-3      c0dacfb  sign-off     +24.4      0       +14.4  0         0      11,875    signoff_third_pass.rst
 ==========  =======  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -41,4 +45,8 @@ scan chain order of every route run is described in scan_stitch.rst.
 Run htree-1 gives the router's reading, whose worst path is a scan input
 path that only the flow's constraints time (scan_en free). Run htree-2 was
 read by the sign-off command with ``--only slack,clocks,electrical``, so its
-area was not read.
+area was not read. Run vss-1 was built from 92f72f6 with the VSS strap of
+627bab3 added and read with ``--only grid,ir,drc,routing,slack``. Runs
+flow-3a and flow-3b give the router's reading, whose worst paths are again
+scan input paths timed only by the flow's constraints; flow-3b was stopped at
+the clock report (61.2 ps of core_clk skew) and not signed off.

@@ -13,7 +13,7 @@ clock with 20 SRAMs and `RULE_COUNT` = 33 rules.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design (wires on M2 to M4, `make picture-final`):
+The picture shows the routed design of c0dacfb (wires on M2 to M4, `make picture-final`):
 the fault log and sequence-table SRAMs in the control column on the west, the
 capture band with the bus wires running north, the lane array with two rows
 of SRAM pairs facing their channels and the rule bank between them, and the
@@ -22,37 +22,41 @@ PHY strip on the east.
 ## Status
 
 The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
-builds at commit d0019fb: both modes (`func`, `shift`) at SS, TT and FF, with
+builds at commit c0dacfb: both modes (`func`, `shift`) at SS, TT and FF, with
 the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS,
 static IR drop and the hold budget
-([runs/signoff_second_pass.rst](runs/signoff_second_pass.rst)). The project's
-own checks pass on the same build. The RTL is frozen at commit baa3cf7. Still
-open: the hand-off views (LEF, Liberty per corner, SPEF) are not built by make
-yet, and the core_clk tree is the tree builder's from the north-middle root
-rather than the plan's hand-built central H-tree.
+([runs/signoff_third_pass.rst](runs/signoff_third_pass.rst)). The project's
+own checks pass on the same build. The RTL is frozen at commit baa3cf7. The
+core_clk tree runs from the north pin over a trunk to a root mux at the
+centre, and its upper levels route on M6 and M7 under the block's own rule
+([runs/clock_trunk.rst](runs/clock_trunk.rst)). `make handoff` builds the
+views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, SDC), described in the integration notes. Figures that rest on the
+typical-only SRAM views are estimates. The kit's extraction rules hold one
+RC model, so one SPEF serves all corners.
 
 The targets and the measured figures are listed below. Each figure names the
 run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload` | d0019fb |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload` | d0019fb |
-| Setup at SS with 5% OCV, func | no negative slack | +30.8 ps | sign-off, second pass | d0019fb |
-| Setup at SS, shift | no negative slack | +416.5 ps | sign-off, second pass | d0019fb |
-| Hold at SS, TT and FF, both modes | no negative slack | +15.0 ps worst | sign-off, second pass | d0019fb |
-| Clock skew within each domain, SS | at most 60 ps | 39.9 ps (core_clk) | `make check-clocks` | d0019fb |
-| Insertion delay of every functional tree, SS | at most 380 ps | 344 ps (core_clk) | `make check-clocks` | d0019fb |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.8% | `make check-hold` | d0019fb |
-| SLVT share of cells | at most 28% | 0% | `make check-vt` | d0019fb |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.54%, VSS 2.95% | sign-off, second pass | d0019fb |
-| DRC, kit deck | no rule beyond a stock block's | none | sign-off, second pass | d0019fb |
-| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make density` | d0019fb |
-| Outline | 1.6:1, long edges N and S, 62% start | 231.552 x 144.720 um die, 33,510 um2 | sign-off, second pass | d0019fb |
-| Placed instances | about 80,000 | 83,745 (80,976 cells, 2,749 taps, 20 SRAMs) | sign-off, second pass | d0019fb |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, second pass | d0019fb |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, second pass | d0019fb |
-| Power on the workload, TT | - | 148.1 mW (SRAMs at 2 mW each) | sign-off, second pass | d0019fb |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload` | c0dacfb |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload` | c0dacfb |
+| Setup at SS with 5% OCV, func | no negative slack | +24.4 ps | sign-off, third pass | c0dacfb |
+| Setup at SS, shift | no negative slack | +347.6 ps | sign-off, third pass | c0dacfb |
+| Hold at SS, TT and FF, both modes | no negative slack | +14.4 ps worst | sign-off, third pass | c0dacfb |
+| Clock skew within each domain, SS | at most 60 ps | 49.6 ps (core_clk, SRAM pins included) | `make check-clocks` | c0dacfb |
+| Insertion delay of every functional tree, SS | at most 380 ps | 333 ps (core_clk) | `make check-clocks` | c0dacfb |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.95% | `make check-hold` | c0dacfb |
+| SLVT share of cells | at most 28% | 0% | `make check-vt` | c0dacfb |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.52%, VSS 2.39% | sign-off, third pass | c0dacfb |
+| DRC, kit deck | no rule beyond a stock block's | none | sign-off, third pass | c0dacfb |
+| Region density before tree, repair and hold cells | under about 65% | 59%, 17%, 63%, 64% | `make density` | c0dacfb |
+| Outline | 1.6:1, long edges N and S, 62% start | 231.552 x 144.720 um die, 33,510 um2 | sign-off, third pass | c0dacfb |
+| Placed instances | about 80,000 | 84,353 (81,584 cells, 2,749 taps, 20 SRAMs) | sign-off, third pass | c0dacfb |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, third pass | c0dacfb |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, third pass | c0dacfb |
+| Power on the workload, TT | - | 148.0 mW (SRAMs at 2 mW each) | sign-off, third pass | c0dacfb |
 
 ## Building and testing
 
@@ -69,17 +73,20 @@ The test command is:
 It runs the testbench under the sign-off command with coverage and mutants,
 the reference model's tests, the SRAM model check, the four-state reset
 simulation, the flow at full size through the routed database with the
-floorplan check, the sign-off command's placement, macro, grid, routing,
-constraint and slack checks on that database, the equivalence check of the
-synthesized and routed netlists against the RTL, the scan chain flush, and
-`signoff run --early` on the placed DEF. `make signoff` rebuilds the design to
+floorplan and clock trunk checks, the sign-off command's placement, macro,
+grid, routing and slack checks on that database, the equivalence check of
+the synthesized and routed netlists against the RTL, the scan chain flush,
+the hand-off views with their check, and `signoff run --early` on the placed
+DEF. `make signoff` rebuilds the design to
 the GDS, runs the project's scan and reset checks, and runs the whole
 sign-off command; it runs outside CI and takes about 40 minutes.
+`make handoff` writes the hand-off views into `build/flow/handoff` and
+`make handoff-check` holds them to each other and to the layout.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make flow` (to the GDS with the
 clock, hold, SLVT and utilization checks), `make density`, `make picture`,
-`make check-floorplan`, `make bench`, `make model-test`, `make reset-x`,
+`make check-floorplan`, `make check-trunk`, `make bench`, `make model-test`, `make reset-x`,
 `make equiv`, `make scan-flush`, `make scan-capture`. Build output goes to
 `build/`.
 
