@@ -642,8 +642,11 @@ capture band from the south pin.
 ---------------
 
 The grid has M1 and M2 rails, M5 and M6 straps and M8 and M9 straps over the
-whole block, with the supply pins on M9. Each SRAM's M4 supply pins are
-strapped by a macro grid. The static drop must stay within 3% on each rail with
+whole block, with the supply pins on M9. The M9 straps of VSS start half a
+pitch after those of VDD, so one more VSS strap stands over the SRAMs at the
+west edge, which would otherwise draw their ground current through a single
+column of via stacks. Each SRAM's M4 supply pins are strapped by a macro
+grid. The static drop must stay within 3% on each rail with
 2 mW on every SRAM.
 
 12. Test
