@@ -152,11 +152,24 @@ the new read side, read through the window, with the records that the
 reference gave since the previous swap. A full log is read at every third
 record. Both words of the record after the last one must read 0.
 
-A swap during traffic cannot be placed against the block ends in the core,
-so the reference does not follow it. Instead, the records of both logs
-together must equal the records of the reference in order, and the two
-parts must meet between two blocks, because the records of a block are
-posted in one cycle.
+The reference does not follow a swap during traffic, because the
+specification gives no latency from the register port to the swap or from
+phy_clk to the end of a block in the core. Instead, the records of the logs
+together must equal the records of the reference in order, and every change
+from one log to the next must fall between two blocks, because the records
+of a block are posted in one cycle.
+
+To bring a swap close to the end of a block, the bench holds phy_clk when
+the PHY has delivered all but 24 words of the block, so every lane stands
+still shortly before its end. It lets phy_clk go a set number of core_clk
+cycles after a reg_clk edge, and the swap request is taken on the fourth
+reg_clk edge after it, 54 core cycles later. Each step of the delay thus
+moves the end of the block by one core cycle against the swap. The twelve
+delays of ``log`` were measured on the RTL to put the swap from seven core
+cycles after the records of the block are posted to four cycles before.
+Three of them fall while the records of the four lanes are still being
+written in lane order. The last block on each read side is read back at
+once, because the next swap clears that log.
 
 3.6 Capture bus
 ---------------
@@ -199,10 +212,13 @@ one covers are given in the following table.
        FEC_CORR burst past the two-byte limit, adjacent positions with
        different rules, period, repeat and first super-block, six one-pair
        segments back to back before the return to entry 0, a fault-log swap
-       in traffic
+       in traffic, a MARKER rule with period 1 whose first occurrence goes
+       to a lower rule and which then takes the marker of every later
+       super-block
      - sink decode of every block, each outcome and each class of wrong
        character seen at least once, rule state, fault log records parted
-       between the two logs at a block boundary
+       between the two logs at a block boundary, the marker in the first
+       position after each occurrence
      - R1, R5
    * - ``burst``
      - Burst rules of up to 31 positions on all lanes, two sequences with
@@ -212,9 +228,13 @@ one covers are given in the following table.
    * - ``log``
      - Every rule on every lane in every block, with its own burst, mask and
        repeat count, half of the rules in every second super-block and every
-       fifth one disarmed after three occurrences, 18 or more super-blocks
+       fifth one disarmed after three occurrences, 18 or more super-blocks,
+       then a second sequence with twelve fault-log swaps timed against
+       block ends (section 3.5)
      - full log with 256 records, LOG_STATUS, LOG_DROPPED, records through the
-       window, both log swaps, rule state after the stop, no lost PHY word
+       window, both log swaps, rule state after the stop, no lost PHY word,
+       the read side after each timed swap and no block split between two
+       logs
      - R10
    * - ``loads``
      - Loads with 40% tvalid gaps, swap while stopped, pattern, packet and
@@ -319,6 +339,13 @@ The following behaviour is not checked:
 * the scrambler reload when a MARKER rule changes an SRM in a super-block
   after the first, since every run stays below super-block 8 and the
   reference reloads by position;
+* which of the two logs takes the records of a block that ends within a few
+  core cycles of a fault-log swap in traffic, since the specification gives
+  no latency from the register port or from phy_clk to the core;
+* a rule with period 0 and a repeat count other than 0, which no run
+  programs. The reference model disarms such a rule at the end of a
+  super-block without lowering its remaining count, where the specification
+  lowers the count with period 0 too, so the reference would be wrong there;
 * scan chains, which exist only in the netlist;
 * a swap command while a sequence frame is in progress (the swap waits for
   the end of a frame whose data has started, and holds a frame whose data has
@@ -367,13 +394,13 @@ the design for the equivalence proof to finish.
        and after every reset, so a cycle without a code never finds 22 or
        more bits waiting.
 
-A second draw (``--seed 2``) gives 30 of 30 and 16 of 20. Two of its
-survivors hold a lane clock gate open, which costs only power. The other two
-can change an output, but no run sets up the case. One changes the log of a
-record that is still queued when a fault-log swap arrives, in the three
-cycles after a block end. The other disarms rule 15 in the compare for the
-first position after one of its occurrences, which shows only if that rule
-also matches position 0 of block 0 in the next super-block.
+A second draw (``--seed 2``) gives 30 of 30 and 18 of 20. Both survivors
+hold a lane clock gate open, which costs only power. Two control mutants
+of this draw are caught by one case each. The timed swaps of ``log`` catch
+the one that moves the record of lane 3 to the new log when the swap comes
+while the records of a block are still being written, and ``decode``
+catches the one that disarms rule 15 in the compare for the first position
+after one of its occurrences.
 
 7.3 Code not reached
 --------------------
