@@ -83,6 +83,13 @@ the hold-cell share by source, the SLVT share (0%), the utilization
 the four-state reset simulation, the equivalence of both netlists with the
 RTL, and the hand-off view check with its negative case.
 
+The bench was extended afterwards (commit cfc8e76) with fault-log swaps
+timed against block ends and a rule that follows its own occurrence. The
+sign-off command's bench, coverage, mutant and gate-level checks were run
+again with it on the same layout and pass: 28 of 30 and 17 of 20 mutants,
+99.6% of lines and branches, 24 of 24 gate-level runs. The second draw of
+mutants (``--seed 2``) rose from 16 to 18 of 20 in control logic.
+
 The SRAM timing and power rest on typical-only views and are estimates. The
 DRC deck ran on 72 of the die's 360 windows. The two mutants of all logic
 and three of control logic that survive are listed in the sign-off report
