@@ -45,11 +45,15 @@ layout-checks: $(BUILD)/final.def
 	    --only placement,macros,grid,routing,slack \
 	    --out $(SIGNOFF_OUT)/layout
 
-# The floorplan check must reject settings that break the plan, and the
-# trunk check a core_clk trunk on a low layer with its mux at the edge
+# The floorplan check must reject settings that break the plan and a die off
+# the frozen outline, and the trunk check a core_clk trunk on a low layer
+# with its mux at the edge
 negative-checks: $(BUILD)/place.def
 	! python3 scripts/floorplan_check.py $(BUILD)/place.def \
 	    --settings tests/cases/floorplan_check/wide_layers.tcl > build/checks/floorplan_bad.log 2>&1
+	sed -f tests/cases/floorplan_check/other_outline.sed $(BUILD)/place.def > build/checks/other_outline.def
+	! python3 scripts/floorplan_check.py build/checks/other_outline.def > build/checks/outline_bad.log 2>&1
+	grep '^FAIL  die ' build/checks/outline_bad.log
 	! python3 scripts/clock_trunk.py tests/cases/clock_trunk/low_trunk.def > build/checks/trunk_bad.log 2>&1
 
 # Picture of the routed design

@@ -680,7 +680,11 @@ The outline is sized for a starting utilization of 62%: the synthesized cells
 after the scan swap, the taps and the 20 SRAMs (9,340 um2) over the core
 area. At 33 rules this gives a core of 227.232 x 140.400 um (31,903 um2) in a
 die of 231.552 x 144.720 um (33,510 um2), a 1.6:1 rectangle with the long
-edges north and south. This is the outline of the frozen RTL.
+edges north and south. This is the outline of the frozen RTL. The floorplan
+settings hold its die and core boxes as fixed numbers, so that a change of
+synthesis, scan or tools cannot move it, and the floorplan reports the
+utilization that results (62.9% at RTL freeze). The floorplan check fails on
+any other outline, and the sign-off limits bound the die area to 33,511 um2.
 
 13.2 Regions
 ------------

@@ -26,34 +26,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# The die height h solves (aspect h - 2 margin) (h - 2 margin) = core area.
-# Rows come in multiples of eight, which keeps the SRAMs along the north edge
-# on the M4 track grid.
+# The outline is the one of RTL freeze. Rows come in multiples of eight,
+# which keeps the SRAMs along the north edge on the M4 track grid.
 set site_width  0.054
 set row_height  0.27
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $utilization_target}]
-set linear      [expr {2 * $core_margin * ($die_aspect + 1)}]
-set constant    [expr {4 * $core_margin * $core_margin - $core_target}]
-set die_exact   [expr {($linear + sqrt($linear * $linear - 4 * $die_aspect * $constant)) / (2 * $die_aspect)}]
-set core_rows   [expr {8 * round(($die_exact - 2 * $core_margin) / $row_height / 8)}]
-set core_height [expr {$core_rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-set core_sites  [expr {round(($die_aspect * $die_height - 2 * $core_margin) / $site_width)}]
-set core_width  [expr {$core_sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set core_left   $core_margin
-set core_bottom $core_margin
-set core_right  [expr {$core_left + $core_width}]
-set core_top    [expr {$core_bottom + $core_height}]
+lassign $die_box  die_left die_bottom die_right die_top
+lassign $core_box core_left core_bottom core_right core_top
+set core_width  [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_sites  [expr {round($core_width / $site_width)}]
+set core_rows   [expr {round($core_height / $row_height)}]
+if {$core_rows % 8 != 0 || abs($core_rows * $row_height - $core_height) > 1e-6 \
+        || abs($core_sites * $site_width - $core_width) > 1e-6} {
+    error "core box $core_box is not a whole number of sites and of eight rows"
+}
 
 puts [format "Cells %.1f um2 after the scan swap, SRAMs %.1f um2" $cell_area $macro_area]
 puts [format "Core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um, utilization %.1f %%" \
-    $core_width $core_height $core_sites $core_rows $die_width $die_height \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $core_width $core_height $core_sites $core_rows [expr {$die_right - $die_left}] \
+    [expr {$die_top - $die_bottom}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site asap7sc7p5t \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom $core_right $core_top]
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
 
 # -----------------------------------------------------------------------------

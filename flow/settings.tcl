@@ -6,14 +6,17 @@
 # Outline
 # -----------------------------------------------------------------------------
 
-# The core is sized so that the cells after the scan swap and the SRAMs fill
-# 62 % of it, and the die is a 1.6:1 rectangle, long edges north and south.
-# The margin is a multiple of both the row height and the M4 pitch, so rows,
-# rails and SRAM pins stay on their tracks.
+# Die and core boxes of RTL freeze, in um (left bottom right top). The core
+# was sized for 62 % utilization by the cells after the scan swap and the
+# SRAMs, in a 1.6:1 die with long edges north and south, and is now fixed:
+# the floorplan reports the utilization that results. The margin is a
+# multiple of both the row height and the M4 pitch, so rows, rails and SRAM
+# pins stay on their tracks.
+set die_box             {0 0 231.552 144.720}
+set core_box            {2.160 2.160 229.392 142.560}
+set core_margin         2.16
 set utilization_target  62
 set utilization_margin  3
-set die_aspect          1.6
-set core_margin         2.16
 
 # -----------------------------------------------------------------------------
 # Regions from west to east (the lane array takes the rest of the core)

@@ -16,6 +16,10 @@ KIT_TAP_REACH = 30.0
 DENSITY_LIMIT = 65.0
 ROW_HEIGHT = 0.27
 M4_PITCH = 0.048
+
+# Outline of RTL freeze, (left, bottom, right, top) in um
+FROZEN_DIE = (0.0, 0.0, 231.552, 144.720)
+FROZEN_CORE = (2.160, 2.160, 229.392, 142.560)
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PLAIN_FLOP = re.compile(r"^(DFF[HL]QN?x\d|DFFHQx4|DFFLQx4)_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_")
@@ -75,19 +79,35 @@ def check_settings(settings, report):
                 f"{settings['region_density_max']:.0f} % (at most {DENSITY_LIMIT:.0f} %)")
     report.item("tap distance", settings["tap_distance"] < settings["tap_reach_max"] <= KIT_TAP_REACH,
                 f"pattern {settings['tap_distance']:.0f} um, reach {settings['tap_reach_max']:.0f} um")
-    report.item("utilization target", settings["utilization_target"] == 62,
-                f"{settings['utilization_target']:.0f} %")
 
 
 # -----------------------------------------------------------------------------
 # Outline, utilization and density
 # -----------------------------------------------------------------------------
 
+def same_box(first, second):
+    return all(abs(a - b) < 0.0005 for a, b in zip(first, second))
+
+
+def box_text(box):
+    return f"({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f})"
+
+
 def check_outline(layout, masters, settings, report):
-    left, bottom, right, top = layout.die
-    aspect = (right - left) / (top - bottom)
-    report.item("outline", abs(aspect - settings["die_aspect"]) < 0.01,
-                f"{right - left:.3f} x {top - bottom:.3f} um, {aspect:.3f}:1, long edges north and south")
+    die = tuple(float(value) for value in settings["die_box"])
+    core = tuple(float(value) for value in settings["core_box"])
+    report.item("outline settings", same_box(die, FROZEN_DIE) and same_box(core, FROZEN_CORE),
+                f"die {box_text(die)}, core {box_text(core)} (frozen die {box_text(FROZEN_DIE)}, "
+                f"core {box_text(FROZEN_CORE)})")
+    report.item("die", same_box(layout.die, FROZEN_DIE),
+                f"{box_text(layout.die)} um (frozen {box_text(FROZEN_DIE)})")
+    if layout.rows:
+        rows = (min(row.left for row in layout.rows), min(row.y for row in layout.rows),
+                max(row.right for row in layout.rows), max(row.y for row in layout.rows) + ROW_HEIGHT)
+        report.item("core rows", same_box(rows, FROZEN_CORE),
+                    f"rows span {box_text(rows)} um (frozen core {box_text(FROZEN_CORE)})")
+    else:
+        report.item("core rows", False, "no ROW statements in the layout")
 
     core_left, core_bottom, core_right, core_top = core_box(layout, settings)
     used = sum(masters[c.master].width * masters[c.master].height for c in layout.components
