@@ -173,9 +173,9 @@ include checks.mk
 # Each corner in its own session, so no corner's timing mixes with another's
 check-clocks: $(BUILD)/final.def scripts/clock_report.tcl
 	@for corner in SS TT FF; do \
-	    CORNER=$$corner LAYOUT_DEF=$(BUILD)/final.def openroad -no_init -exit scripts/clock_report.tcl \
+	    CORNER=$$corner LAYOUT_DEF=$(BUILD)/final.def $(PNR_COMMAND) scripts/clock_report.tcl \
 	        > $(BUILD)/clocks_$$corner.log 2>&1; status=$$?; \
-	    grep -E '^(corner|SS|TT|FF|clock trees)' $(BUILD)/clocks_$$corner.log; \
+	    grep -E '^(corner|SS|TT|FF|clock trees)' $(BUILD)/clocks_$$corner.log | grep -v -E 'sram +[0-9.]+  u_'; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 

@@ -90,6 +90,43 @@ foreach clock [lsort [array names latencies]] {
 }
 
 # -----------------------------------------------------------------------------
+# SRAM clock pins against the spread of the registers
+# -----------------------------------------------------------------------------
+
+# The SRAMs' clock pin loads come from typical-only views, so their arrivals
+# are estimates. Each SRAM pin is held to the spread of the core_clk
+# registers, so that the skew figure does not rest on them.
+set registers {}
+set sram_pins {}
+foreach entry $latencies(core_clk) {
+    if {[string match *.u_macro/clk [lindex $entry 1]]} {
+        lappend sram_pins $entry
+    } else {
+        lappend registers $entry
+    }
+}
+set registers [lsort -real -index 0 $registers]
+set register_min [lindex $registers 0 0]
+set register_max [lindex $registers end 0]
+puts [format "%-10s %-8s %7d %9.1f %9.1f %8.1f  registers alone" $corner core_clk [llength $registers] \
+    $register_min $register_max [expr {$register_max - $register_min}]]
+set outside 0
+foreach entry [lsort -real -index 0 $sram_pins] {
+    lassign $entry arrival name
+    set place inside
+    if {$arrival > $register_max} {
+        set place [format "%+.1f ps after the latest register" [expr {$arrival - $register_max}]]
+        incr outside
+    } elseif {$arrival < $register_min} {
+        set place [format "%+.1f ps before the earliest register" [expr {$arrival - $register_min}]]
+        incr outside
+    }
+    puts [format "%-10s sram     %9.1f  %-34s %s" $corner $arrival [lindex [split $name .] 0] $place]
+}
+puts [format "%-10s sram     %d of %d SRAM clock pins outside the registers' spread" $corner $outside \
+    [llength $sram_pins]]
+
+# -----------------------------------------------------------------------------
 # Balance of the loader's two clocks
 # -----------------------------------------------------------------------------
 
