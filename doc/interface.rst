@@ -9,8 +9,8 @@ FRLTX: interface description
 1. Ports
 ========
 
-The top module is ``frltx`` with the parameter ``RULE_COUNT`` (default 48). Every
-output is driven by a register. The ports are listed in the following table.
+The top module is ``frltx`` with the parameter ``RULE_COUNT`` (default 33, the
+size at RTL freeze). Every output is driven by a register. The ports are listed in the following table.
 
 ==================  ====  =====  =========  ====  ================================================
 Port                Dir   Width  Clock      Edge  Function
@@ -166,8 +166,15 @@ swap command while stopped                      Takes effect at once, or at the 
                                                 progress; ``swap_pending`` clears.
 fault-log swap and a register read of the       Cannot meet, because register requests are served one at a time.
 log window                                      A read after the swap reads the new read-side log.
-fault-log swap and a record being posted        A record posted before the swap cycle goes to the log that was
-                                                filling; a record posted in the swap cycle goes to the new one.
+fault-log swap and a block end in traffic       A block whose last PHY word (the last word that carries its
+                                                characters) was delivered before ``csr_req`` of the swap write
+                                                was set is logged in the log that was filling, which becomes
+                                                the read side. A block whose first PHY word is delivered after
+                                                ``csr_req`` was set is logged in the new filling log. The
+                                                block that the PHY is delivering when ``csr_req`` is set may
+                                                go to either log, because the request and the end of the block
+                                                reach the log through asynchronous crossings. The records of a
+                                                block are never split between the logs.
 register write and a running rule               The new value applies from the next position compared. Writing
                                                 word 0 arms the rule afresh. To change a rule consistently,
                                                 disable it (word 0), write words 1 to 3, then enable it.

@@ -354,21 +354,21 @@ armed again (rule word 0 written) before each start.
 The block holds ``RULE_COUNT`` rules. The fields of rule r are given in the
 following table. The register words are listed in the interface description.
 
-============  ========  =====================================================================
-Field         Bits      Meaning
-============  ========  =====================================================================
-enable        w0[0]     the rule may fire
-kind          w0[3:1]   1 DATA, 2 MARKER, 3 TRAINING, 4 FEC_CORR, 5 FEC_UNCORR; 0, 6, 7 never fire
-lane_mask     w0[7:4]   lanes the rule applies to
-block         w0[9:8]   block index within the super-block
-first_char    w0[24:16] first position of the window (0 to 509)
-burst         w1[4:0]   positions in the window (0 acts as 1)
-repeat        w1[31:16] occurrences (0 means no limit)
-first_sb      w2[15:0]  super-block of the first occurrence
-period        w2[31:16] super-blocks between occurrences (0 means one occurrence)
-mask          w3[15:0]  XOR word; FEC_UNCORR: value v in [7:0] (0 acts as 1), codeword mask
-                        in [11:8] (0 acts as 0001)
-============  ========  =====================================================================
+============  =========  ========================================================================
+Field         Bits       Meaning
+============  =========  ========================================================================
+enable        w0[0]      the rule may fire
+kind          w0[3:1]    1 DATA, 2 MARKER, 3 TRAINING, 4 FEC_CORR, 5 FEC_UNCORR; 0, 6, 7 never fire
+lane_mask     w0[7:4]    lanes the rule applies to
+block         w0[9:8]    block index within the super-block
+first_char    w0[24:16]  first position of the window (0 to 509)
+burst         w1[4:0]    positions in the window (0 acts as 1)
+repeat        w1[31:16]  occurrences (0 means no limit)
+first_sb      w2[15:0]   super-block of the first occurrence
+period        w2[31:16]  super-blocks between occurrences (0 means one occurrence)
+mask          w3[15:0]   XOR word; FEC_UNCORR: value v in [7:0] (0 acts as 1), codeword mask
+                         in [11:8] (0 acts as 0001)
+============  =========  ========================================================================
 
 Writing word 0 arms the rule afresh: it is armed if enabled, its next
 occurrence is ``first_sb`` and its remaining count is ``repeat``. Writes to words
@@ -445,8 +445,11 @@ At ``RULE_COUNT`` = 48 the block number field has 14 bits. The records of one
 block are written in lane order. Four lanes give at most four records in 510
 cycles. Two SRAMs of 256 records are used alternately. One fills while the
 other is read through the register window, and a register command swaps them.
-A full log keeps its first 256 records, sets its full flag and counts the
-records dropped. The log never holds a lane.
+The lanes post their records of a block in the same core cycle, and a swap
+takes effect in one core cycle, so the records of a block are never split
+between the logs. Which log takes a block that ends close to a swap is given
+in the interface description. A full log keeps its first 256 records, sets
+its full flag and counts the records dropped. The log never holds a lane.
 
 6. Lanes
 ========

@@ -152,12 +152,18 @@ the new read side, read through the window, with the records that the
 reference gave since the previous swap. A full log is read at every third
 record. Both words of the record after the last one must read 0.
 
-The reference does not follow a swap during traffic, because the
-specification gives no latency from the register port to the swap or from
-phy_clk to the end of a block in the core. Instead, the records of the logs
-together must equal the records of the reference in order, and every change
-from one log to the next must fall between two blocks, because the records
-of a block are posted in one cycle.
+The reference does not follow a swap during traffic. The interface
+description leaves open only the log of the block that the PHY is delivering
+when ``csr_req`` of the swap write is set, and places every other block by
+the time its words are delivered. The bench keeps the time of the phy_clk
+edge that delivered each PHY word since the start and the time at which it
+set ``csr_req``. After a swap in traffic the records of the logs together
+must equal the records of the reference in order, and every change from one
+log to the next must fall between two blocks. The last block on the read
+side must have had its first PHY word delivered no later than the request,
+and the first block in the filling log its last PHY word no earlier. The run
+prints which log took the block that was being delivered, which is not
+checked.
 
 To bring a swap close to the end of a block, the bench holds phy_clk when
 the PHY has delivered all but 24 words of the block, so every lane stands
@@ -168,8 +174,11 @@ moves the end of the block by one core cycle against the swap. The twelve
 delays of ``log`` were measured on the RTL to put the swap from seven core
 cycles after the records of the block are posted to four cycles before.
 Three of them fall while the records of the four lanes are still being
-written in lane order. The last block on each read side is read back at
-once, because the next swap clears that log.
+written in lane order. The PHY is still delivering that block when
+``csr_req`` is set, so these swaps fall in the open case of the interface
+description. The block stays on the read side with the first seven delays
+and goes to the filling log with the last five. The last block on each read
+side is read back at once, because the next swap clears that log.
 
 3.6 Capture bus
 ---------------
@@ -214,11 +223,13 @@ one covers are given in the following table.
        segments back to back before the return to entry 0, a fault-log swap
        in traffic, a MARKER rule with period 1 whose first occurrence goes
        to a lower rule and which then takes the marker of every later
-       super-block
+       super-block, a DATA rule with period 0 and a repeat count of 3
      - sink decode of every block, each outcome and each class of wrong
        character seen at least once, rule state, fault log records parted
-       between the two logs at a block boundary, the marker in the first
-       position after each occurrence
+       between the two logs at a block boundary and placed against the swap
+       request, the marker in the first position after each occurrence, the
+       one occurrence of the period-0 rule at the sink on its two lanes and
+       its remaining count of 2 after it
      - R1, R5
    * - ``burst``
      - Burst rules of up to 31 positions on all lanes, two sequences with
@@ -233,8 +244,9 @@ one covers are given in the following table.
        block ends (section 3.5)
      - full log with 256 records, LOG_STATUS, LOG_DROPPED, records through the
        window, both log swaps, rule state after the stop, no lost PHY word,
-       the read side after each timed swap and no block split between two
-       logs
+       the read side after each timed swap, no block split between two
+       logs, and the log of every block but the one that is being delivered
+       at the swap request
      - R10
    * - ``loads``
      - Loads with 40% tvalid gaps, swap while stopped, pattern, packet and
@@ -339,13 +351,8 @@ The following behaviour is not checked:
 * the scrambler reload when a MARKER rule changes an SRM in a super-block
   after the first, since every run stays below super-block 8 and the
   reference reloads by position;
-* which of the two logs takes the records of a block that ends within a few
-  core cycles of a fault-log swap in traffic, since the specification gives
-  no latency from the register port or from phy_clk to the core;
-* a rule with period 0 and a repeat count other than 0, which no run
-  programs. The reference model disarms such a rule at the end of a
-  super-block without lowering its remaining count, where the specification
-  lowers the count with period 0 too, so the reference would be wrong there;
+* which of the two logs takes the block that the PHY is delivering when a
+  fault-log swap is requested, which the interface description leaves open;
 * scan chains, which exist only in the netlist;
 * a swap command while a sequence frame is in progress (the swap waits for
   the end of a frame whose data has started, and holds a frame whose data has

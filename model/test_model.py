@@ -412,6 +412,42 @@ def test_single_occurrence_and_unlimited_repeat():
     assert instance.csr_read(model.ADDR_RULE_BASE + 13) == 0
 
 
+def test_period_zero_with_repeat_lowers_the_count():
+    instance = filled_model(sequence=PATTERN_ONLY)
+    three = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x5, block=1, first_char=40,
+                       burst=2, repeat=3, first_sb=2, period=0, mask=0xA5C3)
+    one = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x2, block=2, first_char=7,
+                     burst=1, repeat=1, first_sb=1, period=0, mask=0x0010)
+    unset = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x8, block=3, first_char=9,
+                       burst=1, repeat=0, first_sb=0, period=0, mask=0x0200)
+    start(instance, [(0, three), (1, one), (2, unset)])
+
+    # rule 2 takes its repeat count without being armed again, so its count wraps from 0
+    instance.csr_write(model.ADDR_RULE_BASE + 17, 4 << 16 | 1)
+    base = model.ADDR_RULE_BASE
+    states = []
+    for _ in range(5):
+        instance.run_superblocks(1)
+        states.append([(instance.csr_read(base + 8 * r + 4), instance.csr_read(base + 8 * r + 5))
+                       for r in range(3)])
+    assert [state[0] for state in states] == [(1 | 2 << 16, 3), (1 | 2 << 16, 3), (2 << 16, 2),
+                                              (2 << 16, 2), (2 << 16, 2)]
+    assert [state[1] for state in states] == [(1 | 1 << 16, 1), (1 << 16, 0), (1 << 16, 0),
+                                              (1 << 16, 0), (1 << 16, 0)]
+    assert [state[2] for state in states] == [(0, 0xFFFF)] * 5
+
+    # the sink sees rule 0 in super-block 2 only, on lanes 0 and 2
+    for lane in range(model.LANE_COUNT):
+        received = model.receive(instance.words[lane], lane)
+        for superblock in range(5):
+            sent = instance.blocks[lane][4 * superblock + 1]
+            content = received[4 * superblock + 1].content
+            changes = {p: content[p][0] ^ sent.clean[p][0] for p in range(model.MESSAGE_CHARS)
+                       if content[p] != sent.clean[p]}
+            hit = superblock == 2 and lane in (0, 2)
+            assert changes == ({40: 0xA5C3, 41: 0xA5C3} if hit else {})
+
+
 # -----------------------------------------------------------------------------
 # Gearbox and fault log
 # -----------------------------------------------------------------------------
