@@ -305,30 +305,40 @@ set_case_analysis 0 [get_ports scan_clk]
 pad_clock [[[$block findBTerm dma_clk] getNet] getName] {mean_latency dma_clk *} \
     [mean_latency core_clk u_table_loader.*]
 
-# Each SRAM is brought to the mean latency of the core registers. The SRAM
-# pin loads its copy more than the registers load the leaf, so a copy can
-# come out up to 40 ps late. Such a copy is fed from the net one level
-# higher, where that is closer to the mean. An early one is padded.
+# Each SRAM is brought to the mean latency of the core registers by the
+# level that feeds its copy and the copy's drive. The SRAM pin loads its copy
+# more than the registers load the leaf, so a copy of the leaf's size comes
+# out up to 40 ps late, and one fed a level higher up to 22 ps early; the
+# drive then sets the rest in steps of a few ps. One still early is padded.
 set core_mean [mean_latency core_clk *]
+set db        [ord::get_db]
 foreach sram $srams {
     set pin    [get_pins [$sram getName]/clk]
     set copy   [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
-    set source [[$copy findITerm A] getNet]
-    set parent [[$source getFirstOutput] getInst]
-    set late   [expr {[get_property $pin arrival_max_rise] - $core_mean}]
-    if {$late > $clock_pad_balance && [[$parent getMaster] findMTerm A] ne "NULL"} {
-        [$copy findITerm A] disconnect
-        [$copy findITerm A] connect [[$parent findITerm A] getNet]
-        estimate_parasitics -placement
-        set higher [expr {[get_property $pin arrival_max_rise] - $core_mean}]
-        if {abs($higher) >= $late} {
-            [$copy findITerm A] disconnect
-            [$copy findITerm A] connect $source
-            estimate_parasitics -placement
-        }
-        puts [format "%-34s %+6.1f ps fed beside its leaf, %+6.1f ps one level higher" \
-            [$sram getName] $late $higher]
+    set feeds  [list [[$copy findITerm A] getNet]]
+    set parent [[[lindex $feeds 0] getFirstOutput] getInst]
+    if {[[$parent getMaster] findMTerm A] ne "NULL"} {
+        lappend feeds [[$parent findITerm A] getNet]
     }
+    set best {}
+    foreach feed $feeds {
+        [$copy findITerm A] disconnect
+        [$copy findITerm A] connect $feed
+        foreach cell $sram_copy_cells {
+            $copy swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            set error [expr {[get_property $pin arrival_max_rise] - $core_mean}]
+            if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+                set best [list $feed $cell $error]
+            }
+        }
+    }
+    lassign $best feed cell error
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $feed
+    $copy swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    puts [format "%-34s %-20s level %d %+6.1f ps" [$sram getName] $cell [lsearch $feeds $feed] $error]
     pad_clock [[[$sram findITerm clk] getNet] getName] [list get_property $pin arrival_max_rise] $core_mean
 }
 

@@ -94,6 +94,11 @@ set trunk_layers        M6:M7
 set trunk_layer_range   M6-M7
 set trunk_span_min      40.0
 
+# Drives tried for the buffer that copies a leaf to an SRAM clock pin
+set sram_copy_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                         BUFx16f_ASAP7_75t_L}
+
 # dma_clk and early SRAM clocks are padded one buffer at a time, to within
 # half a buffer of their target latency
 set clock_pad_cell      BUFx4_ASAP7_75t_R
