@@ -197,11 +197,19 @@ check-utilization: $(BUILD)/final.def scripts/utilization.py
 
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
-HANDOFF_SDC      := $(HANDOFF_WORK)/frltx_func_model.sdc
-HANDOFF_VIEWS    := frltx.gds frltx.lef frltx.spef frltx.v frltx_func.sdc frltx_shift.sdc \
-                    frltx_SS.lib frltx_TT.lib frltx_FF.lib
-HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
-HANDOFF_CASE     := tests/cases/handoff_check/fast_view_from_slow.txt
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_VIEWS    := frltx.gds frltx.lef frltx.spef frltx.v $(HANDOFF_MODES:%=frltx_%.sdc) \
+                    $(HANDOFF_CORNERS:%=frltx_%.lib) $(HANDOFF_CORNERS:%=frltx_shift_%.lib)
+HANDOFF_FLOW     := flow/handoff.tcl flow/handoff_corner.tcl
+HANDOFF_SLACK    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/slack_$(mode)_block.txt \
+                                                    $(HANDOFF_WORK)/slack_$(mode)_plain.txt)
+HANDOFF_CHECK    := scripts/handoff_check.py scripts/handoff_place.py
+HANDOFF_ARGS     := --layout $(BUILD)/final.def --slack $(HANDOFF_WORK) \
+                    --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+                    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_NEGATIVE := $(HANDOFF_WORK)/negative
+HANDOFF_CASES    := $(wildcard tests/cases/handoff_check/*.txt)
 
 .PHONY: handoff handoff-check handoff-negative
 
@@ -215,13 +223,25 @@ $(HANDOFF)/frltx.v: $(BUILD)/final.def
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
 
-$(HANDOFF)/frltx_func.sdc $(HANDOFF)/frltx_shift.sdc: $(HANDOFF)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+# The chip top reads the constraints without the sign-off helper, so the
+# port budgets are written out as numbers from a session on the routed
+# block, one a mode, with the slack of every port beside them
+$(HANDOFF)/frltx_%.sdc $(HANDOFF_WORK)/slack_%_block.txt: constraints/frltx_%.sdc $(HANDOFF)/frltx.spef \
+                                                           flow/handoff_sdc.tcl flow/handoff_corner.tcl
+	HANDOFF_SDC=$< HANDOFF_PLAIN=$(HANDOFF)/frltx_$*.sdc.new \
+	    HANDOFF_SLACK=$(HANDOFF_WORK)/slack_$*_block.txt $(PNR_COMMAND) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	mv $(HANDOFF)/frltx_$*.sdc.new $(HANDOFF)/frltx_$*.sdc
+
+# The same block timed with the plain constraints
+$(HANDOFF_MODES:%=$(HANDOFF_WORK)/slack_%_plain.txt): $(HANDOFF_WORK)/slack_%_plain.txt: \
+        $(HANDOFF)/frltx_%.sdc flow/handoff_sdc.tcl flow/handoff_corner.tcl
+	HANDOFF_SDC=$< HANDOFF_SLACK=$@ $(PNR_COMMAND) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/slack_$*_plain.log 2>&1 || { tail -20 $(HANDOFF_WORK)/slack_$*_plain.log; exit 1; }
 
 # The timing model counts the driving cell of the clock ports into every arc,
 # so the views are written from a copy of the constraints without it
-$(HANDOFF_SDC): constraints/frltx_func.sdc
+$(HANDOFF_MODES:%=$(HANDOFF_WORK)/frltx_%_model.sdc): $(HANDOFF_WORK)/frltx_%_model.sdc: constraints/frltx_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
@@ -230,23 +250,32 @@ $(HANDOFF)/frltx.lef $(HANDOFF)/frltx.spef &: $(BUILD)/final.def flow/handoff.tc
 	HANDOFF_VIEW=abstract $(PNR_COMMAND) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
-# One session a corner
-$(HANDOFF)/frltx_%.lib: $(HANDOFF)/frltx.spef $(HANDOFF_SDC) flow/handoff.tcl
-	HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_SDC) $(PNR_COMMAND) flow/handoff.tcl \
-	    > $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+# One session a mode and corner
+$(HANDOFF_CORNERS:%=$(HANDOFF)/frltx_shift_%.lib): $(HANDOFF)/frltx_shift_%.lib: \
+        $(HANDOFF)/frltx.spef $(HANDOFF_WORK)/frltx_shift_model.sdc $(HANDOFF_FLOW)
+	HANDOFF_VIEW=$* HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_WORK)/frltx_shift_model.sdc \
+	    $(PNR_COMMAND) flow/handoff.tcl > $(HANDOFF_WORK)/timing_shift_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/timing_shift_$*.log; exit 1; }
 
-handoff-check: handoff scripts/handoff_check.py
-	python3 scripts/handoff_check.py $(HANDOFF) --layout $(BUILD)/final.def
+$(HANDOFF_CORNERS:%=$(HANDOFF)/frltx_%.lib): $(HANDOFF)/frltx_%.lib: \
+        $(HANDOFF)/frltx.spef $(HANDOFF_WORK)/frltx_func_model.sdc $(HANDOFF_FLOW)
+	HANDOFF_VIEW=$* HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_WORK)/frltx_func_model.sdc \
+	    $(PNR_COMMAND) flow/handoff.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 
-# A view set whose fast timing view is the slow one must fail the check
-handoff-negative: handoff scripts/handoff_check.py $(HANDOFF_CASE)
+handoff-check: handoff $(HANDOFF_SLACK) $(HANDOFF_CHECK)
+	python3 scripts/handoff_check.py $(HANDOFF) $(HANDOFF_ARGS)
+
+# Each case turns the views into a faulty set and names the checks that must
+# fail on it
+handoff-negative: handoff $(HANDOFF_SLACK) $(HANDOFF_CHECK) scripts/handoff_case.py $(HANDOFF_CASES)
 	rm -rf $(HANDOFF_NEGATIVE)
-	mkdir -p $(HANDOFF_NEGATIVE)
-	for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_NEGATIVE)/$$view; done
-	grep -v '^#' $(HANDOFF_CASE) | while read view source; do \
-	    [ -z "$$view" ] || ln -sfn $(abspath $(HANDOFF))/$$source $(HANDOFF_NEGATIVE)/$$view; \
+	for case in $(HANDOFF_CASES); do \
+	    folder=$(HANDOFF_NEGATIVE)/$$(basename $$case .txt); \
+	    python3 scripts/handoff_case.py $$case --views $(HANDOFF) --out $$folder || exit 1; \
+	    if python3 scripts/handoff_check.py $$folder $(HANDOFF_ARGS) > $$folder/check.log 2>&1; then \
+	        echo "$$case: the check passed"; exit 1; \
+	    fi; \
+	    grep '^FAIL' $$folder/check.log; \
+	    python3 scripts/handoff_case.py $$case --log $$folder/check.log || exit 1; \
 	done
-	! python3 scripts/handoff_check.py $(HANDOFF_NEGATIVE) --layout $(BUILD)/final.def \
-	    > $(HANDOFF_NEGATIVE)/check.log 2>&1
-	grep '^FAIL' $(HANDOFF_NEGATIVE)/check.log
-	grep -q '^FAIL  corner order' $(HANDOFF_NEGATIVE)/check.log

@@ -10,11 +10,82 @@ FRLTX: integration notes
 ========================
 
 The chip carries two ``frltx`` blocks, one per output connector. Each is a flat
-hard block with its supply pins on M9 and its signal pins on M2 to M7 at the
-edges given in the interface description. The PHY ports face the transmit
-PHY on the east edge. The capture bus passes from the south edge to the north
-edge at the same x for every bit, so the analyzer and the memory controller
-can abut the block without a jog.
+hard block of 231.552 um by 144.720 um (4,288 sites by 536 rows of the
+asap7sc7p5t site) with its supply pins on M9 and its signal pins on M5 to M7
+at the edges given in section 6.4. The PHY ports face the transmit PHY on the
+east edge. The capture bus passes from the south edge to the north edge at
+the same x for every bit, so the analyzer and the memory controller can abut
+the block without a jog.
+
+1.1 Orientation
+---------------
+
+The block may be placed in R0 only. The figures below hold for a top whose
+origin is at 0,0, with the routing tracks of the platform's
+``make_tracks.tcl``, rows from the origin with an N row at every even
+multiple of 0.27 um, and M8 and M9 supply straps 1.6 um wide at a pitch of
+21.6 um. The legal origins of the block's lower left corner in each
+orientation are given in the following table, first for the tracks, sites
+and rows alone and then with the supply straps of a top that continues the
+block's own grid (VDD straps centred 4.16 um from the origin in x and y, VSS
+halfway between).
+
+===========  ==========  ===========  ================  ================  ==================  ==================
+Orientation  PHY edge    Capture bus  x, tracks         y, tracks         x, with straps      y, with straps
+===========  ==========  ===========  ================  ================  ==================  ==================
+R0           east        S to N       0 mod 1.728 um    0 mod 8.64 um     0 mod 43.2 um       0 mod 43.2 um
+MY           west        S to N       none              0 mod 8.64 um     none                0 mod 43.2 um
+MX           east        N to S       0 mod 1.728 um    6.48 mod 8.64 um  0 mod 43.2 um       none
+R180         west        N to S       none              6.48 mod 8.64 um  none                none
+===========  ==========  ===========  ================  ================  ==================  ==================
+
+In R0 the x origin must be a multiple of the M5 pitch (0.048 um), the M7
+pitch (0.064 um) and the site width (0.054 um), and the y origin a multiple
+of the M6 pitch (0.064 um) and of two rows (0.54 um), so that every pin
+centre lies on a track of its layer and the block's rows match the top's.
+The block's M8 and M9 straps lie at the 21.6 um pitch, with the first VDD
+strap centred 4.16 um and the first VSS strap 14.96 um from its west edge
+(M9) and its south edge (M8). The power grid script places them 2.0 um from
+the core edge, which is 2.16 um in. The block's origin must therefore also
+put x + 4.16 um on a VDD M9 strap of the top and y + 4.16 um on a VDD M8
+strap. A top grid allows that if it lies a multiple of 0.864 um in x and
+4.32 um in y from the block's own, and a top that continues the block's grid
+takes the block at every multiple of 43.2 um.
+
+One more VSS strap on M9, centred at x = 9.56 um, lies halfway between the
+first VDD and VSS straps over the SRAMs at the west edge. It is off the
+21.6 um pitch in every orientation, 3.8 um clear of the top's straps on
+either side, and joined to the other VSS straps through every M8 VSS strap
+that crosses it. The top does not reach it with a strap of its own. It also
+makes the M9 pins differ from their mirror image: a copy mirrored in x would
+carry it 221.992 um from its west edge, where an R0 copy has no pin.
+
+MY and R180 are not allowed, because no origin puts both the M5 and the M7
+pins of the north and south edges on the top's tracks. With the site grid
+the M5 pins need an x origin of 0.216 mod 0.432 um and the M7 pins one of
+0.864 mod 1.728 um. The mirrored M9 straps would also miss every grid that
+an R0 copy meets, because the regular straps start 4.16 um from the west
+edge and end 11.392 um from the east edge. MX keeps every pin on a track, but it turns the
+capture bus to run from north to south, leaves the PHY ports on the east
+edge, and puts the mirrored M8 straps 10.96 um from the south edge, off the
+grid of an R0 copy.
+
+The copy on the west side of the chip is therefore placed in R0 as well, and
+its PHY ports face east, away from its PHY. The top routes the 166 PHY
+signals (``phy_tx_data``, ``phy_tx_valid``, phy_clk and phy_rst_n) around
+the block, since M1 to M9 are blocked over it. phy_clk comes from the PHY
+and the lane words go back to it, so both wires of that detour count against
+the 1.65 ns output budget of the lane words (Timing constraints, section 3),
+together with the setup time of the PHY.
+
+1.2 Capture bus
+---------------
+
+Each of the 576 bits enters on the south edge and leaves on the north edge
+on the same layer and at the same x, M5 for even bits and M7 for odd bits.
+The window runs from x = 32.192 um to x = 69.480 um of the block. The
+analyzer and the memory controller must present the bus on the same tracks
+and layers, bit for bit.
 
 2. Clocks
 =========
@@ -92,7 +163,7 @@ and the PHY output data registers.
 =================
 
 ``make handoff`` builds the views of the routed block for chip integration in
-``build/flow/handoff``, in about 45 seconds, from the routed database and GDS
+``build/flow/handoff``, in about 70 seconds, from the routed database and GDS
 that ``make gds`` leaves. ``make handoff-check`` holds the views to each other
 and to the routed layout. No view is kept in the repository.
 
@@ -101,30 +172,42 @@ and to the routed layout. No view is kept in the repository.
 
 The views and the way each one is made are listed in the following table.
 
-===============  ==========================================  ==========================================
-File             Content                                     Made from
-===============  ==========================================  ==========================================
-frltx.gds        merged layout, SRAMs as empty cells         routed GDS, copied
-frltx.lef        abstract with pins and obstructions         routed database
-frltx_SS.lib     timing model at SS, 0.63 V, 100 C           SS cell libraries, frltx.spef, func SDC
-frltx_TT.lib     timing model at TT, 0.70 V, 25 C            TT cell libraries, frltx.spef, func SDC
-frltx_FF.lib     timing model at FF, 0.77 V, 0 C             FF cell libraries, frltx.spef, func SDC
-frltx.spef       extracted parasitics, typical RC model      routed database, kit extraction rules
-frltx.v          routed netlist with fill and tap cells      routed netlist, copied
-frltx_func.sdc   functional mode constraints                 block constraints, copied
-frltx_shift.sdc  scan shift mode constraints                 block constraints, copied
-===============  ==========================================  ==========================================
+====================  ==========================================  ==========================================
+File                  Content                                     Made from
+====================  ==========================================  ==========================================
+frltx.gds             merged layout, SRAMs as empty cells         routed GDS, copied
+frltx.lef             abstract with pins and obstructions         routed database
+frltx_SS.lib          functional timing model at SS               SS cell libraries, frltx.spef, func SDC
+frltx_TT.lib          functional timing model at TT               TT cell libraries, frltx.spef, func SDC
+frltx_FF.lib          functional timing model at FF               FF cell libraries, frltx.spef, func SDC
+frltx_shift_SS.lib    scan shift timing model at SS               SS cell libraries, frltx.spef, shift SDC
+frltx_shift_TT.lib    scan shift timing model at TT               TT cell libraries, frltx.spef, shift SDC
+frltx_shift_FF.lib    scan shift timing model at FF               FF cell libraries, frltx.spef, shift SDC
+frltx.spef            extracted parasitics, typical RC model      routed database, kit extraction rules
+frltx.v               routed netlist with fill and tap cells      routed netlist, copied
+frltx_func.sdc        functional mode constraints, plain          block constraints, routed block at SS
+frltx_shift.sdc       scan shift mode constraints, plain          block constraints, routed block at SS
+====================  ==========================================  ==========================================
 
-Each timing model is written in a layout session of its own, in which only the
-LVT and RVT libraries of its corner are loaded. With several corners in one
-session, the fast model would take the slow clock-to-output and hide hold
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Each timing model is written in a layout session of its own, in which only
+the LVT and RVT libraries of its corner are loaded. With several corners in
+one session, the fast model would take the slow clock-to-output and hide hold
 misses at the top. The SRAMs have a single typical view, which every corner
 uses. The model writer counts the driving cell of the clock ports into every
-arc, so make filters the functional SDC into ``build/flow/handoff/work``
-without its ``set_driving_cell`` line, and the models are written from that
-copy. Scan shift has no timing model. ``scan_clk``, ``test_mode`` and
-``scan_en`` are plain pins of the models and ``scan_out`` has no arc, because
-functional mode holds them constant.
+arc, so make filters the block constraints into ``build/flow/handoff/work``
+without their ``set_driving_cell`` line, and the models are written from
+those copies.
+
+The functional models carry no arc on ``scan_clk``, ``test_mode``,
+``scan_en`` or ``scan_out``, because functional mode holds them constant or
+leaves them unused. The shift models have ``scan_clk`` as their only clock
+pin. Sign-off holds ``scan_en`` at 1 in shift by case analysis, which would
+leave it without arcs, and the timer passes no clock edge through a clock
+gate whose test enable is held at 1. The shift sessions therefore remove
+that case analysis, so that the models carry the setup and hold of
+``scan_en`` at the scan flops and clock gates and time the gated registers
+as well. ``test_mode`` stays at 1 and the functional clock inputs at 0.
 
 The extraction rules of the kit hold a single RC model, the typical one, so one
 SPEF serves all three corners. Sign-off also extracts with that model at every
@@ -144,11 +227,62 @@ inputs carry setup arcs, which are the recovery checks of the first
 synchronizer stages. These inputs are asynchronous, and the top bounds their
 wires as the block does (Timing constraints, section 5).
 
-Both SDC files source the sign-off helper that sets the port budgets from the
-mean clock arrival (Timing constraints, section 1), so the top needs it as
-well when it reads them.
+6.2 Constraints
+---------------
 
-6.2 Interface timing
+The hand-off SDC files are plain SDC, which a chip top reads without the
+sign-off helper. They hold the clocks, uncertainties, case analysis, drivers,
+loads, derates, port delays and exceptions of the block constraints, each
+exception with its reason, and say in their header that they are generated.
+A layout session for each mode reads the block constraints on the routed
+block at SS, evaluates them without the timer, and writes every command with
+its objects as written and every port budget as a number against a block
+clock. The block constraints count each budget from the register nearest the
+mean arrival of its clock. The session adds that register's late arrival to
+the maximum input delays and its early arrival to the minimum ones, and takes
+the early arrival from the maximum output delays and the late one from the
+minimum ones. The PHY outputs count from the phy_clk pin and keep their
+budget as it is.
+
+The arrivals at SS in the files are given in the following table, with those
+at TT and FF, early before the slash.
+
+==========  ===============  ===============  ===============  ===============================
+Clock       SS (ps)          TT (ps)          FF (ps)          Ports
+==========  ===============  ===============  ===============  ===============================
+core_clk    253.8 / 306.6    188.6 / 227.3    152.7 / 182.9    scan chains 0 to 11
+dma_clk     254.6 / 302.5    188.2 / 222.3    150.5 / 177.4    ``axis_*``
+phy_clk     149.1 / 182.3    109.7 / 133.4     87.9 / 105.9    scan chain 14
+bus_clk     214.0 / 259.2    158.9 / 191.3    128.8 / 154.3    ``cap_*``, scan chains 12, 13
+reg_clk     146.7 / 180.6    109.6 / 134.1     89.2 / 108.3    ``csr_*``, scan chain 15
+scan_clk    309.6 / 369.3    230.2 / 277.3    188.1 / 223.6    every data port in shift
+==========  ===============  ===============  ===============  ===============================
+
+The files fit the SS corner, at which the block's setup was signed off. At
+TT and FF the clocks arrive 60 to 120 ps earlier, so the minimum input delays
+of the files are that much too large there and hold at the block's inputs
+must be taken from the TT and FF models, not from these files.
+
+``make handoff-check`` times the routed block at SS once with the block
+constraints and once with each plain file. The worst setup and hold slacks
+are equal, as listed in the following table, and the slack of every data
+input differs by 0.02 ps at most.
+
+=====  ======================  ======================  ==============================
+Mode   Setup, block / plain    Hold, block / plain     Outputs, plain lower by
+=====  ======================  ======================  ==============================
+func   21.169 / 21.174 ps      41.765 / 41.765 ps      7.9 to 39.3 ps
+shift  338.746 / 338.746 ps    41.765 / 41.765 ps      11.6 to 51.3 ps
+=====  ======================  ======================  ==============================
+
+The output slack is lower with the plain files. With the reference register,
+the timer removes the pessimism of the clock path that this register shares
+with the register that drives the output, up to 51 ps. The register that
+takes the output at the top shares none of the block's tree, so the plain
+files carry no such credit. With them the worst output slack at SS is still
+148.1 ps for setup and 85.1 ps for hold in functional mode.
+
+6.3 Interface timing
 --------------------
 
 The figures in this section are read from the timing models at an input
@@ -195,7 +329,33 @@ bus_clk     196 / 235  146 / 175  119 / 144
 reg_clk     137 / 166  102 / 123   82 / 101
 ==========  =========  =========  =========
 
-6.3 Pins
+In scan shift mode the ``frltx_shift`` models give the timing of the ports on
+scan_clk, whose period is 5 ns with a budget of 2.5 ns on each side of every
+data port. The figures are read in the same way and given in the following
+table, clock-to-output as latest and earliest, setup and hold as the largest
+over the ports, and the scan_clk insertion delay as earliest and latest.
+
+=========================================  ===============  ===========  ===========  ===========
+Ports                                      Figure           SS (ps)      TT (ps)      FF (ps)
+=========================================  ===============  ===========  ===========  ===========
+scan_out[15:0]                             clock to output  663 / 460    478 / 341    373 / 274
+other outputs                              clock to output  561 / 455    403 / 333    314 / 264
+scan_in[15:0]                              setup / hold     -41 / 231    -57 / 179    -63 / 155
+scan_en                                    setup / hold     1249 / 200   795 / 162    549 / 143
+other data inputs                          setup / hold     211 / 241    112 / 192    61 / 162
+scan_clk                                   insertion        297 / 383    223 / 287    179 / 237
+=========================================  ===============  ===========  ===========  ===========
+
+The other outputs are ``axis_tready``, ``csr_ack``, ``csr_rdata``,
+``phy_tx_*`` and ``cap_out_*``, and the other data inputs ``axis_tdata``,
+``axis_tvalid``, ``axis_tlast``, ``csr_req``, ``csr_write``, ``csr_addr``,
+``csr_wdata`` and ``cap_in_*``. They carry arcs on scan_clk because the
+output registers are on the chains and the shift constraints time every data
+port with the same budget. ``scan_en`` reaches every scan flop and clock gate
+through a buffer tree of about 1.5 ns at SS, so the top must settle it
+1.25 ns before the scan_clk edge at the block's pin.
+
+6.4 Pins
 --------
 
 The abstract is 231.552 um by 144.720 um, the size of the die, and has one pin
@@ -211,44 +371,77 @@ South  M5, M7  ``cap_in_*`` (bits alternate), bus_clk (M7), bus_rst_n (M5)
 North  M5, M7  ``cap_out_*`` (bits alternate), core_clk, dma_clk (M7), core_rst_n, dma_rst_n (M5)
 =====  ======  ==========================================================================
 
-Each bit of the capture bus leaves on the same layer and at the same x as it
-enters. VDD and VSS are eleven straps each on M9, 1.6 um wide, which run from
+VDD and VSS are eleven straps each on M9, 1.6 um wide, which run from
 y = 2.151 um to y = 142.569 um. The VDD straps are 21.6 um apart and start at
 x = 3.36 um. Ten VSS straps are placed at the same pitch from x = 14.16 um. The
 eleventh starts at x = 8.76 um (centre 9.56 um), halfway between the first VDD
-and VSS straps, over the SRAMs at the west edge. The top joins them from above.
-M1 to M9 are blocked over the whole die, so the top routes nothing across the
-block. The abstract carries no antenna figures, as the kit's cell abstracts
-carry none.
+and VSS straps, over the SRAMs at the west edge. The block's M8 straps run
+across it at the same pitch, VDD from y = 4.16 um and VSS from y = 14.96 um
+(centres), and are covered by the obstructions. The top joins the M9 straps
+from above. M1 to M9 are blocked over the whole die, so the top routes nothing
+across the block. The abstract carries no antenna figures, as the kit's cell
+abstracts carry none. Section 1.1 gives the placement that the pins and
+straps allow.
 
-6.4 Checks
+6.5 Checks
 ----------
 
 ``make handoff-check`` applies the checks in the following table and fails on
-any view that it cannot read.
+any view that it cannot read. It runs in about 16 seconds, the two timing
+sessions with the plain constraints included.
 
-========  =========================================================================
-Check     Rule
-========  =========================================================================
-Outline   LEF size and GDS box equal the die of the routed layout, GDS top cell frltx
-Pins      LEF pin shapes equal the layout's, signal pins on M2 to M7 at one edge
-Supplies  VDD and VSS on M9 only, M1 to M9 blocked
-Ports     LEF, netlist, SPEF and each model have the same ports and directions
-Clocks    each model marks exactly the clocks of the functional SDC as clock pins
-Corners   kit operating point and units of each model
-Order     five arcs grow from FF to TT to SS
-========  =========================================================================
+===========  ====================================================================================
+Check        Rule
+===========  ====================================================================================
+Outline      LEF size and GDS box equal the die of the routed layout, GDS top cell frltx
+Pins         LEF pin shapes equal the layout's, signal pins on M2 to M7 at one edge
+Supplies     VDD and VSS on M9 only, M1 to M9 blocked
+Ports        LEF, netlist, SPEF and each model have the same ports and directions
+Constraints  each SDC holds only SDC commands and object queries, no variable, no reference pin,
+             and says it is generated; no SDC, LEF or Liberty view names a path out of the folder
+Timing       plain against block constraints at SS: worst setup and hold and every data input
+             within 0.5 ps, no output or clock input better
+Clocks       each functional model marks exactly the functional clocks, each shift model scan_clk
+Corners      kit operating point and units of each model
+Scan arcs    scan_in and scan_en setup and hold, scan_out clock-to-output, for every bit
+Order        five functional and four shift arcs grow from FF to TT to SS
+Placement    the abstract in R0 on the reference top of section 1.1: every signal pin on a track,
+             origin on the site and row grid with matching rows, M8 and M9 straps on the top's
+             grid but the one extra VSS strap, clear of it, the capture bus straight from south
+             to north, the PHY ports on the east edge; no origin for MY and R180 even without
+             straps, none for MX with them
+===========  ====================================================================================
 
-The ordered arcs are the clock-to-output of ``phy_tx_data[0]`` and
+The ordered functional arcs are the clock-to-output of ``phy_tx_data[0]`` and
 ``cap_out_data[0]``, both early and late, the setup of ``cap_in_data[0]`` and
-``axis_tdata[0]``, and the latest core_clk insertion. ``make handoff-negative``
-builds a view set whose FF model is the SS one, as named in
-``tests/cases/handoff_check``, and expects the check to fail on it. It fails on
-the FF operating point and on the order of all five arcs.
+``axis_tdata[0]``, and the latest core_clk insertion. The ordered shift arcs
+are the clock-to-output of ``scan_out[0]``, early and late, the hold of
+``scan_in[0]``, the setup of ``scan_en`` and the latest scan_clk insertion.
+The setup of ``scan_in`` falls from FF to SS, because the clock insertion
+grows faster than the path from the port.
+
+The placement check computes the placed coordinates of every pin shape,
+strap and row of the abstract and the routed layout. It puts the block at the
+first legal origin at least 10 um from the top's origin, which is
+(43.2 um, 43.2 um), and prints the legal origins of every orientation.
+
+``make handoff-negative`` builds a faulty view set for each case in
+``tests/cases/handoff_check`` and expects the check to fail on it, on the
+items that the case names. The cases are listed in the following table.
+
+======================  =================================================  ======================================
+Case                    Edit                                               Fails on
+======================  =================================================  ======================================
+fast_view_from_slow     FF models, functional and shift, are the SS ones   FF operating point and corner, order
+sdc_sources_helper      each SDC runs a command of the sign-off helper     plain constraints, outside path
+pin_off_track           ``cap_in_data[6]`` half an M5 pitch east in LEF    R0 placement and tracks, pin shapes
+======================  =================================================  ======================================
 
 The following were not checked. The pin shapes in the GDS are not compared
 with the abstract. The models were compared with in-context timing on one arc
 only: the late clock-to-output of ``phy_tx_data[0]`` at SS, with no input
 transition and 5 fF, is 340.5 ps in the model and 341.5 ps in the timer
-without derate. Flat timing of the block inside a chip, the supply connection
-at the top and scan shift timing at the top have not been run.
+without derate. The plain constraints were timed against the block's at SS
+only. The placement was computed, not drawn in a layout session of a top.
+Flat timing of the block inside a chip, the supply connection at the top and
+scan shift timing at the top have not been run.

@@ -10,34 +10,11 @@ set views    $build/handoff
 set_thread_count $::env(THREADS)
 
 # -----------------------------------------------------------------------------
-# Libraries of one corner
-# -----------------------------------------------------------------------------
-
-# Each corner is written in a session of its own with only its libraries
-# loaded. With several corners in one session, the fast view would get the
-# slow clock-to-output and hide hold misses at the top.
-if {$view ne "abstract"} {
-    foreach vt {LVT RVT} {
-        foreach group [list AO_${vt}_${view}_nldm_211120.lib.gz INVBUF_${vt}_${view}_nldm_220122.lib.gz \
-                            OA_${vt}_${view}_nldm_211120.lib.gz SIMPLE_${vt}_${view}_nldm_211120.lib.gz \
-                            SEQ_${vt}_${view}_nldm_220123.lib] {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-        }
-    }
-
-    # The SRAMs have a typical view only, which serves every corner
-    foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
-        read_liberty $platform/lib/NLDM/$macro.lib
-    }
-}
-
-read_db $build/final.odb
-
-# -----------------------------------------------------------------------------
 # Abstract and parasitics
 # -----------------------------------------------------------------------------
 
 if {$view eq "abstract"} {
+    read_db $build/final.odb
     write_abstract_lef -bloat_occupied_layers $views/frltx.lef
 
     # The extraction rules hold a single model, the typical one, so one SPEF
@@ -48,16 +25,22 @@ if {$view eq "abstract"} {
 }
 
 # -----------------------------------------------------------------------------
-# Timing view of one corner
+# Timing view of one mode and corner
 # -----------------------------------------------------------------------------
 
-# The parasitics are read ahead of the constraints, so that the port budgets
-# count from the clock arrival on extracted wires. The constraints carry no
-# driving cell, because the model would count it into every arc.
+# The constraints carry no driving cell, because the model would count it
+# into every arc
 if {$view ne "abstract"} {
-    set ::clock_tree_built 1
-    read_spef $views/frltx.spef
+    set corner $view
+    set mode   $::env(HANDOFF_MODE)
+    source [file dirname [info script]]/handoff_corner.tcl
     read_sdc $::env(HANDOFF_SDC)
+
+    # Sign-off holds scan_en high in shift. The model frees it, so that it
+    # carries the enable's setup and hold at the scan flops and clock gates.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
 
     # Read back: only drivers without a load may lack parasitics (unused SRAM
     # read bits and carry outputs)
@@ -82,5 +65,6 @@ if {$view ne "abstract"} {
     report_tns -max -digits 1
     report_tns -min -digits 1
 
-    write_timing_model -library_name frltx_$view -cell_name frltx $views/frltx_$view.lib
+    set name [expr {$mode eq "func" ? "frltx_$corner" : "frltx_${mode}_$corner"}]
+    write_timing_model -library_name $name -cell_name frltx $views/$name.lib
 }

@@ -10,8 +10,11 @@ from pathlib import Path
 
 import klayout.db
 
+from handoff_place import PlaceError, check_placement
+
 DESIGN = "frltx"
 CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "shift"]
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
@@ -27,6 +30,44 @@ ORDERED_ARCS = [
     ("axis_tdata[0]", "dma_clk", "setup_rising"),
     ("core_clk", None, "max_clock_tree_path"),
 ]
+
+# Shift arcs that must grow from FF to TT to SS
+ORDERED_SHIFT_ARCS = [
+    ("scan_out[0]", "scan_clk", "rising_edge"),
+    ("scan_in[0]", "scan_clk", "hold_rising"),
+    ("scan_en", "scan_clk", "setup_rising"),
+    ("scan_clk", None, "max_clock_tree_path"),
+]
+
+# Arcs that every shift model must carry for each bit of a port: pin, related
+# clock, timing types
+SHIFT_ARCS = [
+    ("scan_in", "scan_clk", ["setup_rising", "hold_rising"]),
+    ("scan_en", "scan_clk", ["setup_rising", "hold_rising"]),
+    ("scan_out", "scan_clk", ["rising_edge"]),
+]
+
+# Plain SDC: the commands and object queries that a hand-off SDC may hold
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "set_clock_groups", "set_clock_latency",
+    "set_clock_uncertainty", "set_clock_transition", "set_propagated_clock",
+    "set_case_analysis", "set_driving_cell", "set_input_transition", "set_load",
+    "set_timing_derate", "set_input_delay", "set_output_delay", "set_max_delay",
+    "set_min_delay", "set_false_path", "set_multicycle_path", "set_disable_timing",
+    "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_units",
+}
+SDC_QUERIES = {
+    "get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells",
+    "all_inputs", "all_outputs", "all_clocks", "all_registers",
+}
+
+# A path that leaves the folder: absolute, from home or upward, or a folder
+# and a file name with a file type
+PATH = re.compile(r"(?:(?<=[\s\"'{\[(=])|^)(?:~?/|\.\./)[\w.-][^\s\"'}\]);]*"
+                  r"|\b[\w.-]+/[\w./-]*\.(?:tcl|sdc|lib|lef|v|sv|spef|gds|odb|def|db|json|py|gz|txt)\b", re.M)
+
+# Slack of the plain constraints against the block constraints, ps
+SLACK_TOLERANCE = 0.5
 
 # Table lookup point: 20 ps on every transition axis, 5 fF of load
 LOOKUP_TRANSITION = 20.0
@@ -463,10 +504,7 @@ def check_liberty(report, views, netlist):
     for corner in CORNERS:
         liberty = Liberty(views / f"{DESIGN}_{corner}.lib")
         libraries[corner] = liberty
-        directions = {name: direction for name, (_, direction) in liberty.pins.items()}
-        differ = {port for port in set(netlist) | set(directions) if netlist.get(port) != directions.get(port)}
-        report.item(f"{corner} pins = netlist", not differ,
-                    f"{len(directions)} pins, {len(differ)} differ {listed(differ)}")
+        check_liberty_pins(report, f"{corner} pins = netlist", liberty, netlist)
 
         found = liberty.clock_pins()
         expected = set(clocks.values())
@@ -484,20 +522,20 @@ def check_liberty(report, views, netlist):
     return libraries
 
 
-def check_corner_order(report, libraries):
+def check_corner_order(report, libraries, arcs=ORDERED_ARCS, title="corner order"):
     print()
     print(f"{'arc':<44} {'figure':<10}" + "".join(f"{corner:>9}" for corner in CORNERS))
     misses = []
-    for pin, related, timing_type in ORDERED_ARCS:
+    for pin, related, timing_type in arcs:
         name = f"{related} to {pin} {timing_type}" if related else f"{pin} {timing_type}"
         figures = {}
         for corner in CORNERS:
             late, early = libraries[corner].arcs(pin, related, timing_type)
             if not late:
                 raise ParseError(f"{corner}: no {timing_type} arc of {pin} from {related}")
-            if timing_type.startswith("setup"):
+            if timing_type.startswith(("setup", "hold")):
                 kinds = {"rise_constraint", "fall_constraint"}
-                sides = {"setup": late}
+                sides = {timing_type.split("_")[0]: late}
             else:
                 kinds = {"cell_rise", "cell_fall"}
                 sides = {"max delay": late, "min delay": early}
@@ -509,23 +547,201 @@ def check_corner_order(report, libraries):
             if not (len(values) == len(CORNERS) and values["FF"] < values["TT"] < values["SS"]):
                 misses.append(f"{name} ({side})")
     print()
-    report.item("corner order", not misses,
-                f"{len(ORDERED_ARCS)} arcs, not FF < TT < SS: {listed(misses, 3) or 'none'}")
+    report.item(title, not misses, f"{len(arcs)} arcs, not FF < TT < SS: {listed(misses, 3) or 'none'}")
+
+
+def sdc_statements(path):
+    """(line number, text) of each command of an SDC, continuation lines joined."""
+    statements = []
+    text = ""
+    first = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not text and (not line.strip() or line.lstrip().startswith("#")):
+            continue
+        if not text:
+            first = number
+        text += line.rstrip("\\") + " "
+        if line.endswith("\\") or text.count("{") != text.count("}") or text.count("[") != text.count("]"):
+            continue
+        statements.append((first, text.strip()))
+        text = ""
+    if text:
+        raise ParseError(f"{path}: statement from line {first} never ends")
+    return statements
+
+
+def check_constraints(report, views):
+    for mode in MODES:
+        path = views / f"{DESIGN}_{mode}.sdc"
+        text = path.read_text()
+        header = []
+        for line in text.splitlines():
+            if line.strip() and not line.startswith("#"):
+                break
+            header.append(line)
+        generated = any("Generated by" in line for line in header)
+
+        faults = []
+        statements = sdc_statements(path)
+        for number, statement in statements:
+            words = statement.split()
+            queries = re.findall(r"(?:^|(?<=[\s{]))\[\s*(\w+)", statement)
+            if words[0] not in SDC_COMMANDS:
+                faults.append(f"line {number} runs {words[0]}")
+            elif [query for query in queries if query not in SDC_QUERIES]:
+                faults.append(f"line {number} runs {', '.join(q for q in queries if q not in SDC_QUERIES)}")
+            elif "$" in statement or ";" in statement:
+                faults.append(f"line {number} is not a plain command")
+            elif words[0] in ("set_input_delay", "set_output_delay") and (
+                    "-clock" not in words or "-reference_pin" in words
+                    or not any(re.fullmatch(r"-?\d+(?:\.\d+)?", word) for word in words)):
+                faults.append(f"line {number} gives no number against a clock")
+        report.item(f"{mode} sdc plain", generated and statements and not faults,
+                    f"{len(statements)} commands, {'marked' if generated else 'not marked'} generated; "
+                    f"{len(faults)} faults {'; '.join(faults[:3])}")
+
+    # Paths in the text views: none may lead out of the hand-off folder
+    found = []
+    for name in [f"{DESIGN}_{mode}.sdc" for mode in MODES] + [f"{DESIGN}.lef"] + \
+            [f"{DESIGN}{infix}_{corner}.lib" for infix in ("", "_shift") for corner in CORNERS]:
+        text = (views / name).read_text()
+        for match in PATH.finditer(text):
+            found.append(f"{name} line {text.count(chr(10), 0, match.start()) + 1}: {match.group(0)}")
+    report.item("no outside paths", not found, f"{len(found)} paths {'; '.join(found[:3])}")
+
+
+def read_slack(path):
+    worst = {}
+    ports = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            if words[0] in ("worst_slack", "tns") and len(words) == 3:
+                worst[(words[0], words[1])] = float(words[2])
+            elif words[0] in ("input", "output") and len(words) == 4:
+                ports[words[1]] = (words[0], float(words[2]), float(words[3]))
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise ParseError(f"{path}:{number}: unparsed line '{line}'")
+    if len(worst) != 4 or not ports:
+        raise ParseError(f"{path}: no worst slack or no ports")
+    return worst, ports
+
+
+def check_sdc_timing(report, views, slack):
+    """The plain constraints against the block constraints, timed alike at SS.
+    Inputs must time alike. Outputs, and clock inputs through the paths they
+    launch, may only be worse: the block constraints count the budgets from a
+    register's clock pin, and the timer then removes the pessimism of the
+    clock path that this register shares with the port's own register."""
+    for mode in MODES:
+        clock_ports = set(read_sdc_clocks(views / f"{DESIGN}_{mode}.sdc").values())
+        worst, ports = read_slack(slack / f"slack_{mode}_block.txt")
+        plain_worst, plain_ports = read_slack(slack / f"slack_{mode}_plain.txt")
+        differ = [f"{kind} {side} {worst[(kind, side)]:.3f} / {plain_worst.get((kind, side), float('nan')):.3f}"
+                  for kind, side in sorted(worst)
+                  if not abs(plain_worst.get((kind, side), float("inf")) - worst[(kind, side)]) <= SLACK_TOLERANCE]
+        report.item(f"{mode} sdc worst slack", not differ,
+                    f"setup {worst[('worst_slack', 'max')]:.3f} / {plain_worst[('worst_slack', 'max')]:.3f} ps, "
+                    f"hold {worst[('worst_slack', 'min')]:.3f} / {plain_worst[('worst_slack', 'min')]:.3f} ps "
+                    f"(block / plain); differ: {'; '.join(differ) or 'none'}")
+
+        missing = set(ports) ^ set(plain_ports)
+        inputs = []
+        outputs = []
+        lower = []
+        largest = 0.0
+        for port in sorted(set(ports) & set(plain_ports)):
+            kind, setup, hold = ports[port]
+            if port in clock_ports:
+                kind = "output"
+            for side, block_value, plain_value in (("setup", setup, plain_ports[port][1]),
+                                                   ("hold", hold, plain_ports[port][2])):
+                if block_value == plain_value:
+                    continue
+                gap = plain_value - block_value
+                if kind == "input":
+                    largest = max(largest, abs(gap))
+                if kind == "input" and abs(gap) > SLACK_TOLERANCE:
+                    inputs.append(f"{port} {side} {gap:+.3f}")
+                elif kind == "output" and gap > SLACK_TOLERANCE:
+                    outputs.append(f"{port} {side} {gap:+.3f}")
+                elif kind == "output" and gap < -SLACK_TOLERANCE:
+                    lower.append(-gap)
+        data_inputs = [port for port, value in ports.items() if value[0] == "input" and port not in clock_ports]
+        report.item(f"{mode} sdc input slack", not inputs and not missing,
+                    f"{len(data_inputs)} data inputs, at most {largest:.3f} ps apart, "
+                    f"{len(inputs)} by more than {SLACK_TOLERANCE} ps {'; '.join(inputs[:3])}; "
+                    f"ports in one table only: {listed(missing) or 'none'}")
+        span = f"{min(lower):.1f} to {max(lower):.1f} ps lower in {len(lower)} checks" if lower else "none lower"
+        report.item(f"{mode} sdc output slack", not outputs,
+                    f"{len(ports) - len(data_inputs)} outputs and clock inputs, "
+                    f"{len(outputs)} better with the plain constraints {'; '.join(outputs[:3])}; {span}")
+
+
+def check_liberty_pins(report, name, liberty, netlist):
+    directions = {pin: direction for pin, (_, direction) in liberty.pins.items()}
+    differ = {port for port in set(netlist) | set(directions) if netlist.get(port) != directions.get(port)}
+    report.item(name, not differ, f"{len(directions)} pins, {len(differ)} differ from the netlist {listed(differ)}")
+
+
+def check_shift_liberty(report, views, netlist):
+    clocks = set(read_sdc_clocks(views / f"{DESIGN}_shift.sdc").values())
+    libraries = {}
+    for corner in CORNERS:
+        liberty = Liberty(views / f"{DESIGN}_shift_{corner}.lib")
+        libraries[corner] = liberty
+        check_liberty_pins(report, f"shift {corner} pins", liberty, netlist)
+
+        found = liberty.clock_pins()
+        report.item(f"shift {corner} clock pins", found == clocks,
+                    f"{listed(found) or 'none'}; shift SDC clocks {listed(clocks)}")
+
+        point = (liberty.number("nom_voltage"), liberty.number("nom_temperature"))
+        units = (liberty.library.attributes.get("time_unit"), liberty.library.attributes.get("capacitive_load_unit"))
+        report.item(f"shift {corner} corner", point == OPERATING_POINTS[corner] and units == ("1ps", ["1", "fF"]),
+                    f"{point[0]} V, {point[1]} C, time {units[0]}, load {' '.join(units[1] or ['none'])}")
+
+        absent = []
+        for port, related, timing_types in SHIFT_ARCS:
+            bits = sorted(name for name in netlist if name == port or name.startswith(f"{port}["))
+            if not bits:
+                absent.append(f"port {port}")
+            for bit in bits:
+                for timing_type in timing_types:
+                    late, early = liberty.arcs(bit, related, timing_type)
+                    if not late or (timing_type == "rising_edge" and not early):
+                        absent.append(f"{bit} {timing_type}")
+        report.item(f"shift {corner} scan arcs", not absent,
+                    f"scan_in and scan_en setup and hold, scan_out clock to output; missing "
+                    f"{len(absent)} {listed(absent, 4)}")
+    return libraries
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of the routed block.")
     parser.add_argument("views", type=Path, help="folder of the hand-off views")
     parser.add_argument("--layout", required=True, help="routed DEF of the block")
+    parser.add_argument("--tracks", required=True, help="the platform's make_tracks.tcl")
+    parser.add_argument("--tech-lef", required=True, help="the platform's technology LEF")
+    parser.add_argument("--slack", required=True, type=Path,
+                        help="folder of the port slack tables of both constraint sets")
     options = parser.parse_args()
 
     report = Report()
     try:
         signals = check_layout_views(report, options.views, options.layout)
         netlist = check_ports(report, options.views, signals)
+        check_constraints(report, options.views)
+        check_sdc_timing(report, options.views, options.slack)
         libraries = check_liberty(report, options.views, netlist)
         check_corner_order(report, libraries)
-    except (OSError, ParseError, ValueError, IndexError, KeyError) as error:
+        shift_libraries = check_shift_liberty(report, options.views, netlist)
+        check_corner_order(report, shift_libraries, ORDERED_SHIFT_ARCS, "shift corner order")
+        size, pins, _ = read_lef(options.views / f"{DESIGN}.lef")
+        check_placement(report, size, pins, options.layout, options.tracks, options.tech_lef)
+    except (OSError, ParseError, PlaceError, ValueError, IndexError, KeyError) as error:
         report.item("views readable", False, str(error))
 
     if report.failures:
