@@ -10,43 +10,60 @@ Each run of the flow that decided something is listed below with the stage
 it reached. Slack is at SS for setup and at FF for hold, in ps; area is the
 standard-cell area in um2. A record of each run stands beside this file.
 
-==========  =======  ===========  =========  ======  =====  ========  =====  ========  ==========================
-Run         Commit   Stage        WNS        TNS     Hold   Overflow  DRC    Area      Record
-==========  =======  ===========  =========  ======  =====  ========  =====  ========  ==========================
-place-r48   2e9a4ac  placement    -24.0      -106    -      -        -      13,546    trial_synthesis.rst
-place-r33   ba256ee  placement    +26.1      0       -      -        -      11,086    trial_synthesis.rst
-route-1     -        GDS          -17.5      -81.5   -26.4  0         2      11,850    routing.rst
-route-2     -        GDS          -30.4      -199    -46.3  0         0      -         clock_trees.rst
-route-3     -        GDS          -12.2      -22.9   +9.6   0         0      11,850    clock_trees.rst
-route-4     -        GDS          -24.5      -51.9   +9.6   0         0      11,870    routing.rst
-route-5     -        GDS          +8.4       0       +9.5   0         0      11,731    routing.rst
-route-6     -        GDS          -21.6      -46.4   +10.0  0         0      11,870    routing.rst
-route-7     -        GDS          -5.8       -5.8    +8.7   0         0      11,928    routing.rst
-flow-1      d5a9e12  sign-off     +45.2      0       +15.6  0         0      11,928    signoff_first_pass.rst
-irfix       d0019fb  sign-off     +30.8      0       +15.0  0         0      11,862    power_grid.rst
-flow-2      d0019fb  sign-off     +30.8      0       +15.0  0         0      11,862    signoff_second_pass.rst
-htree-1     -        GDS          -5.9       -9.2    +10.2  0         0      -         clock_trunk.rst
-htree-2     ddb48b4  sign-off     +24.1      0       +13.9  0         0      -         clock_trunk.rst
-vss-1       -        sign-off     +35.9      0       +11.5  0         0      -         power_grid_vss.rst
-flow-3a     627bab3  GDS          -17.3      -33.6   +6.4   0         0      -         signoff_third_pass.rst
-flow-3b     -        GDS          -13.3      -31.7   +9.0   0         0      -         signoff_third_pass.rst
-flow-3      c0dacfb  sign-off     +24.4      0       +14.4  0         0      11,875    signoff_third_pass.rst
-==========  =======  ===========  =========  ======  =====  ========  =====  ========  ==========================
+==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
+Run         Commit    Stage        WNS        TNS     Hold   Overflow  DRC    Area      Record
+==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
+place-r48   2e9a4ac   placement    -24.0      -106    -      -         -      13,546    trial_synthesis.rst
+place-r33   ba256ee   placement    +26.1      0       -      -         -      11,086    trial_synthesis.rst
+route-1     654eeea+  GDS          -17.5      -81.5   -26.4  0         2      11,850    routing.rst
+route-2     654eeea+  GDS          -30.4      -199    -46.3  0         0      -         clock_trees.rst
+route-3     654eeea+  GDS          -12.2      -22.9   +9.6   0         0      11,850    clock_trees.rst
+route-4     654eeea+  GDS          -24.5      -51.9   +9.6   0         0      11,870    routing.rst
+route-5     654eeea+  GDS          +8.4       0       +9.5   0         0      11,731    routing.rst
+route-6     654eeea+  GDS          -21.6      -46.4   +10.0  0         0      11,870    routing.rst
+route-7     654eeea+  GDS          -5.8       -5.8    +8.7   0         0      11,928    routing.rst
+flow-1      d5a9e12   sign-off     +45.2      0       +15.6  0         0      11,928    signoff_first_pass.rst
+irfix       c2325f9+  sign-off     +30.8      0       +15.0  0         0      11,862    power_grid.rst
+flow-2      d0019fb   sign-off     +30.8      0       +15.0  0         0      11,862    signoff_second_pass.rst
+htree-1     d0019fb+  GDS          -5.9       -9.2    +10.2  0         0      -         clock_trunk.rst
+htree-2     ddb48b4   sign-off     +24.1      0       +13.9  0         0      -         clock_trunk.rst
+vss-1       92f72f6+  sign-off     +35.9      0       +11.5  0         0      -         power_grid_vss.rst
+flow-3a     627bab3   GDS          -17.3      -33.6   +6.4   0         0      -         signoff_third_pass.rst
+flow-3b     627bab3+  GDS          -13.3      -31.7   +9.0   0         0      -         signoff_third_pass.rst
+flow-3      c0dacfb   sign-off     +24.4      0       +14.4  0         0      11,875    signoff_third_pass.rst
+==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
 on the extracted layout, in both modes at every corner. Placement slack is
-taken with ideal clocks. Hold is not judged before the
-clock tree. The route runs were made on a working tree between commits, at
-RULE_COUNT 33, and their slack is the router's own reading on extracted
-wires after fill. Run route-2 placed the root muxes wrongly and was stopped
-before its area was read. Sign-off read route-5 and route-7 as met in both
-modes at every corner (route-7: setup +45.2 at SS, hold +15.6 at FF). The
-scan chain order of every route run is described in scan_stitch.rst.
-Run htree-1 gives the router's reading, whose worst path is a scan input
-path that only the flow's constraints time (scan_en free). Run htree-2 was
-read by the sign-off command with ``--only slack,clocks,electrical``, so its
-area was not read. Run vss-1 was built from 92f72f6 with the VSS strap of
-627bab3 added and read with ``--only grid,ir,drc,routing,slack``. Runs
-flow-3a and flow-3b give the router's reading, whose worst paths are again
-scan input paths timed only by the flow's constraints; flow-3b was stopped at
+taken with ideal clocks. Hold is not judged before the clock tree.
+
+A commit marked + holds the sources that the run was built from, apart from
+the following change, which stood in the working tree on top of them:
+
+- route-1 to route-7 carried the flow from scan stitch to GDS that 7554426
+  and d5a9e12 committed later, at successive stages of the fixes in
+  routing.rst and clock_trees.rst. The commits made after 654eeea and
+  before 7554426 changed only the testbench, the reference model, the
+  documents and the sign-off configuration, so every route run read the RTL
+  of baa3cf7. Run route-7 had the flow as it was committed, and flow-1
+  rebuilt the same layout from d5a9e12.
+- htree-1 carried the core_clk trunk of ddb48b4, with a rule that doubled
+  the width as well as the spacing. No commit between d0019fb and ddb48b4
+  changed what the layout is built from.
+- irfix carried the power grid of d0019fb, which gives the same layout and
+  figures as flow-2.
+- vss-1 carried the VSS strap of 627bab3.
+- flow-3b fed every SRAM copy of a core_clk leaf buffer one level higher,
+  which was the first form of the change in c0dacfb.
+
+The route runs were made at RULE_COUNT 33, and their slack is the router's
+own reading on extracted wires after fill. Run route-2 placed the root muxes
+wrongly and was stopped before its area was read. Sign-off read route-5 and
+route-7 as met in both modes at every corner (route-7: setup +45.2 at SS,
+hold +15.6 at FF). The scan chain order of every route run is described in
+scan_stitch.rst. Runs htree-1, flow-3a and flow-3b give the router's
+reading, whose worst paths are scan input paths that only the flow's
+constraints time (scan_en free). Run htree-2 was read by the sign-off command
+with ``--only slack,clocks,electrical``, so its area was not read, and run
+vss-1 with ``--only grid,ir,drc,routing,slack``. Run flow-3b was stopped at
 the clock report (61.2 ps of core_clk skew) and not signed off.

@@ -25,8 +25,8 @@ capture-bus output buffers along the north edge. The regular M6 pitch of
 5.4 um left the top rows 4.9 um beyond the last M6 pair. One more pair now
 mirrors the bottom one there.
 
-The figures before and after are given below (build ``irfix`` at d0019fb,
-sign-off ``--only grid,ir,drc,slack``).
+The figures before and after are given below (build ``irfix`` on c2325f9
+with the grid that d0019fb committed, sign-off ``--only grid,ir,drc,slack``).
 
 ==========================  ======================  ======================
 Figure                      Before (flow-1)         After (irfix)
