@@ -96,12 +96,20 @@ equiv-negative: equiv-reference
 # Whole sign-off, outside CI
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff release
+
+SIGNOFF_FLAGS ?=
 
 signoff:
+	mkdir -p build/checks
 	$(MAKE) flow
-	$(MAKE) reset-x scan-flush scan-capture handoff-check
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/frltx
+	$(MAKE) check-floorplan density negative-checks reset-x scan-flush scan-capture \
+	    handoff-check handoff-negative
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx
+
+# The same from the sources, with the release bars: nothing may be pending
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # -----------------------------------------------------------------------------
 # Continuous integration
