@@ -31,6 +31,9 @@ vss-1       92f72f6+  sign-off     +35.9      0       +11.5  0         0      - 
 flow-3a     627bab3   GDS          -17.3      -33.6   +6.4   0         0      -         signoff_third_pass.rst
 flow-3b     627bab3+  GDS          -13.3      -31.7   +9.0   0         0      -         signoff_third_pass.rst
 flow-3      c0dacfb   sign-off     +24.4      0       +14.4  0         0      11,875    signoff_third_pass.rst
+skew-1      e87f35a+  sign-off     +36.3      0       +14.8  -         -      -         clock_sram_copies.rst
+skew-2      2720470+  GDS          +21.4      0       +10.3  -         -      -         clock_sram_copies.rst
+flow-4      2720470   sign-off     +36.3      0       +14.8  0         0      12,000    signoff_fourth_pass.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -53,6 +56,9 @@ the following change, which stood in the working tree on top of them:
 - irfix carried the power grid of d0019fb, which gives the same layout and
   figures as flow-2.
 - vss-1 carried the VSS strap of 627bab3.
+- skew-1 carried the SRAM clock copies that 2720470 committed, and gives the
+  same layout as flow-4.
+- skew-2 lowered the tree builder's skew bound from 40 to 30 ps.
 - flow-3b fed every SRAM copy of a core_clk leaf buffer one level higher,
   which was the first form of the change in c0dacfb.
 
@@ -66,4 +72,6 @@ reading, whose worst paths are scan input paths that only the flow's
 constraints time (scan_en free). Run htree-2 was read by the sign-off command
 with ``--only slack,clocks,electrical``, so its area was not read, and run
 vss-1 with ``--only grid,ir,drc,routing,slack``. Run flow-3b was stopped at
-the clock report (61.2 ps of core_clk skew) and not signed off.
+the clock report (61.2 ps of core_clk skew) and not signed off. Run skew-1
+was read with ``--only slack,clocks,electrical``, and run skew-2 gives the
+router's reading and the clock report only.

@@ -13,50 +13,73 @@ clock with 20 SRAMs and `RULE_COUNT` = 33 rules.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of c0dacfb (wires on M2 to M4, `make picture-final`):
-the fault log and sequence-table SRAMs in the control column on the west, the
-capture band with the bus wires running north, the lane array with two rows
-of SRAM pairs facing their channels and the rule bank between them, and the
-PHY strip on the east.
+The picture shows the routed design of 2720470 (wires on M2 to M4, `make
+picture-final`): the fault log and sequence-table SRAMs in the control column
+on the west, the capture band with the bus wires running north, the lane array
+with two rows of SRAM pairs facing their channels and the rule bank between
+them, and the PHY strip on the east.
 
 ## Status
 
 The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
-builds at commit c0dacfb: both modes (`func`, `shift`) at SS, TT and FF, with
+builds at commit 2720470: both modes (`func`, `shift`) at SS, TT and FF, with
 the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS,
-static IR drop and the hold budget
-([runs/signoff_third_pass.rst](runs/signoff_third_pass.rst)). The project's
-own checks pass on the same build. The RTL is frozen at commit baa3cf7. The
-core_clk tree runs from the north pin over a trunk to a root mux at the
-centre, and its upper levels route on M6 and M7 under the block's own rule
-([runs/clock_trunk.rst](runs/clock_trunk.rst)). `make handoff` builds the
-views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF, SDC), described in the integration notes. Figures that rest on the
-typical-only SRAM views are estimates. The kit's extraction rules hold one
-RC model, so one SPEF serves all corners.
+static IR drop, the hold budget, the die-area goal of the outline, and the
+record check against the figures of the previous pass
+([runs/signoff_fourth_pass.rst](runs/signoff_fourth_pass.rst)). The project's
+own checks pass on the same build. The RTL is frozen at commit baa3cf7, and
+the floorplan holds the outline of RTL freeze as fixed die and core boxes.
+The core_clk tree runs from the north pin over a trunk to a root mux at the
+centre, its upper levels route on M6 and M7 under the block's own rule
+([runs/clock_trunk.rst](runs/clock_trunk.rst)), and every SRAM clock pin is
+clocked inside the spread of the core_clk registers at SS, TT and FF
+([runs/clock_sram_copies.rst](runs/clock_sram_copies.rst)).
 
 The targets and the measured figures are listed below. Each figure names the
 run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload` | c0dacfb |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload` | c0dacfb |
-| Setup at SS with 5% OCV, func | no negative slack | +24.4 ps | sign-off, third pass | c0dacfb |
-| Setup at SS, shift | no negative slack | +347.6 ps | sign-off, third pass | c0dacfb |
-| Hold at SS, TT and FF, both modes | no negative slack | +14.4 ps worst | sign-off, third pass | c0dacfb |
-| Clock skew within each domain, SS | at most 60 ps | 49.6 ps (core_clk, SRAM pins included) | `make check-clocks` | c0dacfb |
-| Insertion delay of every functional tree, SS | at most 380 ps | 333 ps (core_clk) | `make check-clocks` | c0dacfb |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.95% | `make check-hold` | c0dacfb |
-| SLVT share of cells | at most 28% | 0% | `make check-vt` | c0dacfb |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.52%, VSS 2.39% | sign-off, third pass | c0dacfb |
-| DRC, kit deck | no rule beyond a stock block's | none | sign-off, third pass | c0dacfb |
-| Region density before tree, repair and hold cells | under about 65% | 59%, 17%, 63%, 64% | `make density` | c0dacfb |
-| Outline | 1.6:1, long edges N and S, 62% start | 231.552 x 144.720 um die, 33,510 um2 | sign-off, third pass | c0dacfb |
-| Placed instances | about 80,000 | 84,353 (81,584 cells, 2,749 taps, 20 SRAMs) | sign-off, third pass | c0dacfb |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, third pass | c0dacfb |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, third pass | c0dacfb |
-| Power on the workload, TT | - | 148.0 mW (SRAMs at 2 mW each) | sign-off, third pass | c0dacfb |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, fourth pass | 2720470 |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, fourth pass | 2720470 |
+| Setup at SS with 5% OCV, func | no negative slack | +36.3 ps | sign-off, fourth pass | 2720470 |
+| Setup at SS, shift | no negative slack | +279.2 ps | sign-off, fourth pass | 2720470 |
+| Hold at SS, TT and FF, both modes | no negative slack | +14.8 ps worst (FF) | sign-off, fourth pass | 2720470 |
+| Clock skew within each domain, SS | at most 60 ps | 49.0 ps (core_clk; 47.7 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, fourth pass | 2720470 |
+| Insertion delay of every functional tree, SS | at most 380 ps | 333.4 ps (core_clk) | `make check-clocks`, fourth pass | 2720470 |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.89% | `make check-hold`, fourth pass | 2720470 |
+| SLVT share of cells | at most 28% | 0% | `make check-vt`, fourth pass | 2720470 |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.47%, VSS 2.38% | sign-off, fourth pass | 2720470 |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, fourth pass | 2720470 |
+| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make density`, fourth pass | 2720470 |
+| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, fourth pass | 2720470 |
+| Placed instances | about 80,000 (the project's own figure) | 85,257 (82,488 cells, 2,749 taps, 20 SRAMs) | sign-off, fourth pass | 2720470 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, fourth pass | 2720470 |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, fourth pass | 2720470 |
+| Power on the workload, TT | - | 148.1 mW (SRAMs at 2 mW each) | sign-off, fourth pass | 2720470 |
+
+The size target of about 80,000 placed instances is the project's own
+figure; the locked `cells` setting bounds only what synthesis settings can do
+to the count (68,812 synthesized cells against its bound).
+
+## Open items and estimates
+
+- The SRAM timing and power rest on the kit's typical-only SRAM views, so
+  the slack of paths through the SRAMs, the power and the IR drop are
+  estimates.
+- The kit's extraction rules hold one RC model, so one SPEF serves every
+  corner.
+- The DRC deck judged 72 of the die's 360 windows.
+- Two mutants of all logic and three of control logic survive; the
+  verification plan gives the reason for each.
+- The block may be placed in R0 only. No mirrored origin puts both the M5
+  and the M7 pins of the north and south edges on the top's tracks; the
+  integration notes give the layout change that MY would need.
+- The plain hand-off constraints fit the SS corner; hold at the block's
+  inputs at TT and FF is taken from the timing models. The timing models
+  carry no OCV derate.
+- The H-tree below the core_clk trunk is the tree builder's topology from
+  the central root.
 
 ## Building and testing
 
@@ -77,11 +100,22 @@ floorplan and clock trunk checks, the sign-off command's placement, macro,
 grid, routing and slack checks on that database, the equivalence check of
 the synthesized and routed netlists against the RTL, the scan chain flush,
 the hand-off views with their check, and `signoff run --early` on the placed
-DEF. `make signoff` rebuilds the design to
-the GDS, runs the project's scan and reset checks, and runs the whole
-sign-off command; it runs outside CI and takes about 40 minutes.
-`make handoff` writes the hand-off views into `build/flow/handoff` and
-`make handoff-check` holds them to each other and to the layout.
+DEF. `make signoff` rebuilds the design to the GDS, runs the project's
+floorplan, density, scan, reset and hand-off checks with their negative
+cases, and runs the whole sign-off command; it runs outside CI and takes
+about 40 minutes.
+`make release` does the same with the sign-off command's release bars, under
+which nothing may be pending.
+
+The hand-off views for chip integration are built by `make handoff` into
+`build/flow/handoff`: the merged GDS, the abstract LEF, the routed netlist,
+the SPEF, plain SDC for `func` and `shift` (no sign-off helper needed), and
+Liberty timing models at SS, TT and FF for the functional mode and for scan
+shift, each corner written in a session of its own. `make handoff-check`
+holds them to each other and to the layout, places the LEF in every
+orientation on the platform's tracks, and times the block with the plain
+constraints against its own; `make handoff-negative` shows the check failing
+on three faulty view sets. The integration notes describe the views.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make flow` (to the GDS with the
