@@ -297,6 +297,20 @@ proc place_beside {inst neighbour} {
     $inst setPlacementStatus PLACED
 }
 
+# The scan pins held constants before, through buffers that timing-driven
+# placement added. Their drivers are removed once the chains leave them
+# without a load.
+set released {}
+
+proc release {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+            lappend ::released [[$other getInst] getName]
+        }
+    }
+    $iterm disconnect
+}
+
 set report [open $build/chains.txt w]
 puts $report [format "%-6s %-6s %-9s %-6s %s" chain index domain output instance]
 
@@ -337,13 +351,13 @@ foreach chain [lsort -integer [dict keys $chains]] {
 
         set scan_in [$inst findITerm SI]
         if {[$scan_in getNet] ne "NULL"} {
-            $scan_in disconnect
+            release $scan_in
         }
         $scan_in connect $link
         set enable [$inst findITerm SE]
         if {[$enable getNet] ne $scan_en_net} {
             if {[$enable getNet] ne "NULL"} {
-                $enable disconnect
+                release $enable
             }
             $enable connect $scan_en_net
         }
@@ -387,6 +401,15 @@ foreach chain [lsort -integer [dict keys $chains]] {
         [ord::dbu_to_microns $wire] [join $domains ,]]
 }
 close $report
+
+set instances [llength [$block getInsts]]
+foreach name [lsort -unique $released] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        remove_unloaded $inst
+    }
+}
+puts "Cells left without a load by the chains and removed: [expr {$instances - [llength [$block getInsts]]}]"
 
 global_connect
 
