@@ -262,6 +262,18 @@ proc mean_latency {clock pattern} {
     return [expr {$total / $count}]
 }
 
+# Middle of the spread of the core_clk registers' late latency, SRAM pins
+# aside
+proc register_middle {} {
+    set latencies {}
+    foreach pin [all_registers -clock_pins] {
+        if {![string match *.u_macro/clk [get_full_name $pin]] && [get_name [get_property $pin clocks]] eq "core_clk"} {
+            lappend latencies [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {([tcl::mathfunc::min {*}$latencies] + [tcl::mathfunc::max {*}$latencies]) / 2}]
+}
+
 # Buffers are put at the driver of a clock net, one at a time, until the
 # latency that a command measures is within clock_pad_balance ps of a target.
 # A pad that takes the latency further from the target than it was is taken
@@ -305,14 +317,33 @@ set_case_analysis 0 [get_ports scan_clk]
 pad_clock [[[$block findBTerm dma_clk] getNet] getName] {mean_latency dma_clk *} \
     [mean_latency core_clk u_table_loader.*]
 
-# Each SRAM is brought to the mean latency of the core registers by the
-# level that feeds its copy and the copy's drive. The SRAM pin loads its copy
-# more than the registers load the leaf, so a copy of the leaf's size comes
-# out up to 40 ps late, and one fed a level higher up to 22 ps early; the
-# drive then sets the rest in steps of a few ps. One still early is padded.
-set core_mean [mean_latency core_clk *]
-set db        [ord::get_db]
+# Each SRAM is brought to the middle of the core registers' latency spread,
+# where it keeps the most room on both sides at every corner, by the level
+# that feeds its copy, a small pad ahead of the copy or none, and the copy's
+# drive. The SRAM pin loads its copy more than the registers load the
+# leaf, so a copy of the leaf's size comes out up to 40 ps late, and one fed
+# a level higher up to 22 ps early; the pad and the drive set the rest in
+# steps of a few ps.
+set core_middle [register_middle]
+set db          [ord::get_db]
+puts [format "SRAM clock target %.1f ps, the middle of the core_clk registers" $core_middle]
+
+proc feed_copy {copy pad pad_net feed padded} {
+    foreach iterm [list [$copy findITerm A] [$pad findITerm A]] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    if {$padded} {
+        [$pad findITerm A] connect $feed
+        [$copy findITerm A] connect $pad_net
+    } else {
+        [$copy findITerm A] connect $feed
+    }
+}
+
 foreach sram $srams {
+    set name   [lindex [split [$sram getName] .] 0]
     set pin    [get_pins [$sram getName]/clk]
     set copy   [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
     set feeds  [list [[$copy findITerm A] getNet]]
@@ -320,26 +351,67 @@ foreach sram $srams {
     if {[[$parent getMaster] findMTerm A] ne "NULL"} {
         lappend feeds [[$parent findITerm A] getNet]
     }
+
+    set pad [odb::dbInst_create $block [$db findMaster $sram_pad_cell] "clkpad_sram_$name"]
+    $pad setLocation {*}[$copy getLocation]
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block "clknet_sram_pad_$name"]
+    $pad_net setSigType CLOCK
+    [$pad findITerm Y] connect $pad_net
+
+    # Where the nearest leaf is too early or late for every choice, the leaves
+    # within sram_leaf_reach of the nearest one are tried as well
     set best {}
-    foreach feed $feeds {
-        [$copy findITerm A] disconnect
-        [$copy findITerm A] connect $feed
-        foreach cell $sram_copy_cells {
-            $copy swapMaster [$db findMaster $cell]
-            estimate_parasitics -placement
-            set error [expr {[get_property $pin arrival_max_rise] - $core_mean}]
-            if {$best eq "" || abs($error) < abs([lindex $best 2])} {
-                set best [list $feed $cell $error]
+    foreach round {nearest others} {
+        if {$round eq "others"} {
+            if {abs([lindex $best 3]) <= $sram_copy_balance} {
+                break
+            }
+            lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+            set nearest [[[lindex $feeds 0] getFirstOutput] getInst]
+            set others  {}
+            foreach leaf $leaf_buffers {
+                lassign [$leaf getLocation] x y
+                set gap [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                if {$leaf ne $nearest && $gap <= $sram_leaf_reach} {
+                    lappend others [list $gap $leaf]
+                }
+            }
+            set feeds {}
+            foreach entry [lrange [lsort -real -index 0 $others] 0 [expr {$sram_leaf_count - 1}]] {
+                set leaf [lindex $entry 1]
+                lappend feeds [[$leaf findITerm A] getNet]
+                set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+                if {$parent ne "NULL" && [[[$parent getInst] getMaster] findMTerm A] ne "NULL"} {
+                    lappend feeds [[[$parent getInst] findITerm A] getNet]
+                }
+            }
+        }
+        foreach feed $feeds {
+            foreach padded {0 1} {
+                feed_copy $copy $pad $pad_net $feed $padded
+                foreach cell $sram_copy_cells {
+                    $copy swapMaster [$db findMaster $cell]
+                    estimate_parasitics -placement
+                    set error [expr {[get_property $pin arrival_max_rise] - $core_middle}]
+                    if {$best eq "" || abs($error) < abs([lindex $best 3])} {
+                        set best [list $feed $padded $cell $error]
+                    }
+                }
             }
         }
     }
-    lassign $best feed cell error
-    [$copy findITerm A] disconnect
-    [$copy findITerm A] connect $feed
+    lassign $best feed padded cell error
+    feed_copy $copy $pad $pad_net $feed $padded
     $copy swapMaster [$db findMaster $cell]
+    if {!$padded} {
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+    }
     estimate_parasitics -placement
-    puts [format "%-34s %-20s level %d %+6.1f ps" [$sram getName] $cell [lsearch $feeds $feed] $error]
-    pad_clock [[[$sram findITerm clk] getNet] getName] [list get_property $pin arrival_max_rise] $core_mean
+    puts [format "%-34s %-20s from %-28s %-6s %+6.1f ps" [$sram getName] $cell [$feed getName] \
+        [expr {$padded ? "pad" : "no pad"}] $error]
+    pad_clock [[[$sram findITerm clk] getNet] getName] [list get_property $pin arrival_max_rise] $core_middle
 }
 
 unset_case_analysis [get_ports scan_clk]

@@ -94,10 +94,20 @@ set trunk_layers        M6:M7
 set trunk_layer_range   M6-M7
 set trunk_span_min      40.0
 
-# Drives tried for the buffer that copies a leaf to an SRAM clock pin
-set sram_copy_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-                         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-                         BUFx16f_ASAP7_75t_L}
+# Drives tried for the buffer that copies a leaf to an SRAM clock pin, and
+# the pad that may stand ahead of it. A copy weaker than the leaf's BUFx4
+# slows more at SS than the tree does: tuned at SS, it came out up to 12 ps
+# early against the registers at FF.
+set sram_pad_cell       BUFx2_ASAP7_75t_L
+set sram_copy_cells     {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                         BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# A copy that lands further than sram_copy_balance ps from its target is
+# also tried on the nearest sram_leaf_count other leaves within
+# sram_leaf_reach um of its pin
+set sram_copy_balance   5
+set sram_leaf_count     4
+set sram_leaf_reach     25.0
 
 # dma_clk and early SRAM clocks are padded one buffer at a time, to within
 # half a buffer of their target latency
