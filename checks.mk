@@ -46,15 +46,19 @@ layout-checks: $(BUILD)/final.def
 	    --out $(SIGNOFF_OUT)/layout
 
 # The floorplan check must reject settings that break the plan and a die off
-# the frozen outline, and the trunk check a core_clk trunk on a low layer
-# with its mux at the edge
-negative-checks: $(BUILD)/place.def
+# the frozen outline, the trunk check a core_clk trunk on a low layer with its
+# mux at the edge, and the clock report an SRAM clocked after the registers
+negative-checks: $(BUILD)/place.def $(BUILD)/final.def
 	! python3 scripts/floorplan_check.py $(BUILD)/place.def \
 	    --settings tests/cases/floorplan_check/wide_layers.tcl > build/checks/floorplan_bad.log 2>&1
 	sed -f tests/cases/floorplan_check/other_outline.sed $(BUILD)/place.def > build/checks/other_outline.def
 	! python3 scripts/floorplan_check.py build/checks/other_outline.def > build/checks/outline_bad.log 2>&1
 	grep '^FAIL  die ' build/checks/outline_bad.log
 	! python3 scripts/clock_trunk.py tests/cases/clock_trunk/low_trunk.def > build/checks/trunk_bad.log 2>&1
+	! CORNER=SS LAYOUT_DEF=$(BUILD)/final.def LAYOUT_EDIT=tests/cases/clock_report/late_sram.tcl \
+	    $(PNR_COMMAND) scripts/clock_report.tcl > build/checks/clocks_bad.log 2>&1
+	grep -E '^SS +core_clk +[0-9]+ .* PASS$$' build/checks/clocks_bad.log
+	grep "SRAM clock pins outside the registers' spread  FAIL" build/checks/clocks_bad.log
 
 # Picture of the routed design
 $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl

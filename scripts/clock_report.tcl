@@ -59,6 +59,11 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
+# A negative case of the check edits the extracted layout here
+if {[info exists ::env(LAYOUT_EDIT)]} {
+    source $::env(LAYOUT_EDIT)
+}
+
 # -----------------------------------------------------------------------------
 # Latency at every register and SRAM clock pin
 # -----------------------------------------------------------------------------
@@ -123,8 +128,11 @@ foreach entry [lsort -real -index 0 $sram_pins] {
     }
     puts [format "%-10s sram     %9.1f  %-34s %s" $corner $arrival [lindex [split $name .] 0] $place]
 }
-puts [format "%-10s sram     %d of %d SRAM clock pins outside the registers' spread" $corner $outside \
-    [llength $sram_pins]]
+puts [format "%-10s sram     %d of %d SRAM clock pins outside the registers' spread  %s" $corner $outside \
+    [llength $sram_pins] [expr {$outside ? "FAIL" : "PASS"}]]
+if {$outside} {
+    set failed 1
+}
 
 # -----------------------------------------------------------------------------
 # Balance of the loader's two clocks
@@ -147,6 +155,7 @@ puts [format "%-10s loader   core_clk %6.1f ps, dma_clk %6.1f ps, %5.1f ps apart
     $corner $loader_mean(core_clk) $loader_mean(dma_clk) [expr {abs($loader_mean(core_clk) - $loader_mean(dma_clk))}]]
 
 if {$failed} {
-    puts "clock trees over $latency_limit ps of insertion delay or $skew_limit ps of skew at $corner"
+    puts "clock trees over $latency_limit ps of insertion delay or $skew_limit ps of skew, or SRAM clock pins\
+        outside the registers' spread, at $corner"
     exit 1
 }
