@@ -212,11 +212,12 @@ as well. ``test_mode`` stays at 1 and the functional clock inputs at 0.
 The extraction rules of the kit hold a single RC model, the typical one, so one
 SPEF serves all three corners. Sign-off also extracts with that model at every
 corner. The views rest on the layout tool's own extraction. Timed in the same
-session, it gives a functional setup slack of 24.8 ps at SS and a hold slack of
-14.4 ps at FF, where the sign-off extraction gives 24.4 and 14.4 ps. Every timing
-session reads the SPEF back and stops if a driver with a load has no
-parasitics. The 310 drivers without parasitics are unused SRAM read bits and
-carry outputs of adder cells, which drive nothing.
+session, it gives a functional setup slack of 48.7 ps at SS and a hold slack of
+11.7 ps at FF, where the sign-off extraction gives 48.7 and 13.2 ps. Every
+timing session reads the SPEF back and stops if a driver with a load has no
+parasitics. The 310 drivers without parasitics are 284 carry outputs of full
+adder cells and 26 unused read bits of the two sequence table SRAMs, which
+drive nothing.
 
 The arcs of the models carry no on-chip variation derate. The block was signed
 off with 0.95 early and 1.05 late on cells and nets (0.90 and 1.10 on the
@@ -244,43 +245,44 @@ the early arrival from the maximum output delays and the late one from the
 minimum ones. The PHY outputs count from the phy_clk pin and keep their
 budget as it is.
 
-The arrivals at SS in the files are given in the following table, with those
-at TT and FF, early before the slash.
+The figures of section 6 come from the layout that ``make flow`` builds at
+commit a91e93a and from its views. The arrivals at SS in the files are given
+in the following table, with those at TT and FF, early before the slash.
 
 ==========  ===============  ===============  ===============  ===============================
 Clock       SS (ps)          TT (ps)          FF (ps)          Ports
 ==========  ===============  ===============  ===============  ===============================
-core_clk    253.8 / 306.6    188.6 / 227.3    152.7 / 182.9    scan chains 0 to 11
-dma_clk     254.6 / 302.5    188.2 / 222.3    150.5 / 177.4    ``axis_*``
-phy_clk     149.1 / 182.3    109.7 / 133.4     87.9 / 105.9    scan chain 14
-bus_clk     214.0 / 259.2    158.9 / 191.3    128.8 / 154.3    ``cap_*``, scan chains 12, 13
-reg_clk     146.7 / 180.6    109.6 / 134.1     89.2 / 108.3    ``csr_*``, scan chain 15
-scan_clk    309.6 / 369.3    230.2 / 277.3    188.1 / 223.6    every data port in shift
+core_clk    261.9 / 318.4    195.4 / 234.0    156.9 / 188.9    scan chains 0 to 11
+dma_clk     279.2 / 331.7    206.2 / 244.2    165.2 / 194.7    ``axis_*``
+phy_clk     155.7 / 189.0    113.9 / 137.9     90.6 / 109.0    scan chain 14
+bus_clk     216.9 / 262.6    161.3 / 194.4    131.1 / 156.9    ``cap_*``, scan chains 12, 13
+reg_clk     144.1 / 177.7    107.3 / 131.4     86.8 / 105.5    ``csr_*``, scan chain 15
+scan_clk    306.5 / 372.9    232.1 / 277.1    188.1 / 226.1    every data port in shift
 ==========  ===============  ===============  ===============  ===============================
 
 The files fit the SS corner, at which the block's setup was signed off. At
-TT and FF the clocks arrive 60 to 120 ps earlier, so the minimum input delays
+TT and FF the clocks arrive 37 to 147 ps earlier, so the minimum input delays
 of the files are that much too large there and hold at the block's inputs
 must be taken from the TT and FF models, not from these files.
 
 ``make handoff-check`` times the routed block at SS once with the block
 constraints and once with each plain file. The worst setup and hold slacks
-are equal, as listed in the following table, and the slack of every data
-input differs by 0.02 ps at most.
+agree within 0.01 ps, as listed in the following table, and the slack of
+every data input differs by 0.02 ps at most.
 
 =====  ======================  ======================  ==============================
 Mode   Setup, block / plain    Hold, block / plain     Outputs, plain lower by
 =====  ======================  ======================  ==============================
-func   21.169 / 21.174 ps      41.765 / 41.765 ps      7.9 to 39.3 ps
-shift  338.746 / 338.746 ps    41.765 / 41.765 ps      11.6 to 51.3 ps
+func   42.578 / 42.583 ps      39.617 / 39.617 ps      4.1 to 44.0 ps
+shift  95.207 / 95.207 ps      39.617 / 39.617 ps      12.0 to 43.5 ps
 =====  ======================  ======================  ==============================
 
 The output slack is lower with the plain files. With the reference register,
 the timer removes the pessimism of the clock path that this register shares
-with the register that drives the output, up to 51 ps. The register that
+with the register that drives the output, up to 44 ps. The register that
 takes the output at the top shares none of the block's tree, so the plain
 files carry no such credit. With them the worst output slack at SS is still
-148.1 ps for setup and 85.1 ps for hold in functional mode.
+160.8 ps for setup and 67.5 ps for hold in functional mode.
 
 6.3 Interface timing
 --------------------
@@ -294,10 +296,10 @@ interface and, after the slash, the earliest.
 =============  ============================  =========  =========  =========  =========
 Interface      Outputs                       Clock      SS (ps)    TT (ps)    FF (ps)
 =============  ============================  =========  =========  =========  =========
-Table load     axis_tready                   dma_clk    490 / 460  347 / 328  266 / 252
-Register port  csr_ack, csr_rdata            reg_clk    340 / 277  240 / 200  184 / 156
-PHY            phy_tx_data, phy_tx_valid     phy_clk    375 / 296  260 / 210  194 / 161
-Capture bus    cap_out_data, cap_out_ecc     bus_clk    453 / 356  319 / 259  243 / 203
+Table load     axis_tready                   dma_clk    518 / 486  368 / 347  283 / 267
+Register port  csr_ack, csr_rdata            reg_clk    325 / 267  230 / 193  176 / 150
+PHY            phy_tx_data, phy_tx_valid     phy_clk    372 / 296  257 / 211  193 / 162
+Capture bus    cap_out_data, cap_out_ecc     bus_clk    445 / 337  313 / 245  239 / 193
 =============  ============================  =========  =========  =========  =========
 
 The input setup and hold times are given in the following table, each the
@@ -306,9 +308,9 @@ largest over the ports of an interface, setup before the slash.
 =============  ============================  =========  =========  =========  =========
 Interface      Inputs                        Clock      SS (ps)    TT (ps)    FF (ps)
 =============  ============================  =========  =========  =========  =========
-Table load     axis_tdata, tvalid, tlast     dma_clk    261 / 162  156 / 130  101 / 114
-Register port  csr_req, write, addr, wdata   reg_clk    270 / 46   173 / 44   119 / 41
-Capture bus    cap_in_data, cap_in_ecc       bus_clk    60 / 98    18 / 84    -2 / 77
+Table load     axis_tdata, tvalid, tlast     dma_clk    210 / 192  118 / 154  72 / 132
+Register port  csr_req, write, addr, wdata   reg_clk    359 / 38   234 / 35   165 / 35
+Capture bus    cap_in_data, cap_in_ecc       bus_clk    98 / 74    43 / 68    13 / 67
 =============  ============================  =========  =========  =========  =========
 
 The hold times are large because the paths from these inputs to their
@@ -322,11 +324,11 @@ the typical-only SRAM views, and are estimates.
 ==========  =========  =========  =========
 Clock       SS (ps)    TT (ps)    FF (ps)
 ==========  =========  =========  =========
-core_clk    231 / 313  174 / 235  139 / 195
-dma_clk     263 / 306  193 / 222  152 / 175
-phy_clk     139 / 167  101 / 122   80 / 98
-bus_clk     196 / 235  146 / 175  119 / 144
-reg_clk     137 / 166  102 / 123   82 / 101
+core_clk    248 / 314  184 / 236  147 / 192
+dma_clk     289 / 341  215 / 246  170 / 194
+phy_clk     143 / 173  104 / 127   82 / 102
+bus_clk     198 / 237  148 / 178  121 / 146
+reg_clk     134 / 162   99 / 120   80 / 98
 ==========  =========  =========  =========
 
 In scan shift mode the ``frltx_shift`` models give the timing of the ports on
@@ -338,12 +340,12 @@ over the ports, and the scan_clk insertion delay as earliest and latest.
 =========================================  ===============  ===========  ===========  ===========
 Ports                                      Figure           SS (ps)      TT (ps)      FF (ps)
 =========================================  ===============  ===========  ===========  ===========
-scan_out[15:0]                             clock to output  663 / 460    478 / 341    373 / 274
-other outputs                              clock to output  561 / 455    403 / 333    314 / 264
-scan_in[15:0]                              setup / hold     -41 / 231    -57 / 179    -63 / 155
-scan_en                                    setup / hold     1249 / 200   795 / 162    549 / 143
-other data inputs                          setup / hold     211 / 241    112 / 192    61 / 162
-scan_clk                                   insertion        297 / 383    223 / 287    179 / 237
+scan_out[15:0]                             clock to output  702 / 458    502 / 336    390 / 268
+other outputs                              clock to output  557 / 442    402 / 325    316 / 257
+scan_in[15:0]                              setup / hold     -63 / 227    -71 / 185    -70 / 161
+scan_en                                    setup / hold     838 / 202    551 / 163    384 / 144
+other data inputs                          setup / hold     190 / 230    104 / 183    57 / 160
+scan_clk                                   insertion        298 / 372    224 / 281    182 / 230
 =========================================  ===============  ===========  ===========  ===========
 
 The other outputs are ``axis_tready``, ``csr_ack``, ``csr_rdata``,
@@ -352,8 +354,8 @@ The other outputs are ``axis_tready``, ``csr_ack``, ``csr_rdata``,
 ``csr_wdata`` and ``cap_in_*``. They carry arcs on scan_clk because the
 output registers are on the chains and the shift constraints time every data
 port with the same budget. ``scan_en`` reaches every scan flop and clock gate
-through a buffer tree of about 1.5 ns at SS, so the top must settle it
-1.25 ns before the scan_clk edge at the block's pin.
+through a buffer tree of about 0.9 ns at SS, so the top must settle it
+0.84 ns before the scan_clk edge at the block's pin.
 
 6.4 Pins
 --------
@@ -417,8 +419,9 @@ The ordered functional arcs are the clock-to-output of ``phy_tx_data[0]`` and
 ``axis_tdata[0]``, and the latest core_clk insertion. The ordered shift arcs
 are the clock-to-output of ``scan_out[0]``, early and late, the hold of
 ``scan_in[0]``, the setup of ``scan_en`` and the latest scan_clk insertion.
-The setup of ``scan_in`` falls from FF to SS, because the clock insertion
-grows faster than the path from the port.
+The setup of ``scan_in`` is left out, because the clock insertion grows
+about as fast as the path from the port. From FF to SS it falls on 11 of the
+16 bits and grows on the other five.
 
 The placement check computes the placed coordinates of every pin shape,
 strap and row of the abstract and the routed layout. It puts the block at the
@@ -440,7 +443,7 @@ pin_off_track           ``cap_in_data[6]`` half an M5 pitch east in LEF    R0 pl
 The following were not checked. The pin shapes in the GDS are not compared
 with the abstract. The models were compared with in-context timing on one arc
 only: the late clock-to-output of ``phy_tx_data[0]`` at SS, with no input
-transition and 5 fF, is 340.5 ps in the model and 341.5 ps in the timer
+transition and 5 fF, is 338.0 ps in the model and 339.5 ps in the timer
 without derate. The plain constraints were timed against the block's at SS
 only. The placement was computed, not drawn in a layout session of a top.
 Flat timing of the block inside a chip, the supply connection at the top and

@@ -34,6 +34,11 @@ flow-3      c0dacfb   sign-off     +24.4      0       +14.4  0         0      11
 skew-1      e87f35a+  sign-off     +36.3      0       +14.8  -         -      -         clock_sram_copies.rst
 skew-2      2720470+  GDS          +21.4      0       +10.3  -         -      -         clock_sram_copies.rst
 flow-4      2720470   sign-off     +36.3      0       +14.8  0         0      12,000    signoff_fourth_pass.rst
+skew-3      dcdd3e4+  GDS          +24.8      0       +10.7  -         -      -         clock_sram_copies.rst
+skew-4      dcdd3e4+  GDS          +28.3      0       +12.0  -         -      -         clock_sram_copies.rst
+skew-5      dcdd3e4+  GDS          +29.8      0       +10.8  -         -      -         clock_sram_copies.rst
+skew-6      dcdd3e4+  GDS          +27.7      0       +11.2  -         -      -         clock_sram_copies.rst
+flow-5      a91e93a   sign-off     +48.7      0       +13.2  0         0      11,927    signoff_fifth_pass.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -59,6 +64,9 @@ the following change, which stood in the working tree on top of them:
 - skew-1 carried the SRAM clock copies that 2720470 committed, and gives the
   same layout as flow-4.
 - skew-2 lowered the tree builder's skew bound from 40 to 30 ps.
+- skew-3 to skew-6 carried the stitch clean-up of 28555df and, in turn, the
+  steps of clock_sram_copies.rst that a91e93a committed in their final
+  form.
 - flow-3b fed every SRAM copy of a core_clk leaf buffer one level higher,
   which was the first form of the change in c0dacfb.
 
@@ -73,5 +81,7 @@ constraints time (scan_en free). Run htree-2 was read by the sign-off command
 with ``--only slack,clocks,electrical``, so its area was not read, and run
 vss-1 with ``--only grid,ir,drc,routing,slack``. Run flow-3b was stopped at
 the clock report (61.2 ps of core_clk skew) and not signed off. Run skew-1
-was read with ``--only slack,clocks,electrical``, and run skew-2 gives the
-router's reading and the clock report only.
+was read with ``--only slack,clocks,electrical``, and runs skew-2 to skew-6
+give the router's reading and the clock report only. Run flow-5 failed the
+sign-off command's record check on its setup figure and was recorded by a
+second whole run of the same layout (signoff_fifth_pass.rst).

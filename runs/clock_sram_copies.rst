@@ -19,48 +19,71 @@ two SRAM pins stood after the latest register at SS and one before the
 earliest at TT and FF, so the skew figure rested partly on the SRAM views,
 which are typical only.
 
-Fix
-===
+Fixes
+=====
 
-The clock tree stage (2720470) now tries, for each SRAM, both feed levels and
-nine drives of the copy (BUFx2 to BUFx16f) and keeps the pair nearest the
-mean latency of the core_clk registers. By the placement estimate every copy
-lands within 7 ps of that mean, and no SRAM needs a pad.
+Each step below was judged on the clock report at SS, TT and FF
+(``make check-clocks``) of the routed layout.
+
+1. The copy tries both feed levels and the drives BUFx2 to BUFx16f, and
+   keeps the pair nearest the mean latency of the core_clk registers
+   (2720470, run skew-1). Every SRAM pin came inside the spread.
+2. The scan stitch left 513 buffers and inverters without a load, which
+   timing-driven placement had put on the nets that held the scan inputs
+   and enables. Removing them (28555df) changed the placement, and with it
+   the tree: the registers' spread fell from 47.7 to 30.5 ps at SS, but
+   ``u_packet_table_0``, whose nearest leaf is early, came out 5.7 ps before
+   the earliest register at FF (skew-3).
+3. A BUFx2 pad may stand ahead of the copy (skew-4). That SRAM moved to
+   0.1 ps before the earliest register at FF.
+4. The target became the middle of the registers' spread instead of their
+   mean, which keeps the most room on both sides (skew-5). The SRAM stood
+   0.1 ps inside at FF. Its copy was a BUFx2 tuned at SS, and a copy weaker
+   than the leaf slows more at SS than the tree does, so it lands early at
+   FF.
+5. Copies of BUFx4 and stronger only (skew-6). The SRAM then needed a
+   40 ps pad and landed 0.1 ps inside the latest register at SS.
+6. Where the nearest leaf leaves more than 5 ps, the four nearest other
+   leaves within 25 um are tried too (a91e93a, skew-7). ``u_packet_table_0``
+   now copies a later leaf with a BUFx12f.
 
 Runs
 ====
 
-Run skew-1 was built on a working tree from e87f35a with this change, and
-gives the same layout as ``make flow`` at 2720470. Run skew-2 was built from
-the sources of 2720470 with the tree builder's skew bound lowered from 40 to
-30 ps (``CTS_ARGS``), to see whether the register spread itself can shrink. The figures below are the clock report's (``make check-clocks``), in
-ps, for the core_clk registers alone and for the 20 SRAM clock pins.
+Runs skew-3 to skew-6 were built on a working tree from dcdd3e4 with the
+change of the step named. Skew-2 is described below. The figures are the
+clock report's, in ps, for the core_clk registers alone and for the 20 SRAM
+clock pins; the last column counts the SRAM pins outside the registers'
+spread.
 
-=========  ======  =================  =================  ===============
-Run        Corner  Registers          SRAM pins          SRAM outside
-=========  ======  =================  =================  ===============
+=========  ======  =================  =================  =======
+Run        Corner  Registers          SRAM pins          Outside
+=========  ======  =================  =================  =======
 c0dacfb    SS      285.5 to 330.6     289.7 to 333.8     2
 c0dacfb    TT      211.8 to 247.1     211.5 to 243.0     1
 c0dacfb    FF      169.6 to 203.6     167.7 to 192.7     1
 skew-1     SS      285.6 to 333.4     299.1 to 313.7     0
 skew-1     TT      212.1 to 248.3     220.9 to 231.3     0
 skew-1     FF      169.6 to 204.9     175.9 to 187.6     0
-skew-2     SS      328.1 to 357.1     333.0 to 351.1     0
-skew-2     TT      243.0 to 262.3     244.8 to 258.2     0
-skew-2     FF      195.0 to 213.3     194.6 to 206.2     1
-=========  ======  =================  =================  ===============
+skew-3     SS      305.4 to 335.9     310.9 to 327.9     0
+skew-3     TT      224.4 to 250.3     222.5 to 240.3     1
+skew-3     FF      179.4 to 203.2     173.8 to 192.9     1
+skew-4     FF      178.8 to 203.1     178.7 to 191.0     1
+skew-5     FF      178.6 to 203.6     178.7 to 192.8     0
+skew-6     SS      303.5 to 336.1     310.2 to 336.0     0
+skew-7     SS      304.9 to 335.7     310.1 to 326.6     0
+skew-7     TT      224.1 to 250.0     227.6 to 239.3     0
+skew-7     FF      179.2 to 202.8     181.7 to 192.5     0
+=========  ======  =================  =================  =======
 
-In skew-1 the SRAM pins lie between 11 and 20 ps inside the registers'
-spread at SS, so core_clk skew is that of the registers alone: 47.7 ps at
-SS, 36.2 ps at TT and 35.2 ps at FF by the clock report. The skew that
-remains comes from the tree builder's register leaves, from
-u_rule_bank.g_group[1].count_block[11] (285.6 ps) to
-u_assembler_3.buf_wr_data[13] (333.4 ps).
+In skew-7 every SRAM pin lies at least 5.2 ps inside the registers' spread
+at SS, 3.5 ps at TT and 2.5 ps at FF, so core_clk skew is that of the
+registers alone: 30.8 ps at SS, 25.8 ps at TT and 23.6 ps at FF. The loader's
+core_clk and dma_clk registers lie 9.0 ps apart at SS.
 
-Skew-2 takes core_clk skew to 29.0 ps at SS, but the tree builder reaches
-that by delaying the early leaves: insertion delay rises by 24 ps to
-357.1 ps of the 380 ps limit, the loader's core and dma registers move to
-9.9 ps apart, and one SRAM pin falls 0.4 ps before the earliest register at
-FF. Skew-1 keeps 47 ps of insertion margin and 12 ps of skew margin and is
-the layout kept. The sign-off command reads 49.0 ps of core_clk skew on it
-at SS, against 49.6 ps on the layout of c0dacfb (signoff_fourth_pass.rst).
+Run skew-2 was built from the sources of 2720470 with the tree builder's
+skew bound lowered from 40 to 30 ps (``CTS_ARGS``). It took core_clk skew to
+29.0 ps at SS by delaying the early leaves, which raised insertion delay by
+24 ps to 357.1 ps of the 380 ps limit, and one SRAM pin fell 0.4 ps before
+the earliest register at FF. It was not kept. The placement of 28555df gave
+nearly the same skew at the bound of 40 ps without that cost.

@@ -13,7 +13,7 @@ clock with 20 SRAMs and `RULE_COUNT` = 33 rules.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of 2720470 (wires on M2 to M4, `make
+The picture shows the routed design of a91e93a (wires on M2 to M4, `make
 picture-final`): the fault log and sequence-table SRAMs in the control column
 on the west, the capture band with the bus wires running north, the lane array
 with two rows of SRAM pairs facing their channels and the rule bank between
@@ -22,15 +22,17 @@ them, and the PHY strip on the east.
 ## Status
 
 The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
-builds at commit 2720470: both modes (`func`, `shift`) at SS, TT and FF, with
+builds at commit a91e93a: both modes (`func`, `shift`) at SS, TT and FF, with
 the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS,
-static IR drop, the hold budget, the die-area goal of the outline, and the
-record check against the figures of the previous pass
-([runs/signoff_fourth_pass.rst](runs/signoff_fourth_pass.rst)). The project's
-own checks pass on the same build. The RTL is frozen at commit baa3cf7, and
-the floorplan holds the outline of RTL freeze as fixed die and core boxes.
-The core_clk tree runs from the north pin over a trunk to a root mux at the
-centre, its upper levels route on M6 and M7 under the block's own rule
+static IR drop, the hold budget and the die-area goal of the outline
+([runs/signoff_fifth_pass.rst](runs/signoff_fifth_pass.rst)). Its record
+check compared the figures with those of the third pass, found setup 24.3 ps
+better than the record allows, and the cause is given in that record; the
+figures of this layout were then recorded. The project's own checks pass on
+the same build. The RTL is frozen at commit baa3cf7, and the floorplan holds
+the outline of RTL freeze as fixed die and core boxes. The core_clk tree runs
+from the north pin over a trunk to a root mux at the centre, its upper levels
+route on M6 and M7 under the block's own rule
 ([runs/clock_trunk.rst](runs/clock_trunk.rst)), and every SRAM clock pin is
 clocked inside the spread of the core_clk registers at SS, TT and FF
 ([runs/clock_sram_copies.rst](runs/clock_sram_copies.rst)).
@@ -40,23 +42,23 @@ run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, fourth pass | 2720470 |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, fourth pass | 2720470 |
-| Setup at SS with 5% OCV, func | no negative slack | +36.3 ps | sign-off, fourth pass | 2720470 |
-| Setup at SS, shift | no negative slack | +279.2 ps | sign-off, fourth pass | 2720470 |
-| Hold at SS, TT and FF, both modes | no negative slack | +14.8 ps worst (FF) | sign-off, fourth pass | 2720470 |
-| Clock skew within each domain, SS | at most 60 ps | 49.0 ps (core_clk; 47.7 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, fourth pass | 2720470 |
-| Insertion delay of every functional tree, SS | at most 380 ps | 333.4 ps (core_clk) | `make check-clocks`, fourth pass | 2720470 |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.89% | `make check-hold`, fourth pass | 2720470 |
-| SLVT share of cells | at most 28% | 0% | `make check-vt`, fourth pass | 2720470 |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.47%, VSS 2.38% | sign-off, fourth pass | 2720470 |
-| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, fourth pass | 2720470 |
-| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make density`, fourth pass | 2720470 |
-| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, fourth pass | 2720470 |
-| Placed instances | about 80,000 (the project's own figure) | 85,257 (82,488 cells, 2,749 taps, 20 SRAMs) | sign-off, fourth pass | 2720470 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, fourth pass | 2720470 |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, fourth pass | 2720470 |
-| Power on the workload, TT | - | 148.1 mW (SRAMs at 2 mW each) | sign-off, fourth pass | 2720470 |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, fifth pass | a91e93a |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, fifth pass | a91e93a |
+| Setup at SS with 5% OCV, func | no negative slack | +48.7 ps | sign-off, fifth pass | a91e93a |
+| Setup at SS, shift | no negative slack | +105.3 ps | sign-off, fifth pass | a91e93a |
+| Hold at SS, TT and FF, both modes | no negative slack | +13.2 ps worst (FF) | sign-off, fifth pass | a91e93a |
+| Clock skew within each domain, SS | at most 60 ps | 31.3 ps (core_clk; 30.8 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, fifth pass | a91e93a |
+| Insertion delay of every functional tree, SS | at most 380 ps | 335.7 ps (core_clk) | `make check-clocks`, fifth pass | a91e93a |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.78% | `make check-hold`, fifth pass | a91e93a |
+| SLVT share of cells | at most 28% | 0% | `make check-vt`, fifth pass | a91e93a |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.53%, VSS 2.46% | sign-off, fifth pass | a91e93a |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, fifth pass | a91e93a |
+| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make density`, fifth pass | a91e93a |
+| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, fifth pass | a91e93a |
+| Placed instances | about 80,000 (the project's own figure) | 83,750 (80,981 cells, 2,749 taps, 20 SRAMs) | sign-off, fifth pass | a91e93a |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, fifth pass | a91e93a |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, fifth pass | a91e93a |
+| Power on the workload, TT | - | 148.1 mW (SRAMs at 2 mW each) | sign-off, fifth pass | a91e93a |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
