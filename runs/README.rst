@@ -39,6 +39,7 @@ skew-4      dcdd3e4+  GDS          +28.3      0       +12.0  -         -      - 
 skew-5      dcdd3e4+  GDS          +29.8      0       +10.8  -         -      -         clock_sram_copies.rst
 skew-6      dcdd3e4+  GDS          +27.7      0       +11.2  -         -      -         clock_sram_copies.rst
 flow-5      a91e93a   sign-off     +48.7      0       +13.2  0         0      11,927    signoff_fifth_pass.rst
+release     2e3158f   sign-off     +48.7      0       +13.2  0         0      11,927    release_1_0.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -84,4 +85,6 @@ the clock report (61.2 ps of core_clk skew) and not signed off. Run skew-1
 was read with ``--only slack,clocks,electrical``, and runs skew-2 to skew-6
 give the router's reading and the clock report only. Run flow-5 failed the
 sign-off command's record check on its setup figure and was recorded by a
-second whole run of the same layout (signoff_fifth_pass.rst).
+second whole run of the same layout (signoff_fifth_pass.rst). The release
+run rebuilt the block from a fresh clone of release 1.0 with ``make release``
+and gave the same layout.

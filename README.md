@@ -19,6 +19,17 @@ on the west, the capture band with the bus wires running north, the lane array
 with two rows of SRAM pairs facing their channels and the rule bank between
 them, and the PHY strip on the east.
 
+## Release 1.0
+
+Release 1.0 is commit 2e3158f (tag `v1.0`). From a fresh clone of it, with
+`build/` on an empty folder, `make release` rebuilt the block to the GDS,
+ran the project's checks and the hand-off views, and ran the whole sign-off
+command with its release bars in 33 minutes on 8 cores. It ended
+**SIGNOFF PASS** with 29 checks passed and nothing pending, the record check
+comparing every main figure ([runs/release_1_0.rst](runs/release_1_0.rst)).
+The targets table below holds the figures of that run; the layout is the one
+that `make flow` builds at a91e93a, bit for bit.
+
 ## Status
 
 The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
@@ -38,27 +49,28 @@ clocked inside the spread of the core_clk registers at SS, TT and FF
 ([runs/clock_sram_copies.rst](runs/clock_sram_copies.rst)).
 
 The targets and the measured figures are listed below. Each figure names the
-run and the commit that produced it; `runs/` holds the records.
+run and the commit that produced it; `runs/` holds the records. The release
+run and the fifth pass read the same layout and gave the same figures.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, fifth pass | a91e93a |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, fifth pass | a91e93a |
-| Setup at SS with 5% OCV, func | no negative slack | +48.7 ps | sign-off, fifth pass | a91e93a |
-| Setup at SS, shift | no negative slack | +105.3 ps | sign-off, fifth pass | a91e93a |
-| Hold at SS, TT and FF, both modes | no negative slack | +13.2 ps worst (FF) | sign-off, fifth pass | a91e93a |
-| Clock skew within each domain, SS | at most 60 ps | 31.3 ps (core_clk; 30.8 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, fifth pass | a91e93a |
-| Insertion delay of every functional tree, SS | at most 380 ps | 335.7 ps (core_clk) | `make check-clocks`, fifth pass | a91e93a |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.78% | `make check-hold`, fifth pass | a91e93a |
-| SLVT share of cells | at most 28% | 0% | `make check-vt`, fifth pass | a91e93a |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.53%, VSS 2.46% | sign-off, fifth pass | a91e93a |
-| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, fifth pass | a91e93a |
-| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make density`, fifth pass | a91e93a |
-| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, fifth pass | a91e93a |
-| Placed instances | about 80,000 (the project's own figure) | 83,750 (80,981 cells, 2,749 taps, 20 SRAMs) | sign-off, fifth pass | a91e93a |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, fifth pass | a91e93a |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, fifth pass | a91e93a |
-| Power on the workload, TT | - | 148.1 mW (SRAMs at 2 mW each) | sign-off, fifth pass | a91e93a |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, release run | 2e3158f |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, release run | 2e3158f |
+| Setup at SS with 5% OCV, func | no negative slack | +48.7 ps | sign-off, release run | 2e3158f |
+| Setup at SS, shift | no negative slack | +105.3 ps | sign-off, release run | 2e3158f |
+| Hold at SS, TT and FF, both modes | no negative slack | +13.2 ps worst (FF) | sign-off, release run | 2e3158f |
+| Clock skew within each domain, SS | at most 60 ps | 31.3 ps (core_clk; 30.8 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, release run | 2e3158f |
+| Insertion delay of every functional tree, SS | at most 380 ps | 335.7 ps (core_clk) | `make check-clocks`, release run | 2e3158f |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.78% | `make check-hold`, release run | 2e3158f |
+| SLVT share of cells | at most 28% | 0% | `make check-vt`, release run | 2e3158f |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.53%, VSS 2.46% | sign-off, release run | 2e3158f |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, release run | 2e3158f |
+| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make density`, release run | 2e3158f |
+| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, release run | 2e3158f |
+| Placed instances | about 80,000 (the project's own figure) | 83,750 (80,981 cells, 2,749 taps, 20 SRAMs) | sign-off, release run | 2e3158f |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, release run | 2e3158f |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, release run | 2e3158f |
+| Power on the workload, TT | - | 148.1 mW (SRAMs at 2 mW each) | sign-off, release run | 2e3158f |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
@@ -72,8 +84,18 @@ to the count (68,812 synthesized cells against its bound).
 - The kit's extraction rules hold one RC model, so one SPEF serves every
   corner.
 - The DRC deck judged 72 of the die's 360 windows.
-- Two mutants of all logic and three of control logic survive; the
-  verification plan gives the reason for each.
+- Two mutants of all logic and three of control logic survive. None can
+  change an output under the port sequences that the interface allows, but
+  each is too deep for the equivalence proof to finish: `position_valid` of
+  rule group 0 stuck at 1 (read only while the lanes are held, in a slot
+  that carries no character), bit 9 of lane 1's scrambler key inverted at a
+  reload (taken only on the marker position, which is sent unscrambled),
+  `run` stuck at 1 on the return from STATE_STARTING (a stop reaches the
+  core a full handshake after the four cycles of that state), `write_now`
+  inverted as the address load of lane assembler 2 (the address register
+  already holds the same word), and the gearbox input valid of lane 3 stuck
+  at 1 (the gearbox never waits with 22 or more bits). The verification plan
+  gives the details.
 - The block may be placed in R0 only. No mirrored origin puts both the M5
   and the M7 pins of the north and south edges on the top's tracks; the
   integration notes give the layout change that MY would need.
@@ -105,7 +127,7 @@ the hand-off views with their check, and `signoff run --early` on the placed
 DEF. `make signoff` rebuilds the design to the GDS, runs the project's
 floorplan, density, scan, reset and hand-off checks with their negative
 cases, and runs the whole sign-off command; it runs outside CI and takes
-about 40 minutes.
+about 35 minutes on 8 cores.
 `make release` does the same with the sign-off command's release bars, under
 which nothing may be pending.
 
