@@ -37,9 +37,9 @@ builds at commit a91e93a: both modes (`func`, `shift`) at SS, TT and FF, with
 the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS,
 static IR drop, the hold budget and the die-area goal of the outline
 ([runs/signoff_fifth_pass.rst](runs/signoff_fifth_pass.rst)). Its record
-check compared the figures with those of the third pass, found setup 24.3 ps
-better than the record allows, and the cause is given in that record; the
-figures of this layout were then recorded. The project's own checks pass on
+check compared the figures with those of the third pass and found setup
+24.3 ps above the record, where 14.8 ps is allowed; the cause is given in
+that record, and the figures of this layout were then recorded. The project's own checks pass on
 the same build. The RTL is frozen at commit baa3cf7, and the floorplan holds
 the outline of RTL freeze as fixed die and core boxes. The core_clk tree runs
 from the north pin over a trunk to a root mux at the centre, its upper levels
