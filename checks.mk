@@ -45,15 +45,19 @@ layout-checks: $(BUILD)/final.def
 	    --only placement,macros,grid,routing,slack \
 	    --out $(SIGNOFF_OUT)/layout
 
-# The floorplan check must reject settings that break the plan and a die off
-# the frozen outline, the trunk check a core_clk trunk on a low layer with its
-# mux at the edge, and the clock report an SRAM clocked after the registers
+# The floorplan check must reject settings that break the plan, a die off the
+# frozen outline and a north pin on another layer, the trunk check a core_clk
+# trunk on a low layer with its mux at the edge, and the clock report an SRAM
+# clocked after the registers
 negative-checks: $(BUILD)/place.def $(BUILD)/final.def
 	! python3 scripts/floorplan_check.py $(BUILD)/place.def \
 	    --settings tests/cases/floorplan_check/wide_layers.tcl > build/checks/floorplan_bad.log 2>&1
 	sed -f tests/cases/floorplan_check/other_outline.sed $(BUILD)/place.def > build/checks/other_outline.def
 	! python3 scripts/floorplan_check.py build/checks/other_outline.def > build/checks/outline_bad.log 2>&1
 	grep '^FAIL  die ' build/checks/outline_bad.log
+	sed -f tests/cases/floorplan_check/pin_layer.sed $(BUILD)/place.def > build/checks/pin_layer.def
+	! python3 scripts/floorplan_check.py build/checks/pin_layer.def > build/checks/pin_layer_bad.log 2>&1
+	grep '^FAIL  north and south pin layer ' build/checks/pin_layer_bad.log
 	! python3 scripts/clock_trunk.py tests/cases/clock_trunk/low_trunk.def > build/checks/trunk_bad.log 2>&1
 	! CORNER=SS LAYOUT_DEF=$(BUILD)/final.def LAYOUT_EDIT=tests/cases/clock_report/late_sram.tcl \
 	    $(PNR_COMMAND) scripts/clock_report.tcl > build/checks/clocks_bad.log 2>&1

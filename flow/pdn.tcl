@@ -55,14 +55,22 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
     -offset [expr {$core_height - 0.513 - 0.672}] -number_of_straps 1
 
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -pitch $upper_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch -offset 2.0
 
-# The regular VSS straps start 12.8 um in from the west edge, which leaves
-# the sequence tables and fault logs there with a single column of ground
-# stacks. One more VSS strap, halfway between the first VDD and VSS straps,
-# lies over them.
+# The M9 straps lie symmetric about the middle of the die, so that a copy
+# mirrored in x meets the same top grid as an R0 copy. The first VDD strap is
+# centred half the width left over by whole pitches in from the west edge.
+set die_width    [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+set core_left    [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m9_first     [expr {($die_width - int($die_width / $upper_strap_pitch) * $upper_strap_pitch) / 2}]
+set m9_offset    [expr {$m9_first - $core_left}]
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch -offset $m9_offset
+
+# The first VSS strap lies 18.6 um in from the west edge, which leaves the
+# sequence tables and fault logs there with a single column of ground stacks.
+# One more VSS strap, halfway between the first VDD and VSS straps, lies over
+# them. The top does not reach it.
 add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch \
-    -offset [expr {2.0 + $upper_strap_pitch / 4}] -nets VSS -number_of_straps 1
+    -offset [expr {$m9_offset + $upper_strap_pitch / 4}] -nets VSS -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

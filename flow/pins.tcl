@@ -41,60 +41,22 @@ proc nearest_track {layer coordinate} {
 # -----------------------------------------------------------------------------
 
 # Bit n of the bus enters on the south edge and leaves on the north edge at
-# the same x and on the same layer, even bits on M5 and odd bits on M7, so
-# that its wire runs straight up the band. Each M7 slot is every second
-# track; the M5 slots fall between them and step around the band's straps.
-# The middle slot pair holds bus_clk and bus_rst_n.
-lassign $bus_pin_layers even_layer odd_layer
+# the same x, so that its wire runs straight up the band. Every north and
+# south pin takes one vertical layer: with two, no mirrored origin puts the
+# pins of both on the top's tracks. The bits fill consecutive tracks, odd bit
+# ahead of even, and the middle pair holds bus_clk and bus_rst_n.
 set slot_count   289
 set middle_slot  144
-set odd_tracks   [tracks $odd_layer]
-set even_tracks  [tracks $even_layer]
-set odd_pitch    [expr {[lindex $odd_tracks 1] - [lindex $odd_tracks 0]}]
-set even_pitch   [expr {[lindex $even_tracks 1] - [lindex $even_tracks 0]}]
+set edge_tracks  [tracks $edge_pin_layer]
+set edge_pitch   [expr {[lindex $edge_tracks 1] - [lindex $edge_tracks 0]}]
 set band_centre  [expr {$core_margin + $control_width + $band_width / 2}]
-set window_left  [expr {$band_centre - $slot_count * $odd_pitch}]
+set window_left  [expr {$band_centre - $slot_count * $edge_pitch}]
 
-set odd_slots {}
-foreach position $odd_tracks {
-    if {$position >= $window_left && [llength $odd_slots] < 2 * $slot_count} {
-        lappend odd_slots $position
+set slots {}
+foreach position $edge_tracks {
+    if {$position >= $window_left && [llength $slots] < 2 * $slot_count} {
+        lappend slots $position
     }
-}
-set odd_slots [lmap {first second} $odd_slots {set first}]
-
-set strap_edges {}
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach shape [$swire getWires] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $even_layer} {
-                lappend strap_edges [list [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape xMax]]]
-            }
-        }
-    }
-}
-
-set even_slots {}
-set previous   -1.0
-foreach odd_position $odd_slots {
-    set lowest [expr {max($odd_position + $odd_pitch / 2 - $even_pitch / 2, $previous + 2 * $even_pitch)}]
-    foreach position $even_tracks {
-        if {$position < $lowest} {
-            continue
-        }
-        set blocked 0
-        foreach edges $strap_edges {
-            lassign $edges strap_left strap_right
-            if {$position > $strap_left - 2 * $even_pitch && $position < $strap_right + 2 * $even_pitch} {
-                set blocked 1
-            }
-        }
-        if {!$blocked} {
-            break
-        }
-    }
-    lappend even_slots $position
-    set previous $position
 }
 
 # Every bus pin is snapped onto the die edge, which the pin placer would
@@ -103,13 +65,7 @@ suppress_message PPL 70
 
 for {set bit 0} {$bit < 576} {incr bit} {
     set slot [expr {$bit / 2 < $middle_slot ? $bit / 2 : $bit / 2 + 1}]
-    if {$bit % 2 == 0} {
-        set layer $even_layer
-        set x     [lindex $even_slots $slot]
-    } else {
-        set layer $odd_layer
-        set x     [lindex $odd_slots $slot]
-    }
+    set x    [lindex $slots [expr {2 * $slot + 1 - $bit % 2}]]
     if {$bit < 512} {
         set input  "cap_in_data\[$bit\]"
         set output "cap_out_data\[$bit\]"
@@ -117,24 +73,24 @@ for {set bit 0} {$bit < 576} {incr bit} {
         set input  "cap_in_ecc\[[expr {$bit - 512}]\]"
         set output "cap_out_ecc\[[expr {$bit - 512}]\]"
     }
-    place_pin -pin_name $input  -layer $layer -location [list $x 0] -force_to_die_boundary
-    place_pin -pin_name $output -layer $layer -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name $input  -layer $edge_pin_layer -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name $output -layer $edge_pin_layer -location [list $x $die_height] -force_to_die_boundary
 }
 
 # -----------------------------------------------------------------------------
 # Clocks and resets
 # -----------------------------------------------------------------------------
 
-place_pin -pin_name bus_clk   -layer $odd_layer  -location [list [lindex $odd_slots $middle_slot] 0] -force_to_die_boundary
-place_pin -pin_name bus_rst_n -layer $even_layer -location [list [lindex $even_slots $middle_slot] 0] -force_to_die_boundary
+place_pin -pin_name bus_clk   -layer $edge_pin_layer -location [list [lindex $slots [expr {2 * $middle_slot}]] 0] -force_to_die_boundary
+place_pin -pin_name bus_rst_n -layer $edge_pin_layer -location [list [lindex $slots [expr {2 * $middle_slot + 1}]] 0] -force_to_die_boundary
 
 # core_clk and dma_clk enter together at the middle of the north edge, so
 # that the core tree reaches both ends of the block.
 set middle_x [expr {$die_width / 2}]
-place_pin -pin_name core_clk   -layer M7 -location [list [nearest_track M7 [expr {$middle_x - 1.0}]] $die_height] -force_to_die_boundary
-place_pin -pin_name dma_clk    -layer M7 -location [list [nearest_track M7 [expr {$middle_x + 1.0}]] $die_height] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer M5 -location [list [nearest_track M5 [expr {$middle_x - 3.0}]] $die_height] -force_to_die_boundary
-place_pin -pin_name dma_rst_n  -layer M5 -location [list [nearest_track M5 [expr {$middle_x + 3.0}]] $die_height] -force_to_die_boundary
+place_pin -pin_name core_clk   -layer $edge_pin_layer -location [list [nearest_track $edge_pin_layer [expr {$middle_x - 1.0}]] $die_height] -force_to_die_boundary
+place_pin -pin_name dma_clk    -layer $edge_pin_layer -location [list [nearest_track $edge_pin_layer [expr {$middle_x + 1.0}]] $die_height] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer $edge_pin_layer -location [list [nearest_track $edge_pin_layer [expr {$middle_x - 3.0}]] $die_height] -force_to_die_boundary
+place_pin -pin_name dma_rst_n  -layer $edge_pin_layer -location [list [nearest_track $edge_pin_layer [expr {$middle_x + 3.0}]] $die_height] -force_to_die_boundary
 
 # reg_clk and scan_clk sit between the control SRAM stacks on the west edge,
 # phy_clk at the middle of the east edge.
@@ -165,6 +121,6 @@ place_pin -pin_name phy_rst_n -layer $side_pin_layer -location [list $die_width 
 set_io_pin_constraint -pin_names [get_ports {axis_* csr_* test_mode scan_en scan_in* scan_out*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports {phy_tx_*}] -region right:*
 
-place_pins -hor_layers $side_pin_layer -ver_layers $even_layer -corner_avoidance $core_margin
+place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer -corner_avoidance $core_margin
 
 write_db $build/pins.odb

@@ -278,7 +278,7 @@ def check_pins(layout, settings, report):
                 f"{len(supply)} pins on {', '.join(sorted({pin.layer for pin in supply})) or 'none'}")
 
     faults = []
-    even_layer, odd_layer = settings["bus_pin_layers"]
+    edge_layer = settings["edge_pin_layer"]
     for bit in range(576):
         name = f"data[{bit}]" if bit < 512 else f"ecc[{bit - 512}]"
         south = pins.get(f"cap_in_{name}")
@@ -286,13 +286,16 @@ def check_pins(layout, settings, report):
         if south is None or north is None:
             faults.append(f"bit {bit} has no pin")
             continue
-        expected = even_layer if bit % 2 == 0 else odd_layer
         if abs(south.x - north.x) > 0.001 or south.layer != north.layer:
             faults.append(f"bit {bit} at {south.x:.3f} {south.layer} and {north.x:.3f} {north.layer}")
-        elif south.layer != expected:
-            faults.append(f"bit {bit} on {south.layer}")
     report.item("capture bus pins", not faults,
-                f"{len(faults)} faults, first {faults[0]}" if faults else f"576 bits, same x and layer, {even_layer}/{odd_layer} alternate")
+                f"{len(faults)} faults, first {faults[0]}" if faults else "576 bits, input and output at the same x and layer")
+
+    edge_pins = [name for name, pin in pins.items() if pin_side(pin, layout.die) in ("north", "south")]
+    off_layer = [name for name in edge_pins if pins[name].layer != edge_layer]
+    report.item("north and south pin layer", bool(edge_pins) and not off_layer,
+                f"{len(edge_pins)} pins on {edge_layer}" if not off_layer
+                else f"{len(off_layer)} of {len(edge_pins)} not on {edge_layer}, first {off_layer[0]} on {pins[off_layer[0]].layer}")
 
     window = [pins[name].x for name in pins if name.startswith("cap_in_")]
     die_middle = (layout.die[0] + layout.die[2]) / 2

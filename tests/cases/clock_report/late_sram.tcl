@@ -1,11 +1,41 @@
 # =============================================================================
-# late_sram.tcl - a pad ahead of one SRAM clock pin
+# late_sram.tcl - pads ahead of the earliest SRAM clock pin
 # =============================================================================
 
-# The pad puts u_fault_log_0, the earliest SRAM, after the latest register
+# The SRAM that the tree clocks first is found by its arrival, and pads go
+# ahead of its clock pin until it comes after the latest core_clk register,
 # while core_clk stays within its skew and insertion limits
-set pin [[[ord::get_db_block] findInst u_fault_log_0.u_macro] findITerm clk]
+
+# Latest register and earliest SRAM
+set register_max 0.0
+set sram_pins    {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_name [get_property $pin clocks]] ne "core_clk"} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match *.u_macro/clk [get_full_name $pin]]} {
+        lappend sram_pins [list $arrival [get_full_name $pin]]
+    } else {
+        set register_max [expr {max($register_max, $arrival)}]
+    }
+}
+lassign [lindex [lsort -real -index 0 $sram_pins] 0] arrival name
+puts [format "earliest SRAM clock pin %s at %.1f ps, latest register %.1f ps" $name $arrival $register_max]
+
+# Pads
+set instance [[ord::get_db_block] findInst [file dirname $name]]
+set pin      [$instance findITerm [file tail $name]]
 lassign [$pin getAvgXY] found x y
-insert_buffer -net [[$pin getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name late_pad -net_name late_pad
+set pads 0
+while {$arrival <= $register_max} {
+    if {$pads == 6} {
+        error "six pads leave $name at $arrival ps, before the latest register at $register_max ps"
+    }
+    incr pads
+    insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name late_pad_$pads -net_name late_pad_$pads
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+}
+puts [format "%d pads put it at %.1f ps" $pads $arrival]

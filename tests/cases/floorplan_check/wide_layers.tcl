@@ -48,7 +48,7 @@ set min_routing_layer   M2
 set max_routing_layer   M8
 set clock_routing_layer M4
 set side_pin_layer      M6
-set bus_pin_layers      {M5 M7}
+set edge_pin_layer      M7
 set supply_pin_layer    M9
 set clock_pin_spread    10.0
 
