@@ -106,9 +106,11 @@ run that covers it. Bench runs are named by their plusargs.
    * - R13
      - 577 capture-bus pins do not fit one layer of the 45 um window.
      - minor
-     - Pins alternate between M5 and M7, each bit on the same layer at both
-       edges.
-     - pin side and layer check of the floorplan check
+     - Every north and south pin on M7, on consecutive tracks placed one by
+       one (37 um for 578 pins), each bit at the same x at both edges, so a
+       mirrored copy stays on the top's tracks.
+     - pin side and layer checks of the floorplan check; R0 and MY placement
+       of the abstract by the hand-off check
    * - S1
      - An asynchronous reset assertion clears some register bits one edge
        before the write enable, so a table write lands on a wrong word.

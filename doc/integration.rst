@@ -11,8 +11,8 @@ FRLTX: integration notes
 
 The chip carries two ``frltx`` blocks, one per output connector. Each is a flat
 hard block of 231.552 um by 144.720 um (4,288 sites by 536 rows of the
-asap7sc7p5t site) with its supply pins on M9 and its signal pins on M5 to M7
-at the edges given in section 6.4. The PHY ports face the transmit PHY on the
+asap7sc7p5t site) with its supply pins on M9 and its signal pins on M7 (north
+and south edges) and M6 (east and west edges), as given in section 6.4. The PHY ports face the transmit PHY on the
 east edge. The capture bus passes from the south edge to the north edge at
 the same x for every bit, so the analyzer and the memory controller can abut
 the block without a jog.
@@ -20,72 +20,77 @@ the block without a jog.
 1.1 Orientation
 ---------------
 
-The block may be placed in R0 only. The figures below hold for a top whose
-origin is at 0,0, with the routing tracks of the platform's
-``make_tracks.tcl``, rows from the origin with an N row at every even
-multiple of 0.27 um, and M8 and M9 supply straps 1.6 um wide at a pitch of
-21.6 um. The legal origins of the block's lower left corner in each
-orientation are given in the following table, first for the tracks, sites
-and rows alone and then with the supply straps of a top that continues the
-block's own grid (VDD straps centred 4.16 um from the origin in x and y, VSS
-halfway between).
-
-===========  ==========  ===========  ================  ================  ==================  ==================
-Orientation  PHY edge    Capture bus  x, tracks         y, tracks         x, with straps      y, with straps
-===========  ==========  ===========  ================  ================  ==================  ==================
-R0           east        S to N       0 mod 1.728 um    0 mod 8.64 um     0 mod 43.2 um       0 mod 43.2 um
-MY           west        S to N       none              0 mod 8.64 um     none                0 mod 43.2 um
-MX           east        N to S       0 mod 1.728 um    6.48 mod 8.64 um  0 mod 43.2 um       none
-R180         west        N to S       none              6.48 mod 8.64 um  none                none
-===========  ==========  ===========  ================  ================  ==================  ==================
-
-In R0 the x origin must be a multiple of the M5 pitch (0.048 um), the M7
-pitch (0.064 um) and the site width (0.054 um), and the y origin a multiple
-of the M6 pitch (0.064 um) and of two rows (0.54 um), so that every pin
-centre lies on a track of its layer and the block's rows match the top's.
-The block's M8 and M9 straps lie at the 21.6 um pitch, with the first VDD
-strap centred 4.16 um and the first VSS strap 14.96 um from its west edge
-(M9) and its south edge (M8). The power grid script places them 2.0 um from
-the core edge, which is 2.16 um in. The block's origin must therefore also
-put x + 4.16 um on a VDD M9 strap of the top and y + 4.16 um on a VDD M8
-strap. A top grid allows that if it lies a multiple of 0.864 um in x and
-4.32 um in y from the block's own, and a top that continues the block's grid
-takes the block at every multiple of 43.2 um.
-
-One more VSS strap on M9, centred at x = 9.56 um, lies halfway between the
-first VDD and VSS straps over the SRAMs at the west edge. It is off the
-21.6 um pitch in every orientation, 3.8 um clear of the top's straps on
-either side, and joined to the other VSS straps through every M8 VSS strap
-that crosses it. The top does not reach it with a strap of its own. It also
-makes the M9 pins differ from their mirror image: a copy mirrored in x would
-carry it 221.992 um from its west edge, where an R0 copy has no pin.
-
-MY and R180 are not allowed, because no origin puts both the M5 and the M7
-pins of the north and south edges on the top's tracks. With the site grid
-the M5 pins need an x origin of 0.216 mod 0.432 um and the M7 pins one of
-0.864 mod 1.728 um. The mirrored M9 straps would also miss every grid that
-an R0 copy meets, because the regular straps start 4.16 um from the west
-edge and end 11.392 um from the east edge. MX keeps every pin on a track, but it turns the
-capture bus to run from north to south, leaves the PHY ports on the east
-edge, and puts the mirrored M8 straps 10.96 um from the south edge, off the
-grid of an R0 copy.
-
-The copy on the west side of the chip is therefore placed in R0 as well, and
-its PHY ports face east, away from its PHY. The top routes the 166 PHY
-signals (``phy_tx_data``, ``phy_tx_valid``, phy_clk and phy_rst_n) around
-the block, since M1 to M9 are blocked over it. phy_clk comes from the PHY
-and the lane words go back to it, so both wires of that detour count against
-the 1.65 ns output budget of the lane words (Timing constraints, section 3),
+The block may be placed in R0 and in MY. The copy on the east side of the
+chip is placed in R0 and the copy on the west side in MY, so the PHY ports of
+each face its own transmit PHY. The 166 PHY signals (``phy_tx_data``,
+``phy_tx_valid``, phy_clk and phy_rst_n) of the west copy therefore run
+straight to the PHY and no longer detour around the block. The wires of
+phy_clk from the PHY and of the lane words back to it count against the
+1.65 ns output budget of the lane words (Timing constraints, section 3),
 together with the setup time of the PHY.
+
+The figures below hold for a top whose origin is at 0,0, with the routing
+tracks of the platform's ``make_tracks.tcl``, rows from the origin with an N
+row at every even multiple of 0.27 um, and M8 and M9 supply straps 1.6 um
+wide at a pitch of 21.6 um. The legal origins of the block's lower left
+corner in each orientation are given in the following table, first for the
+tracks, sites and rows alone and then with the supply straps of a top that
+continues the block's own grid in R0 (M9 straps centred at x = 7.776 um for
+VDD and 18.576 um for VSS, M8 straps at y = 4.16 um for VDD and 14.96 um for
+VSS, each modulo 21.6 um).
+
+===========  ==========  ===========  ==================  ================  ==================  ==================
+Orientation  PHY edge    Capture bus  x, tracks           y, tracks         x, with straps      y, with straps
+===========  ==========  ===========  ==================  ================  ==================  ==================
+R0           east        S to N       0 mod 1.728 um      0 mod 8.64 um     0 mod 43.2 um       0 mod 43.2 um
+MY           west        S to N       0.864 mod 1.728 um  0 mod 8.64 um     21.6 mod 43.2 um    0 mod 43.2 um
+MX           east        N to S       0 mod 1.728 um      6.48 mod 8.64 um  0 mod 43.2 um       none
+R180         west        N to S       0.864 mod 1.728 um  6.48 mod 8.64 um  21.6 mod 43.2 um    none
+===========  ==========  ===========  ==================  ================  ==================  ==================
+
+Every pin of the north and south edges is on M7, on consecutive tracks
+0.016 um + k x 0.064 um from the west edge, and every pin of the east and west
+edges is on M6. In R0 the x origin must be a multiple of the M7 pitch
+(0.064 um) and of the site width (0.054 um). In MY a pin at x lands at
+origin + 231.552 um - x, which is on an M7 track only for an origin of
+0.032 mod 0.064 um, and with the site grid 0.864 mod 1.728 um. In both
+orientations the y origin must be a multiple of the M6 pitch (0.064 um) and
+of two rows (0.54 um). In MY the pins of the north and south edges, capture bus
+included, lie in reverse order along x.
+
+The M9 straps start 7.776 um (VDD) and 18.576 um (VSS) from the west edge and
+end as far from the east edge, because 231.552 um - 2 x 7.776 um is ten
+pitches. The grid is thus its own mirror image, and a top that continues it
+meets an R0 copy and an MY copy alike at every x origin that is a multiple of
+21.6 um. With the tracks, R0 takes the even multiples and MY the odd ones, so
+both copies sit on one top grid. The check of section 6.5 places the west
+copy in MY at (21.6 um, 43.2 um) and the east copy in R0 at
+(259.2 um, 43.2 um). The M8 straps are placed as before, VDD from
+y = 4.16 um and VSS from y = 14.96 um, and neither orientation moves them.
+
+One more VSS strap on M9, centred at x = 13.176 um, lies halfway between the
+first VDD and VSS straps over the SRAMs at the west edge. It is off the
+21.6 um pitch and 3.8 um clear of the top's straps on either side, in R0 and
+in MY alike, and is joined to the other VSS straps through every M8 VSS strap
+that crosses it. The top does not reach it with a strap of its own.
+
+MX and R180 fit the tracks, sites and rows, but they are not allowed. They
+turn the capture bus to run from north to south, against the data flow from
+the analyzer in the south to the memory controller in the north, and MX
+leaves the PHY ports on the east edge, away from the PHY of the west copy.
+The mirrored M8 straps would also miss the top's grid, because the VDD strap
+nearest the north edge lies 10.96 um from it, against 4.16 um at the south
+edge.
 
 1.2 Capture bus
 ---------------
 
 Each of the 576 bits enters on the south edge and leaves on the north edge
-on the same layer and at the same x, M5 for even bits and M7 for odd bits.
-The window runs from x = 32.192 um to x = 69.480 um of the block. The
-analyzer and the memory controller must present the bus on the same tracks
-and layers, bit for bit.
+at the same x, on M7. The bits take consecutive M7 tracks, each odd bit just
+west of the even bit below it, with bus_clk and bus_rst_n in the middle of
+the window. The window runs from x = 32.192 um to x = 69.152 um of the
+block. The analyzer and the memory controller must present the bus on the
+same tracks, bit for bit, in reverse order for the copy placed in MY.
 
 2. Clocks
 =========

@@ -620,10 +620,11 @@ The AXI4-Stream, register and test ports stand on the west edge, with
 ``reg_clk`` and ``scan_clk``. The PHY ports and ``phy_clk`` stand on the east edge.
 ``core_clk`` and ``dma_clk`` enter side by side at the middle of the north edge.
 The capture bus enters on the south edge and leaves on the north edge in one
-window, each bit at the same x and on the same layer at both edges,
-alternating between M5 and M7, since one layer holds only about 470 pins in
-the 45 um window. ``bus_clk`` enters on the south edge inside that window. Each
-reset pin stands beside its clock.
+window, each bit at the same x at both edges. Every pin of the north and
+south edges is on M7, so that a copy mirrored in x keeps every pin on the
+top's tracks. The capture bus takes 578 consecutive M7 tracks (37 um) with
+``bus_clk`` and ``bus_rst_n`` in the middle. Each reset pin stands beside its
+clock.
 
 11.3 Clock trees
 ----------------
@@ -645,10 +646,12 @@ capture band from the south pin.
 ---------------
 
 The grid has M1 and M2 rails, M5 and M6 straps and M8 and M9 straps over the
-whole block, with the supply pins on M9. The M9 straps of VSS start half a
-pitch after those of VDD, so one more VSS strap stands over the SRAMs at the
-west edge, which would otherwise draw their ground current through a single
-column of via stacks. Each SRAM's M4 supply pins are strapped by a macro
+whole block, with the supply pins on M9. The M9 straps lie symmetric about
+the middle of the die, the first VDD strap 7.776 um from the west edge, so
+that a mirrored copy meets the same top grid. The first VSS strap lies
+18.576 um in, so one more VSS strap stands over the SRAMs at the west edge,
+which would otherwise draw their ground current through a single column of
+via stacks. Each SRAM's M4 supply pins are strapped by a macro
 grid. The static drop must stay within 3% on each rail with
 2 mW on every SRAM.
 

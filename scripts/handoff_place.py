@@ -4,33 +4,33 @@
 
 import math
 import re
+from collections import Counter
 from pathlib import Path
 
-# Orientations, in DEF terms, that the integration notes allow. The others
-# must stay impossible on the reference top, MY and R180 even without its
-# supply straps.
-ALLOWED = ["R0"]
-REFUSED = {"MY": "tracks", "R180": "tracks", "MX": "straps"}
-ORIENTATIONS = ["R0", "MY", "MX", "R180"]
+# Orientations, in DEF terms, that the integration notes allow, west to east
+# as the chip places its two copies. MX and R180 turn the capture bus to run
+# from north to south, so they are reported only.
+ALLOWED = ["MY", "R0"]
+REPORTED = ["MX", "R180"]
+ORIENTATIONS = ALLOWED + REPORTED
 
 # Reference top: origin at 0,0, the platform's tracks, rows from the origin
 # with an N row at every even multiple of the row height, and M8 and M9
-# straps as the block's own grid lays them (1.6 um wide, 21.6 um apart, VDD
-# centres 4.16 um from the origin and VSS halfway between), in nm
+# straps 1.6 um wide and 21.6 um apart that continue the block's own grid in
+# R0, each net and layer at the offset that most of the block's straps
+# share, in nm
+SUPPLY_NETS = ("VDD", "VSS")
 STRAP_PITCH = 21600
 STRAP_WIDTH = 1600
 STRAP_SPACING = 1000
-TOP_STRAP_OFFSET = {"VDD": 4160, "VSS": 4160 + STRAP_PITCH // 2}
 STRAP_LAYERS = {"M8": "y", "M9": "x"}
-
-# Straps off the regular grid: the VSS strap over the west SRAM column
-EXTRA_STRAPS = {("VSS", "M9", 9560)}
 
 # The block is placed at the first legal origin at least this far from the
 # top's origin
 PLACEMENT_MARGIN = 10000
 
 BUS_PAIRS = [("cap_in_data", "cap_out_data", 512), ("cap_in_ecc", "cap_out_ecc", 64)]
+BUS_PREFIX = "cap_in_"
 PHY_PREFIX = "phy_tx_"
 PHY_SIDE = {"R0": "east", "MX": "east", "MY": "west", "R180": "west"}
 
@@ -96,7 +96,7 @@ def read_layout(path):
                 break
             elif inside and line.lstrip().startswith("- "):
                 net = line.split()[1]
-            elif inside and net in TOP_STRAP_OFFSET:
+            elif inside and net in SUPPLY_NETS:
                 match = stripe.search(line)
                 if match and int(match.group(2)) == STRAP_WIDTH:
                     layer, _, x0, y0 = match.groups()[:4]
@@ -150,11 +150,13 @@ class Block:
         self.directions = directions
         self.signals = {name: pin for name, pin in pins.items() if pin["use"] == "SIGNAL"}
         self.m9 = sorted({(name, "M9", (box[0] + box[2]) // 2)
-                          for name, pin in pins.items() if name in TOP_STRAP_OFFSET
+                          for name, pin in pins.items() if name in SUPPLY_NETS
                           for layer, box in pin["shapes"] if layer == "M9"})
         missing = [strap for strap in self.straps if strap[1] == "M9" and strap not in self.m9]
         if missing or not self.m9:
             raise PlaceError(f"M9 straps of the layout without LEF pin: {missing[:3]}")
+        self.top = top_grid(self.straps)
+        self.extra = {strap for strap in self.strap_items() if not self.on_top(*strap)}
 
         self.shapes = []
         for name, pin in sorted(self.signals.items()):
@@ -206,17 +208,22 @@ class Block:
                 continue
             placed = (place_x(orientation, origin, width, centre) if axis == "x"
                       else place_y(orientation, origin, height, centre))
-            if (placed - TOP_STRAP_OFFSET[net]) % STRAP_PITCH == 0:
+            if self.on_top(net, layer, placed):
                 continue
-            if (net, layer, centre) in EXTRA_STRAPS and self.clear_of_top(placed):
+            if (net, layer, centre) in self.extra and self.clear_of_top(layer, placed):
                 continue
             miss(f"{layer} straps", f"{net} at {centre / 1000}")
         return misses
 
-    def clear_of_top(self, placed):
+    def on_top(self, net, layer, placed):
+        return (placed - self.top[(net, layer)]) % STRAP_PITCH == 0
+
+    # A strap off its net's grid is left alone by the top if it keeps the
+    # spacing to the top's straps of both nets
+    def clear_of_top(self, layer, placed):
         gap = STRAP_WIDTH + STRAP_SPACING
         return all(abs((placed - offset + STRAP_PITCH // 2) % STRAP_PITCH - STRAP_PITCH // 2) >= gap
-                   for offset in TOP_STRAP_OFFSET.values())
+                   for (_, strap_layer), offset in self.top.items() if strap_layer == layer)
 
     def period(self, axis):
         moduli = [STRAP_PITCH, self.site if axis == "x" else 2 * self.row_height]
@@ -255,6 +262,19 @@ class Block:
             if STRAP_LAYERS[layer] == axis:
                 groups.add(f"{layer} straps")
         return groups
+
+
+def top_grid(straps):
+    """Offset of the top's straps, per net and layer, where most of the block's lie."""
+    grid = {}
+    for net in SUPPLY_NETS:
+        for layer in STRAP_LAYERS:
+            offsets = Counter(centre % STRAP_PITCH for strap_net, strap_layer, centre in straps
+                              if (strap_net, strap_layer) == (net, layer))
+            if not offsets:
+                raise PlaceError(f"no {net} strap on {layer} in the layout")
+            grid[(net, layer)] = offsets.most_common(1)[0][0]
+    return grid
 
 
 def residues(origins, period):
@@ -305,15 +325,15 @@ def check_placed(report, block, orientation, origin):
             placed = place_x(orientation, origin[0], width, centre)
         else:
             placed = place_y(orientation, origin[1], height, centre)
-        if (placed - TOP_STRAP_OFFSET[net]) % STRAP_PITCH == 0:
+        if block.on_top(net, layer, placed):
             on_grid_count += 1
-        elif (net, layer, centre) in EXTRA_STRAPS and block.clear_of_top(placed):
+        elif (net, layer, centre) in block.extra and block.clear_of_top(layer, placed):
             extra.append(f"{net} {layer} at {placed / 1000:g}")
         else:
             stray.append(f"{net} {layer} at {placed / 1000:g}")
-    report.item(f"{orientation} supply straps", not stray and len(extra) == len(EXTRA_STRAPS),
-                f"{on_grid_count} on the top's {STRAP_PITCH / 1000:g} um grid; off the grid and clear of "
-                f"its straps: {', '.join(extra) or 'none'}; off the grid: {', '.join(stray) or 'none'}")
+    report.item(f"{orientation} supply straps", not stray,
+                f"{on_grid_count} on the top's {STRAP_PITCH / 1000:g} um grid; not reached by the top, clear "
+                f"of its straps: {', '.join(extra) or 'none'}; off the grid: {', '.join(stray[:4]) or 'none'}")
 
     # Capture bus: bit n enters on the south edge and leaves on the north
     # edge at the same x and on the same layer
@@ -338,12 +358,27 @@ def check_placed(report, block, orientation, origin):
                 f"{sum(bits for _, _, bits in BUS_PAIRS)} bits from the south edge to the north edge in {window}; "
                 f"not straight across: {len(crooked)} {', '.join(crooked[:4])}")
 
-    sides = set()
-    for name, shapes in pins.items():
-        if name.startswith(PHY_PREFIX):
-            for _, (x0, y0, x1, y1) in shapes:
-                sides.add("east" if x1 >= placed_size[0] else "west" if x0 <= origin[0] else "inside")
-    return sides
+
+def edges(block, orientation, prefix):
+    """Edges of the placed block that the pins of one interface touch."""
+    width, height = block.size
+    found = set()
+    for name, _, box, _ in block.pin_items():
+        if name.startswith(prefix):
+            x0, y0, x1, y1 = place_box(orientation, (0, 0), block.size, box)
+            found.add("east" if x1 >= width else "west" if x0 <= 0 else
+                      "north" if y1 >= height else "south" if y0 <= 0 else "inside")
+    return found
+
+
+def first_origin(block, found, orientation, axis, start):
+    """First legal origin from start on, or without one, the first where the
+    fewest shapes miss, so that the checks name them."""
+    legal, _, _, period = found[orientation][axis]
+    step = block.site if axis == "x" else block.row_height
+    choices = legal or sorted(range(0, period, step), key=lambda value: (
+        sum(len(items) for items in block.misses(orientation, axis, value).values()), value))[:1]
+    return min(value + period * max(0, -((value - start) // period)) for value in choices)
 
 
 def check_placement(report, size, pins, layout, tracks_path, tech_lef):
@@ -352,6 +387,11 @@ def check_placement(report, size, pins, layout, tracks_path, tech_lef):
              for orientation in ORIENTATIONS}
 
     print()
+    print("Straps of the reference top, centred from its origin at these offsets modulo "
+          f"{STRAP_PITCH / 1000:g} um:")
+    for layer, axis in STRAP_LAYERS.items():
+        print(f"  {layer}  {axis}  " + ", ".join(f"{net} {block.top[(net, layer)] / 1000:g} um"
+                                              for net in SUPPLY_NETS))
     print("Legal origins of the block on the reference top, and where there are none, the")
     print("origins that each group of shapes alone allows:")
     for orientation in ORIENTATIONS:
@@ -364,31 +404,32 @@ def check_placement(report, size, pins, layout, tracks_path, tech_lef):
                     print(f"{'':12}{group:<18} {residues(origins, period)}")
     print()
 
-    # Without a legal origin the block goes where it misses fewest shapes, so
-    # that the checks below name them
+    # West copy first, the east copy beside it on the same top
+    start = PLACEMENT_MARGIN
     for orientation in ALLOWED:
-        origin = []
-        for axis in ("x", "y"):
-            legal, _, _, period = found[orientation][axis]
-            step = block.site if axis == "x" else block.row_height
-            choices = legal or sorted(range(0, period, step), key=lambda value: (
-                sum(len(items) for items in block.misses(orientation, axis, value).values()), value))[:1]
-            laps = [value + period * lap for lap in range(2) for value in sorted(choices)]
-            origin.append(next(value for value in laps if value >= PLACEMENT_MARGIN))
+        origin = (first_origin(block, found, orientation, "x", start),
+                  first_origin(block, found, orientation, "y", PLACEMENT_MARGIN))
+        start = origin[0] + block.size[0]
         missing = [axis for axis in ("x", "y") if not found[orientation][axis][0]]
         report.item(f"{orientation} placement", not missing,
                     f"legal origin at ({origin[0] / 1000:g}, {origin[1] / 1000:g}) um" if not missing
-                    else f"no legal origin in {', '.join(missing)}; placed where fewest shapes miss")
-        sides = check_placed(report, block, orientation, tuple(origin))
+                    else f"no legal origin in {', '.join(missing)}; placed at ({origin[0] / 1000:g}, "
+                         f"{origin[1] / 1000:g}) um, where fewest shapes miss")
+        check_placed(report, block, orientation, origin)
+        sides = edges(block, orientation, PHY_PREFIX)
         report.item(f"{orientation} PHY side", sides == {PHY_SIDE[orientation]},
                     f"PHY ports on the {', '.join(sorted(sides))} edge")
 
-    # A refused orientation must stay impossible for the reason the notes give
-    for orientation, reason in REFUSED.items():
+    # Not allowed whatever the grid gives, because of the data flow
+    for orientation in REPORTED:
         solutions = found[orientation]
         legal = all(solutions[axis][0] for axis in ("x", "y"))
         strapless = all(solutions[axis][1] for axis in ("x", "y"))
-        holds = not legal and (strapless if reason == "straps" else not strapless)
-        detail = ("no origin even without the straps" if not strapless
-                  else "only the straps miss" if not legal else "fits the reference top")
-        report.item(f"{orientation} refused", holds, f"{detail}; the notes give: {reason}")
+        fit = ("fits the reference top, straps included" if legal
+               else "fits the tracks, sites and rows but not the straps" if strapless
+               else "misses the tracks, sites or rows")
+        bus = {"south": "south to north", "north": "north to south"}
+        direction = ", ".join(bus.get(edge, edge) for edge in sorted(edges(block, orientation, BUS_PREFIX)))
+        phy = ", ".join(sorted(edges(block, orientation, PHY_PREFIX)))
+        print(f"INFO  {orientation + ' not allowed':<24} {fit}; capture bus from {direction}, "
+              f"PHY ports on the {phy} edge")
