@@ -199,13 +199,14 @@ HANDOFF          := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := SS TT FF
-HANDOFF_VIEWS    := frltx.gds frltx.lef frltx.spef frltx.v $(HANDOFF_MODES:%=frltx_%.sdc) \
+HANDOFF_SCENES   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
+HANDOFF_VIEWS    := frltx.gds frltx.lef frltx.spef frltx.v $(HANDOFF_SCENES:%=frltx_%.sdc) \
                     $(HANDOFF_CORNERS:%=frltx_%.lib) $(HANDOFF_CORNERS:%=frltx_shift_%.lib)
 HANDOFF_FLOW     := flow/handoff.tcl flow/handoff_corner.tcl
-HANDOFF_SLACK    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/slack_$(mode)_block.txt \
-                                                    $(HANDOFF_WORK)/slack_$(mode)_plain.txt)
+HANDOFF_TIMING   := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/slack_$(scene)_block.txt \
+                        $(HANDOFF_WORK)/slack_$(scene)_plain.txt $(HANDOFF_WORK)/arcs_$(scene).txt)
 HANDOFF_CHECK    := scripts/handoff_check.py scripts/handoff_place.py
-HANDOFF_ARGS     := --layout $(BUILD)/final.def --slack $(HANDOFF_WORK) \
+HANDOFF_ARGS     := --layout $(BUILD)/final.def \
                     --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
                     --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_NEGATIVE := $(HANDOFF_WORK)/negative
@@ -225,19 +226,34 @@ $(HANDOFF)/frltx.v: $(BUILD)/final.def
 
 # The chip top reads the constraints without the sign-off helper, so the
 # port budgets are written out as numbers from a session on the routed
-# block, one a mode, with the slack of every port beside them
-$(HANDOFF)/frltx_%.sdc $(HANDOFF_WORK)/slack_%_block.txt: constraints/frltx_%.sdc $(HANDOFF)/frltx.spef \
-                                                           flow/handoff_sdc.tcl flow/handoff_corner.tcl
-	HANDOFF_SDC=$< HANDOFF_PLAIN=$(HANDOFF)/frltx_$*.sdc.new \
-	    HANDOFF_SLACK=$(HANDOFF_WORK)/slack_$*_block.txt $(PNR_COMMAND) flow/handoff_sdc.tcl \
-	    > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
-	mv $(HANDOFF)/frltx_$*.sdc.new $(HANDOFF)/frltx_$*.sdc
+# block, one a mode and corner, since the clock arrival that they hold
+# changes with the corner. The same session gives the slack of every port
+# and the slews that the driving cell gives the inputs. The block is then
+# timed again with the plain constraints, and its boundary arcs are timed in
+# place for the timing models, each in a session of its own.
+# $(1) is the mode, $(2) the corner
+define handoff_scene
+$(HANDOFF)/frltx_$(1)_$(2).sdc $(HANDOFF_WORK)/slack_$(1)_$(2)_block.txt $(HANDOFF_WORK)/ports_$(1)_$(2).txt &: \
+        constraints/frltx_$(1).sdc $(HANDOFF)/frltx.spef flow/handoff_sdc.tcl flow/handoff_corner.tcl
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=$$< HANDOFF_PLAIN=$(HANDOFF)/frltx_$(1)_$(2).sdc.new \
+	    HANDOFF_SLACK=$(HANDOFF_WORK)/slack_$(1)_$(2)_block.txt HANDOFF_PORTS=$(HANDOFF_WORK)/ports_$(1)_$(2).txt \
+	    $(PNR_COMMAND) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+	mv $(HANDOFF)/frltx_$(1)_$(2).sdc.new $(HANDOFF)/frltx_$(1)_$(2).sdc
 
-# The same block timed with the plain constraints
-$(HANDOFF_MODES:%=$(HANDOFF_WORK)/slack_%_plain.txt): $(HANDOFF_WORK)/slack_%_plain.txt: \
-        $(HANDOFF)/frltx_%.sdc flow/handoff_sdc.tcl flow/handoff_corner.tcl
-	HANDOFF_SDC=$< HANDOFF_SLACK=$@ $(PNR_COMMAND) flow/handoff_sdc.tcl \
-	    > $(HANDOFF_WORK)/slack_$*_plain.log 2>&1 || { tail -20 $(HANDOFF_WORK)/slack_$*_plain.log; exit 1; }
+$(HANDOFF_WORK)/slack_$(1)_$(2)_plain.txt: $(HANDOFF)/frltx_$(1)_$(2).sdc flow/handoff_sdc.tcl flow/handoff_corner.tcl
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=$$< HANDOFF_SLACK=$$@ $(PNR_COMMAND) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/slack_$(1)_$(2)_plain.log 2>&1 || { tail -20 $(HANDOFF_WORK)/slack_$(1)_$(2)_plain.log; exit 1; }
+
+$(HANDOFF_WORK)/arcs_$(1)_$(2).txt: $(HANDOFF)/frltx.spef $(HANDOFF_WORK)/frltx_$(1)_model.sdc \
+        $(HANDOFF_WORK)/ports_$(1)_$(2).txt flow/handoff_arcs.tcl flow/handoff_corner.tcl
+	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_WORK)/frltx_$(1)_model.sdc \
+	    HANDOFF_PORTS=$(HANDOFF_WORK)/ports_$(1)_$(2).txt HANDOFF_ARCS=$$@.new \
+	    $(PNR_COMMAND) flow/handoff_arcs.tcl > $(HANDOFF_WORK)/arcs_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/arcs_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_scene,$(mode),$(corner)))))
 
 # The timing model counts the driving cell of the clock ports into every arc,
 # so the views are written from a copy of the constraints without it
@@ -263,17 +279,24 @@ $(HANDOFF_CORNERS:%=$(HANDOFF)/frltx_%.lib): $(HANDOFF)/frltx_%.lib: \
 	    $(PNR_COMMAND) flow/handoff.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 
-handoff-check: handoff $(HANDOFF_SLACK) $(HANDOFF_CHECK)
-	python3 scripts/handoff_check.py $(HANDOFF) $(HANDOFF_ARGS)
+# The functional constraints of SS timed at FF, which a negative case uses
+$(HANDOFF_WORK)/slack_func_SS_plain_at_FF.txt: $(HANDOFF)/frltx_func_SS.sdc flow/handoff_sdc.tcl flow/handoff_corner.tcl
+	HANDOFF_CORNER=FF HANDOFF_SDC=$< HANDOFF_SLACK=$@ $(PNR_COMMAND) flow/handoff_sdc.tcl \
+	    > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+handoff-check: handoff $(HANDOFF_TIMING) $(HANDOFF_CHECK)
+	python3 scripts/handoff_check.py $(HANDOFF) $(HANDOFF_ARGS) --timing $(HANDOFF_WORK)
 
 # Each case turns the views into a faulty set and names the checks that must
 # fail on it
-handoff-negative: handoff $(HANDOFF_SLACK) $(HANDOFF_CHECK) scripts/handoff_case.py $(HANDOFF_CASES)
+handoff-negative: handoff $(HANDOFF_TIMING) $(HANDOFF_WORK)/slack_func_SS_plain_at_FF.txt $(HANDOFF_CHECK) \
+                  scripts/handoff_case.py $(HANDOFF_CASES)
 	rm -rf $(HANDOFF_NEGATIVE)
 	for case in $(HANDOFF_CASES); do \
 	    folder=$(HANDOFF_NEGATIVE)/$$(basename $$case .txt); \
 	    python3 scripts/handoff_case.py $$case --views $(HANDOFF) --out $$folder || exit 1; \
-	    if python3 scripts/handoff_check.py $$folder $(HANDOFF_ARGS) > $$folder/check.log 2>&1; then \
+	    timing=$(HANDOFF_WORK); [ -d $$folder/work ] && timing=$$folder/work; \
+	    if python3 scripts/handoff_check.py $$folder $(HANDOFF_ARGS) --timing $$timing > $$folder/check.log 2>&1; then \
 	        echo "$$case: the check passed"; exit 1; \
 	    fi; \
 	    grep '^FAIL' $$folder/check.log; \

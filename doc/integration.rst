@@ -168,9 +168,10 @@ and the PHY output data registers.
 =================
 
 ``make handoff`` builds the views of the routed block for chip integration in
-``build/flow/handoff``, in about 70 seconds, from the routed database and GDS
-that ``make gds`` leaves. ``make handoff-check`` holds the views to each other
-and to the routed layout. No view is kept in the repository.
+``build/flow/handoff``, in about 90 seconds on four threads, from the routed
+database and GDS that ``make gds`` leaves. ``make handoff-check`` holds the
+views to each other, to the routed layout and to the block's own timing. No
+view is kept in the repository.
 
 6.1 Views
 ---------
@@ -190,8 +191,12 @@ frltx_shift_TT.lib    scan shift timing model at TT               TT cell librar
 frltx_shift_FF.lib    scan shift timing model at FF               FF cell libraries, frltx.spef, shift SDC
 frltx.spef            extracted parasitics, typical RC model      routed database, kit extraction rules
 frltx.v               routed netlist with fill and tap cells      routed netlist, copied
-frltx_func.sdc        functional mode constraints, plain          block constraints, routed block at SS
-frltx_shift.sdc       scan shift mode constraints, plain          block constraints, routed block at SS
+frltx_func_SS.sdc     functional mode constraints at SS, plain    block constraints, routed block at SS
+frltx_func_TT.sdc     functional mode constraints at TT, plain    block constraints, routed block at TT
+frltx_func_FF.sdc     functional mode constraints at FF, plain    block constraints, routed block at FF
+frltx_shift_SS.sdc    scan shift mode constraints at SS, plain    block constraints, routed block at SS
+frltx_shift_TT.sdc    scan shift mode constraints at TT, plain    block constraints, routed block at TT
+frltx_shift_FF.sdc    scan shift mode constraints at FF, plain    block constraints, routed block at FF
 ====================  ==========================================  ==========================================
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
@@ -203,6 +208,13 @@ uses. The model writer counts the driving cell of the clock ports into every
 arc, so make filters the block constraints into ``build/flow/handoff/work``
 without their ``set_driving_cell`` line, and the models are written from
 those copies.
+
+The least period of each clock in a model is the timer's own. The model
+writer gives scan_clk in shift a longer one at TT and FF, 765.2 and 657.1 ps,
+where the timer finds 751.1 and 613.2 ps. With the clock set to 752 ps at TT
+and 615 ps at FF every path inside the block is met, and at 751 and 613 ps
+one is missed. The session therefore writes the timer's figure over the
+writer's.
 
 The functional models carry no arc on ``scan_clk``, ``test_mode``,
 ``scan_en`` or ``scan_out``, because functional mode holds them constant or
@@ -224,12 +236,20 @@ parasitics. The 310 drivers without parasitics are 284 carry outputs of full
 adder cells and 26 unused read bits of the two sequence table SRAMs, which
 drive nothing.
 
-The arcs of the models carry no on-chip variation derate. The block was signed
-off with 0.95 early and 1.05 late on cells and nets (0.90 and 1.10 on the
-SRAMs), and the top must derate the models as it derates its own cells. Each
-output arc has two tables. The one with an ``sdf_cond`` holds the early delay
-for hold checks, and the other the late delay for setup checks. The reset
-inputs carry setup arcs, which are the recovery checks of the first
+The models are written under the derates of the block constraints, 0.95
+early and 1.05 late on cells and nets and 0.90 and 1.10 on the SRAMs, with
+which the block was signed off. The model writer puts them into the check
+tables (setup, hold, recovery, least period and pulse width) and leaves the
+delay tables (clock to output and clock insertion) without derate. The top
+must therefore derate the delay arcs of the models as it derates its own
+cells, 0.95 early and 1.05 late, and must not derate their check arcs
+(``set_timing_derate -cell_check`` is not applied to ``frltx``). No output
+path of the block passes an SRAM, so this gives every clock-to-output delay
+exactly as the block times it under its own derates.
+
+Each output arc has two tables. The one with an ``sdf_cond`` holds the early
+delay for hold checks, and the other the late delay for setup checks. The
+reset inputs carry setup arcs, which are the recovery checks of the first
 synchronizer stages. These inputs are asynchronous, and the top bounds their
 wires as the block does (Timing constraints, section 5).
 
@@ -237,12 +257,14 @@ wires as the block does (Timing constraints, section 5).
 ---------------
 
 The hand-off SDC files are plain SDC, which a chip top reads without the
-sign-off helper. They hold the clocks, uncertainties, case analysis, drivers,
-loads, derates, port delays and exceptions of the block constraints, each
-exception with its reason, and say in their header that they are generated.
-A layout session for each mode reads the block constraints on the routed
-block at SS, evaluates them without the timer, and writes every command with
-its objects as written and every port budget as a number against a block
+sign-off helper. There is one for each mode and corner, and the top must
+time each corner with its own file. They hold the clocks, uncertainties,
+case analysis, drivers, loads, derates, port delays and exceptions of the
+block constraints, each exception with its reason, and say in their header
+that they are generated and for which corner. A layout session for each
+mode and corner reads the block constraints on the routed block at that
+corner, evaluates them without the timer, and writes every command with its
+objects as written and every port budget as a number against a block
 clock. The block constraints count each budget from the register nearest the
 mean arrival of its clock. The session adds that register's late arrival to
 the maximum input delays and its early arrival to the minimum ones, and takes
@@ -251,8 +273,8 @@ minimum ones. The PHY outputs count from the phy_clk pin and keep their
 budget as it is.
 
 The figures of section 6 come from the layout that ``make flow`` builds at
-commit a91e93a and from its views. The arrivals at SS in the files are given
-in the following table, with those at TT and FF, early before the slash.
+commit a91e93a and from its views of release 1.0. The arrivals in the files
+are given in the following table, early before the slash.
 
 ==========  ===============  ===============  ===============  ===============================
 Clock       SS (ps)          TT (ps)          FF (ps)          Ports
@@ -265,38 +287,48 @@ reg_clk     144.1 / 177.7    107.3 / 131.4     86.8 / 105.5    ``csr_*``, scan c
 scan_clk    306.5 / 372.9    232.1 / 277.1    188.1 / 226.1    every data port in shift
 ==========  ===============  ===============  ===============  ===============================
 
-The files fit the SS corner, at which the block's setup was signed off. At
-TT and FF the clocks arrive 37 to 147 ps earlier, so the minimum input delays
-of the files are that much too large there and hold at the block's inputs
-must be taken from the TT and FF models, not from these files.
+The clocks arrive 37 to 147 ps earlier at TT and FF than at SS, so the
+numbers of one corner do not fit another. Timed at FF, the functional file of
+SS gives a worst setup slack of 54.1 ps and a worst hold slack of -87.8 ps,
+where the block constraints give 183.6 and 11.7 ps. Its minimum output delays
+are too negative at FF, which makes hold misses at outputs that meet hold,
+and its minimum input delays too large, so that the hold slack of the inputs
+comes out up to 114 ps too large and would hide a hold miss at the top.
 
-``make handoff-check`` times the routed block at SS once with the block
-constraints and once with each plain file. The worst setup and hold slacks
-agree within 0.01 ps, as listed in the following table, and the slack of
-every data input differs by 0.02 ps at most.
+``make handoff-check`` times the routed block at each corner once with the
+block constraints and once with the plain file of that corner. The worst
+setup and hold slacks agree within 0.01 ps, as listed in the following
+table, and the slack of every data input differs by 0.08 ps at most.
 
-=====  ======================  ======================  ==============================
-Mode   Setup, block / plain    Hold, block / plain     Outputs, plain lower by
-=====  ======================  ======================  ==============================
-func   42.578 / 42.583 ps      39.617 / 39.617 ps      4.1 to 44.0 ps
-shift  95.207 / 95.207 ps      39.617 / 39.617 ps      12.0 to 43.5 ps
-=====  ======================  ======================  ==============================
+=====  ======  ======================  ======================  ==============================
+Mode   Corner  Setup, block / plain    Hold, block / plain     Outputs, plain lower by
+=====  ======  ======================  ======================  ==============================
+func   SS      42.578 / 42.583 ps      39.617 / 39.617 ps      4.1 to 44.0 ps
+func   TT      136.493 / 136.493 ps    22.716 / 22.716 ps      19.4 to 37.5 ps
+func   FF      183.602 / 183.602 ps    11.668 / 11.668 ps      14.8 to 25.8 ps
+shift  SS      95.207 / 95.207 ps      39.617 / 39.617 ps      12.0 to 43.5 ps
+shift  TT      295.839 / 295.839 ps    22.716 / 22.716 ps      8.8 to 40.5 ps
+shift  FF      412.494 / 412.494 ps    11.668 / 11.668 ps      6.8 to 22.6 ps
+=====  ======  ======================  ======================  ==============================
 
 The output slack is lower with the plain files. With the reference register,
 the timer removes the pessimism of the clock path that this register shares
 with the register that drives the output, up to 44 ps. The register that
 takes the output at the top shares none of the block's tree, so the plain
-files carry no such credit. With them the worst output slack at SS is still
-160.8 ps for setup and 67.5 ps for hold in functional mode.
+files carry no such credit. With them the worst output slack in functional
+mode is still 160.8 ps for setup and 67.5 ps for hold at SS, and 305.7 and
+25.4 ps at FF.
 
 6.3 Interface timing
 --------------------
 
 The figures in this section are read from the timing models at an input
-transition of 20 ps and a load of 5 fF, without derate. They count from the
-clock pin of the block and include its clock insertion delay. Clock-to-output
-delays are given in the following table as the latest over the ports of an
-interface and, after the slash, the earliest.
+transition of 20 ps and a load of 5 fF. The clock-to-output and insertion
+delays carry no derate, and the setup and hold times carry the block's own
+(section 6.1). They count from the clock pin of the block and include its
+clock insertion delay. Clock-to-output delays are given in the following
+table as the latest over the ports of an interface and, after the slash, the
+earliest.
 
 =============  ============================  =========  =========  =========  =========
 Interface      Outputs                       Clock      SS (ps)    TT (ps)    FF (ps)
@@ -394,8 +426,10 @@ straps allow.
 ----------
 
 ``make handoff-check`` applies the checks in the following table and fails on
-any view that it cannot read. It runs in about 16 seconds, the two timing
-sessions with the plain constraints included.
+any view or table that it cannot read. On views and tables that are up to
+date it runs in about 18 seconds. The twelve timing sessions that it needs
+first, six with the plain constraints and six for the boundary arcs, take
+about 60 seconds on four threads.
 
 ===========  ====================================================================================
 Check        Rule
@@ -405,9 +439,12 @@ Pins         LEF pin shapes equal the layout's, signal pins on M2 to M7 at one e
 Supplies     VDD and VSS on M9 only, M1 to M9 blocked
 Ports        LEF, netlist, SPEF and each model have the same ports and directions
 Constraints  each SDC holds only SDC commands and object queries, no variable, no reference pin,
-             and says it is generated; no SDC, LEF or Liberty view names a path out of the folder
-Timing       plain against block constraints at SS: worst setup and hold and every data input
-             within 0.5 ps, no output or clock input better
+             and says it is generated and for which corner; no SDC, LEF or Liberty view names a
+             path out of the folder
+Timing       plain against block constraints at each corner: worst setup and hold and every data
+             input within 0.5 ps, no output or clock input better
+Arcs         every arc of every model within 5 ps or 2% of the block timed in place (section 6.6),
+             and no arc in a model that the block lacks, or the reverse
 Clocks       each functional model marks exactly the functional clocks, each shift model scan_clk
 Corners      kit operating point and units of each model
 Scan arcs    scan_in and scan_en setup and hold, scan_out clock-to-output, for every bit
@@ -435,21 +472,87 @@ first legal origin at least 10 um from the top's origin, which is
 
 ``make handoff-negative`` builds a faulty view set for each case in
 ``tests/cases/handoff_check`` and expects the check to fail on it, on the
-items that the case names. The cases are listed in the following table.
+items that the case names. A case can also take one timing table from
+another. The cases are listed in the following table. With the session that
+times the functional file of SS at FF, they take about 90 seconds.
 
-======================  =================================================  ======================================
-Case                    Edit                                               Fails on
-======================  =================================================  ======================================
-fast_view_from_slow     FF models, functional and shift, are the SS ones   FF operating point and corner, order
-sdc_sources_helper      each SDC runs a command of the sign-off helper     plain constraints, outside path
-pin_off_track           ``cap_in_data[6]`` half an M5 pitch east in LEF    R0 placement and tracks, pin shapes
-======================  =================================================  ======================================
+========================  ==================================================  ======================================
+Case                      Edit                                                Fails on
+========================  ==================================================  ======================================
+fast_view_from_slow       FF models, functional and shift, are the SS ones    FF operating point and corner, order,
+                                                                              FF arcs
+sdc_sources_helper        ``frltx_func_SS.sdc`` and ``frltx_shift_FF.sdc``    plain constraints, outside path
+                          run a command of the sign-off helper
+pin_off_track             ``cap_in_data[6]`` half an M5 pitch east in LEF     R0 placement and tracks, pin shapes
+model_arc_off             setup of ``cap_in_data[5]`` 8 ps up in the          functional TT arcs
+                          functional TT model
+sdc_slow_numbers_at_fast  functional slack at FF from the SS file             functional FF input slack
+========================  ==================================================  ======================================
 
 The following were not checked. The pin shapes in the GDS are not compared
-with the abstract. The models were compared with in-context timing on one arc
-only: the late clock-to-output of ``phy_tx_data[0]`` at SS, with no input
-transition and 5 fF, is 338.0 ps in the model and 339.5 ps in the timer
-without derate. The plain constraints were timed against the block's at SS
-only. The placement was computed, not drawn in a layout session of a top.
-Flat timing of the block inside a chip, the supply connection at the top and
-scan shift timing at the top have not been run.
+with the abstract. The models are compared with the block arc by arc, and no
+top that instantiates them is timed. The placement was computed, not drawn in
+a layout session of a top. Flat timing of the block inside a chip, the supply
+connection at the top and scan shift timing at the top have not been run.
+
+6.6 Models against the block
+----------------------------
+
+For each mode and corner, a layout session of its own reads the constraints
+of the model's session and times the boundary arcs of the routed block in
+place. Each input is launched at the edge of the clock that captures it, so
+that a setup or hold time holds the path from the pin, the setup or hold
+time of the register and the insertion delay of the capturing clock, as a
+model arc does. A clock-to-output arc is the earliest or latest arrival at
+the output, an insertion delay the earliest or latest register clock pin,
+and a least period or pulse width the timer's own check. The check arcs are
+timed under the derates of the block constraints and the delay arcs without,
+as the models hold them (section 6.1).
+
+Every arc is timed at two points. At the sign-off point each input has the
+slews that the driving cell of the block constraints (``BUFx2_ASAP7_75t_R``)
+gives it in a session at that corner, 5 to 41 ps, and each output the 5 fF
+of the constraints. At the second point every input has 80 ps and every
+output 40 fF. The model is read at the same slews and load, its load axis
+counting the output pin's own capacitance, which is the block's wire to the
+port. An arc fails the check where it differs from the block by more than
+5 ps or 2% of the block's figure, whichever is larger.
+
+The largest difference of a model arc from the block, model less block, is
+given for each interface in the following table, in picoseconds, first at
+the sign-off point and then at 80 ps and 40 fF. The figures come from the
+layout of commit a91e93a and its release 1.0 views.
+
+=====  ===============  ======  ======  ======  ======  ======  ======
+Mode   Interface        SS      TT      FF      SS      TT      FF
+=====  ===============  ======  ======  ======  ======  ======  ======
+func   ``cap_in_*``     +0.1    -0.1    +0.1    -0.1    -0.1    -0.1
+func   ``cap_out_*``    +0.5    +0.3    -0.3    +0.5    +0.4    +0.3
+func   ``axis_*``       +0.9    +0.5    -0.3    +0.9    +0.4    -0.3
+func   ``csr_*``        -0.4    -0.4    -0.4    +0.3    -0.3    -0.3
+func   ``phy_tx_*``     +0.4    -0.2    +0.2    +0.4    +0.3    +0.2
+func   ``scan_in``      -0.4    -0.4    -0.4    -0.3    -0.3    -0.3
+func   resets           -0.2    -0.3    -0.2    -0.2    -0.2    -0.3
+func   clocks           -2.6    -1.2    -0.7    0.0     0.0     0.0
+shift  ``cap_in_*``     -0.1    -0.1    -0.1    -0.1    -0.1    -0.1
+shift  ``cap_out_*``    -0.7    +0.4    +0.3    +0.9    +0.4    +0.5
+shift  ``axis_*``       -0.5    -0.4    -0.3    +0.9    +0.4    +0.4
+shift  ``csr_*``        -0.8    -0.4    -0.4    +0.9    +0.4    +0.5
+shift  ``phy_tx_*``     -0.8    +0.3    +0.3    +0.9    +0.4    +0.5
+shift  ``scan_in``      -0.5    -0.4    -0.4    -0.3    -0.3    -0.3
+shift  ``scan_out``     -0.8    -0.3    -0.5    +0.9    +0.5    +0.5
+shift  ``scan_en``      -0.4    -0.4    -0.4    -0.3    -0.3    -0.3
+shift  resets           -0.3    -0.3    -0.3    -0.2    -0.2    -0.2
+shift  clocks           -2.1    -1.3    -1.2    0.0     0.0     -10.2
+=====  ===============  ======  ======  ======  ======  ======  ======
+
+The resets are ``core_rst_n``, ``dma_rst_n``, ``phy_rst_n``, ``bus_rst_n``
+and ``reg_rst_n``, whose arcs are the recovery checks of the synchronizers.
+The clocks row holds the insertion delays, least periods and pulse widths.
+``test_mode`` has no arc in either model, since both modes hold it constant.
+Every data arc is within 1 ps of the block. The pulse widths differ by up to
+2.6 ps at the sign-off point, where the driving cell gives a clock pin
+different rising and falling slews and the model has one transition axis.
+The least period of scan_clk at FF, which the paths from the scan lockup
+latches set, grows by 9 ps from 12 to 80 ps on the clock pin, and the
+model's single figure does not follow it.

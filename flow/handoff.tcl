@@ -66,5 +66,38 @@ if {$view ne "abstract"} {
     report_tns -min -digits 1
 
     set name [expr {$mode eq "func" ? "frltx_$corner" : "frltx_${mode}_$corner"}]
-    write_timing_model -library_name $name -cell_name frltx $views/$name.lib
+    write_timing_model -library_name $name -cell_name frltx $views/$name.lib.new
+
+    # The model writer gives scan_clk in shift a longer least period at TT and
+    # FF than the one at which the timer meets every path inside the block
+    # (657.1 against 613.2 ps at FF). The least period of every clock is
+    # therefore taken from the timer.
+    with_output_to_variable text {report_clock_min_period}
+    set table {_constraint\(scalar\) \{\s*values\("[^"]*"\)}
+    set file  [open $views/$name.lib.new]
+    set model [read $file]
+    close $file
+    foreach {line clock period} [regexp -all -inline -line {^(\S+) period_min = ([0-9.]+)} $text] {
+        set pin   [get_full_name [get_property [get_clocks $clock] sources]]
+        set start [string first "pin(\"$pin\") \{" $model]
+        set at    [string first "timing_type : minimum_period;" $model $start]
+        set next  [string first "pin(" $model $start+1]
+        if {$start < 0 || $at < 0 || ($next >= 0 && $next < $at)} {
+            error "no least period of $pin in $name.lib"
+        }
+        foreach edge {rise fall} {
+            set at [regexp -inline -indices -start $at "${edge}$table" $model]
+            if {![llength $at]} {
+                error "no $edge least period of $pin in $name.lib"
+            }
+            lassign [lindex $at 0] first last
+            set values "${edge}_constraint(scalar) \{\n          values(\"$period\")"
+            set model  [string replace $model $first $last $values]
+            set at     [expr {$first + 1}]
+        }
+    }
+    set file [open $views/$name.lib.new w]
+    puts -nonewline $file $model
+    close $file
+    file rename -force $views/$name.lib.new $views/$name.lib
 }

@@ -31,6 +31,10 @@ def read_case(path):
             edits.append(("move", words[1], words[2], float(words[3]), float(words[4])))
         elif words[0] == "layer" and len(words) == 4:
             edits.append(("layer", words[1], words[2], words[3]))
+        elif words[0] == "arc" and len(words) == 6:
+            edits.append(("arc", words[1], words[2], words[3], words[4], float(words[5])))
+        elif words[0] == "timing" and len(words) == 3:
+            edits.append(("timing", words[1], words[2]))
         else:
             raise CaseError(f"{path}:{number}: unparsed line '{line}'")
     if not edits or not any(verdict == "FAIL" for verdict, _ in expected):
@@ -70,6 +74,67 @@ def change_layer(text, pin, layer):
     return text[:match.start()] + block + text[match.end():]
 
 
+def block_end(text, start):
+    """Position after the brace that closes the group whose brace is at start."""
+    depth = 0
+    for position in range(start, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position + 1
+    raise CaseError("unbalanced braces in the Liberty view")
+
+
+def shift_arc(text, pin, related, timing_type, delta):
+    """The Liberty view with every delay or constraint value of one arc moved
+    by delta ps."""
+    match = re.search(rf'\bpin\s*\(\s*"?{re.escape(pin)}"?\s*\)\s*\{{', text)
+    if not match:
+        raise CaseError(f"no pin {pin} in the Liberty view")
+    pin_end = block_end(text, match.end() - 1)
+    pieces = []
+    done = match.end()
+    count = 0
+    for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text[match.end():pin_end]):
+        start = match.end() + timing.end() - 1
+        end = block_end(text, start)
+        group = text[start:end]
+        if not (re.search(rf'related_pin\s*:\s*"{re.escape(related)}"', group)
+                and re.search(rf"timing_type\s*:\s*{timing_type}\s*;", group)):
+            continue
+
+        def move(table):
+            values = re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                            lambda number: f"{float(number.group(0)) + delta:.2f}", table.group(2))
+            return table.group(1) + values + table.group(3)
+
+        group = re.sub(r"((?:rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\([^)]*\)\s*\{\s*values\s*\()"
+                       r"(.*?)(\)\s*;)", move, group, flags=re.S)
+        pieces.append(text[done:start] + group)
+        done = end
+        count += 1
+    if not count:
+        raise CaseError(f"no {timing_type} arc of {pin} from {related}")
+    return text[:match.end()] + "".join(pieces) + text[done:]
+
+
+def replace_table(views, folder, name, source):
+    """The timing tables of the views, linked into the set's own folder, with
+    one of them taken from another."""
+    tables = views / "work"
+    work = folder / "work"
+    if not work.exists():
+        work.mkdir()
+        for table in sorted(tables.glob("*.txt")):
+            (work / table.name).symlink_to(table.resolve())
+    if not (work / name).exists() or not (tables / source).is_file():
+        raise CaseError(f"no timing table {name} or {source} in {tables}")
+    (work / name).unlink()
+    (work / name).symlink_to((tables / source).resolve())
+
+
 def build(case, views, folder):
     edits, _ = read_case(case)
     if folder.exists():
@@ -81,6 +146,10 @@ def build(case, views, folder):
 
     for edit in edits:
         kind, name = edit[0], edit[1]
+        if kind == "timing":
+            replace_table(views, folder, name, edit[2])
+            print(f"{case.name}: {' '.join(edit)}")
+            continue
         target = folder / name
         if not target.exists():
             raise CaseError(f"no view {name} in {views}")
@@ -97,6 +166,8 @@ def build(case, views, folder):
                 text += edit[2] + "\n"
             elif kind == "layer":
                 text = change_layer(text, *edit[2:])
+            elif kind == "arc":
+                text = shift_arc(text, *edit[2:])
             else:
                 text = move_pin(text, *edit[2:])
             target.write_text(text)

@@ -133,13 +133,14 @@ which nothing may be pending.
 
 The hand-off views for chip integration are built by `make handoff` into
 `build/flow/handoff`: the merged GDS, the abstract LEF, the routed netlist,
-the SPEF, plain SDC for `func` and `shift` (no sign-off helper needed), and
-Liberty timing models at SS, TT and FF for the functional mode and for scan
-shift, each corner written in a session of its own. `make handoff-check`
-holds them to each other and to the layout, places the LEF in every
-orientation on the platform's tracks, and times the block with the plain
-constraints against its own; `make handoff-negative` shows the check failing
-on three faulty view sets. The integration notes describe the views.
+the SPEF, plain SDC for `func` and `shift` at SS, TT and FF (no sign-off
+helper needed), and Liberty timing models at SS, TT and FF for the
+functional mode and for scan shift, each corner written in a session of its
+own. `make handoff-check` holds them to each other and to the layout, places
+the LEF in every orientation on the platform's tracks, times the block with
+the plain constraints against its own at every corner, and holds every arc
+of the models to the block timed in place; `make handoff-negative` shows the
+check failing on faulty view sets. The integration notes describe the views.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make flow` (to the GDS with the
