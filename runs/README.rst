@@ -40,6 +40,7 @@ skew-5      dcdd3e4+  GDS          +29.8      0       +10.8  -         -      - 
 skew-6      dcdd3e4+  GDS          +27.7      0       +11.2  -         -      -         clock_sram_copies.rst
 flow-5      a91e93a   sign-off     +48.7      0       +13.2  0         0      11,927    signoff_fifth_pass.rst
 release     2e3158f   sign-off     +48.7      0       +13.2  0         0      11,927    release_1_0.rst
+flow-6      cde155e   sign-off     +46.0      0       +14.7  0         0      11,910    signoff_sixth_pass.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -78,13 +79,16 @@ route-7 as met in both modes at every corner (route-7: setup +45.2 at SS,
 hold +15.6 at FF). The scan chain order of every route run is described in
 scan_stitch.rst. Runs htree-1, flow-3a and flow-3b give the router's
 reading, whose worst paths are scan input paths that only the flow's
-constraints time (scan_en free). Run htree-2 was read by the sign-off command
-with ``--only slack,clocks,electrical``, so its area was not read, and run
-vss-1 with ``--only grid,ir,drc,routing,slack``. Run flow-3b was stopped at
-the clock report (61.2 ps of core_clk skew) and not signed off. Run skew-1
-was read with ``--only slack,clocks,electrical``, and runs skew-2 to skew-6
-give the router's reading and the clock report only. Run flow-5 failed the
-sign-off command's record check on its setup figure and was recorded by a
-second whole run of the same layout (signoff_fifth_pass.rst). The release
-run rebuilt the block from a fresh clone of release 1.0 with ``make release``
-and gave the same layout.
+constraints time (scan_en free). Run htree-2 was read by the sign-off
+command with ``--only slack,clocks,electrical``, so its area was not read,
+and run vss-1 with ``--only grid,ir,drc,routing,slack``. Run flow-3b was
+stopped at the clock report (61.2 ps of core_clk skew) and not signed off.
+Run skew-1 was read with ``--only slack,clocks,electrical``, and runs skew-2
+to skew-6 give the router's reading and the clock report only. Run flow-5
+failed the sign-off command's record check on its setup figure and was
+recorded by a second whole run of the same layout (signoff_fifth_pass.rst).
+The release run rebuilt the block from a fresh clone of release 1.0 with
+``make release`` and gave the same layout. Run flow-6 put every north and
+south pin on M7 and the M9 straps symmetric about the middle of the die
+(signoff_sixth_pass.rst); its record check compared every figure with the
+record of release 1.0.

@@ -13,64 +13,65 @@ clock with 20 SRAMs and `RULE_COUNT` = 33 rules.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of a91e93a (wires on M2 to M4, `make
+The picture shows the routed design of cde155e (wires on M2 to M4, `make
 picture-final`): the fault log and sequence-table SRAMs in the control column
 on the west, the capture band with the bus wires running north, the lane array
 with two rows of SRAM pairs facing their channels and the rule bank between
 them, and the PHY strip on the east.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 2e3158f (tag `v1.0`). From a fresh clone of it, with
-`build/` on an empty folder, `make release` rebuilt the block to the GDS,
-ran the project's checks and the hand-off views, and ran the whole sign-off
-command with its release bars in 33 minutes on 8 cores. It ended
-**SIGNOFF PASS** with 29 checks passed and nothing pending, the record check
-comparing every main figure ([runs/release_1_0.rst](runs/release_1_0.rst)).
-The targets table below holds the figures of that run; the layout is the one
-that `make flow` builds at a91e93a, bit for bit.
+Release 1.0 is commit 2e3158f. From a fresh clone of it, with `build/` on an
+empty folder, `make release` rebuilt the block to the GDS, ran the project's
+checks and the hand-off views, and ran the whole sign-off command with its
+release bars in 33 minutes on 8 cores. It ended **SIGNOFF PASS** with 29
+checks passed and nothing pending
+([runs/release_1_0.rst](runs/release_1_0.rst)). Its block may be placed in R0
+only. To rebuild it, check out commit 2e3158f and run `make flow` (the
+layout and hand-off views) or `make release` (the same with the whole
+sign-off).
 
 ## Status
 
 The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
-builds at commit a91e93a: both modes (`func`, `shift`) at SS, TT and FF, with
+builds at commit cde155e: both modes (`func`, `shift`) at SS, TT and FF, with
 the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS,
 static IR drop, the hold budget and the die-area goal of the outline
-([runs/signoff_fifth_pass.rst](runs/signoff_fifth_pass.rst)). Its record
-check compared the figures with those of the third pass and found setup
-24.3 ps above the record, where 14.8 ps is allowed; the cause is given in
-that record, and the figures of this layout were then recorded. The project's own checks pass on
-the same build. The RTL is frozen at commit baa3cf7, and the floorplan holds
-the outline of RTL freeze as fixed die and core boxes. The core_clk tree runs
-from the north pin over a trunk to a root mux at the centre, its upper levels
-route on M6 and M7 under the block's own rule
-([runs/clock_trunk.rst](runs/clock_trunk.rst)), and every SRAM clock pin is
-clocked inside the spread of the core_clk registers at SS, TT and FF
+([runs/signoff_sixth_pass.rst](runs/signoff_sixth_pass.rst)). Its record
+check compared every main figure with the record of release 1.0 and found all
+17 within their bounds. The project's own checks pass on the same build.
+Every north and south pin is on M7 and the M9 straps are symmetric about the
+middle of the die, so the block may be placed in R0 and in MY; the hand-off
+check places the abstract both ways on one top. The RTL is frozen at commit
+baa3cf7, and the floorplan holds the outline of RTL freeze as fixed die and
+core boxes. The core_clk tree runs from the north pin over a trunk to a root
+mux at the centre, its upper levels route on M6 and M7 under the block's own
+rule ([runs/clock_trunk.rst](runs/clock_trunk.rst)), and every SRAM clock pin
+is clocked inside the spread of the core_clk registers at SS, TT and FF
 ([runs/clock_sram_copies.rst](runs/clock_sram_copies.rst)).
 
 The targets and the measured figures are listed below. Each figure names the
-run and the commit that produced it; `runs/` holds the records. The release
-run and the fifth pass read the same layout and gave the same figures.
+run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, release run | 2e3158f |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, release run | 2e3158f |
-| Setup at SS with 5% OCV, func | no negative slack | +48.7 ps | sign-off, release run | 2e3158f |
-| Setup at SS, shift | no negative slack | +105.3 ps | sign-off, release run | 2e3158f |
-| Hold at SS, TT and FF, both modes | no negative slack | +13.2 ps worst (FF) | sign-off, release run | 2e3158f |
-| Clock skew within each domain, SS | at most 60 ps | 31.3 ps (core_clk; 30.8 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, release run | 2e3158f |
-| Insertion delay of every functional tree, SS | at most 380 ps | 335.7 ps (core_clk) | `make check-clocks`, release run | 2e3158f |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.78% | `make check-hold`, release run | 2e3158f |
-| SLVT share of cells | at most 28% | 0% | `make check-vt`, release run | 2e3158f |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.53%, VSS 2.46% | sign-off, release run | 2e3158f |
-| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, release run | 2e3158f |
-| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make density`, release run | 2e3158f |
-| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, release run | 2e3158f |
-| Placed instances | about 80,000 (the project's own figure) | 83,750 (80,981 cells, 2,749 taps, 20 SRAMs) | sign-off, release run | 2e3158f |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, release run | 2e3158f |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, release run | 2e3158f |
-| Power on the workload, TT | - | 148.1 mW (SRAMs at 2 mW each) | sign-off, release run | 2e3158f |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, sixth pass | cde155e |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, sixth pass | cde155e |
+| Setup at SS with 5% OCV, func | no negative slack | +46.0 ps | sign-off, sixth pass | cde155e |
+| Setup at SS, shift | no negative slack | +297.1 ps | sign-off, sixth pass | cde155e |
+| Hold at SS, TT and FF, both modes | no negative slack | +14.7 ps worst (FF) | sign-off, sixth pass | cde155e |
+| Clock skew within each domain, SS | at most 60 ps | 31.1 ps (core_clk; 28.5 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, sixth pass | cde155e |
+| Insertion delay of every functional tree, SS | at most 380 ps | 334.2 ps (dma_clk; core_clk 325.1 ps) | `make check-clocks`, sixth pass | cde155e |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.61% | `make check-hold`, sixth pass | cde155e |
+| SLVT share of cells | at most 28% | 0% | `make check-vt`, sixth pass | cde155e |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.61%, VSS 2.54% | sign-off, sixth pass | cde155e |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, sixth pass | cde155e |
+| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make check-floorplan`, sixth pass | cde155e |
+| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, sixth pass | cde155e |
+| Placed instances | about 80,000 (the project's own figure) | 83,659 (80,890 cells, 2,749 taps, 20 SRAMs) | sign-off, sixth pass | cde155e |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, sixth pass | cde155e |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, sixth pass | cde155e |
+| Power on the workload, TT | - | 148.6 mW (SRAMs at 2 mW each) | sign-off, sixth pass | cde155e |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
@@ -96,12 +97,21 @@ to the count (68,812 synthesized cells against its bound).
   already holds the same word), and the gearbox input valid of lane 3 stuck
   at 1 (the gearbox never waits with 22 or more bits). The verification plan
   gives the details.
-- The block may be placed in R0 only. No mirrored origin puts both the M5
-  and the M7 pins of the north and south edges on the top's tracks; the
-  integration notes give the layout change that MY would need.
-- The plain hand-off constraints fit the SS corner; hold at the block's
-  inputs at TT and FF is taken from the timing models. The timing models
-  carry no OCV derate.
+- MX and R180 are not allowed: they turn the capture bus to run from north
+  to south, and the M8 straps are not symmetric in y, so a copy mirrored in
+  y misses the top's grid.
+- The timing models carry the constraints' derates in their check tables
+  only; the top must derate their delay arcs as its own cells. No top that
+  instantiates the models is timed by make. Timed once in a top with the
+  plain constraints of each corner, the models gave port slacks within
+  1.2 ps of the block's, except the reset inputs, 165 to 277 ps more
+  optimistic. The block bounds the path from each reset port to its
+  synchronizer by a maximum delay that ignores the clock latency, while the
+  model's recovery arc holds the clock insertion, so that bound does not
+  carry over to the top through the model.
+- The least period of scan_clk in the shift models is the timer's own,
+  because the model writer gave a longer one at TT and FF; it was confirmed
+  by a period sweep once, outside make.
 - The H-tree below the core_clk trunk is the tree builder's topology from
   the central root.
 
