@@ -9,13 +9,13 @@ FRLTX: integration notes
 1. Placement in the chip
 ========================
 
-The chip carries two ``frltx`` blocks, one per output connector. Each is a flat
-hard block of 231.552 um by 144.720 um (4,288 sites by 536 rows of the
+The chip carries two ``frltx`` blocks, one per output connector. Each is a
+flat hard block of 231.552 um by 144.720 um (4,288 sites by 536 rows of the
 asap7sc7p5t site) with its supply pins on M9 and its signal pins on M7 (north
-and south edges) and M6 (east and west edges), as given in section 6.4. The PHY ports face the transmit PHY on the
-east edge. The capture bus passes from the south edge to the north edge at
-the same x for every bit, so the analyzer and the memory controller can abut
-the block without a jog.
+and south edges) and M6 (east and west edges), as given in section 6.4. The
+PHY ports face the transmit PHY on the east edge. The capture bus passes from
+the south edge to the north edge at the same x for every bit, so the analyzer
+and the memory controller can abut the block without a jog.
 
 1.1 Orientation
 ---------------
@@ -171,7 +171,8 @@ and the PHY output data registers.
 ``build/flow/handoff``, in about 90 seconds on four threads, from the routed
 database and GDS that ``make gds`` leaves. ``make handoff-check`` holds the
 views to each other, to the routed layout and to the block's own timing. No
-view is kept in the repository.
+view is kept in the repository. The figures of this section come from the
+layout that ``make flow`` builds at commit cde155e and from its views.
 
 6.1 Views
 ---------
@@ -210,11 +211,11 @@ without their ``set_driving_cell`` line, and the models are written from
 those copies.
 
 The least period of each clock in a model is the timer's own. The model
-writer gives scan_clk in shift a longer one at TT and FF, 765.2 and 657.1 ps,
-where the timer finds 751.1 and 613.2 ps. With the clock set to 752 ps at TT
-and 615 ps at FF every path inside the block is met, and at 751 and 613 ps
-one is missed. The session therefore writes the timer's figure over the
-writer's.
+writer can give a clock a longer one than the period at which the timer
+meets every path inside the block (scan_clk in shift at TT and FF), so the
+session writes the timer's figure over the writer's. The shift models give
+scan_clk a least period of 1076.7 ps at SS, 772.5 ps at TT and 608.2 ps at
+FF.
 
 The functional models carry no arc on ``scan_clk``, ``test_mode``,
 ``scan_en`` or ``scan_out``, because functional mode holds them constant or
@@ -228,13 +229,13 @@ as well. ``test_mode`` stays at 1 and the functional clock inputs at 0.
 
 The extraction rules of the kit hold a single RC model, the typical one, so one
 SPEF serves all three corners. Sign-off also extracts with that model at every
-corner. The views rest on the layout tool's own extraction. Timed in the same
-session, it gives a functional setup slack of 48.7 ps at SS and a hold slack of
-11.7 ps at FF, where the sign-off extraction gives 48.7 and 13.2 ps. Every
-timing session reads the SPEF back and stops if a driver with a load has no
-parasitics. The 310 drivers without parasitics are 284 carry outputs of full
-adder cells and 26 unused read bits of the two sequence table SRAMs, which
-drive nothing.
+corner. The views rest on the layout tool's own extraction. With it and the
+block constraints, the layout tool gives a functional setup slack of 40.0 ps
+at SS and a hold slack of 14.8 ps at FF, where sign-off gives 46.0 and
+14.7 ps. Every timing session reads the SPEF back and stops if a driver with
+a load has no parasitics. The 310 drivers without parasitics are 284 carry
+outputs of full adder cells and 26 unused read bits of the two sequence table
+SRAMs, which drive nothing.
 
 The models are written under the derates of the block constraints, 0.95
 early and 1.05 late on cells and nets and 0.90 and 1.10 on the SRAMs, with
@@ -272,52 +273,53 @@ the early arrival from the maximum output delays and the late one from the
 minimum ones. The PHY outputs count from the phy_clk pin and keep their
 budget as it is.
 
-The figures of section 6 come from the layout that ``make flow`` builds at
-commit a91e93a and from its views of release 1.0. The arrivals in the files
-are given in the following table, early before the slash.
+The arrivals in the files are given in the following table, early before
+the slash.
 
 ==========  ===============  ===============  ===============  ===============================
 Clock       SS (ps)          TT (ps)          FF (ps)          Ports
 ==========  ===============  ===============  ===============  ===============================
-core_clk    261.9 / 318.4    195.4 / 234.0    156.9 / 188.9    scan chains 0 to 11
-dma_clk     279.2 / 331.7    206.2 / 244.2    165.2 / 194.7    ``axis_*``
-phy_clk     155.7 / 189.0    113.9 / 137.9     90.6 / 109.0    scan chain 14
-bus_clk     216.9 / 262.6    161.3 / 194.4    131.1 / 156.9    ``cap_*``, scan chains 12, 13
-reg_clk     144.1 / 177.7    107.3 / 131.4     86.8 / 105.5    ``csr_*``, scan chain 15
-scan_clk    306.5 / 372.9    232.1 / 277.1    188.1 / 226.1    every data port in shift
+core_clk    255.4 / 309.0    190.8 / 228.7    153.1 / 185.5    scan chains 0 to 11
+dma_clk     281.2 / 332.6    206.7 / 243.8    164.6 / 193.2    ``axis_*``
+phy_clk     161.6 / 195.7    118.8 / 142.9     94.7 / 113.6    scan chain 14
+bus_clk     214.6 / 261.0    159.2 / 192.6    129.7 / 155.0    ``cap_*``, scan chains 12, 13
+reg_clk     143.1 / 176.0    106.8 / 130.5     86.7 / 105.3    ``csr_*``, scan chain 15
+scan_clk    310.4 / 372.4    232.5 / 280.2    189.7 / 227.3    every data port in shift
 ==========  ===============  ===============  ===============  ===============================
 
-The clocks arrive 37 to 147 ps earlier at TT and FF than at SS, so the
+The clocks arrive 36 to 145 ps earlier at TT and FF than at SS, so the
 numbers of one corner do not fit another. Timed at FF, the functional file of
-SS gives a worst setup slack of 54.1 ps and a worst hold slack of -87.8 ps,
-where the block constraints give 183.6 and 11.7 ps. Its minimum output delays
+SS gives a worst setup slack of 62.6 ps and a worst hold slack of -86.7 ps,
+where the block constraints give 186.1 and 14.8 ps. Its minimum output delays
 are too negative at FF, which makes hold misses at outputs that meet hold,
 and its minimum input delays too large, so that the hold slack of the inputs
-comes out up to 114 ps too large and would hide a hold miss at the top.
+comes out up to 117 ps too large and would hide a hold miss at the top.
 
 ``make handoff-check`` times the routed block at each corner once with the
 block constraints and once with the plain file of that corner. The worst
-setup and hold slacks agree within 0.01 ps, as listed in the following
-table, and the slack of every data input differs by 0.08 ps at most.
+setup and hold slacks are listed in the following table, and the slack of
+every data input differs by 0.11 ps at most.
 
 =====  ======  ======================  ======================  ==============================
 Mode   Corner  Setup, block / plain    Hold, block / plain     Outputs, plain lower by
 =====  ======  ======================  ======================  ==============================
-func   SS      42.578 / 42.583 ps      39.617 / 39.617 ps      4.1 to 44.0 ps
-func   TT      136.493 / 136.493 ps    22.716 / 22.716 ps      19.4 to 37.5 ps
-func   FF      183.602 / 183.602 ps    11.668 / 11.668 ps      14.8 to 25.8 ps
-shift  SS      95.207 / 95.207 ps      39.617 / 39.617 ps      12.0 to 43.5 ps
-shift  TT      295.839 / 295.839 ps    22.716 / 22.716 ps      8.8 to 40.5 ps
-shift  FF      412.494 / 412.494 ps    11.668 / 11.668 ps      6.8 to 22.6 ps
+func   SS      40.004 / 40.004 ps      44.466 / 44.466 ps      26.9 to 46.5 ps
+func   TT      142.407 / 142.407 ps    27.528 / 27.528 ps      19.1 to 30.5 ps
+func   FF      186.117 / 186.117 ps    14.831 / 14.831 ps      14.7 to 23.7 ps
+shift  SS      289.540 / 289.540 ps    44.466 / 44.466 ps      11.8 to 33.7 ps
+shift  TT      431.224 / 431.224 ps    27.528 / 26.945 ps      0.6 to 33.0 ps
+shift  FF      513.734 / 513.734 ps    14.831 / 13.257 ps      1.6 to 19.1 ps
 =====  ======  ======================  ======================  ==============================
 
 The output slack is lower with the plain files. With the reference register,
 the timer removes the pessimism of the clock path that this register shares
-with the register that drives the output, up to 44 ps. The register that
+with the register that drives the output, up to 46.5 ps. The register that
 takes the output at the top shares none of the block's tree, so the plain
 files carry no such credit. With them the worst output slack in functional
-mode is still 160.8 ps for setup and 67.5 ps for hold at SS, and 305.7 and
-25.4 ps at FF.
+mode is still 164.1 ps for setup and 56.5 ps for hold at SS, and 305.2 and
+22.3 ps at FF. In shift mode at TT and FF the worst hold slack of the plain
+files lies at an output (``phy_tx_valid[0]``) and is lower than the block's
+for that reason, which the check allows only at an output (section 6.5).
 
 6.3 Interface timing
 --------------------
@@ -333,10 +335,10 @@ earliest.
 =============  ============================  =========  =========  =========  =========
 Interface      Outputs                       Clock      SS (ps)    TT (ps)    FF (ps)
 =============  ============================  =========  =========  =========  =========
-Table load     axis_tready                   dma_clk    518 / 486  368 / 347  283 / 267
-Register port  csr_ack, csr_rdata            reg_clk    325 / 267  230 / 193  176 / 150
-PHY            phy_tx_data, phy_tx_valid     phy_clk    372 / 296  257 / 211  193 / 162
-Capture bus    cap_out_data, cap_out_ecc     bus_clk    445 / 337  313 / 245  239 / 193
+Table load     axis_tready                   dma_clk    525 / 496  372 / 352  284 / 270
+Register port  csr_ack, csr_rdata            reg_clk    323 / 268  228 / 193  174 / 150
+PHY            phy_tx_data, phy_tx_valid     phy_clk    377 / 289  262 / 206  197 / 159
+Capture bus    cap_out_data, cap_out_ecc     bus_clk    438 / 322  310 / 237  237 / 187
 =============  ============================  =========  =========  =========  =========
 
 The input setup and hold times are given in the following table, each the
@@ -345,9 +347,9 @@ largest over the ports of an interface, setup before the slash.
 =============  ============================  =========  =========  =========  =========
 Interface      Inputs                        Clock      SS (ps)    TT (ps)    FF (ps)
 =============  ============================  =========  =========  =========  =========
-Table load     axis_tdata, tvalid, tlast     dma_clk    210 / 192  118 / 154  72 / 132
-Register port  csr_req, write, addr, wdata   reg_clk    359 / 38   234 / 35   165 / 35
-Capture bus    cap_in_data, cap_in_ecc       bus_clk    98 / 74    43 / 68    13 / 67
+Table load     axis_tdata, tvalid, tlast     dma_clk    190 / 197  108 / 154  67 / 131
+Register port  csr_req, write, addr, wdata   reg_clk    363 / 33   233 / 32   163 / 34
+Capture bus    cap_in_data, cap_in_ecc       bus_clk    93 / 74    41 / 70    11 / 71
 =============  ============================  =========  =========  =========  =========
 
 The hold times are large because the paths from these inputs to their
@@ -361,11 +363,11 @@ the typical-only SRAM views, and are estimates.
 ==========  =========  =========  =========
 Clock       SS (ps)    TT (ps)    FF (ps)
 ==========  =========  =========  =========
-core_clk    248 / 314  184 / 236  147 / 192
-dma_clk     289 / 341  215 / 246  170 / 194
-phy_clk     143 / 173  104 / 127   82 / 102
-bus_clk     198 / 237  148 / 178  121 / 146
-reg_clk     134 / 162   99 / 120   80 / 98
+core_clk    239 / 304  177 / 227  142 / 186
+dma_clk     294 / 342  218 / 245  170 / 192
+phy_clk     149 / 184  109 / 136   86 / 110
+bus_clk     197 / 241  146 / 179  119 / 148
+reg_clk     135 / 161   99 / 119   80 / 97
 ==========  =========  =========  =========
 
 In scan shift mode the ``frltx_shift`` models give the timing of the ports on
@@ -377,12 +379,12 @@ over the ports, and the scan_clk insertion delay as earliest and latest.
 =========================================  ===============  ===========  ===========  ===========
 Ports                                      Figure           SS (ps)      TT (ps)      FF (ps)
 =========================================  ===============  ===========  ===========  ===========
-scan_out[15:0]                             clock to output  702 / 458    502 / 336    390 / 268
-other outputs                              clock to output  557 / 442    402 / 325    316 / 257
-scan_in[15:0]                              setup / hold     -63 / 227    -71 / 185    -70 / 161
-scan_en                                    setup / hold     838 / 202    551 / 163    384 / 144
-other data inputs                          setup / hold     190 / 230    104 / 183    57 / 160
-scan_clk                                   insertion        298 / 372    224 / 281    182 / 230
+scan_out[15:0]                             clock to output  631 / 452    455 / 339    356 / 275
+other outputs                              clock to output  563 / 441    408 / 328    320 / 260
+scan_in[15:0]                              setup / hold     -70 / 231    -78 / 186    -76 / 162
+scan_en                                    setup / hold     616 / 202    390 / 165    262 / 147
+other data inputs                          setup / hold     185 / 237    96 / 188     50 / 163
+scan_clk                                   insertion        303 / 375    226 / 284    182 / 237
 =========================================  ===============  ===========  ===========  ===========
 
 The other outputs are ``axis_tready``, ``csr_ack``, ``csr_rdata``,
@@ -391,8 +393,8 @@ The other outputs are ``axis_tready``, ``csr_ack``, ``csr_rdata``,
 ``csr_wdata`` and ``cap_in_*``. They carry arcs on scan_clk because the
 output registers are on the chains and the shift constraints time every data
 port with the same budget. ``scan_en`` reaches every scan flop and clock gate
-through a buffer tree of about 0.9 ns at SS, so the top must settle it
-0.84 ns before the scan_clk edge at the block's pin.
+through a buffer tree, so the top must settle it 0.62 ns before the scan_clk
+edge at the block's pin.
 
 6.4 Pins
 --------
@@ -401,33 +403,34 @@ The abstract is 231.552 um by 144.720 um, the size of the die, and has one pin
 for every port at the die edge. The edges and layers of the pins are listed in
 the following table.
 
-=====  ======  ==========================================================================
+=====  ======  ===================================================================================
 Edge   Layer   Ports
-=====  ======  ==========================================================================
+=====  ======  ===================================================================================
 West   M6      ``axis_*``, ``csr_*``, ``scan_*``, test_mode, reg_clk, reg_rst_n
 East   M6      ``phy_tx_data``, ``phy_tx_valid``, phy_clk, phy_rst_n
-South  M5, M7  ``cap_in_*`` (bits alternate), bus_clk (M7), bus_rst_n (M5)
-North  M5, M7  ``cap_out_*`` (bits alternate), core_clk, dma_clk (M7), core_rst_n, dma_rst_n (M5)
-=====  ======  ==========================================================================
+South  M7      ``cap_in_*``, bus_clk and bus_rst_n in the middle of the bus window
+North  M7      ``cap_out_*``, core_clk, dma_clk, core_rst_n, dma_rst_n near the middle of the edge
+=====  ======  ===================================================================================
 
 VDD and VSS are eleven straps each on M9, 1.6 um wide, which run from
-y = 2.151 um to y = 142.569 um. The VDD straps are 21.6 um apart and start at
-x = 3.36 um. Ten VSS straps are placed at the same pitch from x = 14.16 um. The
-eleventh starts at x = 8.76 um (centre 9.56 um), halfway between the first VDD
-and VSS straps, over the SRAMs at the west edge. The block's M8 straps run
-across it at the same pitch, VDD from y = 4.16 um and VSS from y = 14.96 um
-(centres), and are covered by the obstructions. The top joins the M9 straps
-from above. M1 to M9 are blocked over the whole die, so the top routes nothing
-across the block. The abstract carries no antenna figures, as the kit's cell
-abstracts carry none. Section 1.1 gives the placement that the pins and
-straps allow.
+y = 2.151 um to y = 142.569 um. The VDD straps are centred at
+x = 7.776 um + k x 21.6 um and ten VSS straps at x = 18.576 um + k x 21.6 um,
+which places them symmetrically about the middle of the die. The eleventh VSS
+strap is centred at x = 13.176 um (from x = 12.376 um to x = 13.976 um),
+halfway between the first VDD and VSS straps, over the SRAMs at the west
+edge. The block's M8 straps run across it at the same pitch, VDD from
+y = 4.16 um and VSS from y = 14.96 um (centres), and are covered by the
+obstructions. The top joins the M9 straps from above. M1 to M9 are blocked
+over the whole die, so the top routes nothing across the block. The abstract
+carries no antenna figures, as the kit's cell abstracts carry none. Section
+1.1 gives the placement that the pins and straps allow.
 
 6.5 Checks
 ----------
 
 ``make handoff-check`` applies the checks in the following table and fails on
 any view or table that it cannot read. On views and tables that are up to
-date it runs in about 18 seconds. The twelve timing sessions that it needs
+date it runs in about 15 seconds. The twelve timing sessions that it needs
 first, six with the plain constraints and six for the boundary arcs, take
 about 60 seconds on four threads.
 
@@ -441,19 +444,20 @@ Ports        LEF, netlist, SPEF and each model have the same ports and direction
 Constraints  each SDC holds only SDC commands and object queries, no variable, no reference pin,
              and says it is generated and for which corner; no SDC, LEF or Liberty view names a
              path out of the folder
-Timing       plain against block constraints at each corner: worst setup and hold and every data
-             input within 0.5 ps, no output or clock input better
+Timing       plain against block constraints at each corner: worst setup and hold within 0.5 ps
+             or lower only at an output, every data input within 0.5 ps, no output or clock
+             input better
 Arcs         every arc of every model within 5 ps or 2% of the block timed in place (section 6.6),
              and no arc in a model that the block lacks, or the reverse
 Clocks       each functional model marks exactly the functional clocks, each shift model scan_clk
 Corners      kit operating point and units of each model
 Scan arcs    scan_in and scan_en setup and hold, scan_out clock-to-output, for every bit
 Order        five functional and four shift arcs grow from FF to TT to SS
-Placement    the abstract in R0 on the reference top of section 1.1: every signal pin on a track,
-             origin on the site and row grid with matching rows, M8 and M9 straps on the top's
-             grid but the one extra VSS strap, clear of it, the capture bus straight from south
-             to north, the PHY ports on the east edge; no origin for MY and R180 even without
-             straps, none for MX with them
+Placement    the abstract in MY and in R0 on the reference top of section 1.1, each at its first
+             legal origin: every signal pin on a track, origin on the site and row grid with
+             matching rows, M8 and M9 straps on the top's grid but the one extra VSS strap, clear
+             of it, the capture bus straight from south to north, the PHY ports on the west edge
+             in MY and the east edge in R0; MX and R180 reported, not allowed
 ===========  ====================================================================================
 
 The ordered functional arcs are the clock-to-output of ``phy_tx_data[0]`` and
@@ -462,19 +466,22 @@ The ordered functional arcs are the clock-to-output of ``phy_tx_data[0]`` and
 are the clock-to-output of ``scan_out[0]``, early and late, the hold of
 ``scan_in[0]``, the setup of ``scan_en`` and the latest scan_clk insertion.
 The setup of ``scan_in`` is left out, because the clock insertion grows
-about as fast as the path from the port. From FF to SS it falls on 11 of the
-16 bits and grows on the other five.
+about as fast as the path from the port. From FF to SS it falls on 15 of the
+16 bits and grows on ``scan_in[12]``.
 
 The placement check computes the placed coordinates of every pin shape,
-strap and row of the abstract and the routed layout. It puts the block at the
-first legal origin at least 10 um from the top's origin, which is
-(43.2 um, 43.2 um), and prints the legal origins of every orientation.
+strap and row of the abstract and the routed layout, and prints the legal
+origins of every orientation. It places the west copy in MY at the first
+legal origin at least 10 um from the top's origin, which is
+(21.6 um, 43.2 um), and the east copy in R0 at the first legal origin east
+of it, which is (259.2 um, 43.2 um), so both copies are held to one top grid.
 
 ``make handoff-negative`` builds a faulty view set for each case in
 ``tests/cases/handoff_check`` and expects the check to fail on it, on the
 items that the case names. A case can also take one timing table from
-another. The cases are listed in the following table. With the session that
-times the functional file of SS at FF, they take about 90 seconds.
+another, and name items that must still pass. The cases are listed in the
+following table. With the session that times the functional file of SS at
+FF, they take about 100 seconds.
 
 ========================  ==================================================  ======================================
 Case                      Edit                                                Fails on
@@ -483,10 +490,14 @@ fast_view_from_slow       FF models, functional and shift, are the SS ones    FF
                                                                               FF arcs
 sdc_sources_helper        ``frltx_func_SS.sdc`` and ``frltx_shift_FF.sdc``    plain constraints, outside path
                           run a command of the sign-off helper
-pin_off_track             ``cap_in_data[6]`` half an M5 pitch east in LEF     R0 placement and tracks, pin shapes
+pin_off_track             ``cap_in_data[1]`` half an M7 pitch (0.032 um)      R0 and MY placement, tracks and
+                          west in LEF                                         capture bus, pin shapes
+pin_on_m5_mirrored        ``core_rst_n`` moved from M7 to the nearest M5      MY placement and tracks, pin shapes,
+                          track in LEF                                        while R0 placement and tracks pass
 model_arc_off             setup of ``cap_in_data[5]`` 8 ps up in the          functional TT arcs
                           functional TT model
-sdc_slow_numbers_at_fast  functional slack at FF from the SS file             functional FF input slack
+sdc_slow_numbers_at_fast  functional slack at FF from the SS file             functional FF worst, input and
+                                                                              output slack
 ========================  ==================================================  ======================================
 
 The following were not checked. The pin shapes in the GDS are not compared
@@ -511,7 +522,7 @@ as the models hold them (section 6.1).
 
 Every arc is timed at two points. At the sign-off point each input has the
 slews that the driving cell of the block constraints (``BUFx2_ASAP7_75t_R``)
-gives it in a session at that corner, 5 to 41 ps, and each output the 5 fF
+gives it in a session at that corner, 5 to 48 ps, and each output the 5 fF
 of the constraints. At the second point every input has 80 ps and every
 output 40 fF. The model is read at the same slews and load, its load axis
 counting the output pin's own capacitance, which is the block's wire to the
@@ -520,30 +531,29 @@ port. An arc fails the check where it differs from the block by more than
 
 The largest difference of a model arc from the block, model less block, is
 given for each interface in the following table, in picoseconds, first at
-the sign-off point and then at 80 ps and 40 fF. The figures come from the
-layout of commit a91e93a and its release 1.0 views.
+the sign-off point and then at 80 ps and 40 fF.
 
 =====  ===============  ======  ======  ======  ======  ======  ======
 Mode   Interface        SS      TT      FF      SS      TT      FF
 =====  ===============  ======  ======  ======  ======  ======  ======
-func   ``cap_in_*``     +0.1    -0.1    +0.1    -0.1    -0.1    -0.1
-func   ``cap_out_*``    +0.5    +0.3    -0.3    +0.5    +0.4    +0.3
-func   ``axis_*``       +0.9    +0.5    -0.3    +0.9    +0.4    -0.3
-func   ``csr_*``        -0.4    -0.4    -0.4    +0.3    -0.3    -0.3
+func   ``cap_in_*``     -0.1    -0.1    -0.1    -0.1    -0.1    -0.1
+func   ``cap_out_*``    +0.5    -0.3    +0.3    +0.5    +0.4    +0.3
+func   ``axis_*``       +1.0    +0.6    -0.3    +0.9    -0.3    -0.3
+func   ``csr_*``        -0.5    -0.4    -0.5    -0.3    -0.3    -0.4
 func   ``phy_tx_*``     +0.4    -0.2    +0.2    +0.4    +0.3    +0.2
-func   ``scan_in``      -0.4    -0.4    -0.4    -0.3    -0.3    -0.3
-func   resets           -0.2    -0.3    -0.2    -0.2    -0.2    -0.3
-func   clocks           -2.6    -1.2    -0.7    0.0     0.0     0.0
+func   ``scan_in``      -0.4    -0.3    -0.4    -0.3    -0.3    -0.3
+func   resets           -0.3    -0.3    -0.2    -0.3    -0.3    -0.3
+func   clocks           -2.5    -1.3    -0.6    0.0     0.0     0.0
 shift  ``cap_in_*``     -0.1    -0.1    -0.1    -0.1    -0.1    -0.1
-shift  ``cap_out_*``    -0.7    +0.4    +0.3    +0.9    +0.4    +0.5
-shift  ``axis_*``       -0.5    -0.4    -0.3    +0.9    +0.4    +0.4
-shift  ``csr_*``        -0.8    -0.4    -0.4    +0.9    +0.4    +0.5
+shift  ``cap_out_*``    -0.8    +0.4    -0.4    +0.9    +0.4    +0.5
+shift  ``axis_*``       -0.5    -0.4    -0.3    +0.9    +0.4    +0.5
+shift  ``csr_*``        -0.9    -0.4    -0.5    +0.9    +0.5    +0.5
 shift  ``phy_tx_*``     -0.8    +0.3    +0.3    +0.9    +0.4    +0.5
-shift  ``scan_in``      -0.5    -0.4    -0.4    -0.3    -0.3    -0.3
-shift  ``scan_out``     -0.8    -0.3    -0.5    +0.9    +0.5    +0.5
-shift  ``scan_en``      -0.4    -0.4    -0.4    -0.3    -0.3    -0.3
-shift  resets           -0.3    -0.3    -0.3    -0.2    -0.2    -0.2
-shift  clocks           -2.1    -1.3    -1.2    0.0     0.0     -10.2
+shift  ``scan_in``      -0.4    -0.3    -0.4    -0.3    -0.3    -0.3
+shift  ``scan_out``     -0.8    -0.4    -0.4    +0.9    +0.5    +0.6
+shift  ``scan_en``      -0.3    -0.3    -0.3    -0.3    -0.3    -0.3
+shift  resets           -0.3    -0.4    -0.3    -0.3    -0.3    -0.3
+shift  clocks           -2.0    -1.3    -0.7    0.0     0.0     0.0
 =====  ===============  ======  ======  ======  ======  ======  ======
 
 The resets are ``core_rst_n``, ``dma_rst_n``, ``phy_rst_n``, ``bus_rst_n``
@@ -551,8 +561,7 @@ and ``reg_rst_n``, whose arcs are the recovery checks of the synchronizers.
 The clocks row holds the insertion delays, least periods and pulse widths.
 ``test_mode`` has no arc in either model, since both modes hold it constant.
 Every data arc is within 1 ps of the block. The pulse widths differ by up to
-2.6 ps at the sign-off point, where the driving cell gives a clock pin
+2.5 ps at the sign-off point, where the driving cell gives a clock pin
 different rising and falling slews and the model has one transition axis.
-The least period of scan_clk at FF, which the paths from the scan lockup
-latches set, grows by 9 ps from 12 to 80 ps on the clock pin, and the
-model's single figure does not follow it.
+The least periods, which the model sessions take from the timer, equal the
+block's within 0.01 ps at both points.
