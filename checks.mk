@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/frltx.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci bench function model-test sram-model-check reset-x early negative-checks \
-        layout-checks scan-flush scan-capture picture-final
+        layout-checks scan-flush scan-capture scan-capture-negative picture-final
 
 # -----------------------------------------------------------------------------
 # Function
@@ -81,6 +81,15 @@ scan-flush: $(BUILD)/final.def
 scan-capture: $(BUILD)/final.def
 	THREADS=4 python3 scripts/scan_capture.py $(BUILD)/final.v $(BUILD)/chains.txt --work build/capture
 
+# The capture check must see a domain whose clock never pulses
+scan-capture-negative: $(BUILD)/final.def
+	mkdir -p build/capture_bad
+	sed -f tests/cases/scan_capture/dead_reg_clock.sed $(BUILD)/final.v > build/capture_bad/final.v
+	! cmp -s $(BUILD)/final.v build/capture_bad/final.v
+	! THREADS=4 python3 scripts/scan_capture.py build/capture_bad/final.v $(BUILD)/chains.txt \
+	    --work build/capture_bad > build/capture_bad/check.log 2>&1
+	grep 'reg: no flop captured a new value in 16 draws' build/capture_bad/check.log
+
 # -----------------------------------------------------------------------------
 # Equivalence of the flow's netlists with the RTL
 # -----------------------------------------------------------------------------
@@ -111,7 +120,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	mkdir -p build/checks
 	$(MAKE) flow
-	$(MAKE) check-floorplan density negative-checks reset-x scan-flush scan-capture \
+	$(MAKE) check-floorplan density negative-checks reset-x scan-flush scan-capture scan-capture-negative \
 	    handoff-check handoff-negative
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx
 

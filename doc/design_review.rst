@@ -141,5 +141,7 @@ run that covers it. Bench runs are named by their plusargs.
      - Capture defined with one functional domain pulsed at a time and clocks
        stopped while ``test_mode`` or ``scan_en`` change.
      - integration notes; ``make scan-capture`` loads, captures and unloads
-       each domain on the routed netlist, and every flop of the other domains
-       holds its loaded value
+       each domain on the routed netlist, drawing new loads (up to 16) until
+       every domain has captured a new value, and every flop of the other
+       domains holds its loaded value; ``make scan-capture-negative`` holds
+       reg_clk low behind its port buffer and must fail

@@ -6,8 +6,8 @@
 FRLTX run: release 1.0
 ===============================
 
-Release 1.0 is commit 2e3158f (tag ``v1.0``). The release run started from a
-fresh clone of that commit with ``build/`` on an empty folder and ran::
+Release 1.0 is commit 2e3158f. The release run started from a fresh clone
+of that commit with ``build/`` on an empty folder and ran::
 
     make release THREADS=8
 

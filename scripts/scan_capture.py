@@ -437,41 +437,20 @@ def simulate(netlist_path, chains, loads, sequence, work):
     return unloads
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Scan capture simulation of a frltx netlist per clock domain")
-    parser.add_argument("netlist", nargs="?", help="stitched Verilog netlist (default: latest of the flow)")
-    parser.add_argument("chains", nargs="?", help="chain report of the stitch (chains.txt)")
-    parser.add_argument("--work", default=str(ROOT / "build/capture"), help="build folder")
-    parser.add_argument("--seed", type=int, default=1, help="seed of the load patterns")
-    arguments = parser.parse_args()
+# A domain whose flops mostly hold their value (the register port, with its
+# inputs tied low) can capture nothing new under one random load, although
+# the pulse arrives. Loads are drawn again from the next seed until every
+# domain has captured a new value, and a domain that has not after this many
+# draws fails.
+DRAWS = 16
 
-    work = Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
-    if arguments.netlist and arguments.chains:
-        netlist_path, chains_path = Path(arguments.netlist), Path(arguments.chains)
-    elif arguments.netlist or arguments.chains:
-        sys.exit("give both the netlist and chains.txt, or neither")
-    else:
-        netlist_path, chains_path = default_inputs(work)
-    print(f"netlist {netlist_path}")
-    print(f"chains  {chains_path}")
 
-    chains = read_chains(chains_path)
-    failures = []
-    notes = []
-    masked = classify(netlist_path, chains, failures)
-    sequence = [(domain, variant) for domain in DOMAINS for variant in VARIANTS]
-    loads = patterns(chains, arguments.seed)
-    unloads = simulate(netlist_path, chains, loads, sequence, work)
-
-    # Checks per domain
-    # Flops that capture read data may unload x: the macros are not scanned,
-    # so their contents are unknown on the tester as in the simulation.
-    heading = ("domain", "flops", "captured", "x", "held", "moved", "crossing", "sync", "sram", "differ", "unmasked")
-    rows = []
-    mask_lines = []
+def check_draw(chains, masked, loads, unloads, failures, notes, mask_lines):
+    """Counts of one draw for every domain, with its violations."""
+    heading = ("flops", "captured", "x", "held", "moved", "crossing", "sync", "sram", "differ", "unmasked")
+    rows = {}
     for domain in DOMAINS:
-        count = dict.fromkeys(heading[1:], 0)
+        count = dict.fromkeys(heading, 0)
         for chain, flops in chains.items():
             for index, (name, clock, _) in enumerate(flops):
                 loaded = [loads[(domain, variant)][chain][index] for variant in VARIANTS]
@@ -491,10 +470,10 @@ def main():
                 count["crossing"] += crosses
                 count["sync"] += crosses and ".sync_first" in name
                 count["sram"] += from_sram
-                if crosses or from_sram:
+                if mask_lines is not None and (crosses or from_sram):
                     reason = "crossing" if crosses else "sram"
                     mask_lines.append(f"{domain:<9} {chain:<6} {index:<6} {reason:<9} {name}\n")
-                if ".sync_first" in name and not crosses:
+                if mask_lines is not None and ".sync_first" in name and not crosses:
                     notes.append(f"{domain}: synchronizer stage {name} takes no data from another domain")
                 if "x" in unloaded:
                     count["x"] += 1
@@ -506,19 +485,64 @@ def main():
                         count["unmasked"] += 1
                         failures.append(f"{domain}: {name} captured {unloaded[0]} and {unloaded[1]} "
                                         f"with only other domains changed")
-        if count["captured"] == 0:
-            failures.append(f"{domain}: no flop captured a new value, so the pulse did not arrive")
-        rows.append((domain, *count.values()))
+        rows[domain] = count
+    return heading, rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan capture simulation of a frltx netlist per clock domain")
+    parser.add_argument("netlist", nargs="?", help="stitched Verilog netlist (default: latest of the flow)")
+    parser.add_argument("chains", nargs="?", help="chain report of the stitch (chains.txt)")
+    parser.add_argument("--work", default=str(ROOT / "build/capture"), help="build folder")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the first load patterns")
+    arguments = parser.parse_args()
+
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    if arguments.netlist and arguments.chains:
+        netlist_path, chains_path = Path(arguments.netlist), Path(arguments.chains)
+    elif arguments.netlist or arguments.chains:
+        sys.exit("give both the netlist and chains.txt, or neither")
+    else:
+        netlist_path, chains_path = default_inputs(work)
+    print(f"netlist {netlist_path}")
+    print(f"chains  {chains_path}")
+
+    chains = read_chains(chains_path)
+    failures = []
+    notes = []
+    masked = classify(netlist_path, chains, failures)
+    sequence = [(domain, variant) for domain in DOMAINS for variant in VARIANTS]
+
+    # Draws
+    # Flops that capture read data may unload x: the macros are not scanned,
+    # so their contents are unknown on the tester as in the simulation.
+    mask_lines = []
+    waiting = set(DOMAINS)
+    print()
+    for draw in range(DRAWS):
+        seed = arguments.seed + draw
+        loads = patterns(chains, seed)
+        unloads = simulate(netlist_path, chains, loads, sequence, work)
+        heading, rows = check_draw(chains, masked, loads, unloads, failures, notes,
+                                   mask_lines if draw == 0 else None)
+        if draw == 0:
+            print(f"{'domain':<9}{'seed':>6}" + "".join(f"{title:>10}" for title in heading))
+        for domain, count in rows.items():
+            if draw == 0 or domain in waiting:
+                print(f"{domain:<9}{seed:>6}" + "".join(f"{value:>10}" for value in count.values()))
+            if count["captured"]:
+                waiting.discard(domain)
+        if not waiting:
+            break
+    for domain in sorted(waiting):
+        failures.append(f"{domain}: no flop captured a new value in {DRAWS} draws, so the pulse did not arrive")
 
     # Reports
     (work / "masks.txt").write_text(f"{'domain':<9} {'chain':<6} {'index':<6} {'reason':<9} instance\n"
                                     + "".join(mask_lines))
     (work / "violations.txt").write_text("".join(f"{failure}\n" for failure in failures))
 
-    print()
-    print(f"{heading[0]:<9}" + "".join(f"{title:>10}" for title in heading[1:]))
-    for row in rows:
-        print(f"{row[0]:<9}" + "".join(f"{value:>10}" for value in row[1:]))
     print()
     for line in notes + failures[:20]:
         print(f"  {line}")
@@ -527,7 +551,7 @@ def main():
     if failures:
         sys.exit(f"SCAN CAPTURE FAIL: {len(failures)} violations")
     print(f"SCAN CAPTURE PASS: {len(DOMAINS)} domains, {sum(len(flops) for flops in chains.values())} flops, "
-          f"masks in {work / 'masks.txt'}")
+          f"{draw + 1} draws, masks in {work / 'masks.txt'}")
 
 
 if __name__ == "__main__":
