@@ -446,7 +446,7 @@ Constraints  each SDC holds only SDC commands and object queries, no variable, n
              path out of the folder
 Timing       plain against block constraints at each corner: worst setup and hold within 0.5 ps
              or lower only at an output, every data input within 0.5 ps, no output or clock
-             input better
+             input better, and none missed with the plain constraints alone
 Arcs         every arc of every model within 5 ps or 2% of the block timed in place (section 6.6),
              and no arc in a model that the block lacks, or the reverse
 Clocks       each functional model marks exactly the functional clocks, each shift model scan_clk

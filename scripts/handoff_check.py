@@ -687,8 +687,8 @@ def check_sdc_timing(report, views, slack):
         worst, ports = read_slack(slack / f"slack_{mode}_{corner}_block.txt")
         plain_worst, plain_ports = read_slack(slack / f"slack_{mode}_{corner}_plain.txt")
 
-        # A lower worst slack with the plain constraints is an output's, which
-        # the output item below accounts for, if no output is lower still
+        # A lower worst slack with the plain constraints passes if it is an
+        # output's, which the output item below accounts for, and no miss
         lowest_output = {}
         for port, (kind, setup, hold) in plain_ports.items():
             if kind == "output" or port in clock_ports:
@@ -702,6 +702,7 @@ def check_sdc_timing(report, views, slack):
             if abs(plain_value - block_value) <= SLACK_TOLERANCE:
                 continue
             at_output = (kind == "worst_slack" and plain_value < block_value
+                         and (plain_value >= 0 or block_value < 0)
                          and abs(lowest_output.get(side, float("inf")) - plain_value) <= SLACK_TOLERANCE)
             if at_output:
                 outputs_lower.append("setup" if side == "max" else "hold")
@@ -717,6 +718,7 @@ def check_sdc_timing(report, views, slack):
         inputs = []
         outputs = []
         lower = []
+        missed = []
         largest = 0.0
         for port in sorted(set(ports) & set(plain_ports)):
             kind, setup, hold = ports[port]
@@ -735,15 +737,18 @@ def check_sdc_timing(report, views, slack):
                     outputs.append(f"{port} {side} {gap:+.3f}")
                 elif kind == "output" and gap < -SLACK_TOLERANCE:
                     lower.append(-gap)
+                    if plain_value < 0 <= block_value:
+                        missed.append(f"{port} {side} {plain_value:.3f}")
         data_inputs = [port for port, value in ports.items() if value[0] == "input" and port not in clock_ports]
         report.item(f"{mode} {corner} sdc input slack", not inputs and not missing,
                     f"{len(data_inputs)} data inputs, at most {largest:.3f} ps apart, "
                     f"{len(inputs)} by more than {SLACK_TOLERANCE} ps {'; '.join(inputs[:3])}; "
                     f"ports in one table only: {listed(missing) or 'none'}")
         span = f"{min(lower):.1f} to {max(lower):.1f} ps lower in {len(lower)} checks" if lower else "none lower"
-        report.item(f"{mode} {corner} sdc output slack", not outputs,
+        report.item(f"{mode} {corner} sdc output slack", not outputs and not missed,
                     f"{len(ports) - len(data_inputs)} outputs and clock inputs, "
-                    f"{len(outputs)} better with the plain constraints {'; '.join(outputs[:3])}; {span}")
+                    f"{len(outputs)} better with the plain constraints {'; '.join(outputs[:3])}; "
+                    f"{len(missed)} missed with the plain constraints alone {'; '.join(missed[:3])}; {span}")
 
 
 def read_arcs(path):
