@@ -41,6 +41,8 @@ skew-6      dcdd3e4+  GDS          +27.7      0       +11.2  -         -      - 
 flow-5      a91e93a   sign-off     +48.7      0       +13.2  0         0      11,927    signoff_fifth_pass.rst
 release     2e3158f   sign-off     +48.7      0       +13.2  0         0      11,927    release_1_0.rst
 flow-6      cde155e   sign-off     +46.0      0       +14.7  0         0      11,910    signoff_sixth_pass.rst
+rel11-a     2a07b2c   checks       -          -       -      0         0      -         release_1_1.rst
+release-11  ce88a59   sign-off     +46.0      0       +14.7  0         0      11,910    release_1_1.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -91,4 +93,7 @@ The release run rebuilt the block from a fresh clone of release 1.0 with
 ``make release`` and gave the same layout. Run flow-6 put every north and
 south pin on M7 and the M9 straps symmetric about the middle of the die
 (signoff_sixth_pass.rst); its record check compared every figure with the
-record of release 1.0.
+record of release 1.0. Run rel11-a, the first attempt at the release run of
+1.1, stopped at the project's scan capture check, before the sign-off
+command (release_1_1.rst). The release-11 run rebuilt the layout of flow-6
+bit for bit from a fresh clone of release 1.1.

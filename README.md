@@ -21,15 +21,26 @@ them, and the PHY strip on the east.
 
 ## Releases
 
+Release 1.1 is commit ce88a59. Its block may be placed in R0 and in MY, with
+every north and south pin on M7 and the M9 straps symmetric about the middle
+of the die, and its timing models are held to the block on every boundary
+arc at SS, TT and FF. From a fresh clone of it, with `build/` on an empty
+folder, `make release` rebuilt the block to the GDS, ran the project's checks
+and the hand-off views, and ran the whole sign-off command with its release
+bars in 40 minutes on 8 cores. It ended **SIGNOFF PASS** with 29 checks
+passed and nothing pending, the record check comparing every main figure with
+the record of release 1.0 ([runs/release_1_1.rst](runs/release_1_1.rst)). The
+targets table below holds the figures of that run.
+
 Release 1.0 is commit 2e3158f. From a fresh clone of it, with `build/` on an
 empty folder, `make release` rebuilt the block to the GDS, ran the project's
 checks and the hand-off views, and ran the whole sign-off command with its
 release bars in 33 minutes on 8 cores. It ended **SIGNOFF PASS** with 29
 checks passed and nothing pending
 ([runs/release_1_0.rst](runs/release_1_0.rst)). Its block may be placed in R0
-only. To rebuild it, check out commit 2e3158f and run `make flow` (the
-layout and hand-off views) or `make release` (the same with the whole
-sign-off).
+only. To rebuild it, check out commit 2e3158f and run `make flow handoff`
+(the layout and the hand-off views) or `make release` (the same with the
+project's checks and the whole sign-off).
 
 ## Status
 
@@ -55,23 +66,23 @@ run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, sixth pass | cde155e |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, sixth pass | cde155e |
-| Setup at SS with 5% OCV, func | no negative slack | +46.0 ps | sign-off, sixth pass | cde155e |
-| Setup at SS, shift | no negative slack | +297.1 ps | sign-off, sixth pass | cde155e |
-| Hold at SS, TT and FF, both modes | no negative slack | +14.7 ps worst (FF) | sign-off, sixth pass | cde155e |
-| Clock skew within each domain, SS | at most 60 ps | 31.1 ps (core_clk; 28.5 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, sixth pass | cde155e |
-| Insertion delay of every functional tree, SS | at most 380 ps | 334.2 ps (dma_clk; core_clk 325.1 ps) | `make check-clocks`, sixth pass | cde155e |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.61% | `make check-hold`, sixth pass | cde155e |
-| SLVT share of cells | at most 28% | 0% | `make check-vt`, sixth pass | cde155e |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.61%, VSS 2.54% | sign-off, sixth pass | cde155e |
-| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, sixth pass | cde155e |
-| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make check-floorplan`, sixth pass | cde155e |
-| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, sixth pass | cde155e |
-| Placed instances | about 80,000 (the project's own figure) | 83,659 (80,890 cells, 2,749 taps, 20 SRAMs) | sign-off, sixth pass | cde155e |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, sixth pass | cde155e |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, sixth pass | cde155e |
-| Power on the workload, TT | - | 148.6 mW (SRAMs at 2 mW each) | sign-off, sixth pass | cde155e |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.1 | ce88a59 |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.1 | ce88a59 |
+| Setup at SS with 5% OCV, func | no negative slack | +46.0 ps | sign-off, release run 1.1 | ce88a59 |
+| Setup at SS, shift | no negative slack | +297.1 ps | sign-off, release run 1.1 | ce88a59 |
+| Hold at SS, TT and FF, both modes | no negative slack | +14.7 ps worst (FF) | sign-off, release run 1.1 | ce88a59 |
+| Clock skew within each domain, SS | at most 60 ps | 31.1 ps (core_clk; 28.5 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, release run 1.1 | ce88a59 |
+| Insertion delay of every functional tree, SS | at most 380 ps | 334.2 ps (dma_clk; core_clk 325.1 ps) | `make check-clocks`, release run 1.1 | ce88a59 |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.61% | `make check-hold`, release run 1.1 | ce88a59 |
+| SLVT share of cells | at most 28% | 0% | `make check-vt`, release run 1.1 | ce88a59 |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.61%, VSS 2.54% | sign-off, release run 1.1 | ce88a59 |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, release run 1.1 | ce88a59 |
+| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make check-floorplan`, release run 1.1 | ce88a59 |
+| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, release run 1.1 | ce88a59 |
+| Placed instances | about 80,000 (the project's own figure) | 83,659 (80,890 cells, 2,749 taps, 20 SRAMs) | sign-off, release run 1.1 | ce88a59 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, release run 1.1 | ce88a59 |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, release run 1.1 | ce88a59 |
+| Power on the workload, TT | - | 148.6 mW (SRAMs at 2 mW each) | sign-off, release run 1.1 | ce88a59 |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
@@ -137,7 +148,7 @@ the hand-off views with their check, and `signoff run --early` on the placed
 DEF. `make signoff` rebuilds the design to the GDS, runs the project's
 floorplan, density, scan, reset and hand-off checks with their negative
 cases, and runs the whole sign-off command; it runs outside CI and takes
-about 35 minutes on 8 cores.
+about 40 minutes on 8 cores.
 `make release` does the same with the sign-off command's release bars, under
 which nothing may be pending.
 
