@@ -168,6 +168,18 @@ $(BUILD)/density.rpt: $(BUILD)/place.def scripts/region_density.py flow/settings
 	python3 scripts/region_density.py $< > $@
 	cat $@
 
+# Power of a sign-off run by group, unit and clock tree, read with the layout
+# that it measured. POWER_BEFORE, an earlier sign-off folder and its layout,
+# adds a table of both.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/frltx
+POWER_OUT     ?= $(BUILD)/power
+
+.PHONY: power-breakdown
+
+power-breakdown: scripts/power_breakdown.py scripts/power_pins.tcl
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(BUILD)/final.odb --timer '$(PNR_COMMAND)' \
+	    --out $(POWER_OUT) $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
+
 include checks.mk
 
 # Each corner in its own session, so no corner's timing mixes with another's
@@ -190,6 +202,18 @@ check-vt: $(BUILD)/final.def scripts/vt_share.py
 
 check-utilization: $(BUILD)/final.def scripts/utilization.py
 	python3 scripts/utilization.py $(BUILD)/final.def
+
+# Workload power of one stage's database on estimated wires, with the
+# activity and port loads of a sign-off run
+POWER_STAGE ?= cts
+
+.PHONY: power-estimate
+
+power-estimate: $(BUILD)/$(POWER_STAGE).odb scripts/power_estimate.tcl
+	LAYOUT_ODB=$(BUILD)/$(POWER_STAGE).odb POWER_ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl \
+	    POWER_PORTS=$(SIGNOFF_RUN)/power/ports.sdc $(PNR_COMMAND) scripts/power_estimate.tcl \
+	    > $(BUILD)/power_$(POWER_STAGE).log 2>&1 || { tail -20 $(BUILD)/power_$(POWER_STAGE).log; exit 1; }
+	@tail -5 $(BUILD)/power_$(POWER_STAGE).log
 
 # -----------------------------------------------------------------------------
 # Hand-off views
