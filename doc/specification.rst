@@ -585,6 +585,18 @@ model of each macro overwrites the word on a write, returns the old word on
 the read port in a write cycle, and holds its output in a cycle with no
 access. It is used in every RTL and netlist simulation.
 
+Each wrapper clocks its macro through a clock gate of its own, opened by the
+macro's chip enable. The Liberty view charges 1.345 pJ on every clock edge
+whatever ``ce_in`` is, which is 3.63 mW a macro at core_clk and about half the
+power of the block when every macro clock runs free. Behind the gate a macro
+is clocked only in the cycles that access it. ``ce_in`` stays connected, so a
+closed gate changes nothing that the macro does, since with ``ce_in`` low it
+holds its output and contents. These gates have no reset override, because a
+macro has no reset, and their test enable is tied low. The clock energy comes
+from the kit's abstract view and is an estimate, like the 2 mW that the limits
+add for each macro. A compiled SRAM that stops its own clock while the chip enable is
+low would show little of this saving.
+
 11. Floorplan and clocking
 ==========================
 
@@ -637,8 +649,9 @@ H-tree. The trunk and every upper net of the tree that spans 40 um or more
 route on M6 and M7 with the non-default rule ``clock_trunk``, which doubles
 the spacing. The kit allows no double width on these layers (0.032 um, then
 0.16 um). From the centre the farthest sink is about 185 um away, which gives
-about 325 ps. The SRAM clock pins are hung on the register tree at the
-register latency. dma_clk is padded at its root so that its latency at the
+about 325 ps. Each SRAM clock gate stands at its SRAM's clock pin and is
+clocked from a copy of the nearest register leaf buffer, sized so that the
+SRAM pin is clocked inside the spread of the core_clk registers. dma_clk is padded at its root so that its latency at the
 crossing registers is within 20 ps of core_clk's. The bus_clk spine runs up the
 capture band from the south pin.
 
@@ -666,7 +679,9 @@ reg_clk. Flip-flops become scan flops after the floorplan and are stitched by
 location after the first global placement. The reset synchronizer flops are
 the only registers left off the chains, and no chain ends on the first stage
 of a synchronizer. Until the chains are stitched, ``scan_out`` is tied low.
-Clock gates take ``scan_en`` as their test enable.
+The clock gates of registers take ``scan_en`` as their test enable. The SRAM
+clock gates tie it low, so in shift an SRAM is clocked only when its chip
+enable is high, as in functional mode.
 
 13. Sizes and margins
 =====================

@@ -11,8 +11,21 @@ module frltx_sram_256x32 (
   output logic [31:0] rdata
 );
 
+  // The macro takes its clock energy on every edge, whatever ce_in, so the
+  // clock is gated by ce. ce_in stays connected, and the macro holds rd_out
+  // behind a closed gate as it does with ce low.
+  logic macro_clk;
+
+  frltx_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .rst         (1'b0),
+    .gclk        (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
