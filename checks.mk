@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/frltx.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci bench function model-test sram-model-check reset-x early negative-checks \
+.PHONY: ci bench function model-test sram-model-check reset-x reset-x-negative early negative-checks \
         layout-checks scan-flush scan-capture scan-capture-negative picture-final
 
 # -----------------------------------------------------------------------------
@@ -28,6 +28,18 @@ sram-model-check:
 
 reset-x:
 	scripts/reset_x_check.sh
+
+# The reset check must find an SRAM clock gate that stays open after reset
+reset-x-negative:
+	rm -rf build/checks/reset_x_bad
+	mkdir -p build/checks/reset_x_bad
+	cp -r rtl build/checks/reset_x_bad/rtl
+	sed -f tests/cases/reset_x/sram_gate_open.sed rtl/frltx_sram_256x34.sv \
+	    > build/checks/reset_x_bad/rtl/frltx_sram_256x34.sv
+	! cmp -s rtl/frltx_sram_256x34.sv build/checks/reset_x_bad/rtl/frltx_sram_256x34.sv
+	! RTL_DIR=build/checks/reset_x_bad/rtl WORK_DIR=build/checks/reset_x_bad/work \
+	    scripts/reset_x_check.sh > build/checks/reset_x_bad/check.log 2>&1
+	grep -c '^FAIL: u_reencode_buffer_[0-7].u_clock_gate.u_icg open after reset' build/checks/reset_x_bad/check.log
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -135,7 +147,7 @@ release:
 ci:
 	mkdir -p build/checks
 	$(MAKE) function
-	$(MAKE) model-test sram-model-check reset-x
+	$(MAKE) model-test sram-model-check reset-x reset-x-negative
 	$(MAKE) final density check-floorplan check-trunk negative-checks
 	$(MAKE) layout-checks
 	$(MAKE) equiv scan-flush

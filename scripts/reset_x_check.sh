@@ -53,7 +53,15 @@ echo "$root/tests/reset_x/reset_x_tb.sv" >> "$work/files.f"
 # -----------------------------------------------------------------------------
 
 # Every gate must have passed the clock during the reset and be closed after
-# it. The lane gates open only while the sequence runs.
+# it. The lane gates open only while the sequence runs. A gate in an SRAM
+# wrapper clocks only its macro, which has no reset, so it may stay closed
+# during the reset as well.
+sram_gates=$(sed -n 's/^ *frltx_sram_[0-9x]* \(u_[a-z0-9_]*\) (.*/\1.u_clock_gate.u_icg/p' "$rtl/frltx.sv" | tr '\n' ' ')
+if [ -z "$sram_gates" ]; then
+    echo "FAIL: no SRAM wrapper found in $rtl/frltx.sv"
+    exit 1
+fi
+
 failed=0
 for phy_half in 6.667 1.667; do
     log=$work/reset_x_phy_$phy_half.log
@@ -69,7 +77,13 @@ for phy_half in 6.667 1.667; do
         failed=1
     fi
 
-    if ! awk -v half="$phy_half" '
+    if ! awk -v half="$phy_half" -v sram_gates="$sram_gates" '
+        BEGIN {
+            count = split(sram_gates, names, " ")
+            for (item = 1; item <= count; item++) {
+                sram_gate[names[item]] = 1
+            }
+        }
         $1 == "GATE" {
             gates++
             path = $2
@@ -78,7 +92,7 @@ for phy_half in 6.667 1.667; do
             if ($4 !~ /^[01]$/ || $6 !~ /^[01]$/ || $12 != 0) {
                 printf "FAIL: %s enable %s, latch %s, %d unknown levels\n", path, $4, $6, $12
                 bad++
-            } else if ($8 == 0) {
+            } else if ($8 == 0 && !(path in sram_gate)) {
                 printf "FAIL: %s stayed closed during reset\n", path
                 bad++
             } else if ($4 != 0 || $6 != 0 || $10 != 0) {
