@@ -103,18 +103,29 @@ detailed_placement
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers that they talk to. Their clock pins are taken off
-# here and clocked from the register leaves of the core_clk tree once it
-# stands.
+# Each SRAM is clocked through a clock gate of its own, which the tree
+# builder would put on a macro tree clocked well before the registers that
+# the SRAM talks to. The gates are moved to their SRAM's clock pin and taken
+# off the tree here, and clocked from the register leaves of the core_clk
+# tree once it stands.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm clk] disconnect
+        set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+        if {$gate eq "NULL" || [[[$gate getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+            error "[$inst getName] is not clocked by a clock gate"
+        }
+        set gate [$gate getInst]
+        lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] disconnect
+        set sram_gate($inst) $gate
         lappend srams $inst
     }
 }
-puts "SRAM clock pins taken off the tree: [llength $srams]"
+detailed_placement
+puts "SRAM clock gates taken off the tree: [llength $srams]"
 
 # -----------------------------------------------------------------------------
 # Clock tree synthesis
@@ -176,9 +187,9 @@ foreach port {core_clk dma_clk phy_clk bus_clk reg_clk} {
 # -----------------------------------------------------------------------------
 
 # A leaf buffer of the ungated core_clk tree drives register clock pins and
-# nothing else. Each SRAM gets a copy of the leaf buffer nearest its clock
-# pin, fed from the same net, so that it is clocked at the latency of those
-# registers without loading their leaf with its 25 fF.
+# nothing else. Each SRAM gate gets a copy of the leaf buffer nearest its
+# SRAM's clock pin, fed from the same net, so that the SRAM is clocked at
+# about the latency of those registers.
 set leaf_buffers {}
 set pending      [list [[$root_mux(core_clk) findITerm Y] getNet]]
 while {[llength $pending] > 0} {
@@ -228,7 +239,7 @@ foreach sram $srams {
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    $pin connect $net
+    [$sram_gate($sram) findITerm CLK] connect $net
     puts [format "%-22s copies %-28s %5.1f um away" $name [$nearest getName] [ord::dbu_to_microns $distance]]
 }
 global_connect
@@ -319,11 +330,11 @@ pad_clock [[[$block findBTerm dma_clk] getNet] getName] {mean_latency dma_clk *}
 
 # Each SRAM is brought to the middle of the core registers' latency spread,
 # where it keeps the most room on both sides at every corner, by the level
-# that feeds its copy, a small pad ahead of the copy or none, and the copy's
-# drive. The SRAM pin loads its copy more than the registers load the
-# leaf, so a copy of the leaf's size comes out up to 40 ps late, and one fed
-# a level higher up to 22 ps early; the pad and the drive set the rest in
-# steps of a few ps.
+# that feeds its copy, a small pad ahead of the copy or none, the copy's
+# drive and the gate's drive. The gate's delay into the 25 fF of the SRAM
+# pin comes on top of the copy's, so a copy fed from the leaf's own net
+# comes out late and one fed a level higher about right; the pad and the
+# drives set the rest in steps of a few ps.
 set core_middle [register_middle]
 set db          [ord::get_db]
 puts [format "SRAM clock target %.1f ps, the middle of the core_clk registers" $core_middle]
@@ -345,7 +356,8 @@ proc feed_copy {copy pad pad_net feed padded} {
 foreach sram $srams {
     set name   [lindex [split [$sram getName] .] 0]
     set pin    [get_pins [$sram getName]/clk]
-    set copy   [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+    set gate   $sram_gate($sram)
+    set copy   [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
     set feeds  [list [[$copy findITerm A] getNet]]
     set parent [[[lindex $feeds 0] getFirstOutput] getInst]
     if {[[$parent getMaster] findMTerm A] ne "NULL"} {
@@ -364,7 +376,7 @@ foreach sram $srams {
     set best {}
     foreach round {nearest others} {
         if {$round eq "others"} {
-            if {abs([lindex $best 3]) <= $sram_copy_balance} {
+            if {abs([lindex $best 4]) <= $sram_copy_balance} {
                 break
             }
             lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
@@ -390,28 +402,32 @@ foreach sram $srams {
         foreach feed $feeds {
             foreach padded {0 1} {
                 feed_copy $copy $pad $pad_net $feed $padded
-                foreach cell $sram_copy_cells {
-                    $copy swapMaster [$db findMaster $cell]
-                    estimate_parasitics -placement
-                    set error [expr {[get_property $pin arrival_max_rise] - $core_middle}]
-                    if {$best eq "" || abs($error) < abs([lindex $best 3])} {
-                        set best [list $feed $padded $cell $error]
+                foreach gate_cell $sram_gate_cells {
+                    $gate swapMaster [$db findMaster $gate_cell]
+                    foreach cell $sram_copy_cells {
+                        $copy swapMaster [$db findMaster $cell]
+                        estimate_parasitics -placement
+                        set error [expr {[get_property $pin arrival_max_rise] - $core_middle}]
+                        if {$best eq "" || abs($error) < abs([lindex $best 4])} {
+                            set best [list $feed $padded $cell $gate_cell $error]
+                        }
                     }
                 }
             }
         }
     }
-    lassign $best feed padded cell error
+    lassign $best feed padded cell gate_cell error
     feed_copy $copy $pad $pad_net $feed $padded
     $copy swapMaster [$db findMaster $cell]
+    $gate swapMaster [$db findMaster $gate_cell]
     if {!$padded} {
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $pad_net
     }
     estimate_parasitics -placement
-    puts [format "%-34s %-20s from %-28s %-6s %+6.1f ps" [$sram getName] $cell [$feed getName] \
+    puts [format "%-34s %-20s %-22s from %-28s %-6s %+6.1f ps" [$sram getName] $cell $gate_cell [$feed getName] \
         [expr {$padded ? "pad" : "no pad"}] $error]
-    pad_clock [[[$sram findITerm clk] getNet] getName] [list get_property $pin arrival_max_rise] $core_middle
+    pad_clock [[[$gate findITerm CLK] getNet] getName] [list get_property $pin arrival_max_rise] $core_middle
 }
 
 unset_case_analysis [get_ports scan_clk]

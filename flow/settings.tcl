@@ -94,11 +94,12 @@ set trunk_layers        M6:M7
 set trunk_layer_range   M6-M7
 set trunk_span_min      40.0
 
-# Drives tried for the buffer that copies a leaf to an SRAM clock pin, and
-# the pad that may stand ahead of it. A copy weaker than the leaf's BUFx4
+# Drives tried for the buffer that copies a leaf to an SRAM clock gate and
+# for the gate, and the pad that may stand ahead of the copy. A copy weaker than the leaf's BUFx4
 # slows more at SS than the tree does: tuned at SS, it came out up to 12 ps
 # early against the registers at FF.
 set sram_pad_cell       BUFx2_ASAP7_75t_L
+set sram_gate_cells     {ICGx4_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set sram_copy_cells     {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                          BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
