@@ -122,6 +122,29 @@ equiv-negative: equiv-reference
 	tools/equiv.sh negative $(BUILD)/synth.v
 
 # -----------------------------------------------------------------------------
+# SRAM clock gates on the workload
+# -----------------------------------------------------------------------------
+
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/frltx
+
+.PHONY: check-sram-gates check-sram-gates-negative
+
+# Each SRAM's gated clock must run on exactly the cycles with its chip enable
+# high, in the workload that the sign-off's power figure comes from
+check-sram-gates:
+	python3 scripts/sram_gate_check.py $(SIGNOFF_RUN)/activity/activity.tcl
+
+# The check must find a gate that runs its SRAM's clock on every cycle
+check-sram-gates-negative:
+	mkdir -p build/checks
+	sed -f tests/cases/sram_gates/open_gate.sed $(SIGNOFF_RUN)/activity/activity.tcl \
+	    > build/checks/activity_open_gate.tcl
+	! cmp -s $(SIGNOFF_RUN)/activity/activity.tcl build/checks/activity_open_gate.tcl
+	! python3 scripts/sram_gate_check.py build/checks/activity_open_gate.tcl \
+	    > build/checks/sram_gates_bad.log 2>&1
+	grep -E '^u_reencode_buffer_0 .* FAIL$$' build/checks/sram_gates_bad.log
+
+# -----------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # -----------------------------------------------------------------------------
 
@@ -135,6 +158,7 @@ signoff:
 	$(MAKE) check-floorplan density negative-checks reset-x scan-flush scan-capture scan-capture-negative \
 	    handoff-check handoff-negative
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx
+	$(MAKE) check-sram-gates check-sram-gates-negative
 
 # The same from the sources, with the release bars: nothing may be pending
 release:

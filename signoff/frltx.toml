@@ -146,3 +146,12 @@ reason = "PHY start flag into phy_clk through u_start_sync, shared by the four r
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes between the dma_clk and core_clk trees, which both carry scan_clk in shift, and each holds the bit for half a cycle against the skew between them"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# At least 10% under release 1.1's 148.6 mW on the workload
+[[goal]]
+figure = "power_mw"
+max    = 133.7
