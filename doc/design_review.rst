@@ -145,3 +145,106 @@ run that covers it. Bench runs are named by their plusargs.
        every domain has captured a new value, and every flop of the other
        domains holds its loaded value; ``make scan-capture-negative`` holds
        reg_clk low behind its port buffer and must fail
+
+2. SRAM clock gates
+===================
+
+The SRAM clock gates of release 1.2 (section 10 of the specification) were
+reviewed before the layout was built with them, from the requirements, the
+specification with the new text, the change and the figures of the power
+breakdown of release 1.1. The reviewers replayed the change on the clock
+tree database of release 1.1 and ran the wrapper against the bare macro in
+simulation (20,000 random cycles, no difference). Their findings are listed
+below. Slack figures are SS unless noted, from the routed layout of the
+first build with the gates (sign-off parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The RTL's ICGx1 takes about 185 ps into the macro's 25 fF at SS, so
+       the SRAM copy search left every SRAM pin 100 to 165 ps after the
+       middle of the core_clk registers' spread: all 20 outside the spread,
+       insertion over 380 ps and about 170 ps of skew.
+     - serious
+     - The copy search also chooses the gate's drive, from ICGx4 to ICGx8DC
+       in LVT. Every SRAM then lands within +11.5 ps of the middle at
+       placement.
+     - ``make check-clocks`` at SS, TT and FF: 0 of 20 SRAM pins outside
+       the spread, core_clk skew 34.5 ps at SS
+   * - G2
+     - ICGx1's output slew is 380 ps at SS against its 320 ps limit, and
+       285 ps at the SRAM pin against the macro's 227 ps.
+     - serious
+     - As G1. The chosen gates give about 30 ps.
+     - sign-off ``electrical`` and ``clocks`` checks
+   * - G3
+     - A small gate slows less than the tree from SS to FF, so an SRAM
+       centred at SS lands up to 35 ps early at FF, outside the spread.
+     - minor
+     - As G1. The DC gates track the tree.
+     - ``make check-clocks`` at FF
+   * - G4
+     - The gate's enable setup is tighter than the macro's own ``ce_in``
+       check, by the gate's delay and its larger setup time.
+     - minor
+     - None needed with the chosen gates.
+     - sign-off ``slack``; on the routed layout with the sign-off's
+       parasitics the worst gate enable has +127.8 ps of setup at SS and
+       +62.0 ps of hold at FF
+   * - G5
+     - With ICGx1 the late SRAM clocks need about 1,100 hold buffers on
+       the macro inputs at FF.
+     - minor
+     - As G1.
+     - ``make check-hold``: 3.02% hold cells
+   * - G6
+     - A gate held open behaves exactly as release 1.1, so neither the
+       bench nor a mutant can see it, and the power goal would still pass
+       with 15 of the 20 gates open.
+     - minor
+     - ``scripts/sram_gate_check.py`` compares each gate's open share in
+       the sign-off's workload activity with the duty of its chip enable.
+     - ``make check-sram-gates`` after the sign-off, and
+       ``make check-sram-gates-negative`` (one gated clock at the full
+       rate)
+   * - G7
+     - The clock report's negative case pads between the gate and the SRAM
+       pin, where one pad adds 58 ps and takes core_clk past its skew
+       limit, so the case no longer shows the SRAM check alone.
+     - minor
+     - The case pads ahead of the gate's clock pin and stops if the SRAM
+       is already outside the spread.
+     - ``make negative-checks``
+   * - G8
+     - The saving rests on the kit's abstract SRAM view, which charges
+       every clock edge whatever ``ce_in`` is. A compiled SRAM that gates
+       its own clock would show little of it.
+     - minor
+     - Stated in section 10 of the specification and in the run record.
+     - none
+   * - G9
+     - The sign-off record holds 148.14 mW, so its 2% bar fails on the new
+       power.
+     - minor
+     - The record is renewed once with the written cause.
+     - the record check of the release run
+   * - G10
+     - The reset check's probe is bound to ICGx1 alone, so a gate that the
+       layout resized is not probed in a netlist run.
+     - minor
+     - None. The reset check runs on the RTL, where every gate is ICGx1.
+     - ``make reset-x`` (RTL)
+   * - G11
+     - The copy search's second round, over other leaves, tries the nearest
+       leaf again through its parent and so looks at one leaf fewer than
+       its count. This was so before the gates.
+     - minor
+     - None. Every SRAM ends within +11.5 ps of its target at placement.
+     - the clock tree log (``cts.log``)
