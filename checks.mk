@@ -58,9 +58,9 @@ layout-checks: $(BUILD)/final.def
 	    --out $(SIGNOFF_OUT)/layout
 
 # The floorplan check must reject settings that break the plan, a die off the
-# frozen outline and a north pin on another layer, the trunk check a core_clk
-# trunk on a low layer with its mux at the edge, and the clock report an SRAM
-# clocked after the registers
+# frozen outline, a north pin on another layer and a west pin off its frozen
+# place, the trunk check a core_clk trunk on a low layer with its mux at the
+# edge, and the clock report an SRAM clocked after the registers
 negative-checks: $(BUILD)/place.def $(BUILD)/final.def
 	! python3 scripts/floorplan_check.py $(BUILD)/place.def \
 	    --settings tests/cases/floorplan_check/wide_layers.tcl > build/checks/floorplan_bad.log 2>&1
@@ -70,6 +70,10 @@ negative-checks: $(BUILD)/place.def $(BUILD)/final.def
 	sed -f tests/cases/floorplan_check/pin_layer.sed $(BUILD)/place.def > build/checks/pin_layer.def
 	! python3 scripts/floorplan_check.py build/checks/pin_layer.def > build/checks/pin_layer_bad.log 2>&1
 	grep '^FAIL  north and south pin layer ' build/checks/pin_layer_bad.log
+	sed -f tests/cases/floorplan_check/moved_side_pin.sed $(BUILD)/place.def > build/checks/moved_side_pin.def
+	! cmp -s $(BUILD)/place.def build/checks/moved_side_pin.def
+	! python3 scripts/floorplan_check.py build/checks/moved_side_pin.def > build/checks/side_pin_bad.log 2>&1
+	grep '^FAIL  west and east pins as frozen ' build/checks/side_pin_bad.log
 	! python3 scripts/clock_trunk.py tests/cases/clock_trunk/low_trunk.def > build/checks/trunk_bad.log 2>&1
 	! CORNER=SS LAYOUT_DEF=$(BUILD)/final.def LAYOUT_EDIT=tests/cases/clock_report/late_sram.tcl \
 	    $(PNR_COMMAND) scripts/clock_report.tcl > build/checks/clocks_bad.log 2>&1

@@ -630,6 +630,8 @@ placement.
 
 The AXI4-Stream, register and test ports stand on the west edge, with
 ``reg_clk`` and ``scan_clk``. The PHY ports and ``phy_clk`` stand on the east edge.
+Each of these interface pins keeps the place that it has in release 1.1, so
+that a top built on that abstract fits every later layout.
 ``core_clk`` and ``dma_clk`` enter side by side at the middle of the north edge.
 The capture bus enters on the south edge and leaves on the north edge in one
 window, each bit at the same x at both edges. Every pin of the north and

@@ -117,10 +117,27 @@ place_pin -pin_name phy_rst_n -layer $side_pin_layer -location [list $die_width 
 # -----------------------------------------------------------------------------
 
 # The table load, register and test ports face the control column on the
-# west edge, the lane words go east toward the PHY.
-set_io_pin_constraint -pin_names [get_ports {axis_* csr_* test_mode scan_en scan_in* scan_out*}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {phy_tx_*}] -region right:*
+# west edge, the lane words go east toward the PHY. The pin placer put them
+# there for release 1.1 from the netlist of the day, and any later netlist
+# moved them, so they stand where release 1.1 has them and a top built on its
+# abstract fits every later layout.
+source [file dirname [info script]]/side_pins.tcl
 
-place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer -corner_avoidance $core_margin
+foreach entry $side_pins {
+    lassign $entry name layer left bottom right top
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [llength [$port getBPins]] > 0} {
+        error "$name is no port without a pin"
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+    $pin setPlacementStatus PLACED
+}
+
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && [llength [$port getBPins]] == 0} {
+        error "[$port getName] has no pin"
+    }
+}
 
 write_db $build/pins.odb

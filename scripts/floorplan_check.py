@@ -6,6 +6,7 @@
 import argparse
 import bisect
 import re
+from pathlib import Path
 import sys
 from collections import defaultdict
 
@@ -258,6 +259,23 @@ def check_ranks(layout, masters, settings, report):
 # Pins and layers
 # -----------------------------------------------------------------------------
 
+def read_frozen_pins(path):
+    """{port: (layer, x, y)} of the frozen side pins, centres in um."""
+    entries = re.findall(r"^\s*\{(\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)\}$", Path(path).read_text(), re.M)
+    return {name: (layer, (int(left) + int(right)) / 2000, (int(bottom) + int(top)) / 2000)
+            for name, layer, left, bottom, right, top in entries}
+
+
+def check_frozen_pins(layout, path, report):
+    frozen = read_frozen_pins(path)
+    pins = {pin.name: pin for pin in layout.pins}
+    moved = [name for name, (layer, x, y) in frozen.items()
+             if name not in pins or pins[name].layer != layer or abs(pins[name].x - x) > 0.001 or abs(pins[name].y - y) > 0.001]
+    report.item("west and east pins as frozen", bool(frozen) and not moved,
+                f"{len(frozen)} pins of {path}" + (f", {len(moved)} elsewhere, first {moved[0]}" if moved else "")
+                if frozen else f"no pin read from {path}")
+
+
 def check_pins(layout, settings, report):
     pins = {pin.name: pin for pin in layout.pins if pin.use not in ("POWER", "GROUND")}
     low = LAYER_ORDER.index(settings["min_routing_layer"])
@@ -398,6 +416,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--side-pins", default="flow/side_pins.tcl")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -413,6 +432,7 @@ def main():
     check_keepouts(layout, masters, settings, report)
     check_ranks(layout, masters, settings, report)
     check_pins(layout, settings, report)
+    check_frozen_pins(layout, arguments.side_pins, report)
     check_taps(layout, masters, settings, report)
     check_scan(layout, report)
 
