@@ -168,11 +168,12 @@ and the PHY output data registers.
 =================
 
 ``make handoff`` builds the views of the routed block for chip integration in
-``build/flow/handoff``, in about 90 seconds on four threads, from the routed
+``build/flow/handoff``, in about 80 seconds on four threads, from the routed
 database and GDS that ``make gds`` leaves. ``make handoff-check`` holds the
 views to each other, to the routed layout and to the block's own timing. No
 view is kept in the repository. The figures of this section come from the
-layout that ``make flow`` builds at commit cde155e and from its views.
+layout that ``make flow`` builds at commit a90aacc (release 1.2) and from its
+views.
 
 6.1 Views
 ---------
@@ -212,9 +213,9 @@ those copies.
 
 The least period of each clock in a model is the timer's own. The model
 writer can give a clock a longer one than the period at which the timer
-meets every path inside the block (scan_clk in shift at TT and FF), so the
+meets every path inside the block (scan_clk in shift at FF), so the
 session writes the timer's figure over the writer's. The shift models give
-scan_clk a least period of 1076.7 ps at SS, 772.5 ps at TT and 608.2 ps at
+scan_clk a least period of 1104.7 ps at SS, 791.9 ps at TT and 623.5 ps at
 FF.
 
 The functional models carry no arc on ``scan_clk``, ``test_mode``,
@@ -230,10 +231,10 @@ as well. ``test_mode`` stays at 1 and the functional clock inputs at 0.
 The extraction rules of the kit hold a single RC model, the typical one, so one
 SPEF serves all three corners. Sign-off also extracts with that model at every
 corner. The views rest on the layout tool's own extraction. With it and the
-block constraints, the layout tool gives a functional setup slack of 40.0 ps
-at SS and a hold slack of 14.8 ps at FF, where sign-off gives 46.0 and
-14.7 ps. Every timing session reads the SPEF back and stops if a driver with
-a load has no parasitics. The 310 drivers without parasitics are 284 carry
+block constraints, the layout tool gives a functional setup slack of 30.4 ps
+at SS and a hold slack of 10.3 ps at FF, where sign-off gives 35.2 and
+9.7 ps. Every timing session reads the SPEF back and stops if a driver with
+a load has no parasitics. The 267 drivers without parasitics are 241 carry
 outputs of full adder cells and 26 unused read bits of the two sequence table
 SRAMs, which drive nothing.
 
@@ -279,47 +280,47 @@ the slash.
 ==========  ===============  ===============  ===============  ===============================
 Clock       SS (ps)          TT (ps)          FF (ps)          Ports
 ==========  ===============  ===============  ===============  ===============================
-core_clk    255.4 / 309.0    190.8 / 228.7    153.1 / 185.5    scan chains 0 to 11
-dma_clk     281.2 / 332.6    206.7 / 243.8    164.6 / 193.2    ``axis_*``
-phy_clk     161.6 / 195.7    118.8 / 142.9     94.7 / 113.6    scan chain 14
-bus_clk     214.6 / 261.0    159.2 / 192.6    129.7 / 155.0    ``cap_*``, scan chains 12, 13
-reg_clk     143.1 / 176.0    106.8 / 130.5     86.7 / 105.3    ``csr_*``, scan chain 15
-scan_clk    310.4 / 372.4    232.5 / 280.2    189.7 / 227.3    every data port in shift
+core_clk    263.7 / 314.1    194.8 / 233.0    157.4 / 187.0    scan chains 0 to 11
+dma_clk     277.1 / 329.5    204.3 / 242.1    163.5 / 192.7    ``axis_*``
+phy_clk     176.6 / 214.3    132.0 / 159.5    107.3 / 129.0    scan chain 14
+bus_clk     228.6 / 275.7    170.7 / 204.7    139.0 / 165.3    ``cap_*``, scan chains 12, 13
+reg_clk     137.0 / 167.2     99.3 / 120.4     77.9 /  94.2    ``csr_*``, scan chain 15
+scan_clk    312.3 / 373.6    233.2 / 278.4    190.0 / 224.3    every data port in shift
 ==========  ===============  ===============  ===============  ===============================
 
-The clocks arrive 36 to 145 ps earlier at TT and FF than at SS, so the
+The clocks arrive 38 to 149 ps earlier at TT and FF than at SS, so the
 numbers of one corner do not fit another. Timed at FF, the functional file of
-SS gives a worst setup slack of 62.6 ps and a worst hold slack of -86.7 ps,
-where the block constraints give 186.1 and 14.8 ps. Its minimum output delays
+SS gives a worst setup slack of 59.1 ps and a worst hold slack of -95.4 ps,
+where the block constraints give 186.3 and 10.3 ps. Its minimum output delays
 are too negative at FF, which makes hold misses at outputs that meet hold,
 and its minimum input delays too large, so that the hold slack of the inputs
-comes out up to 117 ps too large and would hide a hold miss at the top.
+comes out up to 114 ps too large and would hide a hold miss at the top.
 
 ``make handoff-check`` times the routed block at each corner once with the
 block constraints and once with the plain file of that corner. The worst
 setup and hold slacks are listed in the following table, and the slack of
-every data input differs by 0.11 ps at most.
+every data input differs by 0.18 ps at most.
 
 =====  ======  ======================  ======================  ==============================
 Mode   Corner  Setup, block / plain    Hold, block / plain     Outputs, plain lower by
 =====  ======  ======================  ======================  ==============================
-func   SS      40.004 / 40.004 ps      44.466 / 44.466 ps      26.9 to 46.5 ps
-func   TT      142.407 / 142.407 ps    27.528 / 27.528 ps      19.1 to 30.5 ps
-func   FF      186.117 / 186.117 ps    14.831 / 14.831 ps      14.7 to 23.7 ps
-shift  SS      289.540 / 289.540 ps    44.466 / 44.466 ps      11.8 to 33.7 ps
-shift  TT      431.224 / 431.224 ps    27.528 / 26.945 ps      0.6 to 33.0 ps
-shift  FF      513.734 / 513.734 ps    14.831 / 13.257 ps      1.6 to 19.1 ps
+func   SS      30.438 / 30.438 ps      45.357 / 45.357 ps      25.4 to 43.9 ps
+func   TT      138.651 / 138.651 ps    27.483 / 27.483 ps      17.5 to 31.4 ps
+func   FF      186.272 / 186.272 ps    10.260 / 10.260 ps      13.4 to 24.3 ps
+shift  SS      310.345 / 310.345 ps    45.357 / 45.357 ps      11.1 to 61.2 ps
+shift  TT      451.372 / 451.372 ps    24.588 / 24.587 ps      8.0 to 37.5 ps
+shift  FF      528.619 / 528.619 ps    10.260 / 10.260 ps      6.1 to 34.2 ps
 =====  ======  ======================  ======================  ==============================
 
 The output slack is lower with the plain files. With the reference register,
 the timer removes the pessimism of the clock path that this register shares
-with the register that drives the output, up to 46.5 ps. The register that
+with the register that drives the output, up to 61.2 ps. The register that
 takes the output at the top shares none of the block's tree, so the plain
 files carry no such credit. With them the worst output slack in functional
-mode is still 164.1 ps for setup and 56.5 ps for hold at SS, and 305.2 and
-22.3 ps at FF. In shift mode at TT and FF the worst hold slack of the plain
-files lies at an output (``phy_tx_valid[0]``) and is lower than the block's
-for that reason, which the check allows only at an output (section 6.5).
+mode is still 162.9 ps for setup and 64.7 ps for hold at SS, and 303.7 and
+28.3 ps at FF. No output sets the worst setup or hold slack of a plain file
+in either mode, and these equal the block's within 0.001 ps. The check allows
+a lower worst slack with the plain files only at an output (section 6.5).
 
 6.3 Interface timing
 --------------------
@@ -335,10 +336,10 @@ earliest.
 =============  ============================  =========  =========  =========  =========
 Interface      Outputs                       Clock      SS (ps)    TT (ps)    FF (ps)
 =============  ============================  =========  =========  =========  =========
-Table load     axis_tready                   dma_clk    525 / 496  372 / 352  284 / 270
-Register port  csr_ack, csr_rdata            reg_clk    323 / 268  228 / 193  174 / 150
-PHY            phy_tx_data, phy_tx_valid     phy_clk    377 / 289  262 / 206  197 / 159
-Capture bus    cap_out_data, cap_out_ecc     bus_clk    438 / 322  310 / 237  237 / 187
+Table load     axis_tready                   dma_clk    491 / 455  351 / 328  272 / 255
+Register port  csr_ack, csr_rdata            reg_clk    350 / 290  242 / 204  181 / 154
+PHY            phy_tx_data, phy_tx_valid     phy_clk    385 / 317  271 / 228  207 / 177
+Capture bus    cap_out_data, cap_out_ecc     bus_clk    452 / 347  322 / 256  248 / 205
 =============  ============================  =========  =========  =========  =========
 
 The input setup and hold times are given in the following table, each the
@@ -347,9 +348,9 @@ largest over the ports of an interface, setup before the slash.
 =============  ============================  =========  =========  =========  =========
 Interface      Inputs                        Clock      SS (ps)    TT (ps)    FF (ps)
 =============  ============================  =========  =========  =========  =========
-Table load     axis_tdata, tvalid, tlast     dma_clk    190 / 197  108 / 154  67 / 131
-Register port  csr_req, write, addr, wdata   reg_clk    363 / 33   233 / 32   163 / 34
-Capture bus    cap_in_data, cap_in_ecc       bus_clk    93 / 74    41 / 70    11 / 71
+Table load     axis_tdata, tvalid, tlast     dma_clk    259 / 190  150 / 151  95 / 131
+Register port  csr_req, write, addr, wdata   reg_clk    234 / 59   154 / 49   112 / 41
+Capture bus    cap_in_data, cap_in_ecc       bus_clk    92 / 89    35 / 79    6 / 75
 =============  ============================  =========  =========  =========  =========
 
 The hold times are large because the paths from these inputs to their
@@ -363,11 +364,11 @@ the typical-only SRAM views, and are estimates.
 ==========  =========  =========  =========
 Clock       SS (ps)    TT (ps)    FF (ps)
 ==========  =========  =========  =========
-core_clk    239 / 304  177 / 227  142 / 186
-dma_clk     294 / 342  218 / 245  170 / 192
-phy_clk     149 / 184  109 / 136   86 / 110
-bus_clk     197 / 241  146 / 179  119 / 148
-reg_clk     135 / 161   99 / 119   80 / 97
+core_clk    242 / 318  179 / 234  144 / 187
+dma_clk     288 / 337  214 / 242  168 / 191
+phy_clk     168 / 205  126 / 151  102 / 122
+bus_clk     210 / 254  159 / 192  128 / 159
+reg_clk     118 / 149   86 / 110   68 / 87
 ==========  =========  =========  =========
 
 In scan shift mode the ``frltx_shift`` models give the timing of the ports on
@@ -379,12 +380,12 @@ over the ports, and the scan_clk insertion delay as earliest and latest.
 =========================================  ===============  ===========  ===========  ===========
 Ports                                      Figure           SS (ps)      TT (ps)      FF (ps)
 =========================================  ===============  ===========  ===========  ===========
-scan_out[15:0]                             clock to output  631 / 452    455 / 339    356 / 275
-other outputs                              clock to output  563 / 441    408 / 328    320 / 260
-scan_in[15:0]                              setup / hold     -70 / 231    -78 / 186    -76 / 162
-scan_en                                    setup / hold     616 / 202    390 / 165    262 / 147
-other data inputs                          setup / hold     185 / 237    96 / 188     50 / 163
-scan_clk                                   insertion        303 / 375    226 / 284    182 / 237
+scan_out[15:0]                             clock to output  703 / 454    501 / 339    390 / 273
+other outputs                              clock to output  556 / 445    402 / 333    315 / 265
+scan_in[15:0]                              setup / hold     -71 / 237    -75 / 183    -75 / 153
+scan_en                                    setup / hold     627 / 226    407 / 176    281 / 150
+other data inputs                          setup / hold     238 / 259    129 / 201    72 / 164
+scan_clk                                   insertion        303 / 383    224 / 282    181 / 232
 =========================================  ===============  ===========  ===========  ===========
 
 The other outputs are ``axis_tready``, ``csr_ack``, ``csr_rdata``,
@@ -393,7 +394,7 @@ The other outputs are ``axis_tready``, ``csr_ack``, ``csr_rdata``,
 ``csr_wdata`` and ``cap_in_*``. They carry arcs on scan_clk because the
 output registers are on the chains and the shift constraints time every data
 port with the same budget. ``scan_en`` reaches every scan flop and clock gate
-through a buffer tree, so the top must settle it 0.62 ns before the scan_clk
+through a buffer tree, so the top must settle it 0.63 ns before the scan_clk
 edge at the block's pin.
 
 6.4 Pins
@@ -466,8 +467,9 @@ The ordered functional arcs are the clock-to-output of ``phy_tx_data[0]`` and
 are the clock-to-output of ``scan_out[0]``, early and late, the hold of
 ``scan_in[0]``, the setup of ``scan_en`` and the latest scan_clk insertion.
 The setup of ``scan_in`` is left out, because the clock insertion grows
-about as fast as the path from the port. From FF to SS it falls on 15 of the
-16 bits and grows on ``scan_in[12]``.
+about as fast as the path from the port. From FF to SS it falls on 12 of the
+16 bits and grows on ``scan_in[0]``, ``scan_in[2]``, ``scan_in[3]`` and
+``scan_in[4]``.
 
 The placement check computes the placed coordinates of every pin shape,
 strap and row of the abstract and the routed layout, and prints the legal
@@ -481,7 +483,7 @@ of it, which is (259.2 um, 43.2 um), so both copies are held to one top grid.
 items that the case names. A case can also take one timing table from
 another, and name items that must still pass. The cases are listed in the
 following table. With the session that times the functional file of SS at
-FF, they take about 100 seconds.
+FF, they take about 90 seconds.
 
 ========================  ==================================================  ======================================
 Case                      Edit                                                Fails on
@@ -522,7 +524,7 @@ as the models hold them (section 6.1).
 
 Every arc is timed at two points. At the sign-off point each input has the
 slews that the driving cell of the block constraints (``BUFx2_ASAP7_75t_R``)
-gives it in a session at that corner, 5 to 48 ps, and each output the 5 fF
+gives it in a session at that corner, 5 to 49 ps, and each output the 5 fF
 of the constraints. At the second point every input has 80 ps and every
 output 40 fF. The model is read at the same slews and load, its load axis
 counting the output pin's own capacitance, which is the block's wire to the
@@ -536,24 +538,24 @@ the sign-off point and then at 80 ps and 40 fF.
 =====  ===============  ======  ======  ======  ======  ======  ======
 Mode   Interface        SS      TT      FF      SS      TT      FF
 =====  ===============  ======  ======  ======  ======  ======  ======
-func   ``cap_in_*``     -0.1    -0.1    -0.1    -0.1    -0.1    -0.1
-func   ``cap_out_*``    +0.5    -0.3    +0.3    +0.5    +0.4    +0.3
-func   ``axis_*``       +1.0    +0.6    -0.3    +0.9    -0.3    -0.3
-func   ``csr_*``        -0.5    -0.4    -0.5    -0.3    -0.3    -0.4
-func   ``phy_tx_*``     +0.4    -0.2    +0.2    +0.4    +0.3    +0.2
-func   ``scan_in``      -0.4    -0.3    -0.4    -0.3    -0.3    -0.3
-func   resets           -0.3    -0.3    -0.2    -0.3    -0.3    -0.3
-func   clocks           -2.5    -1.3    -0.6    0.0     0.0     0.0
+func   ``cap_in_*``     +0.1    -0.1    0.0     -0.1    -0.1    -0.1
+func   ``cap_out_*``    +0.5    +0.3    +0.3    +0.5    +0.4    +0.3
+func   ``axis_*``       +0.7    +0.3    -0.3    +0.9    +0.3    +0.2
+func   ``csr_*``        -0.5    -0.5    -0.5    +0.4    -0.3    -0.4
+func   ``phy_tx_*``     +0.4    -0.3    +0.2    +0.4    +0.3    +0.2
+func   ``scan_in``      -0.6    -0.4    -0.5    -0.4    -0.4    -0.4
+func   resets           -0.2    -0.2    -0.2    -0.2    -0.2    -0.2
+func   clocks           -2.6    -1.3    -0.6    0.0     0.0     0.0
 shift  ``cap_in_*``     -0.1    -0.1    -0.1    -0.1    -0.1    -0.1
-shift  ``cap_out_*``    -0.8    +0.4    -0.4    +0.9    +0.4    +0.5
-shift  ``axis_*``       -0.5    -0.4    -0.3    +0.9    +0.4    +0.5
-shift  ``csr_*``        -0.9    -0.4    -0.5    +0.9    +0.5    +0.5
-shift  ``phy_tx_*``     -0.8    +0.3    +0.3    +0.9    +0.4    +0.5
-shift  ``scan_in``      -0.4    -0.3    -0.4    -0.3    -0.3    -0.3
-shift  ``scan_out``     -0.8    -0.4    -0.4    +0.9    +0.5    +0.6
-shift  ``scan_en``      -0.3    -0.3    -0.3    -0.3    -0.3    -0.3
-shift  resets           -0.3    -0.4    -0.3    -0.3    -0.3    -0.3
-shift  clocks           -2.0    -1.3    -0.7    0.0     0.0     0.0
+shift  ``cap_out_*``    -0.7    +0.4    +0.3    +0.9    +0.4    +0.5
+shift  ``axis_*``       -0.7    -0.3    -0.4    +0.8    +0.4    +0.5
+shift  ``csr_*``        -0.9    -0.5    -0.5    +0.9    +0.4    +0.5
+shift  ``phy_tx_*``     -0.7    +0.3    +0.3    +0.9    +0.4    +0.5
+shift  ``scan_in``      -0.6    -0.4    -0.5    -0.4    -0.4    -0.4
+shift  ``scan_out``     -0.9    -0.4    -0.6    +0.9    +0.5    +0.6
+shift  ``scan_en``      -0.4    -0.4    -0.4    -0.3    -0.3    -0.3
+shift  resets           -0.3    -0.3    -0.3    -0.2    -0.2    -0.2
+shift  clocks           -2.1    -1.3    -0.7    0.0     0.0     0.0
 =====  ===============  ======  ======  ======  ======  ======  ======
 
 The resets are ``core_rst_n``, ``dma_rst_n``, ``phy_rst_n``, ``bus_rst_n``
@@ -561,7 +563,36 @@ and ``reg_rst_n``, whose arcs are the recovery checks of the synchronizers.
 The clocks row holds the insertion delays, least periods and pulse widths.
 ``test_mode`` has no arc in either model, since both modes hold it constant.
 Every data arc is within 1 ps of the block. The pulse widths differ by up to
-2.5 ps at the sign-off point, where the driving cell gives a clock pin
+2.6 ps at the sign-off point, where the driving cell gives a clock pin
 different rising and falling slews and the model has one transition axis.
 The least periods, which the model sessions take from the timer, equal the
 block's within 0.01 ps at both points.
+
+7. Power
+========
+
+One copy of the block draws 82.2 mW on the workload of the testbench (its
+sustained run with four lanes at 12 Gbit/s and a fault in every block,
+core_clk at 1.35 GHz) at TT in the functional mode, so the pair draws
+164.4 mW. The figure is the sign-off command's for release 1.2 and is made up
+as the following table shows.
+
+=============================================  ========
+Part                                           Power mW
+=============================================  ========
+Standard cells, clock trees included               33.0
+SRAMs, from their Liberty views                     9.2
+SRAMs, 2 mW each as the limits count them          40.0
+One copy                                           82.2
+=============================================  ========
+
+The SRAM parts rest on the kit's typical-only abstract views and on the
+2 mW a macro that the limits add, and are estimates. The views charge
+1.345 pJ on every clock edge of a macro, and the block clocks each macro
+through a gate that its chip enable opens, so a macro that is read or
+written more often than in the workload draws more: the re-encode buffers
+are accessed in 17% of the cycles and draw 0.63 mW each at their clock
+pins, and a macro accessed in every cycle would draw 3.63 mW there. The
+power follows the workload's activity, and a top should count its own
+traffic. Static IR drop within the block is 2.20% on VDD and 2.13% on VSS
+with the M9 straps held at their nominal voltage.

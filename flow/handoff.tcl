@@ -68,9 +68,9 @@ if {$view ne "abstract"} {
     set name [expr {$mode eq "func" ? "frltx_$corner" : "frltx_${mode}_$corner"}]
     write_timing_model -library_name $name -cell_name frltx $views/$name.lib.new
 
-    # The model writer gave scan_clk in shift a longer least period at TT and
-    # FF than the one at which the timer meets every path inside the block,
-    # so the least period of every clock is taken from the timer
+    # The model writer can give a clock a longer least period than the one at
+    # which the timer meets every path inside the block (scan_clk in shift at
+    # FF), so the least period of every clock is taken from the timer
     with_output_to_variable text {report_clock_min_period}
     set table {_constraint\(scalar\) \{\s*values\("[^"]*"\)}
     set file  [open $views/$name.lib.new]
