@@ -401,12 +401,21 @@ the design for the equivalence proof to finish.
        and after every reset, so a cycle without a code never finds 22 or
        more bits waiting.
 
-A second draw (``--seed 2``) gives 30 of 30 and 18 of 20. Both survivors
-hold a lane clock gate open, which costs only power. Two control mutants
-of this draw are caught by one case each. The timed swaps of ``log`` catch
+The SRAM clock gates give mutants of the same kind: a gate held open clocks
+its SRAM on cycles in which ``ce_in`` is low, where the SRAM does nothing, so
+only the power changes. The default draw takes none of them, and its
+survivors are the five above. ``make check-sram-gates`` finds such a gate on
+the sign-off's workload instead, by comparing each gate's open share with
+the duty of its chip enable.
+
+A second draw (``--seed 2``) gives 30 of 30 and 18 of 20 on the RTL of
+release 1.2, as on that of release 1.1. Both survivors hold a register clock
+gate open, lane 1's and, through its reset override, that of rule 0, which
+costs only power. On the RTL of release 1.1 two control mutants of this
+draw were caught by one case each. The timed swaps of ``log`` caught
 the one that moves the record of lane 3 to the new log when the swap comes
 while the records of a block are still being written, and ``decode``
-catches the one that disarms rule 15 in the compare for the first position
+caught the one that disarms rule 15 in the compare for the first position
 after one of its occurrences.
 
 7.3 Code not reached

@@ -43,6 +43,14 @@ release     2e3158f   sign-off     +48.7      0       +13.2  0         0      11
 flow-6      cde155e   sign-off     +46.0      0       +14.7  0         0      11,910    signoff_sixth_pass.rst
 rel11-a     2a07b2c   checks       -          -       -      0         0      -         release_1_1.rst
 release-11  ce88a59   sign-off     +46.0      0       +14.7  0         0      11,910    release_1_1.rst
+power-1     a6eeed3+  tree         -          -       -      -         -      -         power_recovery.rst
+power-2     0371f85   sign-off     +36.0      0       +8.6   0         0      11,802    power_recovery.rst
+fifo-1      0371f85+  GDS          -9.9       -9.9    +8.9   0         0      -         power_recovery.rst
+fifo-2      0371f85+  tree         -          -       -      -         -      -         power_recovery.rst
+fifo-3      0371f85+  tree         -          -       -      -         -      -         power_recovery.rst
+fifo-4      0371f85+  tree         -          -       -      -         -      -         power_recovery.rst
+fifo-5      0371f85+  tree         -          -       -      -         -      -         power_recovery.rst
+flow-7      a90aacc   sign-off     +35.2      0       +9.7   0         0      11,951    power_recovery.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -52,6 +60,12 @@ taken with ideal clocks. Hold is not judged before the clock tree.
 A commit marked + holds the sources that the run was built from, apart from
 the following change, which stood in the working tree on top of them:
 
+- power-1 carried the SRAM gates of fda439b in the RTL and the clock tree
+  script of release 1.1 with the gate moved to the SRAM pin, without the
+  choice of gate drive that 0371f85 added.
+- fifo-1 to fifo-5 carried the PHY FIFO storage word gates in the RTL and
+  the reset check, and fifo-2 to fifo-5 each a form of the word branch
+  tuning in the clock tree script (power_recovery.rst, section 3).
 - route-1 to route-7 carried the flow from scan stitch to GDS that 7554426
   and d5a9e12 committed later, at successive stages of the fixes in
   routing.rst and clock_trees.rst. The commits made after 654eeea and
@@ -97,3 +111,16 @@ record of release 1.0. Run rel11-a, the first attempt at the release run of
 1.1, stopped at the project's scan capture check, before the sign-off
 command (release_1_1.rst). The release-11 run rebuilt the layout of flow-6
 bit for bit from a fresh clone of release 1.1.
+
+Runs power-1 and power-2 put a clock gate at each SRAM (power_recovery.rst).
+Run power-1 used the RTL's ICGx1 and was stopped after the tree, with every
+SRAM clock pin late. Run power-2 was built from the sources of 0371f85 before
+that commit was made, and the whole sign-off passed on it but for the record
+check, whose power figure had moved on purpose (148.56 to 82.06 mW). Runs
+fifo-1 to fifo-5 added clock gates to the PHY FIFO storage words on top of
+power-2, and were not taken: fifo-1 failed the clock report at FF, and its
+figures are the router's reading, whose worst path is a scan input path that
+only the flow's constraints time. Runs fifo-2 to fifo-5 rebuilt the tree
+only. Run flow-7 rebuilt the layout of power-2 with the west and east
+interface pins held at their release 1.1 places, which the pin placer had
+moved in power-2, and was read by the whole sign-off with ``--record``.

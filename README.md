@@ -13,7 +13,7 @@ clock with 20 SRAMs and `RULE_COUNT` = 33 rules.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of cde155e (wires on M2 to M4, `make
+The picture shows the routed design of a90aacc (wires on M2 to M4, `make
 picture-final`): the fault log and sequence-table SRAMs in the control column
 on the west, the capture band with the bus wires running north, the lane array
 with two rows of SRAM pairs facing their channels and the rule bank between
@@ -45,54 +45,76 @@ project's checks and the whole sign-off).
 ## Status
 
 The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
-builds at commit cde155e: both modes (`func`, `shift`) at SS, TT and FF, with
+builds at commit a90aacc: both modes (`func`, `shift`) at SS, TT and FF, with
 the bench on the RTL and on both netlists, equivalence, crossings, DRC, LVS,
-static IR drop, the hold budget and the die-area goal of the outline
-([runs/signoff_sixth_pass.rst](runs/signoff_sixth_pass.rst)). Its record
-check compared every main figure with the record of release 1.0 and found all
-17 within their bounds. The project's own checks pass on the same build.
-Every north and south pin is on M7 and the M9 straps are symmetric about the
-middle of the die, so the block may be placed in R0 and in MY; the hand-off
-check places the abstract both ways on one top. The RTL is frozen at commit
-baa3cf7, and the floorplan holds the outline of RTL freeze as fixed die and
-core boxes. The core_clk tree runs from the north pin over a trunk to a root
-mux at the centre, its upper levels route on M6 and M7 under the block's own
-rule ([runs/clock_trunk.rst](runs/clock_trunk.rst)), and every SRAM clock pin
-is clocked inside the spread of the core_clk registers at SS, TT and FF
-([runs/clock_sram_copies.rst](runs/clock_sram_copies.rst)).
+static IR drop, the hold budget, the die-area goal of the outline and the
+project's power goal ([runs/power_recovery.rst](runs/power_recovery.rst)).
+Each SRAM is clocked through a clock gate that its chip enable opens, which
+takes the block from 148.6 mW to 82.2 mW on the workload at TT, against a
+goal of at most 133.7 mW (10% under release 1.1). The power breakdown of
+release 1.1 that led to the change is in
+[runs/power_breakdown.rst](runs/power_breakdown.rst), and `make
+power-breakdown` gives the same tables for any sign-off run. The record was
+renewed by that run, because the power and cell figures moved on purpose.
+The project's own checks pass on the same build. Every pin stands where
+release 1.1 has it, every north and south pin is on M7 and the M9 straps are
+symmetric about the middle of the die, so the block may be placed in R0 and
+in MY; the hand-off check places the abstract
+both ways on one top. The RTL is frozen at commit baa3cf7 apart from the
+SRAM clock gates (fda439b), and the floorplan holds the outline of RTL freeze
+as fixed die and core boxes. The core_clk tree runs from the north pin over a
+trunk to a root mux at the centre, its upper levels route on M6 and M7 under
+the block's own rule ([runs/clock_trunk.rst](runs/clock_trunk.rst)), and
+every SRAM clock pin is clocked inside the spread of the core_clk registers
+at SS, TT and FF.
 
 The targets and the measured figures are listed below. Each figure names the
 run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.1 | ce88a59 |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.1 | ce88a59 |
-| Setup at SS with 5% OCV, func | no negative slack | +46.0 ps | sign-off, release run 1.1 | ce88a59 |
-| Setup at SS, shift | no negative slack | +297.1 ps | sign-off, release run 1.1 | ce88a59 |
-| Hold at SS, TT and FF, both modes | no negative slack | +14.7 ps worst (FF) | sign-off, release run 1.1 | ce88a59 |
-| Clock skew within each domain, SS | at most 60 ps | 31.1 ps (core_clk; 28.5 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, release run 1.1 | ce88a59 |
-| Insertion delay of every functional tree, SS | at most 380 ps | 334.2 ps (dma_clk; core_clk 325.1 ps) | `make check-clocks`, release run 1.1 | ce88a59 |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.61% | `make check-hold`, release run 1.1 | ce88a59 |
-| SLVT share of cells | at most 28% | 0% | `make check-vt`, release run 1.1 | ce88a59 |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.61%, VSS 2.54% | sign-off, release run 1.1 | ce88a59 |
-| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, release run 1.1 | ce88a59 |
-| Region density before tree, repair and hold cells | under about 65% | 57%, 17%, 61%, 62% | `make check-floorplan`, release run 1.1 | ce88a59 |
-| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, release run 1.1 | ce88a59 |
-| Placed instances | about 80,000 (the project's own figure) | 83,659 (80,890 cells, 2,749 taps, 20 SRAMs) | sign-off, release run 1.1 | ce88a59 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, release run 1.1 | ce88a59 |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, release run 1.1 | ce88a59 |
-| Power on the workload, TT | - | 148.6 mW (SRAMs at 2 mW each) | sign-off, release run 1.1 | ce88a59 |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, run flow-7 | a90aacc |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, run flow-7 | a90aacc |
+| Setup at SS with 5% OCV, func | no negative slack | +35.2 ps | sign-off, run flow-7 | a90aacc |
+| Setup at SS, shift | no negative slack | +317.5 ps | sign-off, run flow-7 | a90aacc |
+| Hold at SS, TT and FF, both modes | no negative slack | +9.7 ps worst (FF) | sign-off, run flow-7 | a90aacc |
+| Clock skew within each domain, SS | at most 60 ps | 30.5 ps (core_clk; 37.3 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, run flow-7 | a90aacc |
+| Insertion delay of every functional tree, SS | at most 380 ps | 337.2 ps (core_clk; dma_clk 331.3 ps) | `make check-clocks`, run flow-7 | a90aacc |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.93% | `make check-hold`, run flow-7 | a90aacc |
+| SLVT share of cells | at most 28% | 0% | `make check-vt`, run flow-7 | a90aacc |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.20%, VSS 2.13% | sign-off, run flow-7 | a90aacc |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, run flow-7 | a90aacc |
+| Region density before tree, repair and hold cells | under about 65% | 57.0%, 17.2%, 61.4%, 62.5% | `make check-floorplan`, run flow-7 | a90aacc |
+| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, run flow-7 | a90aacc |
+| Placed instances | about 80,000 (the project's own figure) | 84,263 (81,494 cells, 2,749 taps, 20 SRAMs) | sign-off, run flow-7 | a90aacc |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, run flow-7 | a90aacc |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, run flow-7 | a90aacc |
+| Power on the workload, TT | at most 133.7 mW (the project's goal, 10% under release 1.1) | 82.2 mW (SRAMs at 2 mW each on top of their Liberty power) | sign-off, run flow-7 | a90aacc |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
-to the count (68,812 synthesized cells against its bound).
+to the count (68,552 synthesized cells against its bound).
 
 ## Open items and estimates
 
 - The SRAM timing and power rest on the kit's typical-only SRAM views, so
   the slack of paths through the SRAMs, the power and the IR drop are
-  estimates.
+  estimates. Most of the power saved by the SRAM clock gates (66.2 of
+  66.5 mW) is clock energy that these views charge on every edge whatever
+  the chip enable; a compiled SRAM that stops its own clock would show
+  little of it.
+- Further power measures from the breakdown were not taken: clock gates on
+  the PHY FIFO storage words (about 4.3 mW) were tried and left out, since
+  they set both ends of the core_clk spread, put an SRAM pin outside it at
+  FF and nearly doubled the scan hold cells; gates on the other registers
+  that hold their value (about 3 mW) would change the RTL of five units;
+  smaller tree drives, RVT swaps and smaller repair cells would save under
+  1 mW each ([runs/power_recovery.rst](runs/power_recovery.rst)).
+- A gate held open at an SRAM would cost only power, so no bench run can
+  see it; `make check-sram-gates` compares each gate's open share with its
+  chip enable on the sign-off's workload, after the sign-off.
+- The four-state reset check binds its probe to the RTL's ICGx1, so the
+  gates that the layout resizes are not probed in a netlist run.
 - The kit's extraction rules hold one RC model, so one SPEF serves every
   corner.
 - The DRC deck judged 72 of the die's 360 windows.
@@ -140,15 +162,15 @@ The test command is:
 
 It runs the testbench under the sign-off command with coverage and mutants,
 the reference model's tests, the SRAM model check, the four-state reset
-simulation, the flow at full size through the routed database with the
-floorplan and clock trunk checks, the sign-off command's placement, macro,
+simulation with its negative case, the flow at full size through the routed
+database with the floorplan and clock trunk checks, the sign-off command's placement, macro,
 grid, routing and slack checks on that database, the equivalence check of
 the synthesized and routed netlists against the RTL, the scan chain flush,
 the hand-off views with their check, and `signoff run --early` on the placed
 DEF. `make signoff` rebuilds the design to the GDS, runs the project's
 floorplan, density, scan, reset and hand-off checks with their negative
-cases, and runs the whole sign-off command; it runs outside CI and takes
-about 40 minutes on 8 cores.
+cases, runs the whole sign-off command and then the SRAM gate check on its
+workload; it runs outside CI and takes about 40 minutes on 8 cores.
 `make release` does the same with the sign-off command's release bars, under
 which nothing may be pending.
 
@@ -167,8 +189,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make flow` (to the GDS with the
 clock, hold, SLVT and utilization checks), `make density`, `make picture`,
 `make check-floorplan`, `make check-trunk`, `make bench`, `make model-test`, `make reset-x`,
-`make equiv`, `make scan-flush`, `make scan-capture`. Build output goes to
-`build/`.
+`make equiv`, `make scan-flush`, `make scan-capture`, `make power-breakdown`
+(power by group, unit and clock tree from a sign-off run), `make
+power-estimate` (workload power of one stage's database) and `make
+check-sram-gates`. Build output goes to `build/`.
 
 ## Contents
 
