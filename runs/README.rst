@@ -51,6 +51,7 @@ fifo-3      0371f85+  tree         -          -       -      -         -      - 
 fifo-4      0371f85+  tree         -          -       -      -         -      -         power_recovery.rst
 fifo-5      0371f85+  tree         -          -       -      -         -      -         power_recovery.rst
 flow-7      a90aacc   sign-off     +35.2      0       +9.7   0         0      11,951    power_recovery.rst
+release-12  104d751   sign-off     +35.2      0       +9.7   0         0      11,951    release_1_2.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -123,4 +124,6 @@ figures are the router's reading, whose worst path is a scan input path that
 only the flow's constraints time. Runs fifo-2 to fifo-5 rebuilt the tree
 only. Run flow-7 rebuilt the layout of power-2 with the west and east
 interface pins held at their release 1.1 places, which the pin placer had
-moved in power-2, and was read by the whole sign-off with ``--record``.
+moved in power-2, and was read by the whole sign-off with ``--record``. The
+release-12 run rebuilt the layout of flow-7 bit for bit from a fresh clone
+of release 1.2.

@@ -21,6 +21,20 @@ them, and the PHY strip on the east.
 
 ## Releases
 
+Release 1.2 is commit 104d751. Each SRAM is clocked through a clock gate
+that its chip enable opens, which takes the block from 148.6 mW to 82.2 mW
+on the workload at TT, with every limit of release 1.1 held and every pin
+where release 1.1 has it. From a fresh clone of it, with `build/` on an
+empty folder, `make release` rebuilt the block to the GDS, ran the
+project's checks and the hand-off views, and ran the whole sign-off command
+with its release bars in 40 minutes on 8 cores. It ended **SIGNOFF PASS**
+with 29 checks passed and nothing pending, the record check comparing every
+main figure with the record renewed for release 1.2
+([runs/release_1_2.rst](runs/release_1_2.rst)). The targets table below
+holds the figures of that run. To rebuild it, check out commit 104d751 and
+run `make flow handoff` (the layout and the hand-off views) or `make
+release` (the same with the project's checks and the whole sign-off).
+
 Release 1.1 is commit ce88a59. Its block may be placed in R0 and in MY, with
 every north and south pin on M7 and the M9 straps symmetric about the middle
 of the die, and its timing models are held to the block on every boundary
@@ -29,8 +43,9 @@ folder, `make release` rebuilt the block to the GDS, ran the project's checks
 and the hand-off views, and ran the whole sign-off command with its release
 bars in 40 minutes on 8 cores. It ended **SIGNOFF PASS** with 29 checks
 passed and nothing pending, the record check comparing every main figure with
-the record of release 1.0 ([runs/release_1_1.rst](runs/release_1_1.rst)). The
-targets table below holds the figures of that run.
+the record of release 1.0 ([runs/release_1_1.rst](runs/release_1_1.rst)). To
+rebuild it, check out commit ce88a59 and run `make flow handoff` or `make
+release`.
 
 Release 1.0 is commit 2e3158f. From a fresh clone of it, with `build/` on an
 empty folder, `make release` rebuilt the block to the GDS, ran the project's
@@ -73,23 +88,23 @@ run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, run flow-7 | a90aacc |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, run flow-7 | a90aacc |
-| Setup at SS with 5% OCV, func | no negative slack | +35.2 ps | sign-off, run flow-7 | a90aacc |
-| Setup at SS, shift | no negative slack | +317.5 ps | sign-off, run flow-7 | a90aacc |
-| Hold at SS, TT and FF, both modes | no negative slack | +9.7 ps worst (FF) | sign-off, run flow-7 | a90aacc |
-| Clock skew within each domain, SS | at most 60 ps | 30.5 ps (core_clk; 37.3 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, run flow-7 | a90aacc |
-| Insertion delay of every functional tree, SS | at most 380 ps | 337.2 ps (core_clk; dma_clk 331.3 ps) | `make check-clocks`, run flow-7 | a90aacc |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.93% | `make check-hold`, run flow-7 | a90aacc |
-| SLVT share of cells | at most 28% | 0% | `make check-vt`, run flow-7 | a90aacc |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.20%, VSS 2.13% | sign-off, run flow-7 | a90aacc |
-| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, run flow-7 | a90aacc |
-| Region density before tree, repair and hold cells | under about 65% | 57.0%, 17.2%, 61.4%, 62.5% | `make check-floorplan`, run flow-7 | a90aacc |
-| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, run flow-7 | a90aacc |
-| Placed instances | about 80,000 (the project's own figure) | 84,263 (81,494 cells, 2,749 taps, 20 SRAMs) | sign-off, run flow-7 | a90aacc |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, run flow-7 | a90aacc |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, run flow-7 | a90aacc |
-| Power on the workload, TT | at most 133.7 mW (the project's goal, 10% under release 1.1) | 82.2 mW (SRAMs at 2 mW each on top of their Liberty power) | sign-off, run flow-7 | a90aacc |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.2 | 104d751 |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.2 | 104d751 |
+| Setup at SS with 5% OCV, func | no negative slack | +35.2 ps | sign-off, release run 1.2 | 104d751 |
+| Setup at SS, shift | no negative slack | +317.5 ps | sign-off, release run 1.2 | 104d751 |
+| Hold at SS, TT and FF, both modes | no negative slack | +9.7 ps worst (FF) | sign-off, release run 1.2 | 104d751 |
+| Clock skew within each domain, SS | at most 60 ps | 30.5 ps (core_clk; 37.3 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, release run 1.2 | 104d751 |
+| Insertion delay of every functional tree, SS | at most 380 ps | 337.2 ps (core_clk; dma_clk 331.3 ps) | `make check-clocks`, release run 1.2 | 104d751 |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.93% | `make check-hold`, release run 1.2 | 104d751 |
+| SLVT share of cells | at most 28% | 0% | `make check-vt`, release run 1.2 | 104d751 |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.20%, VSS 2.13% | sign-off, release run 1.2 | 104d751 |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, release run 1.2 | 104d751 |
+| Region density before tree, repair and hold cells | under about 65% | 57.0%, 17.2%, 61.4%, 62.5% | `make check-floorplan`, release run 1.2 | 104d751 |
+| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, release run 1.2 | 104d751 |
+| Placed instances | about 80,000 (the project's own figure) | 84,263 (81,494 cells, 2,749 taps, 20 SRAMs) | sign-off, release run 1.2 | 104d751 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, release run 1.2 | 104d751 |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, release run 1.2 | 104d751 |
+| Power on the workload, TT | at most 133.7 mW (the project's goal, 10% under release 1.1) | 82.2 mW (SRAMs at 2 mW each on top of their Liberty power) | sign-off, release run 1.2 | 104d751 |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
