@@ -57,8 +57,8 @@ above 5%.
      - the clock report
      - skew and insertion, every SRAM pin against the spread
    * - M4, RVT for LVT cells with slack, and downsizing of repair cells
-     - leakage of all standard cells 0.02 mW, repair buffers 0.93 mW, hold
-       cells 0.42 mW
+     - leakage of all standard cells 0.02 mW, repair buffers under 1 mW,
+       hold cells 0.42 mW
      - under 0.2 mW
      - none
      - setup at SS, hold at FF
