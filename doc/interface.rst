@@ -105,8 +105,10 @@ addresses.
 Address                  Name               Access  Content
 =======================  =================  ======  ==================================================================
 0x0000                   ID                 RO      0x46524C54
-0x0001                   CONFIG             RO      [7:0] RULE_COUNT, [11:8] lanes built (4)
-0x0002                   CONTROL            RW      [0] run (reset 0), [1] four_lanes (reset 1)
+0x0001                   CONFIG             RO      [7:0] RULE_COUNT, [11:8] lanes built (4), [15:12] design
+                                                    revision (1)
+0x0002                   CONTROL            RW      [0] run (reset 0), [1] four_lanes (reset 1), [2] rearm
+                                                    (reset 0)
 0x0003                   COMMAND            WO      [0] sequence swap, [1] fault-log swap, [2] clear counters; reads 0
 0x0004                   STATUS             RO      [0] running, [1] swap_pending, [2] active sequence table,
                                                     [3] filling fault log, [4] filling log full, [5] PHY started
@@ -125,7 +127,13 @@ Address                  Name               Access  Content
 Reserved bits read 0. Rule words of a rule number at or above ``RULE_COUNT``,
 and rule words 4 to 7, ignore writes, and the former read 0.
 ``CONTROL.four_lanes`` changes only while ``STATUS.running`` is clear. A write
-of CONTROL while running updates ``run`` and leaves ``four_lanes`` as it is.
+of CONTROL while running updates ``run`` and ``rearm`` and leaves
+``four_lanes`` as it is. ``CONTROL.rearm`` has every start arm each rule
+afresh (specification, section 5.5), and a write of it applies from the next
+start, whether the sequence is stopped, running or stopping. Revision 0
+(releases 1.0 to 1.2) reads 0 in ``CONFIG[15:12]`` and in ``CONTROL[2]``,
+ignores a write of ``CONTROL[2]`` and never re-arms, so software can tell the
+revisions apart by either field.
 ``COMMAND[2]`` clears ACTIVE_CYCLES, HELD_CYCLES and the LANE_CHARS counters.
 LOG_DROPPED is cleared by the core reset and when its log becomes the filling
 one at a swap. A window read of a record at or above the read-side count
@@ -180,6 +188,16 @@ register write and a running rule               The new value applies from the n
                                                 disable it (word 0), write words 1 to 3, then enable it.
 register write to CONTROL.run and a stop        A start while the lanes are still stopping takes effect after
 in progress                                     ``STATUS.running`` clears.
+rule word 0 write and a re-arming start         Order free. The rule is armed from the written word 0 whether
+                                                the write reaches the rule bank in the cycle before the
+                                                re-arm, in its cycle or in the cycle after.
+rule word 1, 2 or 3 write and a re-arming       In the cycle before the re-arm (or earlier), the re-arm takes
+start                                           the new ``repeat`` or ``first_sb``. In the re-arm cycle and in
+                                                the cycle after (or later), it takes the old ones, and the new
+                                                values apply from the next position compared without arming
+                                                the rule. ``mask``, ``burst`` and ``period`` apply from the next
+                                                position compared in every case. The specification, section
+                                                5.5, gives the cycles.
 AXI4-Stream back-pressure                       A beat is held by the sender until accepted. Packet frames are
                                                 limited by the table write rate and see back-pressure.
 ==============================================  ==============================================================

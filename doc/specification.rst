@@ -27,6 +27,14 @@ built is four.
 The RTL is frozen at commit baa3cf7. Any later change to it needs a reason
 from a report, a review or a failing test, named in its commit message.
 
+This specification describes design revision 1 (release 1.3), which reads 1
+in ``CONFIG[15:12]``. Revision 1 can arm every rule afresh at each start
+(``CONTROL.rearm``, section 5.5). Revision 0 (releases 1.0 to 1.2) reads 0
+there, has no ``rearm`` bit and never arms a rule at a start, so software must
+write word 0 of each rule before each start. In every other respect the two
+revisions behave alike, and revision 1 with ``rearm`` clear behaves exactly as
+revision 0, cycle for cycle.
+
 The main figures are given in the following table.
 
 =================================  ==========================================
@@ -342,8 +350,16 @@ active table, and the scramblers load their seeds. Clearing ``CONTROL.run`` lets
 the write pass finish its super-block. The read pass then sends that
 super-block to its end, and the lanes stop one block slot later.
 ``STATUS.running`` stays set until the lanes have stopped. Rules keep their
-state over a stop, and positions restart at the next start, so a rule must be
-armed again (rule word 0 written) before each start.
+state over a stop, and positions restart at the next start. With
+``CONTROL.rearm`` clear, a rule must therefore be armed again (rule word 0
+written) before each start. With ``rearm`` set, each start arms every rule
+afresh by itself (section 5.5).
+
+The start of a run is the core_clk edge that sets ``STATUS.running``. A write
+of CONTROL that sets ``run`` while the lanes are still stopping makes a start
+on the edge after the one that clears ``STATUS.running``. Clearing ``run``
+again while the lanes stop (a stop while stopping) changes nothing but the
+``run`` bit.
 
 5. Fault rules
 ==============
@@ -373,6 +389,7 @@ mask          w3[15:0]   XOR word; FEC_UNCORR: value v in [7:0] (0 acts as 1), c
 Writing word 0 arms the rule afresh: it is armed if enabled, its next
 occurrence is ``first_sb`` and its remaining count is ``repeat``. Writes to words
 1 to 3 take effect from the next position compared and do not arm the rule.
+A start with ``CONTROL.rearm`` set also arms the rule afresh (section 5.5).
 
 5.2 Occurrences
 ---------------
@@ -450,6 +467,50 @@ takes effect in one core cycle, so the records of a block are never split
 between the logs. Which log takes a block that ends close to a swap is given
 in the interface description. A full log keeps its first 256 records, sets
 its full flag and counts the records dropped. The log never holds a lane.
+
+5.5 Re-arming at a start
+------------------------
+
+With ``CONTROL.rearm`` set, every start arms each rule afresh exactly as a
+write of its word 0 with the value that word holds does. The rule is armed if
+``enable`` is set, its next occurrence is ``first_sb`` and its remaining count
+is ``repeat``. A rule that its count or a ``period`` of 0 has disarmed is
+therefore armed again, and a disabled rule stays disarmed. Rule numbers at or
+above ``RULE_COUNT`` hold no rule and are not affected. With ``rearm`` clear,
+a start leaves every rule as the last run left it, as in revision 0.
+
+The rule bank re-arms its rules on the second core_clk edge after the start
+(the re-arm edge). The first position of the run is compared more than 500
+cycles later, so the first super-block of the run sees the re-armed rules.
+The bank uses the value that ``rearm`` holds in the cycle after the start. A
+write of CONTROL updates ``rearm`` at any time, and the new value applies from
+the next start. A write while the sequence runs or while the lanes stop
+therefore changes nothing in the run, and a write that sets ``run`` and
+``rearm`` together re-arms the rules at the start that it makes.
+
+A rule-word write takes effect on one core_clk edge at the rule bank (the
+write edge). A write whose edge falls close to the re-arm edge has the
+outcome given in the following table. Earlier and later writes behave as the
+columns of the edge before and the edge after.
+
+=========  ==============================  ==============================  ==============================
+Word       Write edge before re-arm edge   Write edge is the re-arm edge   Write edge after re-arm edge
+=========  ==============================  ==============================  ==============================
+0          armed from the written word 0   armed from the written word 0   armed from the written word 0
+1          re-armed with the new           re-armed with the old           re-armed with the old
+           ``repeat``                      ``repeat``, new one counts      ``repeat``, new one counts
+2          re-armed with the new           re-armed with the old           re-armed with the old
+           ``first_sb`` and ``period``     ``first_sb``, new ``period``    ``first_sb``, new ``period``
+3          new ``mask``                    new ``mask``                    new ``mask``
+=========  ==============================  ==============================  ==============================
+
+A word 0 write and a re-arm give the same state, so their order does not
+matter. A write of words 1 to 3 on the re-arm edge acts as one after it: the
+re-arm takes the values that the rule held before the edge, and the new
+values apply from the next position compared, as in section 5.1. Software
+that finishes its rule writes before it writes ``CONTROL.run`` never meets
+these cases. A write sent while a start waits for the lanes to stop can meet
+any of them.
 
 6. Lanes
 ========
