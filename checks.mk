@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG := signoff/frltx.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci bench function model-test sram-model-check reset-x reset-x-negative early negative-checks \
+.PHONY: ci bench function model-test sram-model-check reset-x reset-x-negative reset-x-gate \
+        reset-x-gate-negative early negative-checks \
         layout-checks scan-flush scan-capture scan-capture-negative picture-final
 
 # -----------------------------------------------------------------------------
@@ -40,6 +41,20 @@ reset-x-negative:
 	! RTL_DIR=build/checks/reset_x_bad/rtl WORK_DIR=build/checks/reset_x_bad/work \
 	    scripts/reset_x_check.sh > build/checks/reset_x_bad/check.log 2>&1
 	grep -c '^FAIL: u_reencode_buffer_[0-7].u_clock_gate.u_icg open after reset' build/checks/reset_x_bad/check.log
+
+# The same on the routed netlist, whose clock gates the layout has resized
+reset-x-gate: $(BUILD)/final.def
+	WORK_DIR=build/checks/reset_x_gate scripts/reset_x_check.sh $(BUILD)/final.v
+
+# The netlist run must find a resized SRAM clock gate that is tied open
+reset-x-gate-negative: $(BUILD)/final.def
+	rm -rf build/checks/reset_x_gate_bad
+	mkdir -p build/checks/reset_x_gate_bad
+	sed -f tests/cases/reset_x/netlist_gate_open.sed $(BUILD)/final.v > build/checks/reset_x_gate_bad/final.v
+	! cmp -s $(BUILD)/final.v build/checks/reset_x_gate_bad/final.v
+	! WORK_DIR=build/checks/reset_x_gate_bad/work \
+	    scripts/reset_x_check.sh build/checks/reset_x_gate_bad/final.v > build/checks/reset_x_gate_bad/check.log 2>&1
+	grep -c '^FAIL: u_reencode_buffer_2.u_clock_gate.u_icg open after reset' build/checks/reset_x_gate_bad/check.log
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -159,8 +174,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	mkdir -p build/checks
 	$(MAKE) flow
-	$(MAKE) check-floorplan density negative-checks reset-x scan-flush scan-capture scan-capture-negative \
-	    handoff-check handoff-negative
+	$(MAKE) check-floorplan density negative-checks reset-x reset-x-gate reset-x-gate-negative scan-flush \
+	    scan-capture scan-capture-negative handoff-check handoff-negative
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx
 	$(MAKE) check-sram-gates check-sram-gates-negative
 
@@ -176,7 +191,7 @@ ci:
 	mkdir -p build/checks
 	$(MAKE) function
 	$(MAKE) model-test sram-model-check reset-x reset-x-negative
-	$(MAKE) final density check-floorplan check-trunk negative-checks
+	$(MAKE) final density check-floorplan check-trunk negative-checks reset-x-gate reset-x-gate-negative
 	$(MAKE) layout-checks
 	$(MAKE) equiv scan-flush
 	$(MAKE) handoff-check handoff-negative

@@ -239,8 +239,10 @@ first build with the gates (sign-off parasitics).
      - The reset check's probe is bound to ICGx1 alone, so a gate that the
        layout resized is not probed in a netlist run.
      - minor
-     - None. The reset check runs on the RTL, where every gate is ICGx1.
-     - ``make reset-x`` (RTL)
+     - The probe is bound into every clock gate cell that the run compiles,
+       and the check fails unless it probes every clock gate of the design.
+     - ``make reset-x``, ``make reset-x-gate`` and
+       ``make reset-x-gate-negative``
    * - G11
      - The copy search's second round, over other leaves, tries the nearest
        leaf again through its parent and so looks at one leaf fewer than

@@ -338,6 +338,34 @@ The four-state simulator's command and the cell model of the clock gate are
 described in tools/. The twelve runs take about 10 seconds together in
 Verilator at its default optimization, and the build about one minute.
 
+The four-state reset check (``make reset-x``) simulates the block through its
+reset at the slowest and the fastest phy_clk. No control output may be
+unknown after the reset. Every clock gate must pass the clock in the last
+20 ns of the reset, except the SRAM gates, which have no reset override, and
+must be closed with a known latch afterwards. A probe is bound into every
+clock gate cell that the run compiles, whatever its drive and Vt, and the
+check fails unless the probed gates are the clock gate wrappers of the RTL or
+the clock gate instances of the netlist, one for one.
+
+The targets of the reset check are given in the following table. Each run
+takes a few seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Run
+   * - ``reset-x``
+     - RTL
+   * - ``reset-x-negative``
+     - RTL with the 256x34 SRAM gates held open, which must fail
+   * - ``reset-x-gate``
+     - routed netlist, on the kit's cell models with LVT and SLVT copies
+   * - ``reset-x-gate-negative``
+     - routed netlist with the resized gate of re-encode buffer 2 tied open,
+       which must fail
+
 7. Limits
 =========
 

@@ -49,6 +49,53 @@ ls "$root"/tb/models/fakeram*.sv >> "$work/files.f"
 echo "$root/tests/reset_x/reset_x_tb.sv" >> "$work/files.f"
 
 # -----------------------------------------------------------------------------
+# Clock gate probes
+# -----------------------------------------------------------------------------
+
+# Every ICG master in the compiled sources gets the probe, on the output of
+# its own latch. The layout resizes the gates and swaps their Vt, so a netlist
+# holds many masters.
+awk '
+    /^[ \t]*module[ \t]+ICG/ {
+        master = $2
+        sub(/[^A-Za-z0-9_].*/, "", master)
+        latch = ""
+    }
+    master != "" && /^[ \t]*altos_latch[ \t(]/ {
+        latch = $0
+        sub(/^[^(]*\([ \t]*/, "", latch)
+        sub(/[^A-Za-z0-9_].*/, "", latch)
+    }
+    master != "" && /^[ \t]*endmodule/ {
+        print master, latch
+        master = ""
+    }' $(cat "$work/files.f") > "$work/gate_masters.txt"
+
+if [ ! -s "$work/gate_masters.txt" ]; then
+    echo "FAIL: no ICG master among the compiled sources"
+    exit 1
+fi
+if awk 'NF != 2 { print "FAIL: no latch found in the model of " $1; bad = 1 } END { exit !bad }' \
+    "$work/gate_masters.txt"; then
+    exit 1
+fi
+
+awk '{
+    printf "bind %s reset_x_gate_probe u_reset_x_probe (.enable (ENA), .latch (%s), .gated (GCLK));\n", $1, $2
+}' "$work/gate_masters.txt" > "$work/gate_probes.sv"
+
+# The gates that the probes must reach are the netlist's ICG instances, or in
+# the RTL each elaborated clock gate wrapper, which reports itself.
+if [ $mode = gate ]; then
+    awk '$1 ~ /^ICG/ { name = $2; sub(/^\\/, "", name); print name }' "$netlist" > "$work/gates_expected.txt"
+else
+    echo "bind frltx_clock_gate reset_x_gate_census u_reset_x_census ();" >> "$work/gate_probes.sv"
+    : > "$work/gates_expected.txt"
+fi
+echo "$work/gate_probes.sv" >> "$work/files.f"
+echo "$mode run: $(wc -l < "$work/gate_masters.txt") ICG masters probed"
+
+# -----------------------------------------------------------------------------
 # Runs at the slowest and fastest phy_clk
 # -----------------------------------------------------------------------------
 
@@ -77,18 +124,39 @@ for phy_half in 6.667 1.667; do
         failed=1
     fi
 
-    if ! awk -v half="$phy_half" -v sram_gates="$sram_gates" '
+    if ! awk -v half="$phy_half" -v sram_gates="$sram_gates" -v mode=$mode '
         BEGIN {
             count = split(sram_gates, names, " ")
             for (item = 1; item <= count; item++) {
                 sram_gate[names[item]] = 1
             }
         }
+        FILENAME != ARGV[ARGC - 1] {
+            expected[$1] = 1
+            designed++
+            next
+        }
+        $1 == "CLOCK_GATE" {
+            path = $2
+            gsub(/\\/, "", path)
+            sub(/^reset_x_tb\.dut\./, "", path)
+            sub(/\.u_reset_x_census$/, "", path)
+            expected[path] = 1
+            designed++
+        }
         $1 == "GATE" {
             gates++
             path = $2
+            gsub(/\\/, "", path)
             sub(/^reset_x_tb\.dut\./, "", path)
             sub(/\.u_reset_x_probe$/, "", path)
+
+            # An RTL gate is known by its wrapper, the netlist gate by itself
+            owner = path
+            if (mode == "rtl") {
+                sub(/\.[^.]*$/, "", owner)
+            }
+            probed[owner]++
             if ($4 !~ /^[01]$/ || $6 !~ /^[01]$/ || $12 != 0) {
                 printf "FAIL: %s enable %s, latch %s, %d unknown levels\n", path, $4, $6, $12
                 bad++
@@ -101,9 +169,28 @@ for phy_half in 6.667 1.667; do
             }
         }
         END {
+            for (path in expected) {
+                if (!(path in probed)) {
+                    printf "FAIL: %s not probed\n", path
+                    bad++
+                }
+            }
+            for (path in probed) {
+                if (!(path in expected)) {
+                    printf "FAIL: %s probed but not a clock gate of the design\n", path
+                    bad++
+                } else if (probed[path] > 1) {
+                    printf "FAIL: %s probed %d times\n", path, probed[path]
+                    bad++
+                }
+            }
+            if (gates != designed) {
+                printf "FAIL: %d clock gates probed, %d in the design\n", gates, designed
+                bad++
+            }
             printf "phy_clk half period %s ns: %d clock gates, %d failed\n", half, gates, bad
             exit (gates == 0 || bad > 0)
-        }' "$log"; then
+        }' "$work/gates_expected.txt" "$log"; then
         failed=1
     fi
 done

@@ -151,9 +151,9 @@ endmodule
 // Clock gate probe
 // =============================================================================
 
-// Bound into every ICG cell. A gate must pass the clock in the last part of
-// the reset, so that the registers behind it are cleared, and must not pass
-// an unknown level from then on.
+// The check binds it into every ICG master that the run compiles. A gate
+// must pass the clock in the last part of the reset, so that the registers
+// behind it are cleared, and must not pass an unknown level from then on.
 module reset_x_gate_probe (
   input logic enable,
   input logic latch,
@@ -188,8 +188,16 @@ module reset_x_gate_probe (
 
 endmodule
 
-bind ICGx1_ASAP7_75t_R reset_x_gate_probe u_reset_x_probe (
-  .enable (ENA),
-  .latch  (int_fwire_IQ),
-  .gated  (GCLK)
-);
+// =============================================================================
+// Clock gate census
+// =============================================================================
+
+// Bound into the RTL's clock gate wrapper, so that the check can hold the
+// number of probed gates to the number of gates in the design.
+module reset_x_gate_census;
+
+  always @(reset_x_tb.report) begin
+    $display("CLOCK_GATE %m");
+  end
+
+endmodule

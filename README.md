@@ -128,8 +128,6 @@ to the count (68,552 synthesized cells against its bound).
 - A gate held open at an SRAM would cost only power, so no bench run can
   see it; `make check-sram-gates` compares each gate's open share with its
   chip enable on the sign-off's workload, after the sign-off.
-- The four-state reset check binds its probe to the RTL's ICGx1, so the
-  gates that the layout resizes are not probed in a netlist run.
 - The kit's extraction rules hold one RC model, so one SPEF serves every
   corner.
 - The DRC deck judged 72 of the die's 360 windows.
@@ -178,7 +176,8 @@ The test command is:
 It runs the testbench under the sign-off command with coverage and mutants,
 the reference model's tests, the SRAM model check, the four-state reset
 simulation with its negative case, the flow at full size through the routed
-database with the floorplan and clock trunk checks, the sign-off command's placement, macro,
+database with the floorplan and clock trunk checks, the reset simulation of
+the routed netlist with its negative case, the sign-off command's placement, macro,
 grid, routing and slack checks on that database, the equivalence check of
 the synthesized and routed netlists against the RTL, the scan chain flush,
 the hand-off views with their check, and `signoff run --early` on the placed
