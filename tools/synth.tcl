@@ -2,7 +2,8 @@
 # synth.tcl - gatesyn synthesis of frltx at the slow corner
 # =============================================================================
 
-set root       [pwd]
+# SYNTH_ROOT names a patched copy of the sources, such as an ECO's
+set root       [expr {[info exists ::env(SYNTH_ROOT)] ? $::env(SYNTH_ROOT) : [pwd]}]
 set platform   $::env(PLATFORM_DIR)
 set rule_count $::env(RULE_COUNT)
 set sdc_file   $::env(SYNTH_SDC)
