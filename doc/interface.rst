@@ -126,14 +126,15 @@ Address                  Name               Access  Content
 
 Reserved bits read 0. Rule words of a rule number at or above ``RULE_COUNT``,
 and rule words 4 to 7, ignore writes, and the former read 0.
-``CONTROL.four_lanes`` changes only while ``STATUS.running`` is clear. A write
-of CONTROL while running updates ``run`` and ``rearm`` and leaves
-``four_lanes`` as it is. ``CONTROL.rearm`` has every start arm each rule
-afresh (specification, section 5.5), and a write of it applies from the next
-start, whether the sequence is stopped, running or stopping. Revision 0
-(releases 1.0 to 1.2) reads 0 in ``CONFIG[15:12]`` and in ``CONTROL[2]``,
-ignores a write of ``CONTROL[2]`` and never re-arms, so software can tell the
-revisions apart by either field.
+Reserved bits must be written 0. ``CONTROL.four_lanes`` changes only while
+``STATUS.running`` is clear. A write of CONTROL while running updates ``run``
+and ``rearm`` and leaves ``four_lanes`` as it is. ``CONTROL.rearm`` has every
+start arm each rule afresh (specification, section 5.5), and a write of it
+applies from the next start, whether the sequence is stopped, running or
+stopping. Software finds the re-arm in a block whose ``CONFIG[15:12]`` reads 1
+or more. Revision 0 (releases 1.0 to 1.2) reads 0 there, ignores a write of
+``CONTROL[2]`` and never re-arms, so software that must serve both writes word
+0 of every rule before each start, which works on every revision.
 ``COMMAND[2]`` clears ACTIVE_CYCLES, HELD_CYCLES and the LANE_CHARS counters.
 LOG_DROPPED is cleared by the core reset and when its log becomes the filling
 one at a swap. A window read of a record at or above the read-side count
@@ -186,18 +187,19 @@ fault-log swap and a block end in traffic       A block whose last PHY word (the
 register write and a running rule               The new value applies from the next position compared. Writing
                                                 word 0 arms the rule afresh. To change a rule consistently,
                                                 disable it (word 0), write words 1 to 3, then enable it.
-register write to CONTROL.run and a stop        A start while the lanes are still stopping takes effect after
-in progress                                     ``STATUS.running`` clears.
-rule word 0 write and a re-arming start         Order free. The rule is armed from the written word 0 whether
-                                                the write reaches the rule bank in the cycle before the
-                                                re-arm, in its cycle or in the cycle after.
-rule word 1, 2 or 3 write and a re-arming       In the cycle before the re-arm (or earlier), the re-arm takes
-start                                           the new ``repeat`` or ``first_sb``. In the re-arm cycle and in
-                                                the cycle after (or later), it takes the old ones, and the new
-                                                values apply from the next position compared without arming
-                                                the rule. ``mask``, ``burst`` and ``period`` apply from the next
-                                                position compared in every case. The specification, section
-                                                5.5, gives the cycles.
+register write to CONTROL.run and a stop        Setting ``run`` before the write pass ends its super-block
+in progress                                     cancels the stop, with no start. Setting it later makes a
+                                                start 6 core cycles after ``STATUS.running`` clears.
+rule word 0 write and a re-arming start         Order free, with one outcome: the rule is armed from the
+                                                written word 0.
+rule word 1, 2 or 3 write and a re-arming       Order free. The start re-arms the rule with either the old or
+start                                           the new ``repeat`` and ``first_sb``. ``mask``, ``burst`` and
+                                                ``period`` apply from the next position compared. A write that
+                                                completes before the CONTROL write that sets ``run``, made
+                                                while ``STATUS.running`` reads 0, is always taken by the
+                                                start. The specification, section 5.5, gives the cycles.
+write of ``rearm`` and a start waiting for a    Order free. The start re-arms the rules or not by either the
+stop                                            old or the new value.
 AXI4-Stream back-pressure                       A beat is held by the sender until accepted. Packet frames are
                                                 limited by the table write rate and see back-pressure.
 ==============================================  ==============================================================

@@ -31,9 +31,10 @@ This specification describes design revision 1 (release 1.3), which reads 1
 in ``CONFIG[15:12]``. Revision 1 can arm every rule afresh at each start
 (``CONTROL.rearm``, section 5.5). Revision 0 (releases 1.0 to 1.2) reads 0
 there, has no ``rearm`` bit and never arms a rule at a start, so software must
-write word 0 of each rule before each start. In every other respect the two
-revisions behave alike, and revision 1 with ``rearm`` clear behaves exactly as
-revision 0, cycle for cycle.
+write word 0 of each rule before each start. With ``rearm`` clear, revision 1
+behaves as revision 0 cycle for cycle at every functional port and in every
+register but ``CONFIG[15:12]``. Its scan chains hold the new flops (section
+2.5), so they are longer than those of revision 0.
 
 The main figures are given in the following table.
 
@@ -179,6 +180,11 @@ with every clock stopped while ``test_mode`` or ``scan_en`` changes. Capture is
 not a signed-off mode. Each capture stays inside one domain, because the paths
 between domains are asynchronous in ``func``, and the integration notes give
 the procedure.
+
+Revision 1 adds five core_clk flops to the scan chains (the register of
+``rearm``, its start pulse in the sequencer and one copy of it in each rule
+group), each beside a flop of its own unit, so three chains are one or two
+flops longer than in revision 0.
 
 3. Character stream
 ===================
@@ -355,11 +361,17 @@ state over a stop, and positions restart at the next start. With
 written) before each start. With ``rearm`` set, each start arms every rule
 afresh by itself (section 5.5).
 
-The start of a run is the core_clk edge that sets ``STATUS.running``. A write
-of CONTROL that sets ``run`` while the lanes are still stopping makes a start
-on the edge after the one that clears ``STATUS.running``. Clearing ``run``
-again while the lanes stop (a stop while stopping) changes nothing but the
-``run`` bit.
+The start of a run is the core_clk edge that sets ``STATUS.running`` (the
+start edge). A stop takes effect at the end of the write pass's super-block.
+Setting ``run`` again before that edge cancels the stop: the run goes on, the
+positions do not restart, and no start takes place. Setting ``run`` after it,
+while the lanes still stop, makes a start 6 core cycles after
+``STATUS.running`` clears (7 with a sequence swap pending), which is too soon
+for a register read to see ``running`` clear. Clearing ``run`` again while the
+lanes stop (a stop while stopping) changes nothing but the ``run`` bit.
+Software that restarts the sequence therefore waits until ``STATUS.running``
+reads 0 before it sets ``run`` again. A sequence swap while running is not a
+start.
 
 5. Fault rules
 ==============
@@ -474,19 +486,31 @@ its full flag and counts the records dropped. The log never holds a lane.
 With ``CONTROL.rearm`` set, every start arms each rule afresh exactly as a
 write of its word 0 with the value that word holds does. The rule is armed if
 ``enable`` is set, its next occurrence is ``first_sb`` and its remaining count
-is ``repeat``. A rule that its count or a ``period`` of 0 has disarmed is
-therefore armed again, and a disabled rule stays disarmed. Rule numbers at or
-above ``RULE_COUNT`` hold no rule and are not affected. With ``rearm`` clear,
-a start leaves every rule as the last run left it, as in revision 0.
+is ``repeat``, whatever its lane mask and the number of active lanes. A rule
+that its count or a ``period`` of 0 has disarmed is therefore armed again. A
+disabled rule stays disarmed, but its next occurrence and remaining count are
+loaded as well, as words 4 and 5 show. Rule numbers at or above
+``RULE_COUNT`` hold no rule and are not affected. With ``rearm`` clear, a
+start leaves every rule as the last run left it, as in revision 0.
 
-The rule bank re-arms its rules on the second core_clk edge after the start
-(the re-arm edge). The first position of the run is compared more than 500
-cycles later, so the first super-block of the run sees the re-armed rules.
-The bank uses the value that ``rearm`` holds in the cycle after the start. A
-write of CONTROL updates ``rearm`` at any time, and the new value applies from
-the next start. A write while the sequence runs or while the lanes stop
-therefore changes nothing in the run, and a write that sets ``run`` and
-``rearm`` together re-arms the rules at the start that it makes.
+The sequencer takes ``rearm`` as it stands before the start edge and passes
+it to the rule bank with the run flag. The bank re-arms its rules on the
+second core_clk edge after the start edge (the re-arm edge), whether or not
+the lanes are held. Each rule's clock gate opens for that edge. No position is
+compared and no occurrence ends in the first 510 cycles after the start edge,
+so the re-arm needs no part in the compare one cycle ahead (section 6.2), and
+the first super-block of the run sees the re-armed rules. A write of CONTROL
+updates ``rearm`` at any time, and the new value applies from the next start.
+A write while the sequence runs therefore changes nothing in the run, and a
+write that sets ``run`` and ``rearm`` together re-arms the rules at the start
+that it makes.
+
+A rule-word write takes effect on one core_clk edge at the rule bank (the
+write edge). A write whose edge falls close to the re-arm edge has the
+outcome given in the following table. Earlier and later writes behave as the
+columns of the edge before and the edge after. When both fall on one edge, a
+word 0 write wins over the re-arm, and the re-arm wins over the end of an
+occurrence.
 
 A rule-word write takes effect on one core_clk edge at the rule bank (the
 write edge). A write whose edge falls close to the re-arm edge has the
@@ -507,10 +531,26 @@ Word       Write edge before re-arm edge   Write edge is the re-arm edge   Write
 A word 0 write and a re-arm give the same state, so their order does not
 matter. A write of words 1 to 3 on the re-arm edge acts as one after it: the
 re-arm takes the values that the rule held before the edge, and the new
-values apply from the next position compared, as in section 5.1. Software
-that finishes its rule writes before it writes ``CONTROL.run`` never meets
-these cases. A write sent while a start waits for the lanes to stop can meet
-any of them.
+values apply from the next position compared, as in section 5.1. A new
+``repeat`` written on or after the re-arm edge does not change the remaining
+count that the re-arm loaded. If the old ``repeat`` was 0, that count is 0 and
+wraps to 65535 at the first occurrence (section 6.2), so the rule does not
+stop after the new ``repeat`` occurrences. If the new ``repeat`` is 0, the
+count no longer disarms the rule. A new ``first_sb`` written on or after the
+re-arm edge applies from the next write of word 0 or the next start, and a new
+``period`` from the next occurrence end.
+
+Software that finishes its rule writes before it writes ``CONTROL.run``, after
+``STATUS.running`` reads 0, never meets these cases. A write sent while a
+start waits for the lanes to stop can meet any of them. The same holds for a
+write of ``rearm`` alone in that time: the start re-arms or not by the value
+that ``rearm`` holds before its edge.
+
+Every re-armed run numbers its super-blocks from 0, so the fault log records
+of successive runs are alike. Software that keeps the records of each run
+apart swaps the fault log between runs, after ``STATUS[5]`` (PHY started)
+reads 0. A re-arm opens the clock gate of each rule once a start, as the
+word 0 writes that it replaces did.
 
 6. Lanes
 ========
