@@ -1,0 +1,224 @@
+--- a/rtl/frltx.sv
++++ b/rtl/frltx.sv
+@@ -178,6 +178,8 @@
+   logic        log_rd_valid;
+   logic [31:0] log_rd_data;
+   logic        pipe_run;
++  logic        rearm;
++  logic        rearm_start;
+   logic        hold_req;
+   logic        running;
+   logic        swap_pending;
+@@ -206,6 +208,7 @@
+     .rsp_rdata         (rsp_rdata),
+     .run               (run),
+     .four_lanes        (four_lanes),
++    .rearm             (rearm),
+     .seq_swap_cmd      (seq_swap_cmd),
+     .log_swap_cmd      (log_swap_cmd),
+     .rule_wr_en        (rule_wr_en),
+@@ -295,6 +298,7 @@
+     .clk              (core_clk_root),
+     .rst              (core_rst),
+     .run              (run),
++    .rearm            (rearm),
+     .four_lanes       (four_lanes),
+     .seq_swap_cmd     (seq_swap_cmd),
+     .swap_pending     (swap_pending),
+@@ -316,6 +320,7 @@
+     .seq_wr_data      (seq_wr_data),
+     .seq_frame_busy   (seq_frame_busy),
+     .pipe_run         (pipe_run),
++    .rearm_start      (rearm_start),
+     .hold_req         (hold_req),
+     .command_valid    (command_valid),
+     .command_marker   (command_marker),
+@@ -359,6 +364,7 @@
+     .rst           (core_rst),
+     .scan_en       (scan_en),
+     .pipe_run      (pipe_run),
++    .rearm_start   (rearm_start),
+     .hold_req      (hold_req),
+     .rule_wr_en    (rule_wr_en),
+     .rule_addr     (rule_addr),
+--- a/rtl/frltx_csr_regs.sv
++++ b/rtl/frltx_csr_regs.sv
+@@ -22,6 +22,7 @@
+   // Control
+   output logic        run,
+   output logic        four_lanes,
++  output logic        rearm,
+   output logic        seq_swap_cmd,
+   output logic        log_swap_cmd,
+ 
+@@ -121,6 +122,7 @@
+     if (rst) begin
+       run           <= 1'b0;
+       four_lanes    <= 1'b1;
++      rearm         <= 1'b0;
+       seq_swap_cmd  <= 1'b0;
+       log_swap_cmd  <= 1'b0;
+       counter_clear <= 1'b0;
+@@ -130,7 +132,8 @@
+       counter_clear <= write_command && request_wdata[2];
+ 
+       if (write_control) begin
+-        run <= request_wdata[0];
++        run   <= request_wdata[0];
++        rearm <= request_wdata[2];
+       end
+ 
+       // The lane count is fixed while the pipeline runs.
+@@ -239,7 +242,8 @@
+ 
+   // The register is chosen by a one-hot select decoded when the request is
+   // taken, which keeps the 14-way read mux to an AND-OR tree.
+-  localparam int LOCAL_COUNT = 14;
++  localparam int LOCAL_COUNT     = 14;
++  localparam int DESIGN_REVISION = 1;
+ 
+   logic [LOCAL_COUNT-1:0] request_select;
+   logic [31:0]            local_value [LOCAL_COUNT];
+@@ -255,8 +259,8 @@
+ 
+   // Local registers by word address
+   assign local_value[0]  = ID_VALUE;
+-  assign local_value[1]  = {20'd0, 4'd4, 8'(RULE_COUNT)};
+-  assign local_value[2]  = {30'd0, four_lanes, run};
++  assign local_value[1]  = {16'd0, 4'(DESIGN_REVISION), 4'd4, 8'(RULE_COUNT)};
++  assign local_value[2]  = {29'd0, rearm, four_lanes, run};
+   assign local_value[3]  = '0;
+   assign local_value[4]  = {26'd0, phy_started, log_fill_full, log_filling_index, active_table, swap_pending, running};
+   assign local_value[5]  = {16'd0, sb_count};
+--- a/rtl/frltx_fault_rule.sv
++++ b/rtl/frltx_fault_rule.sv
+@@ -12,6 +12,7 @@
+ 
+   input  logic [3:0]  write_word,
+   input  logic [31:0] write_data,
++  input  logic        rearm,
+   input  logic [2:0]  read_word,
+   output logic [31:0] read_data,
+ 
+@@ -60,7 +61,7 @@
+   logic gated_clk;
+   logic clock_enable;
+ 
+-  assign clock_enable = (|write_word) | (armed & position_last);
++  assign clock_enable = (|write_word) | (armed & position_last) | rearm;
+ 
+   frltx_clock_gate u_clock_gate (
+     .clk         (clk),
+@@ -123,8 +124,8 @@
+       armed     <= 1'b0;
+       next_sb   <= 16'd0;
+       remaining <= 16'd0;
+-    end else if (write_word[0]) begin
+-      armed     <= write_data[0];
++    end else if (write_word[0] | rearm) begin
++      armed     <= write_word[0] ? write_data[0] : enable;
+       next_sb   <= first_sb;
+       remaining <= repeat_count;
+     end else if (occurrence_end) begin
+@@ -147,7 +148,9 @@
+ 
+   // The upcoming position is compared with the configuration and state as
+   // they stand after this clock edge, so the registered result always
+-  // belongs to the position and rule contents of the next cycle.
++  // belongs to the position and rule contents of the next cycle. A re-arm
++  // comes within the first slot of a run, when no position is valid, so
++  // the compare leaves it out.
+   logic        armed_after;
+   logic [15:0] next_sb_after;
+   logic [2:0]  kind_after;
+--- a/rtl/frltx_rule_bank.sv
++++ b/rtl/frltx_rule_bank.sv
+@@ -12,6 +12,7 @@
+   input  logic        scan_en,
+ 
+   input  logic        pipe_run,
++  input  logic        rearm_start,
+   input  logic        hold_req,
+ 
+   input  logic        rule_wr_en,
+@@ -69,6 +70,7 @@
+     // -------------------------------------------------------------------------
+ 
+     logic        pipe_run_q;
++    logic        rearm_q;
+     logic        hold_q;
+     logic        advance;
+     logic        read_q;
+@@ -78,12 +80,14 @@
+     always_ff @(posedge clk) begin
+       if (rst) begin
+         pipe_run_q <= 1'b0;
++        rearm_q    <= 1'b0;
+         hold_q     <= 1'b0;
+         read_q     <= 1'b0;
+         addr_q     <= 9'd0;
+         wdata_q    <= 32'd0;
+       end else begin
+         pipe_run_q <= pipe_run;
++        rearm_q    <= rearm_start;
+         hold_q     <= hold_req;
+         read_q     <= rule_rd_en;
+         addr_q     <= rule_addr;
+@@ -206,6 +210,7 @@
+           .scan_en        (scan_en),
+           .write_word     (write_q),
+           .write_data     (wdata_q),
++          .rearm          (rearm_q),
+           .read_word      (addr_q[2:0]),
+           .read_data      (rule_read_data[FIRST_RULE + i]),
+           .advance        (advance),
+--- a/rtl/frltx_sequencer.sv
++++ b/rtl/frltx_sequencer.sv
+@@ -10,6 +10,7 @@
+ 
+   // Control and status
+   input  logic                        run,
++  input  logic                        rearm,
+   input  logic                        four_lanes,
+   input  logic                        seq_swap_cmd,
+   output logic                        swap_pending,
+@@ -39,6 +40,7 @@
+ 
+   // Lockstep
+   output logic                        pipe_run,
++  output logic                        rearm_start,
+   input  logic                        hold_req,
+ 
+   // Write-pass commands, one copy per lane
+@@ -124,6 +126,7 @@
+     if (rst) begin
+       state        <= STATE_STOPPED;
+       pipe_run     <= 1'b0;
++      rearm_start  <= 1'b0;
+       running      <= 1'b0;
+       tail_slots   <= 2'd0;
+       swap_pending <= 1'b0;
+@@ -131,6 +134,7 @@
+       sb_count     <= '0;
+     end else begin
+       swap_pending <= swap_pending & ~swap_now | seq_swap_cmd;
++      rearm_start  <= 1'b0;
+ 
+       if (swap_now) begin
+         active_table <= ~active_table;
+@@ -147,10 +151,11 @@
+           if (!run) begin
+             state <= STATE_STOPPED;
+           end else if (segment_valid) begin
+-            state    <= STATE_RUNNING;
+-            pipe_run <= 1'b1;
+-            running  <= 1'b1;
+-            sb_count <= '0;
++            state       <= STATE_RUNNING;
++            pipe_run    <= 1'b1;
++            running     <= 1'b1;
++            sb_count    <= '0;
++            rearm_start <= rearm;
+           end
+         end
+ 
