@@ -66,7 +66,7 @@
              return self.rules[offset // 8].read(offset % 8)
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -448,6 +448,59 @@
+@@ -448,6 +448,80 @@
              assert changes == ({40: 0xA5C3, 41: 0xA5C3} if hit else {})
  
  
@@ -107,6 +107,27 @@
 +    assert hits == ([True, True] if rearm else [False, False])
 +    assert instance.csr_read(model.ADDR_CONTROL) == control
 +    assert instance.csr_read(model.ADDR_CONFIG) == 1 << 12 | 4 << 8 | 33
++
++
++def test_rearm_takes_words_written_between_runs():
++    instance = filled_model(sequence=PATTERN_ONLY)
++    rule = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x1, block=2, first_char=11,
++                      burst=1, repeat=1, first_sb=0, period=0, mask=0x0080)
++    start(instance, [(0, rule)])
++    instance.csr_write(model.ADDR_CONTROL, 0x7)
++    instance.run_superblocks(2)
++    assert instance.csr_read(model.ADDR_RULE_BASE + 4) == 0
++
++    # a completed stop, new repeat, first_sb and period, and no word 0 write
++    instance.csr_write(model.ADDR_CONTROL, 0x6)
++    instance.csr_write(model.ADDR_RULE_BASE + 1, 2 << 16 | 1)
++    instance.csr_write(model.ADDR_RULE_BASE + 2, 1 << 16 | 1)
++    instance.csr_write(model.ADDR_CONTROL, 0x7)
++    assert instance.csr_read(model.ADDR_RULE_BASE + 4) == 1 | 1 << 16
++    assert instance.csr_read(model.ADDR_RULE_BASE + 5) == 2
++    instance.run_superblocks(4)
++    hits = [bool(b.applied) for b in instance.blocks[0] if b.block == 2]
++    assert hits == [False, True, True, False]
 +
 +
 +def test_rearm_written_while_running_applies_at_next_start():
