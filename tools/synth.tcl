@@ -91,14 +91,21 @@ read_rtl -top frltx -parameter RULE_COUNT=$rule_count -ignore_assertions {*}$sou
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# The inner stages guide the equivalence check and leave the netlist as it is
+# The inner stages guide the equivalence check and leave the netlist as it
+# is. An ECO builds its operators as the start's synthesis did (SYNTH_LIKE,
+# that run's report_choices), so the new netlist departs from the start
+# only around the change.
+set options {}
 if {[info exists ::env(SYNTH_STAGES)]} {
-    synthesize -stages $::env(SYNTH_STAGES)
-} else {
-    synthesize
+    lappend options -stages $::env(SYNTH_STAGES)
 }
+if {[info exists ::env(SYNTH_LIKE)]} {
+    lappend options -like $::env(SYNTH_LIKE)
+}
+synthesize {*}$options
 
 report_results
+report_choices          > $report_dir/synth_choices.txt
 report_cell_usage       > $report_dir/synth_cells.rpt
 report_cell_usage -flat > $report_dir/synth_cells_flat.rpt
 report_estimate         > $report_dir/synth_estimate.rpt
