@@ -120,17 +120,17 @@
        next_sb   <= first_sb;
        remaining <= repeat_count;
      end else if (occurrence_end) begin
-@@ -147,7 +148,9 @@
+@@ -157,8 +158,8 @@
+   logic [4:0]  span_after;
  
-   // The upcoming position is compared with the configuration and state as
-   // they stand after this clock edge, so the registered result always
--  // belongs to the position and rule contents of the next cycle.
-+  // belongs to the position and rule contents of the next cycle. A re-arm
-+  // comes within the first slot of a run, when no position is valid, so
-+  // the compare leaves it out.
-   logic        armed_after;
-   logic [15:0] next_sb_after;
-   logic [2:0]  kind_after;
+   always_comb begin
+-    if (write_word[0]) begin
+-      armed_after   = write_data[0];
++    if (write_word[0] | rearm) begin
++      armed_after   = write_word[0] ? write_data[0] : enable;
+       next_sb_after = first_sb;
+     end else if (occurrence_end) begin
+       armed_after   = ~final_occurrence;
 --- a/rtl/frltx_rule_bank.sv
 +++ b/rtl/frltx_rule_bank.sv
 @@ -12,6 +12,7 @@
