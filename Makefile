@@ -181,6 +181,7 @@ power-breakdown: scripts/power_breakdown.py scripts/power_pins.tcl
 	    --out $(POWER_OUT) $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 include checks.mk
+include eco.mk
 
 # Each corner in its own session, so no corner's timing mixes with another's
 check-clocks: $(BUILD)/final.def scripts/clock_report.tcl

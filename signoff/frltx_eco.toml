@@ -1,0 +1,46 @@
+# ==============================================================================
+# frltx_eco.toml - sign-off of release 1.3, an ECO on release 1.2
+# ==============================================================================
+
+include = ["signoff/frltx.limits.toml", "signoff/frltx_common.toml"]
+design  = "$build/eco/design.json"
+patience = 3
+
+# The build folder of the flow, as make's BUILD (signoff run ... -D build=DIR).
+# The ECO's sources and layout lie in its eco folder.
+[vars]
+build = "build/flow"
+
+[files]
+synth = "$build/eco/synth.v"
+def   = "$build/eco/final.def"
+gds   = "$build/eco/final.gds"
+
+# ------------------------------------------------------------------------------
+# Start: the routed database of release 1.2
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$build/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.3 changes release 1.2's routed database: its ports, pins and outline stay, no start cell moves, and the clock tree gains only the new flops as sinks"
+
+# ------------------------------------------------------------------------------
+# Goals of the ECO, from its plan
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "cells_removed"
+max    = 100
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 650
