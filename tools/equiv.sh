@@ -26,14 +26,17 @@ wall_seconds=1800
 # Design and libraries
 # -----------------------------------------------------------------------------
 
+# EQUIV_DESIGN names the design description of a patched copy, such as an
+# ECO's, whose synthesis also takes SYNTH_ROOT and SYNTH_LIKE from the caller.
 { read -r top; read -r sources; read -r clocks; read -r macros; } < <(python3 -c '
 import json
-design = json.load(open("design.json"))
+import sys
+design = json.load(open(sys.argv[1]))
 print(design["top"])
 print(" ".join(design["files"]))
 print(", ".join(clock["port"] for clock in design["clocks"]))
 print(" ".join(design["macros"]))
-')
+' "${EQUIV_DESIGN:-design.json}")
 
 libraries=""
 for vt in LVT RVT; do
