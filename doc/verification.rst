@@ -467,3 +467,187 @@ from the ports, so sign-off lists them as exclusions.
        behind. It fetches one entry every two cycles, and the shortest
        segment (one pair) takes two positions, so at least one entry is
        always waiting. ``decode`` sends six one-pair segments back to back.
+
+8. Release 1.3
+==============
+
+Release 1.3 (design revision 1) adds ``CONTROL.rearm`` as an ECO. Its
+testbench is kept as a patch to that of release 1.2 (``eco/tb.patch``), which
+make applies with the RTL patch to a copy of the sources. Every run of
+release 1.2 is kept. Two of its checks change with the revision, as given in
+the following table, and no check is removed or loosened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Run
+     - Release 1.2
+     - Release 1.3
+   * - every run, after the first reset
+     - ``CONFIG[31:12]`` reads 0
+     - ``CONFIG[31:16]`` reads 0 and ``CONFIG[15:12]`` reads 1
+   * - ``registers``
+     - ``CONTROL`` reads 0x0 after a write of 0xFFFF_FFFC
+     - ``CONTROL`` reads 0x4, because bit 2 is now ``rearm``
+
+The bench mirrors ``rearm`` in its reference. A start with ``rearm`` set
+arms every rule below ``RULE_COUNT`` as a write of its word 0 does. The
+scoreboard also follows a start made while the lanes stop. It takes the new
+run at the first super-block boundary whose first PHY word matches the new
+run and not the old one, and a word that matches both or neither is an
+error.
+
+8.1 Re-arm cases
+----------------
+
+After its own checks, ``registers`` pulses ``core_rst_n`` alone and runs the
+re-arm cases in the same simulation, so that sign-off keeps its twelve runs.
+``+test=rearm`` runs the same cases alone. Rule 0 is disarmed by its count
+and rule 1 by a period of 0, rule 2 is disabled with words 1 and 2 changed
+after its word 0, rule 3 stays armed, and the last rule starts in
+super-block 1. Rules ``RULE_COUNT`` and 63 are written with all ones. The
+cases and their checks are given in the following table. Throughout, every
+PHY word and every decoded block is compared with the reference, and words 4
+and 5 of the rules are read back after each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Checks
+   * - ``rearm`` written while stopped
+     - reads back, reset value 0
+   * - start with ``rearm`` clear
+     - words 4 and 5 as the last run left them, no fault of rules 0, 1
+       and 3 in super-block 0
+   * - ``rearm`` set while running
+     - reads back, nothing changes in the run
+   * - ``run`` and ``rearm`` set together
+     - every rule armed afresh at once, rules 0, 1 and 3 fault super-block 0,
+       the last rule super-block 1, the disabled rule nothing
+   * - start while stopping, ``rearm`` set or clear
+     - the new run re-armed, or not
+   * - ``rearm`` cleared while a start waits for the lanes
+     - no re-arm
+   * - start taken back by a stop while stopping
+     - no start, no PHY word, STATUS stopped, CONTROL 0x6, rules unchanged
+   * - ``phy_rst_n``, ``dma_rst_n``, ``bus_rst_n`` and ``reg_rst_n`` alone,
+       with a start in the first cycle after
+     - ``rearm`` kept and the start re-arms. In traffic, each of the last
+       three is followed at once by a rule write, and CONTROL still reads 0x7
+   * - ``core_rst_n`` alone, with a rule write in the first cycle after
+     - CONTROL reads 0x2, every rule 0 but the written word
+   * - rules ``RULE_COUNT`` and 63
+     - all eight words read 0 between the cases
+
+8.2 Rule writes at the re-arm edge
+----------------------------------
+
+``+test=rearm_edges`` places rule-word writes on the core_clk edges around
+the re-arm edge, which the specification defines as the second edge after
+the start edge. The run holds phy_clk 24 words before the end of a
+one-super-block run and posts a start with ``rearm`` set, so that the start
+waits for the lanes. It then lets phy_clk go a set number of core_clk edges
+after a reg_clk edge that lies 0.3 ns after a core_clk edge, and sends the
+rule write 42 reg_clk cycles after that edge. Each step of the delay thus
+moves the start by one core cycle against the write. The delay at which the
+new ``repeat`` is first taken is found from the ports alone by a binary
+search over delays 1 to 64. Writes of words 0 to 3 follow at the delays
+around it.
+
+Which column of the specification's table applies to a trial is taken from
+a probe (``tb/frltx_tb_probe.sv``) that is bound to two modules of the
+design. It gives the edge that sets ``STATUS.running`` and the edge at which
+the rule bank samples its write enable. The bank registers its register bus
+for one cycle, so the write edge is the next edge. The reference then
+applies the write before or after the re-arm, and words 4 and 5 (words 0
+to 2) or the first super-block's mask (word 3) must agree with it. Every
+outcome must also agree with the delay that the search found. The run fails
+unless each of words 0 to 3 has been written on the edge before, on and
+after the re-arm edge. Its results on the patched RTL are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Delay
+     - Write edge
+     - Word 1 and 2
+     - Words 0 and 3
+   * - 36
+     - one before the re-arm edge
+     - new value taken
+     - as the reference
+   * - 35
+     - the re-arm edge
+     - old value taken
+     - as the reference
+   * - 34
+     - one after the re-arm edge
+     - old value taken
+     - as the reference
+
+The probe reads internal signals, which the sign-off bench and a netlist do
+not have, so ``rearm_edges`` is left out of the runs that sign-off lists
+and fails at once where the probe is not compiled in. ``make
+eco-bench-edges`` runs it on the patched copy. The internal signals only
+choose the column of the table, and every expected value comes from the
+reference. The column still rests on the probe. The one-cycle register of
+the bank is not given by the specification, and if the bank took a write on
+the edge that samples its enable, the probe would place every write one edge
+late and hide a re-arm made one edge early.
+
+8.3 Not covered
+---------------
+
+The following behaviour of release 1.3 is not checked:
+
+* the new ``period`` and the counting of a new ``repeat`` after a write on or
+  after the re-arm edge, which a one-super-block run does not show, and the
+  new ``mask`` beyond super-block 0;
+* a start set again before the write pass has finished its super-block,
+  which cancels the stop;
+* ``rearm_edges`` at another core_clk period, where the change of outcome can
+  leave the delays searched;
+* the rule state right after a start at a slower phy_clk, because it is read
+  back within about 1.5 us of the start;
+* rule numbers above ``RULE_COUNT`` other than ``RULE_COUNT`` and 63, and a
+  start in the first cycle after ``core_rst_n``.
+
+8.4 Sign-off figures
+--------------------
+
+The function group of the ECO's sign-off gives the figures in the following
+table on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+   * - lines and branches covered
+     - 99.6% and 99.6%
+     - 99% and 99%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+
+The branches not reached are the two of section 7.3. Four of the five
+surviving mutants are those of section 7.2. The fifth takes the place of
+the one of ``position_valid`` and keeps ``packet_read_q`` of lane assembler 2
+out of reset. The register only loads ``packet_word``, which is not reset either,
+and every word is loaded again by its own read before a character takes it,
+so no port can show it. Three mutants of the draw act on the re-arm. The
+``model`` and ``log`` runs catch two of them, and the third is proved
+equivalent.

@@ -75,7 +75,17 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
      csr_write_raw(ADDR_CONTROL, 32'h2);
      csr_expect(ADDR_CONTROL, 32'h2, "CONTROL four_lanes");
      csr_write_raw(ADDR_COMMAND, 32'hFFFF_FFF8);
-@@ -2169,6 +2185,478 @@
+@@ -2086,6 +2102,9 @@
+     register_write(ADDR_COMMAND, 32'd4);
+     for (logic [13:0] a = ADDR_ACTIVE_CYCLES; a <= ADDR_LANE_CHARS + 3; a++)
+       csr_expect(a, 32'h0, "counter after COMMAND clear");
++
++    // CONTROL.rearm in the same simulation
++    run_rearm();
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -2169,6 +2188,487 @@
        fail("scan: capture bus did not resume after leaving test_mode");
    endtask
  
@@ -180,6 +190,17 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    expect_no_rule(63, what);
 +  endtask
 +
++  // core_rst_n alone, with the bench's copy of the state that it clears
++  task automatic core_reset_alone();
++    reset_pulse(5'b00001);
++    loader.idle();
++    board.main_ref.reset_rules();
++    active_table           = 0;
++    loader.sequence_target = 1;
++    run_bit                = 1'b0;
++    four_lanes             = 1'b1;
++  endtask
++
 +  task automatic check_rearm_snapshot(int last, string what);
 +    int rules [5];
 +    rules = '{RULE_COUNTED, RULE_SINGLE, RULE_DISABLED, RULE_RUNNING, last};
@@ -195,6 +216,11 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    string       alone_name [4];
 +
 +    last = rule_count - 1;
++
++    // The registers run leaves rules, tables and counters set, so the cases
++    // start from a core reset.
++    core_reset_alone();
++    reset_settle();
 +
 +    // revision and the rearm bit
 +    csr_read(ADDR_CONFIG, data);
@@ -325,13 +351,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    end
 +
 +    // core_rst_n alone clears rearm with the rest of CONTROL
-+    reset_pulse(5'b00001);
-+    loader.idle();
-+    board.main_ref.reset_rules();
-+    active_table           = 0;
-+    loader.sequence_target = 1;
-+    run_bit                = 1'b0;
-+    four_lanes             = 1'b1;
++    core_reset_alone();
 +    register_write(rule_address(RULE_COUNTED, 1), {16'd6, 11'd0, 5'd2});
 +    reset_settle();
 +    csr_expect(ADDR_CONTROL, 32'h2, "rearm, CONTROL after core_rst_n");
@@ -357,7 +377,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +  localparam int EDGE_MASK_RULE      = 6;
 +  localparam int EDGE_RULE           = 7;
 +
-+  int edge_hits [2][3];
++  int edge_hits [4][3];
 +  int edge_trials;
 +
 +  // Returns whether the readback shows the new repeat or first_sb.
@@ -405,7 +425,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +
 +    // the case of the trial, from the edges seen inside the design
 +    limit = $realtime + 5000.0;
-+    while (probe_starts == starts && $realtime < limit)
++    while ((probe_starts == starts || probe_writes == writes) && $realtime < limit)
 +      #(core_period_ns);
 +    edge_trials++;
 +    if (probe_starts != starts + 1 || probe_writes != writes + 1 || probe_write_address != 9'(8 * rule + word) ||
@@ -418,7 +438,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    end
 +    offset = int'($floor((probe_write_ns - probe_start_ns) / core_period_ns + 0.5)) - 2;
 +    if (offset >= -1 && offset <= 1)
-+      edge_hits[(word == 0) ? 0 : 1][offset + 1]++;
++      edge_hits[word][offset + 1]++;
 +    board.restart_write(rule, word, new_data, offset < 0);
 +
 +    wait_restart($sformatf("rearm_edges, word %0d, delay %0d", word, delay));
@@ -464,7 +484,6 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    int          middle;
 +    int          superblocks;
 +    string       case_name [3];
-+    string       group_name [2];
 +    int          extra_delays [3];
 +    int          d;
 +
@@ -473,7 +492,6 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +      return;
 +    end
 +    case_name  = '{"the edge before", "the same edge as", "the edge after"};
-+    group_name = '{"word 0", "word 1 to 3"};
 +    repeat_old = {16'd3, 11'd0, 5'd1};
 +    repeat_new = {16'd7, 11'd0, 5'd1};
 +    foreach (edge_hits[k, c])
@@ -542,19 +560,20 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    superblocks = board.end_sequence(1);
 +    check_rule_state("rearm_edges");
 +
-+    $display("rearm_edges: %0d trials; word 0 writes before, on and after the re-arm edge: %0d %0d %0d; word 1 to 3 writes: %0d %0d %0d",
-+             edge_trials, edge_hits[0][0], edge_hits[0][1], edge_hits[0][2], edge_hits[1][0], edge_hits[1][1],
-+             edge_hits[1][2]);
-+    for (int k = 0; k < 2; k++)
++    $display("rearm_edges: %0d trials", edge_trials);
++    for (int k = 0; k < 4; k++) begin
++      $display("rearm_edges: word %0d writes before, on and after the re-arm edge: %0d %0d %0d", k, edge_hits[k][0],
++               edge_hits[k][1], edge_hits[k][2]);
 +      for (int c = 0; c < 3; c++)
 +        if (edge_hits[k][c] == 0)
-+          fail($sformatf("rearm_edges: no %s write fell on %s the re-arm edge", group_name[k], case_name[c]));
++          fail($sformatf("rearm_edges: no word %0d write fell on %s the re-arm edge", k, case_name[c]));
++    end
 +  endtask
 +
    // ===========================================================================
    // Main
    // ===========================================================================
-@@ -2208,7 +2696,8 @@
+@@ -2208,7 +2708,8 @@
  
      csr_read(ADDR_CONFIG, config_word);
      rule_count = int'(config_word[7:0]);
@@ -564,7 +583,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
        fail($sformatf("CONFIG reads %h", config_word));
        if (rule_count < 12 || rule_count > 56)
          rule_count = 12;
-@@ -2230,6 +2719,8 @@
+@@ -2230,6 +2731,8 @@
        "capture":     run_capture();
        "registers":   run_registers();
        "scan":        run_scan();
@@ -730,7 +749,7 @@ diff -ruN a/tb/frltx_tb_board_pkg.sv b/tb/frltx_tb_board_pkg.sv
 diff -ruN a/tb/frltx_tb_probe.sv b/tb/frltx_tb_probe.sv
 --- a/tb/frltx_tb_probe.sv
 +++ b/tb/frltx_tb_probe.sv
-@@ -0,0 +1,62 @@
+@@ -0,0 +1,68 @@
 +// =============================================================================
 +// frltx_tb_probe.sv - start and rule-write edges for the timed re-arm run
 +// =============================================================================
@@ -771,11 +790,17 @@ diff -ruN a/tb/frltx_tb_probe.sv b/tb/frltx_tb_probe.sv
 +
 +  import frltx_tb_ref_pkg::*;
 +
-+  // the core_clk edge that takes a rule-word write
++  bit sampled = 1'b0;
++
++  // The bank registers its register bus for one cycle, so a rule takes the
++  // write on the edge after the one that samples rule_wr_en high.
 +  always @(posedge clk) begin
-+    if (write_enable === 1'b1) begin
++    if (sampled) begin
 +      probe_writes++;
-+      probe_write_ns      = $realtime;
++      probe_write_ns = $realtime;
++    end
++    sampled = (write_enable === 1'b1);
++    if (sampled) begin
 +      probe_write_address = address;
 +      probe_write_data    = data;
 +    end
