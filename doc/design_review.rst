@@ -250,3 +250,132 @@ first build with the gates (sign-off parasitics).
      - minor
      - None. Every SRAM ends within +11.5 ps of its target at placement.
      - the clock tree log (``cts.log``)
+
+3. Re-arm at a start
+====================
+
+The re-arm of release 1.3 (sections 4.4 and 5.5 of the specification) was
+reviewed before its RTL patch was written, from the requirements, the
+change, the specification and interface description with the new text and
+the reference model's patch. The reviewers ran the frozen sequencer and
+rule bank in simulation to find the start latency and the first compared
+position. Their findings are listed below, merged where both reviews found
+the same case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Clearing ``run`` and setting it again one register request later
+       cancels the stop, since the write pass ends its super-block only
+       after some 2,040 advances. No start takes place and no rule is
+       re-armed.
+     - major
+     - Section 4.4 defines the start edge and the cancellation, and asks
+       software to wait for ``STATUS.running`` to read 0. The interface
+       row on a write of ``run`` during a stop says the same.
+     - ``registers`` run (a start taken back by a stop while stopping)
+   * - E2
+     - A start while the lanes stop comes 6 cycles after
+       ``STATUS.running`` clears (7 with a swap pending), not on the next
+       edge.
+     - major
+     - Section 4.4 gives the 6 and 7 cycles.
+     - ``registers`` run (starts while stopping)
+   * - E3
+     - The existing testbench fails every run on revision 1: it checks
+       that ``CONFIG[31:12]`` reads 0 and that CONTROL reads 0 after a
+       write of ``0xFFFF_FFFC``.
+     - major
+     - The testbench patch changes those two lines only, named in the
+       verification document.
+     - every bench run of the ECO's sign-off
+   * - E4
+     - The outcome of a rule write against the re-arm is given by internal
+       edges that a register port on reg_clk cannot place, and ``repeat``
+       written on the re-arm edge can leave a count that wraps.
+     - major
+     - The interface gives order-free outcomes at the ports. The edge
+       table stays in section 5.5 with the wrap spelled out.
+     - ``rearm_edges`` run (``make eco-bench-edges``)
+   * - E5
+     - When ``rearm`` is sampled was ambiguous, and sampling it at the rule
+       bank needs a one-cycle path from the register file across the die.
+     - major
+     - The sequencer registers the pulse beside its own copy of
+       ``pipe_run``, and each rule registers its state strobe from it, so no
+       path crosses the die from the register file within a cycle.
+     - the sign-off's slack check on the ECO's layout
+   * - E6
+     - The specification did not say how a re-arm passes a rule's clock
+       gate, nor which update wins on one edge.
+     - major
+     - The re-arm comes to each rule as a word 0 strobe, which opens its
+       gate. A word 0 write wins over the re-arm, which wins over an
+       occurrence end (section 5.5).
+     - ``registers`` run, ``rearm_edges`` run
+   * - E7
+     - Putting the re-arm into the compare one cycle ahead lengthens the
+       block's critical path.
+     - minor
+     - No position is valid in the first slot of a run (section 5.5). The
+       ECO's runs showed that a compare left apart from the state doubles
+       each rule's multiplexers, so the state and its compare take one
+       strobe flop of their own, as the word 0 strobe did, and the
+       configuration keeps the write strobe (the ECO's run record).
+     - the sign-off's slack check on the ECO's layout
+   * - E8
+     - In the loop the PHY FIFOs are still full at the start, so the lanes
+       are held while the rules re-arm.
+     - minor
+     - The re-arm does not wait for the lanes (section 5.5).
+     - ``registers`` run (starts while stopping)
+   * - E9
+     - The claim that revision 1 with ``rearm`` clear is revision 0 cycle
+       for cycle does not hold for CONFIG or the scan chains.
+     - minor
+     - Section 1 names both exceptions, and section 2.5 names the new
+       flops.
+     - scan flush and capture on the ECO's layout
+   * - E10
+     - Software that writes reserved bits as 1 turns the re-arm on, and
+       probing ``CONTROL[2]`` also writes ``run``.
+     - minor
+     - Reserved bits must be written 0, and revision 1 is found by
+       ``CONFIG[15:12]`` only.
+     - ``registers`` run (CONFIG and CONTROL reads)
+   * - E11
+     - A write of ``rearm`` while a start waits for the stop races the
+       start.
+     - minor
+     - Order free at the ports (interface, section 6).
+     - ``registers`` run
+   * - E12
+     - A disabled rule also loads its next occurrence and count, which
+       words 4 and 5 show.
+     - minor
+     - Stated in section 5.5.
+     - ``registers`` run (disabled rule)
+   * - E13
+     - Re-armed runs log records with the same block numbers.
+     - minor
+     - Section 5.5 advises a log swap between runs.
+     - none
+   * - E14
+     - A sequence swap while running is not a start, and a swap pending at
+       a start delays it by a cycle.
+     - minor
+     - Stated in section 4.4.
+     - none beyond the existing ``loads`` run
+   * - E15
+     - The model re-arms on every write of ``run``, with no stop timing.
+     - minor
+     - The model works in whole super-blocks and takes each such write as
+       a completed stop. Its tests also cover words written between runs.
+     - ``make model-test`` on the patched copy

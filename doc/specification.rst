@@ -181,10 +181,10 @@ not a signed-off mode. Each capture stays inside one domain, because the paths
 between domains are asynchronous in ``func``, and the integration notes give
 the procedure.
 
-Revision 1 adds five core_clk flops to the scan chains (the register of
-``rearm``, its start pulse in the sequencer and one copy of it in each rule
-group), each beside a flop of its own unit, so three chains are one or two
-flops longer than in revision 0.
+Revision 1 adds 35 core_clk flops to the scan chains (the register of
+``rearm``, its start pulse in the sequencer and the state strobe of each
+rule), each beside a flop of its own unit, so the chains are longer than in
+revision 0.
 
 3. Character stream
 ===================
@@ -493,13 +493,13 @@ loaded as well, as words 4 and 5 show. Rule numbers at or above
 ``RULE_COUNT`` hold no rule and are not affected. With ``rearm`` clear, a
 start leaves every rule as the last run left it, as in revision 0.
 
-The sequencer takes ``rearm`` as it stands before the start edge and passes
-it to the rule bank with the run flag. The bank re-arms its rules on the
-second core_clk edge after the start edge (the re-arm edge), whether or not
-the lanes are held. Each rule's clock gate opens for that edge. No position is
-compared and no occurrence ends in the first 510 cycles after the start edge,
-so the re-arm needs no part in the compare one cycle ahead (section 6.2), and
-the first super-block of the run sees the re-armed rules. A write of CONTROL
+The sequencer takes ``rearm`` as it stands in the cycle after the start edge
+and sends a one-cycle pulse to the rule bank. Each rule loads its state on
+the third core_clk edge after the start edge (the re-arm edge), whether or
+not the lanes are held, by the same strobe that a word 0 write gives its
+state, and its clock gate opens for that edge. No position is compared and
+no occurrence ends in the first 510 cycles after the start edge, so the
+first super-block of the run sees the re-armed rules. A write of CONTROL
 updates ``rearm`` at any time, and the new value applies from the next start.
 A write while the sequence runs therefore changes nothing in the run, and a
 write that sets ``run`` and ``rearm`` together re-arms the rules at the start

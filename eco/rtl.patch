@@ -96,7 +96,7 @@
  
    input  logic [3:0]  write_word,
    input  logic [31:0] write_data,
-+  input  logic        rearm,
++  input  logic        arm,
    input  logic [2:0]  read_word,
    output logic [31:0] read_data,
  
@@ -105,7 +105,7 @@
    logic clock_enable;
  
 -  assign clock_enable = (|write_word) | (armed & position_last);
-+  assign clock_enable = (|write_word) | (armed & position_last) | rearm;
++  assign clock_enable = (|write_word) | arm | (armed & position_last);
  
    frltx_clock_gate u_clock_gate (
      .clk         (clk),
@@ -115,7 +115,7 @@
        remaining <= 16'd0;
 -    end else if (write_word[0]) begin
 -      armed     <= write_data[0];
-+    end else if (write_word[0] | rearm) begin
++    end else if (arm) begin
 +      armed     <= write_word[0] ? write_data[0] : enable;
        next_sb   <= first_sb;
        remaining <= repeat_count;
@@ -126,7 +126,7 @@
    always_comb begin
 -    if (write_word[0]) begin
 -      armed_after   = write_data[0];
-+    if (write_word[0] | rearm) begin
++    if (arm) begin
 +      armed_after   = write_word[0] ? write_data[0] : enable;
        next_sb_after = first_sb;
      end else if (occurrence_end) begin
@@ -141,34 +141,31 @@
    input  logic        hold_req,
  
    input  logic        rule_wr_en,
-@@ -69,6 +70,7 @@
-     // -------------------------------------------------------------------------
+@@ -189,6 +190,7 @@
+         // Rule and word are decoded ahead of the bus register, so each word
+         // strobe reaches the window and period sums straight from a flop.
+         logic [3:0] write_q;
++        logic       arm_q;
  
-     logic        pipe_run_q;
-+    logic        rearm_q;
-     logic        hold_q;
-     logic        advance;
-     logic        read_q;
-@@ -78,12 +80,14 @@
-     always_ff @(posedge clk) begin
-       if (rst) begin
-         pipe_run_q <= 1'b0;
-+        rearm_q    <= 1'b0;
-         hold_q     <= 1'b0;
-         read_q     <= 1'b0;
-         addr_q     <= 9'd0;
-         wdata_q    <= 32'd0;
-       end else begin
-         pipe_run_q <= pipe_run;
-+        rearm_q    <= rearm_start;
-         hold_q     <= hold_req;
-         read_q     <= rule_rd_en;
-         addr_q     <= rule_addr;
-@@ -206,6 +210,7 @@
+         always_ff @(posedge clk) begin
+           if (rst) begin
+@@ -200,12 +202,19 @@
+           end
+         end
+ 
++        // The state is loaded by a word 0 write or a re-arm, the
++        // configuration by the write alone
++        always_ff @(posedge clk) begin
++          arm_q <= ~rst & rule_wr_en & (rule_addr == {6'(FIRST_RULE + i), 3'd0}) | rearm_start;
++        end
++
+         frltx_fault_rule u_rule (
+           .clk            (clk),
+           .rst            (rst),
            .scan_en        (scan_en),
            .write_word     (write_q),
            .write_data     (wdata_q),
-+          .rearm          (rearm_q),
++          .arm            (arm_q),
            .read_word      (addr_q[2:0]),
            .read_data      (rule_read_data[FIRST_RULE + i]),
            .advance        (advance),
@@ -190,35 +187,18 @@
    input  logic                        hold_req,
  
    // Write-pass commands, one copy per lane
-@@ -124,6 +126,7 @@
-     if (rst) begin
-       state        <= STATE_STOPPED;
-       pipe_run     <= 1'b0;
-+      rearm_start  <= 1'b0;
-       running      <= 1'b0;
-       tail_slots   <= 2'd0;
-       swap_pending <= 1'b0;
-@@ -131,6 +134,7 @@
-       sb_count     <= '0;
-     end else begin
-       swap_pending <= swap_pending & ~swap_now | seq_swap_cmd;
-+      rearm_start  <= 1'b0;
+@@ -90,9 +92,12 @@
+   logic        swap_point;
+   logic        tail_end_next;
  
-       if (swap_now) begin
-         active_table <= ~active_table;
-@@ -147,10 +151,11 @@
-           if (!run) begin
-             state <= STATE_STOPPED;
-           end else if (segment_valid) begin
--            state    <= STATE_RUNNING;
--            pipe_run <= 1'b1;
--            running  <= 1'b1;
--            sb_count <= '0;
-+            state       <= STATE_RUNNING;
-+            pipe_run    <= 1'b1;
-+            running     <= 1'b1;
-+            sb_count    <= '0;
-+            rearm_start <= rearm;
-           end
-         end
++  // The re-arm pulse follows the rise of pipe_run. It needs no reset, since
++  // rearm is cleared by the reset that clears pipe_run.
+   always_ff @(posedge clk) begin
+-    pipe_run_q <= pipe_run;
+-    hold_q     <= hold_req;
++    pipe_run_q  <= pipe_run;
++    hold_q      <= hold_req;
++    rearm_start <= rearm & pipe_run & ~pipe_run_q;
+   end
  
+   assign advance = pipe_run_q & ~hold_q;
