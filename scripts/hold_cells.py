@@ -59,10 +59,15 @@ def main(path):
     # -------------------------------------------------------------------------
 
     cell_area = 0.0
+    spare_area = 0.0
+    spares = 0
     for component in layout.components:
         kind = masters[component.master].kind
         if kind.startswith("CORE") and "WELLTAP" not in kind and "SPACER" not in kind:
             cell_area += area(component.master)
+            if component.name.startswith("spare_"):
+                spares += 1
+                spare_area += area(component.master)
 
     # -------------------------------------------------------------------------
     # Hold cells, each followed through the chain it starts or joins
@@ -97,6 +102,7 @@ def main(path):
         print(f"{source:<24} {count:7d} {used:10.1f} {100.0 * used / cell_area:8.2f}")
     print(f"{'all hold cells':<24} {sum(count for count, _ in totals.values()):7d} {hold_area:10.1f} {share:8.2f}")
     print(f"standard-cell area {cell_area:.1f} um2, limit {LIMIT_PCT} %")
+    print(f"spare cells {spares} ({spare_area:.1f} um2): in the standard-cell area, not hold cells")
     if share >= LIMIT_PCT:
         sys.exit(f"FAIL hold cells take {share:.2f} % of the standard-cell area")
     print("PASS hold cell share")

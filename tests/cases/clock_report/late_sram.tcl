@@ -11,8 +11,10 @@
 # Latest register and earliest SRAM
 set register_max 0.0
 set sram_pins    {}
+# Spare flops have their clock pin tied and no clock
 foreach pin [all_registers -clock_pins] {
-    if {[get_name [get_property $pin clocks]] ne "core_clk"} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_name $clocks] ne "core_clk"} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
