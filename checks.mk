@@ -167,11 +167,24 @@ check-sram-gates-negative:
 # Whole sign-off, outside CI
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff release
+.PHONY: signoff signoff-base release
 
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS      ?=
+ECO_SIGNOFF_CONFIG := signoff/frltx_eco.toml
 
+# Release 1.3: the start of release 1.2 from make flow, the ECO on it, the
+# project's checks and hand-off views on the ECO's layout, and the sign-off
+# of the ECO's configuration
 signoff:
+	mkdir -p build/checks
+	$(MAKE) flow
+	$(MAKE) eco
+	$(MAKE) eco-frozen-check eco-checks eco-bench-edges eco-model-test eco-handoff
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx_eco
+	$(MAKE) check-sram-gates check-sram-gates-negative SIGNOFF_RUN=$(SIGNOFF_OUT)/frltx_eco
+
+# Release 1.2, the start, with its own configuration
+signoff-base:
 	mkdir -p build/checks
 	$(MAKE) flow
 	$(MAKE) check-floorplan density negative-checks reset-x reset-x-gate reset-x-gate-negative scan-flush \
@@ -196,3 +209,4 @@ ci:
 	$(MAKE) equiv scan-flush
 	$(MAKE) handoff-check handoff-negative
 	$(MAKE) early
+	$(MAKE) eco-ci

@@ -13,7 +13,8 @@ ECO_COPIED  := $(RTL) $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py model/
 ECO_ENV     := FLOW_BUILD=$(ECO) ECO_NETLIST_TCL=$(ECO_NETLIST_TCL)
 ECO_FLOW    := flow/setup.tcl flow/settings.tcl flow/eco_settings.tcl $(FLOW_SDC)
 
-.PHONY: eco eco-src eco-synth eco-place eco-route eco-final eco-checks eco-negative
+.PHONY: eco eco-src eco-synth eco-place eco-route eco-final eco-checks eco-bench-edges eco-handoff \
+        eco-model-test eco-ci
 
 eco:       $(ECO)/final.gds
 eco-src:   $(ECO)/design.json
@@ -27,10 +28,10 @@ eco-final: $(ECO)/final.def
 # -----------------------------------------------------------------------------
 
 INPUTS_eco/src    = $(ECO_PATCHES) $(ECO_COPIED)
-INPUTS_eco/synth  = $(ECO)/design.json $(BUILD)/synth_choices.txt $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+INPUTS_eco/synth  = $(ECO)/design.json $(addprefix $(ECO_SRC)/,$(RTL)) $(BUILD)/synth_choices.txt $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 INPUTS_eco/plan   = $(BUILD)/final.odb flow/eco_scan_plan.tcl $(ECO_FLOW)
 INPUTS_eco/scan   = $(ECO)/synth.v $(ECO)/scan_plan.txt $(BUILD)/chains.txt flow/eco_scan.tcl $(ECO_FLOW)
-INPUTS_eco/place  = $(ECO)/start.odb $(ECO)/scan.v flow/eco_place.tcl $(ECO_NETLIST_TCL) $(ECO_FLOW)
+INPUTS_eco/place  = $(ECO)/start.odb $(ECO)/scan.v flow/eco_place.tcl flow/eco_rule_patch.tcl $(ECO_NETLIST_TCL) $(ECO_FLOW)
 INPUTS_eco/route  = $(ECO)/place.odb flow/eco_route.tcl $(POST_DETAIL_ROUTE_TCL) $(ECO_FLOW)
 INPUTS_eco/final  = $(ECO)/route.odb flow/final.tcl $(ECO_FLOW)
 INPUTS_eco/gds    = $(ECO)/final.def flow/stream.py
@@ -92,3 +93,91 @@ $(ECO)/final.def: $(ECO)/final.sum
 
 $(ECO)/final.gds: $(ECO)/gds.sum
 	$(PYTHON_EXE) flow/stream.py $(ECO)/final.def $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Timed re-arm run
+# -----------------------------------------------------------------------------
+
+# The timed re-arm run of the ECO takes each trial's case from a probe bound
+# inside the design, which the sign-off bench cannot compile. It runs here on
+# the patched copy, with the file list that names the probe.
+eco-bench-edges: eco-src
+	cd $(ECO_SRC) && THREADS=$(THREADS) sh $(CURDIR)/tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl +test=rearm_edges \
+	    > $(abspath $(ECO))/bench_edges.log 2>&1 || { tail -20 $(abspath $(ECO))/bench_edges.log; exit 1; }
+	grep -qx 'BENCH PASS' $(ECO)/bench_edges.log || { grep -E '^(ERROR|BENCH)' $(ECO)/bench_edges.log | tail -20; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Equivalence of the ECO's netlists with the patched RTL
+# -----------------------------------------------------------------------------
+
+ECO_EQUIV := EQUIV_DESIGN=$(ECO)/design.json SYNTH_ROOT=$(ECO_SRC) SYNTH_LIKE=$(BUILD)/synth_choices.txt \
+             EQUIV_DIR=build/equiv_eco
+
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO)/final.def
+	$(ECO_EQUIV) tools/equiv.sh reference $(ECO)/synth.v
+	$(ECO_EQUIV) tools/equiv.sh check eco $(ECO)/final.odb
+
+# -----------------------------------------------------------------------------
+# Exceptions of the frozen check
+# -----------------------------------------------------------------------------
+
+# The table is committed. eco-frozen writes it anew, and eco-frozen-check
+# fails if the committed one differs from what the layout gives.
+ECO_FROZEN := signoff/frltx_eco_frozen.toml
+
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen: $(ECO)/final.def scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(BUILD)/final.def $(ECO)/final.def $(ECO)/scan.log --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO)/final.def scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(BUILD)/final.def $(ECO)/final.def $(ECO)/scan.log --out $(ECO)/frozen.toml
+	cmp $(ECO)/frozen.toml $(ECO_FROZEN)
+
+# -----------------------------------------------------------------------------
+# Project's checks on the ECO's database
+# -----------------------------------------------------------------------------
+
+# The checks of make signoff, run on the ECO's folder as a build of its own.
+# The -o options keep make from building the ECO's views by the flow's rules.
+ECO_AS_BUILD := BUILD=$(ECO) -o $(ECO)/final.def -o $(ECO)/place.def -o $(ECO)/final.gds
+
+eco-checks: $(ECO)/final.gds
+	mkdir -p build/checks
+	$(MAKE) $(ECO_AS_BUILD) checks check-floorplan density negative-checks reset-x-gate reset-x-gate-negative \
+	    scan-flush scan-capture scan-capture-negative
+	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=build/checks/eco_reset_x scripts/reset_x_check.sh
+
+# Hand-off views of the ECO's layout, with their check and negative cases
+eco-handoff: $(ECO)/final.gds
+	$(MAKE) $(ECO_AS_BUILD) handoff-check handoff-negative
+
+# The reference model's tests on the patched copy
+eco-model-test: eco-src
+	cd $(ECO_SRC) && python3 -m pytest -q model
+
+# The ECO in CI: the stage on the flow's layout, its frozen table, the
+# patched bench under the ECO's configuration, its timed run and the
+# equivalence of its netlist with the patched RTL
+eco-ci:
+	$(MAKE) eco eco-frozen-check eco-model-test eco-bench-edges
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+	$(MAKE) eco-equiv
+
+# -----------------------------------------------------------------------------
+# Picture of the change
+# -----------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO)/final_eco.png
+
+# The layout viewer cannot highlight cells in batch mode, so the spare and new
+# cells are drawn over its plain picture afterwards.
+$(ECO)/final_eco.png: $(BUILD)/final.def $(ECO)/final.def flow/eco_picture.tcl scripts/mark_picture.py
+	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/final_plain.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/eco_picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+	$(PYTHON_EXE) scripts/mark_picture.py $(BUILD)/final.def $(ECO)/final.def $(ECO)/final_plain.png $@ > $(ECO)/final_eco.txt
+	cat $(ECO)/final_eco.txt

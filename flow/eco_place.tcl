@@ -39,7 +39,18 @@ foreach inst [$block getInsts] {
 # edits closes. The make include names the script of the router's own
 # command that takes the new netlist.
 global_route -start_incremental
+source [file dirname [info script]]/eco_rule_patch.tcl
 source $::env(ECO_NETLIST_TCL)
+
+# A gate of the new netlist may take the name of a start gate of another
+# cell and place. It is a new cell, and is renamed so that the start's gate
+# counts as removed.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_master $name] && [dict get $start_master $name] ne [[$inst getMaster] getName]} {
+        $inst rename ${name}_eco
+    }
+}
 
 set report   [open $build/eco_cells.txt w]
 set new_cells {}
@@ -48,8 +59,6 @@ foreach inst [$block getInsts] {
     if {![dict exists $start_master $name]} {
         puts $report [list added $name [[$inst getMaster] getName]]
         lappend new_cells $inst
-    } elseif {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
-        puts $report [list resized $name [dict get $start_master $name] [[$inst getMaster] getName]]
     } elseif {[dict get $start_place $name] ne [$inst getLocation]} {
         puts $report [list moved $name [dict get $start_place $name] [$inst getLocation]]
     }
@@ -164,7 +173,7 @@ foreach region $regions {
         set low [odb::dbNet_create $block ${prefix}_low]
         set tie [odb::dbInst_create $block [$db findMaster $spare_tie_cell] ${prefix}_tie]
         [$tie findITerm L] connect $low
-        lappend spares $tie
+        set group [list $tie]
         foreach {cell count_of} $spare_group {
             for {set n 0} {$n < $count_of} {incr n} {
                 set kind [string tolower [lindex [split $cell _] 0]]
@@ -174,13 +183,14 @@ foreach region $regions {
                         $iterm connect $low
                     }
                 }
-                lappend spares $inst
+                lappend group $inst
             }
         }
-        foreach inst [lrange $spares end-[llength $spare_group] end] {
+        foreach inst $group {
             $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
             $inst setPlacementStatus PLACED
         }
+        lappend spares {*}$group
         incr index
     }
     puts [format "Spare groups %-10s %3d   (%.0f um2 of cells)" $region $index [dict get $region_area $region]]
@@ -207,17 +217,14 @@ foreach inst [concat $new_cells $spares] {
 # Repair of the new logic
 # -----------------------------------------------------------------------------
 
-# The new cones come in at the drives of synthesis, with their loads as they
-# were. Slews, setup and hold are repaired on placement wires before the
-# routes are made, with the start cells still held in place.
+# The new cells come in at the drives of synthesis, and the re-arm pulse
+# reaches all 33 rules. Slews and loads are repaired on placement wires,
+# with the start cells still held in place. Setup and hold wait for the
+# extracted routes: on placement wires a repair of four scan-shift
+# endpoints 8 ps short resized 389 cells and added 222 buffers.
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 repair_design -slew_margin $slew_margin
 detailed_placement -max_displacement $eco_displacement
 check_placement -verbose

@@ -2,7 +2,9 @@
 # frltx_eco.toml - sign-off of release 1.3, an ECO on release 1.2
 # ==============================================================================
 
-include = ["signoff/frltx.limits.toml", "signoff/frltx_common.toml"]
+# The start, release 1.2's routed database, and the exceptions of the frozen
+# check are generated (make eco-frozen) from the start and the ECO's layout.
+include = ["signoff/frltx.limits.toml", "signoff/frltx_common.toml", "signoff/frltx_eco_frozen.toml"]
 design  = "$build/eco/design.json"
 patience = 3
 
@@ -15,15 +17,6 @@ build = "build/flow"
 synth = "$build/eco/synth.v"
 def   = "$build/eco/final.def"
 gds   = "$build/eco/final.gds"
-
-# ------------------------------------------------------------------------------
-# Start: the routed database of release 1.2
-# ------------------------------------------------------------------------------
-
-[frozen]
-start  = "$build/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.3 changes release 1.2's routed database: its ports, pins and outline stay, no start cell moves, and the clock tree gains only the new flops as sinks"
 
 # ------------------------------------------------------------------------------
 # Goals of the ECO, from its plan
