@@ -512,11 +512,6 @@ columns of the edge before and the edge after. When both fall on one edge, a
 word 0 write wins over the re-arm, and the re-arm wins over the end of an
 occurrence.
 
-A rule-word write takes effect on one core_clk edge at the rule bank (the
-write edge). A write whose edge falls close to the re-arm edge has the
-outcome given in the following table. Earlier and later writes behave as the
-columns of the edge before and the edge after.
-
 =========  ==============================  ==============================  ==============================
 Word       Write edge before re-arm edge   Write edge is the re-arm edge   Write edge after re-arm edge
 =========  ==============================  ==============================  ==============================
@@ -544,7 +539,7 @@ Software that finishes its rule writes before it writes ``CONTROL.run``, after
 ``STATUS.running`` reads 0, never meets these cases. A write sent while a
 start waits for the lanes to stop can meet any of them. The same holds for a
 write of ``rearm`` alone in that time: the start re-arms or not by the value
-that ``rearm`` holds before its edge.
+that ``rearm`` holds in the cycle after the start edge.
 
 Every re-armed run numbers its super-blocks from 0, so the fault log records
 of successive runs are alike. Software that keeps the records of each run

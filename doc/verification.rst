@@ -546,7 +546,7 @@ and 5 of the rules are read back after each case.
 ----------------------------------
 
 ``+test=rearm_edges`` places rule-word writes on the core_clk edges around
-the re-arm edge, which the specification defines as the second edge after
+the re-arm edge, which the specification defines as the third edge after
 the start edge. The run holds phy_clk 24 words before the end of a
 one-super-block run and posts a start with ``rearm`` set, so that the start
 waits for the lanes. It then lets phy_clk go a set number of core_clk edges
@@ -558,12 +558,15 @@ search over delays 1 to 64. Writes of words 0 to 3 follow at the delays
 around it.
 
 Which column of the specification's table applies to a trial is taken from
-a probe (``tb/frltx_tb_probe.sv``) that is bound to two modules of the
-design. It gives the edge that sets ``STATUS.running`` and the edge at which
-the rule bank samples its write enable. The bank registers its register bus
-for one cycle, so the write edge is the next edge. The reference then
-applies the write before or after the re-arm, and words 4 and 5 (words 0
-to 2) or the first super-block's mask (word 3) must agree with it. Every
+a probe (``tb/frltx_tb_probe.sv``) that is bound to three modules of the
+design. It gives the edge that sets ``STATUS.running``, the address and data
+that the rule bank samples with its write enable, and the write edge, at
+which the configuration registers of a rule change. Each trial must see
+exactly one start, one rule write of the expected word and one change of
+configuration after it. The reference then applies the write before or
+after the re-arm, and words 4 and 5 (words 0 to 2) or the first
+super-block's mask (word 3) must agree with it. Each word 3 trial writes a
+mask that differs from the last, so that its write edge shows. Every
 outcome must also agree with the delay that the search found. The run fails
 unless each of words 0 to 3 has been written on the edge before, on and
 after the re-arm edge. Its results on the patched RTL are given in the
@@ -577,28 +580,30 @@ following table.
      - Write edge
      - Word 1 and 2
      - Words 0 and 3
-   * - 36
+   * - 35
      - one before the re-arm edge
      - new value taken
      - as the reference
-   * - 35
+   * - 34
      - the re-arm edge
      - old value taken
      - as the reference
-   * - 34
+   * - 33
      - one after the re-arm edge
      - old value taken
      - as the reference
+
+On the patched RTL a rule changes its configuration one edge after the bank
+samples the write. The run prints this number of edges for each trial.
 
 The probe reads internal signals, which the sign-off bench and a netlist do
 not have, so ``rearm_edges`` is left out of the runs that sign-off lists
 and fails at once where the probe is not compiled in. ``make
 eco-bench-edges`` runs it on the patched copy. The internal signals only
 choose the column of the table, and every expected value comes from the
-reference. The column still rests on the probe. The one-cycle register of
-the bank is not given by the specification, and if the bank took a write on
-the edge that samples its enable, the probe would place every write one edge
-late and hide a re-arm made one edge early.
+reference. The start edge is taken from the register that drives
+``STATUS.running``, so the column still rests on that register being the
+one that the specification names.
 
 8.3 Not covered
 ---------------
@@ -608,6 +613,9 @@ The following behaviour of release 1.3 is not checked:
 * the new ``period`` and the counting of a new ``repeat`` after a write on or
   after the re-arm edge, which a one-super-block run does not show, and the
   new ``mask`` beyond super-block 0;
+* a write of ``CONTROL.rearm`` that reaches the core on the start edge or
+  the edge after it, since every such write in the runs comes many cycles
+  away from a start;
 * a start set again before the write pass has finished its super-block,
   which cancels the stop;
 * ``rearm_edges`` at another core_clk period, where the change of outcome can
@@ -643,11 +651,8 @@ table on the patched RTL.
      - 17 of 20
      - 17 of 20
 
-The branches not reached are the two of section 7.3. Four of the five
-surviving mutants are those of section 7.2. The fifth takes the place of
-the one of ``position_valid`` and keeps ``packet_read_q`` of lane assembler 2
-out of reset. The register only loads ``packet_word``, which is not reset either,
-and every word is loaded again by its own read before a character takes it,
-so no port can show it. Three mutants of the draw act on the re-arm. The
-``model`` and ``log`` runs catch two of them, and the third is proved
-equivalent.
+The branches not reached are the two of section 7.3, and the five
+surviving mutants are those of section 7.2. Two mutants of the draw act on
+the re-arm. One holds the sequencer's re-arm pulse set and is caught by
+``model``. The other holds at 1 a term of the branch in which one rule's
+state strobe loads ``armed``, and is caught by ``registers``.

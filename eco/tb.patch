@@ -85,7 +85,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2169,6 +2188,487 @@
+@@ -2169,6 +2188,498 @@
        fail("scan: capture bus did not resume after leaving test_mode");
    endtask
  
@@ -376,6 +376,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +  localparam int EDGE_DELAY_MAX      = 64;
 +  localparam int EDGE_MASK_RULE      = 6;
 +  localparam int EDGE_RULE           = 7;
++  localparam int REARM_EDGE          = 3;  // core_clk edges after the start edge
 +
 +  int edge_hits [4][3];
 +  int edge_trials;
@@ -385,7 +386,9 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    int          rule;
 +    int          starts;
 +    int          writes;
++    int          loads;
 +    int          offset;
++    int          latency;
 +    real         release_ns;
 +    real         limit;
 +    logic [31:0] data;
@@ -407,6 +410,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    restart_sequence({29'd0, 1'b1, four_lanes, 1'b1});
 +    starts = probe_starts;
 +    writes = probe_writes;
++    loads  = probe_loads;
 +
 +    reg_align = 1'b1;
 +    @(posedge reg_clk);
@@ -425,18 +429,19 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +
 +    // the case of the trial, from the edges seen inside the design
 +    limit = $realtime + 5000.0;
-+    while ((probe_starts == starts || probe_writes == writes) && $realtime < limit)
++    while ((probe_starts == starts || probe_writes == writes || probe_loads == loads) && $realtime < limit)
 +      #(core_period_ns);
 +    edge_trials++;
-+    if (probe_starts != starts + 1 || probe_writes != writes + 1 || probe_write_address != 9'(8 * rule + word) ||
-+        probe_write_data !== new_data) begin
-+      fail($sformatf("rearm_edges: word %0d, delay %0d: %0d starts and %0d rule writes seen, last to %0d", word, delay,
-+                     probe_starts - starts, probe_writes - writes, probe_write_address));
++    if (probe_starts != starts + 1 || probe_writes != writes + 1 || probe_loads != loads + 1 ||
++        probe_write_address != 9'(8 * rule + word) || probe_write_data !== new_data || probe_load_ns <= probe_sample_ns) begin
++      fail($sformatf("rearm_edges: word %0d, delay %0d: %0d starts, %0d rule writes and %0d configuration loads seen, last write to %0d",
++                     word, delay, probe_starts - starts, probe_writes - writes, probe_loads - loads, probe_write_address));
 +      board.restart_write(rule, word, new_data, 1'b0);
 +      wait_restart("rearm_edges");
 +      return;
 +    end
-+    offset = int'($floor((probe_write_ns - probe_start_ns) / core_period_ns + 0.5)) - 2;
++    offset  = int'($floor((probe_load_ns - probe_start_ns) / core_period_ns + 0.5)) - REARM_EDGE;
++    latency = int'($floor((probe_load_ns - probe_sample_ns) / core_period_ns + 0.5));
 +    if (offset >= -1 && offset <= 1)
 +      edge_hits[word][offset + 1]++;
 +    board.restart_write(rule, word, new_data, offset < 0);
@@ -467,8 +472,8 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    taken = "";
 +    if (word == 1 || word == 2)
 +      taken = choose(took_new, ", new value taken", ", old value taken");
-+    $display("rearm_edges: word %0d, delay %0d: write on %s (%0d), start %0d cycles after phy_clk was let go%s", word,
-+             delay, edge_case, offset, int'($floor((probe_start_ns - release_ns) / core_period_ns + 0.5)), taken);
++    $display("rearm_edges: word %0d, delay %0d: write on %s (%0d), loaded %0d cycle(s) after the bank sampled it, start %0d cycles after phy_clk was let go%s",
++             word, delay, edge_case, offset, latency, int'($floor((probe_start_ns - release_ns) / core_period_ns + 0.5)), taken);
 +  endtask
 +
 +  task automatic run_rearm_edges();
@@ -476,6 +481,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    logic [31:0] repeat_new;
 +    logic [31:0] word0;
 +    logic [31:0] mask;
++    logic [15:0] last_mask;
 +    bit          took_new;
 +    bit          low_new;
 +    bit          high_new;
@@ -549,8 +555,13 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +      word0 = {7'd0, 9'd100, 6'd0, 2'd2, 4'h1, 3'(KIND_DATA), 1'b0};
 +      for (d = high - 4; d <= high + 2; d++)
 +        edge_trial(0, word0 | 32'(d % 2 == 0), word0 | 32'(d % 2 != 0), d, took_new);
++      // a new mask each trial, so that the write edge shows in the rule
++      last_mask = 16'h0F0F;
 +      for (d = high - 3; d <= high + 1; d++) begin
-+        mask = random32() | 32'h1;
++        do
++          mask = random32() | 32'h1;
++        while (mask[15:0] == last_mask);
++        last_mask = mask[15:0];
 +        edge_trial(3, '0, {16'd0, mask[15:0]}, d, took_new);
 +      end
 +    end
@@ -573,7 +584,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
    // ===========================================================================
    // Main
    // ===========================================================================
-@@ -2208,7 +2708,8 @@
+@@ -2208,7 +2719,8 @@
  
      csr_read(ADDR_CONFIG, config_word);
      rule_count = int'(config_word[7:0]);
@@ -583,7 +594,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
        fail($sformatf("CONFIG reads %h", config_word));
        if (rule_count < 12 || rule_count > 56)
          rule_count = 12;
-@@ -2230,6 +2731,8 @@
+@@ -2230,6 +2742,8 @@
        "capture":     run_capture();
        "registers":   run_registers();
        "scan":        run_scan();
@@ -749,7 +760,7 @@ diff -ruN a/tb/frltx_tb_board_pkg.sv b/tb/frltx_tb_board_pkg.sv
 diff -ruN a/tb/frltx_tb_probe.sv b/tb/frltx_tb_probe.sv
 --- a/tb/frltx_tb_probe.sv
 +++ b/tb/frltx_tb_probe.sv
-@@ -0,0 +1,68 @@
+@@ -0,0 +1,87 @@
 +// =============================================================================
 +// frltx_tb_probe.sv - start and rule-write edges for the timed re-arm run
 +// =============================================================================
@@ -790,19 +801,34 @@ diff -ruN a/tb/frltx_tb_probe.sv b/tb/frltx_tb_probe.sv
 +
 +  import frltx_tb_ref_pkg::*;
 +
-+  bit sampled = 1'b0;
-+
-+  // The bank registers its register bus for one cycle, so a rule takes the
-+  // write on the edge after the one that samples rule_wr_en high.
++  // the core_clk edge at which the bank samples a rule write
 +  always @(posedge clk) begin
-+    if (sampled) begin
++    if (write_enable === 1'b1) begin
 +      probe_writes++;
-+      probe_write_ns = $realtime;
-+    end
-+    sampled = (write_enable === 1'b1);
-+    if (sampled) begin
++      probe_sample_ns     = $realtime;
 +      probe_write_address = address;
 +      probe_write_data    = data;
++    end
++  end
++
++endmodule
++
++module frltx_tb_probe_rule (
++  input logic [87:0] configuration
++);
++
++  timeunit 1ns;
++  timeprecision 1ps;
++
++  import frltx_tb_ref_pkg::*;
++
++  // The write edge is the edge at which a rule's configuration takes the
++  // written value, whatever register stages lie before it. Several fields
++  // can change on one edge, so an edge is counted once.
++  always @(configuration) begin
++    if ($realtime != probe_load_ns) begin
++      probe_loads++;
++      probe_load_ns = $realtime;
 +    end
 +  end
 +
@@ -818,10 +844,14 @@ diff -ruN a/tb/frltx_tb_probe.sv b/tb/frltx_tb_probe.sv
 +  .address      (rule_addr),
 +  .data         (rule_wdata)
 +);
++
++bind frltx_fault_rule frltx_tb_probe_rule u_tb_probe_rule (
++  .configuration ({enable, kind, lane_mask, block_index, first_char, burst, repeat_count, first_sb, period, mask})
++);
 diff -ruN a/tb/frltx_tb_ref_pkg.sv b/tb/frltx_tb_ref_pkg.sv
 --- a/tb/frltx_tb_ref_pkg.sv
 +++ b/tb/frltx_tb_ref_pkg.sv
-@@ -40,6 +40,20 @@
+@@ -40,6 +40,22 @@
    localparam int SEG_TRAINING = 3;
  
    // ===========================================================================
@@ -834,15 +864,17 @@ diff -ruN a/tb/frltx_tb_ref_pkg.sv b/tb/frltx_tb_ref_pkg.sv
 +  int          probe_starts  = 0;
 +  real         probe_start_ns;
 +  int          probe_writes  = 0;
-+  real         probe_write_ns;
++  real         probe_sample_ns;
 +  logic [8:0]  probe_write_address;
 +  logic [31:0] probe_write_data;
++  int          probe_loads   = 0;
++  real         probe_load_ns = -1.0;
 +
 +  // ===========================================================================
    // Field arithmetic and scrambler
    // ===========================================================================
  
-@@ -394,6 +408,18 @@
+@@ -394,6 +410,18 @@
        end
      endfunction
  
