@@ -127,6 +127,19 @@ To change the sequence while it runs, load the inactive table, write
 ``COMMAND[0]``, and wait for ``STATUS.swap_pending`` to clear before the next
 sequence load.
 
+A pattern is restarted as follows. With ``CONTROL.rearm`` set (revision 1,
+``CONFIG[15:12]`` = 1), the rules need no write between runs.
+
+1. Write ``CONTROL`` with ``run`` clear.
+2. Read ``STATUS`` until ``running`` (bit 0) and ``PHY started`` (bit 5) both
+   read 0. Setting ``run`` before the stop has taken effect cancels it.
+3. Write ``COMMAND[1]`` if the fault log of the run is to be read apart from
+   the next one.
+4. Change rules, lane count or tables as needed. On revision 0, or with
+   ``rearm`` clear, write word 0 of every rule.
+5. Write ``CONTROL`` with ``run``, ``rearm`` and ``four_lanes`` in one write,
+   and every reserved bit 0.
+
 5. Scan
 =======
 
@@ -596,3 +609,45 @@ pins, and a macro accessed in every cycle would draw 3.63 mW there. The
 power follows the workload's activity, and a top should count its own
 traffic. Static IR drop within the block is 2.20% on VDD and 2.13% on VSS
 with the M9 straps held at their nominal voltage.
+
+8. Release 1.3 candidate
+========================
+
+The ECO of design revision 1 (``CONTROL.rearm``, specification section
+5.5) changes the routed database of release 1.2 in place. Release 1.2 stays
+the released design, because the ECO misses two of its own goals (cells
+added and nets rerouted, see the README). What the ECO's views change for
+the chip is given in the following table, from ``make eco-handoff`` and
+``make eco-handoff-compare`` on the ECO's layout.
+
+==========================  =================================================================
+View                        Change against release 1.2
+==========================  =================================================================
+LEF                         none: the abstract is byte for byte the same, every pin and
+                            strap where release 1.2 has it
+GDS, netlist, SPEF          new: 240 cells of the change and its repair, 768 spare cells,
+                            43 start cells removed, no start cell moved
+Liberty models              largest change of a functional arc +3.5 ps (phy_rst_n recovery
+                            to phy_clk at SS); 18 of 73,680 functional arcs move by more
+                            than 1 ps; scan_in[6] setup +32.5 ps at SS (shift and func)
+Plain SDC                   regenerated, same commands
+CONFIG[15:12]               reads 1 (revision 0 reads 0)
+==========================  =================================================================
+
+The block carries 64 groups of spare cells for later fixes in metal only,
+spread over the core in proportion to the logic of each region and kept out
+of the capture band. Each group holds two INVx2, two NAND2x1, two NOR2x1,
+one AOI22x1, one OAI22x1, one AO22x1 (with an inverter, the library's 2:1
+mux), one BUFx2 and one SDFHx1, all RVT, with their inputs tied low by one
+TIELOx1 of the group. Spare flops have their clock tied low and are on no
+scan chain. The groups are named ``spare_<region>_<n>`` and are given by
+region in the following table.
+
+==========  ======  =====  ==============================================
+Region      Groups  Cells  Units
+==========  ======  =====  ==============================================
+rule_bank   26      312    the rule bank
+lanes       17      204    lanes, assemblers and re-encode buffers
+control     9       108    sequencer, loader, register file, fault log logic
+phy         12      144    PHY FIFOs and the PHY start
+==========  ======  =====  ==============================================
