@@ -22,4 +22,4 @@ foreach control {Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Ne
     lappend options -display_option [list $control false]
 }
 
-save_image -area $area -width 1600 {*}$options $::env(PICTURE_PNG)
+save_image -area $area -width 1000 {*}$options $::env(PICTURE_PNG)

@@ -52,6 +52,10 @@ fifo-4      0371f85+  tree         -          -       -      -         -      - 
 fifo-5      0371f85+  tree         -          -       -      -         -      -         power_recovery.rst
 flow-7      a90aacc   sign-off     +35.2      0       +9.7   0         0      11,951    power_recovery.rst
 release-12  104d751   sign-off     +35.2      0       +9.7   0         0      11,951    release_1_2.rst
+eco-0       1986ba3+  ECO GDS      -          -       -      0         0      -         eco_1_3.rst
+eco-7       af15823+  sign-off     +5.4       0       +14.4  0         0      12,098    eco_1_3.rst
+eco-11      3e99cee+  ECO GDS      +22.0      0       +9.6   0         0      -         eco_1_3.rst
+eco-12      3ce1d0a   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_3.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -126,4 +130,9 @@ only. Run flow-7 rebuilt the layout of power-2 with the west and east
 interface pins held at their release 1.1 places, which the pin placer had
 moved in power-2, and was read by the whole sign-off with ``--record``. The
 release-12 run rebuilt the layout of flow-7 bit for bit from a fresh clone
-of release 1.2.
+of release 1.2. Runs eco-0 to eco-12 change the routed
+database of release 1.2 as an ECO for release 1.3; eco-0 tried the stage
+scripts before the plan, and the runs between the rows listed here are
+given in the ECO's record. Their slacks of an ECO GDS are the router's
+reading after its repair on extracted wires. The eco-12 layout was read by
+the whole sign-off and by make signoff from a fresh clone.

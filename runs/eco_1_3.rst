@@ -141,10 +141,198 @@ region and kind.
 3. Runs
 =======
 
-Run eco-0 tried the stage scripts on a copy whose only change was the
-revision field in CONFIG, before the plan was written. The netlist change
-found one gate of the read mux to replace, the spares were placed, and the
-start database took both in 40 seconds: no start cell moved, the router
-moved 75 start nets, and the sign-off's frozen check counted 769 cells added,
-one removed, 139 nets rerouted, and as changes one removed start cell and
-the 64 spare flops as new clock sinks.
+Every ECO run that decided something is given in the following table, in
+order. The cell and net counts of the netlist step are those of the stage's
+own report (``eco_cells.txt``); added, removed and rerouted figures from the
+sign-off command's frozen check are marked as such. Slacks are those of the
+flow's constraints at SS on extracted wires, from the stage's logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Run
+     - Change
+     - Result
+     - Decision
+   * - eco-0
+     - stage scripts on the revision field alone, with the spares
+     - 1 gate replaced; frozen check: 769 added, 1 removed, 0 moved, 139
+       nets rerouted
+     - the plan (section 1)
+   * - eco-1
+     - first RTL patch, compare left apart, netlist change
+     - stopped at the scan step: 33 ``enable`` registers were named by
+       another inferred kind (``$_SDFF_PP0_`` for ``$_SDFFE_PP0P_``); after
+       renaming, 734 register inputs changed, 1,270 cells came and 587 went,
+       and legalization failed
+     - registers take their start names; the compare and the state share
+       their strobe
+   * - eco-2
+     - compare takes the re-arm with the state
+     - 425 cells came, 310 went
+     - kept, and the start's operator choices given to synthesis
+   * - eco-3
+     - synthesis with the start's operator choices
+     - 394 came, 257 went; 30 start gates' names were taken by new gates of
+       another kind, which the stage then held off the site grid
+       (DPL-0033)
+     - such a gate is renamed and counts as new
+   * - eco-4
+     - first complete stage
+     - setup -547 ps after routing, -265 ps after repair, 127 pins over the
+       slew limit: the re-arm pulse drove 24 to 32 loads with 227 ps slews
+     - repair on placement wires before routing
+   * - eco-5
+     - repair on placement wires
+     - nothing repaired: the stage had not read the constraints
+     - constraints read after the placement estimate
+   * - eco-6
+     - repair with constraints
+     - setup -566 ps repaired with 302 buffers and 428 resized cells; the
+       repair after routing padded 2,215 start endpoints at its 10 ps hold
+       margin
+     - hold margin of 5 ps after routing
+   * - eco-7
+     - whole sign-off of that layout
+     - 27 checks passed; frozen check failed on 287 unlisted changes; goals
+       failed (sign-off figures: 1,700 added, 257 removed, 30 moved, 2,648
+       rerouted); setup +5.4 ps; the spare groups were split in two by an
+       index error
+     - exceptions generated (``make eco-frozen``), spare groups mended;
+       a smaller patch sought
+   * - eco-8
+     - probes: a configuration strobe in each rule, and a compare that
+       takes a re-arm as a bus write
+     - 423 came, 233 went; 712 came, 508 went
+     - not taken
+   * - eco-9
+     - RTL with a state strobe flop in each rule, netlist change alone
+     - 397 came, 244 went, setup -528 ps at placement
+     - the rule bank wired by hand ahead of the netlist change
+   * - eco-10
+     - state loads of the word 0 strobe moved to the new strobe by hand
+     - 372 came, 147 went; a setup repair of four scan-shift endpoints
+       8 ps short resized 389 cells and added 222 buffers
+     - only slews repaired on placement wires
+   * - eco-11
+     - gates that serve state and configuration split in two
+     - 306 came, 43 went; setup -1.1 ps after routing, +22.0 ps after
+       repair with 67 hold buffers; frozen check: 1,151 added, 43 removed,
+       0 moved, 1,148 rerouted
+     - fewer inverters
+   * - eco-12
+     - the strobe's existing inverter reused, an OAI22 for the true
+       polarity of armed's choice
+     - 240 came, 43 went; setup -81.6 ps after routing, +21.1 ps after
+       repair with 71 hold buffers; frozen check: 1,092 added, 43 removed,
+       0 moved, 1,157 rerouted
+     - the release candidate (section 4)
+
+The netlist change works by cones: where a register's next-state function
+changes it brings in the new netlist's gates for that register, and reuses
+only nets that it proves equal. In this block each rule's word 0 strobe
+feeds some 80 loads of both the state and the configuration, in gates that
+synthesis shares between the two, so any re-arm term on that strobe changed
+the cones of a whole side of every rule (eco-1 to eco-9). Wiring the new
+state strobe by hand, one load at a time, left the netlist change 36 gates
+to bring and 43 start cells to sweep.
+
+The change that the plan of section 1 describes is that of the first RTL
+patch. The final patch (from commit 3e99cee) adds 35 flops:
+``u_csr_regs.rearm``, ``u_sequencer.rearm_start``, which follows the rise
+of the sequencer's own copy of ``pipe_run``, and one state strobe
+``arm_q`` in each rule, which a word 0 write or the re-arm pulse sets and
+which loads ``armed``, ``next_sb`` and ``remaining``, while the
+configuration keeps the write strobe ``write_q[0]``. Its new cells are, in
+all 33 rules alike, the strobe flop and its inverter, the two gates that
+served both state and configuration split in two, armed's choice of
+``enable``, and an OR on the gate enable, 231 cells in the rule bank; with
+the register file, the sequencer and repair, 324 cells beside the 768
+spares.
+
+4. Closure
+==========
+
+The layout of eco-12 was signed off with the ECO's configuration
+(``signoff/frltx_eco.toml``), and again by ``make signoff`` from a fresh
+clone of commit 3ce1d0a with ``build/`` on an empty folder, which rebuilt
+release 1.2's DEF bit for bit and the ECO's layout from it. Every check of
+the sign-off command passes but the goals, whose two misses stand in
+``signoff/pending``, so the verdict is SIGNOFF OPEN. The project's own checks
+pass on the ECO's layout (``make eco-checks``, ``make eco-frozen-check``,
+``make eco-handoff``, ``make eco-bench-edges``). Its figures against release
+1.2 (the release run of 104d751) are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.2
+     - ECO (eco-12)
+   * - cells added, removed, resized, moved (frozen check)
+     - -
+     - 1,092 (768 spares), 43, 0, 0
+   * - nets rerouted (frozen check)
+     - -
+     - 1,157
+   * - placed cells, cell area
+     - 81,494, 11,950.8 um2
+     - 82,543, 12,077.6 um2
+   * - utilization (cells, taps and SRAMs)
+     - 66.99%
+     - 67.39%
+   * - setup func at SS, TT, FF
+     - +35.2, +141.4, +188.6 ps
+     - +35.0, +131.7, +182.2 ps
+   * - hold func at SS, TT, FF
+     - +44.6, +26.9, +9.7 ps
+     - +41.5, +26.9, +14.5 ps
+   * - setup shift at SS, TT, FF
+     - +317.5, +455.5, +531.2 ps
+     - +317.5, +455.5, +531.2 ps
+   * - hold shift at SS, TT, FF
+     - +44.6, +23.9, +9.7 ps
+     - +41.5, +24.3, +14.5 ps
+   * - core_clk skew (sign-off), latency
+     - 30.5 ps, 342.7 ps
+     - 30.6 ps, 342.9 ps
+   * - core_clk at SS by the clock report: sinks, insertion, skew
+     - 12,925, 300.0 to 337.2 ps, 37.3 ps
+     - 12,960, 300.1 to 338.2 ps, 38.1 ps
+   * - dma_clk, bus_clk, phy_clk, reg_clk at SS (clock report skew)
+     - 8.8, 14.2, 4.4, 1.1 ps
+     - 8.8, 14.2, 4.4, 1.1 ps
+   * - SRAM clock pins outside the registers' spread (SS, TT, FF)
+     - 0, 0, 0
+     - 0, 0, 0
+   * - hold-cell share
+     - 3.93% (7,132 cells)
+     - 3.90% (7,161 cells)
+   * - power on the workload, TT
+     - 82.18 mW
+     - 82.28 mW
+   * - IR drop VDD
+     - 2.20%
+     - 2.20%
+   * - wire length
+     - 544,730 um
+     - 549,143 um
+   * - mutants, coverage
+     - 28 of 30, 17 of 20; 99.6%, 99.6%
+     - 28 of 30, 17 of 20; 99.6%, 99.6%
+
+The picture below shows the ECO's layout (``make eco-picture``), with the
+spare groups in magenta squares and the change's other new cells as blue
+dots: the new cells lie in the rule bank between the SRAM rows, beside each
+rule's word 0 strobe, and the spares over the control column, the lanes,
+the rule bank and the PHY strip, none in the capture band.
+
+.. image:: ../doc/eco_layout.png
+
+The equivalence tool was run on the ECO's netlist against the patched RTL
+and gave no answer (INCONCLUSIVE, no relation between the registers found),
+with the hints of the patched synthesis and, on the eco-7 netlist, without
+them. The sign-off command's equiv and rtl checks pass on the same
+netlist.

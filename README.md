@@ -21,6 +21,21 @@ them, and the PHY strip on the east.
 
 ## Releases
 
+Release 1.2 (commit 104d751) stays the released design. Release 1.3, design
+revision 1, adds `CONTROL.rearm`, with which every start arms the fault
+rules afresh, and reads revision 1 in `CONFIG[15:12]` (specification,
+sections 4.4 and 5.5). It is made as an ECO on the routed database of
+release 1.2, with the RTL, testbench and model changes as patches in `eco/`
+and 64 groups of spare cells for later fixes in metal only
+([runs/eco_1_3.rst](runs/eco_1_3.rst)). The ECO's layout passes every check
+of the sign-off command and every check of the project's own, but two of
+the ECO's own goals, set in its plan before the first run, are missed:
+1,092 cells added against at most 1,000 and 1,157 nets rerouted against at
+most 650. Both stand in `signoff/pending` with their cause, so the sign-off
+of the ECO's configuration ends SIGNOFF OPEN and release 1.3 is not
+released. `make signoff` builds release 1.2's database, the ECO on it and
+its views and checks, and signs off the ECO's configuration.
+
 Release 1.2 is commit 104d751. Each SRAM is clocked through a clock gate
 that its chip enable opens, which takes the block from 148.6 mW to 82.2 mW
 on the workload at TT, with every limit of release 1.1 held and every pin
@@ -58,6 +73,17 @@ only. To rebuild it, check out commit 2e3158f and run `make flow handoff`
 project's checks and the whole sign-off).
 
 ## Status
+
+The release 1.3 candidate, the ECO of design revision 1 on release 1.2's
+routed database, passes every check of the sign-off command on its
+configuration but the ECO's own goals on cells added and nets rerouted,
+which stand in `signoff/pending` (SIGNOFF OPEN; `make signoff` from a fresh
+clone of 3ce1d0a, [runs/eco_1_3.rst](runs/eco_1_3.rst)). Its timing is that
+of release 1.2 within 10 ps at every mode and corner (setup +35.0 ps func
+SS, hold +14.5 ps FF), no start cell moved, its LEF is byte for byte release
+1.2's, and the project's own checks pass on its layout. The marked picture
+is [doc/eco_layout.png](doc/eco_layout.png). The rest of this section and
+the targets table describe release 1.2, the released design.
 
 The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
 builds at commit a90aacc: both modes (`func`, `shift`) at SS, TT and FF, with
@@ -111,6 +137,28 @@ figure; the locked `cells` setting bounds only what synthesis settings can do
 to the count (68,552 synthesized cells against its bound).
 
 ## Open items and estimates
+
+- Release 1.3 misses two of the ECO's own goals: 1,092 cells added (at
+  most 1,000) and 1,157 nets rerouted (at most 650), by the sign-off
+  command's frozen figures. The plan counted 110 to 195 cells and 110 to 150
+  changed nets for the change; each rule's word 0 strobe turned out to feed
+  some 80 loads of both the state and the configuration through shared
+  gates, the new state strobe needs five cells a rule, and the 35 new scan
+  flops took 71 hold buffers. Three ways of making the change came no
+  nearer (runs/eco_1_3.rst), so release 1.2 stays the released design.
+- The equivalence tool gives no answer on the ECO's netlist (INCONCLUSIVE,
+  no relation between the registers found, with the synthesis hints and,
+  on an earlier ECO netlist, without them). The sign-off command's equiv
+  check (ECO netlist against the patched synthesized netlist) and rtl check
+  (against the patched RTL) pass.
+- The timed re-arm run places rule writes on the edges around the re-arm
+  edge by a probe of internal signals, which only classifies each trial; it
+  runs outside the sign-off's bench, and is tuned to the nominal core_clk
+  period and phy_clk rate. The new `period`, the counting of a new `repeat`
+  after the re-arm edge and a start that cancels a stop are not checked by
+  the bench.
+- The spare cells stand where legalization could place them: in the full
+  rows some groups lie up to about 24 um from their centre.
 
 - The SRAM timing and power rest on the kit's typical-only SRAM views, so
   the slack of paths through the SRAMs, the power and the IR drop are
@@ -181,12 +229,25 @@ the routed netlist with its negative case, the sign-off command's placement, mac
 grid, routing and slack checks on that database, the equivalence check of
 the synthesized and routed netlists against the RTL, the scan chain flush,
 the hand-off views with their check, and `signoff run --early` on the placed
-DEF. `make signoff` rebuilds the design to the GDS, runs the project's
-floorplan, density, scan, reset and hand-off checks with their negative
-cases, runs the whole sign-off command and then the SRAM gate check on its
-workload; it runs outside CI and takes about 40 minutes on 8 cores.
-`make release` does the same with the sign-off command's release bars, under
-which nothing may be pending.
+DEF. It then runs the ECO of release 1.3 on that database (`make eco-ci`):
+the stage itself, the check that the committed frozen table fits its
+layout, the model's tests and the timed re-arm run on the patched copy, and
+the bench, design and lock checks of the ECO's sign-off configuration. The
+ECO's equivalence runs only in `make signoff`, as the sign-off command's
+equiv and rtl checks, because the equivalence tool gives no answer on the
+ECO's netlist (`make eco-equiv` ends INCONCLUSIVE).
+
+`make signoff` builds release 1.2's database, the ECO on it (`make eco`),
+runs the project's checks on the ECO's layout (`make eco-checks`: clock
+report, trunk, hold cells, SLVT, utilization, density, floorplan, the
+negative cases, the reset check on the patched RTL and on the netlist, scan
+flush and capture), the timed re-arm run, the model's tests and the
+hand-off views with their check (`make eco-handoff`), signs off the ECO's
+configuration (`signoff/frltx_eco.toml`) and runs the SRAM gate check on its
+workload. `make signoff-base` does the same for release 1.2 alone with its
+own configuration. `make release` runs `make signoff` with the sign-off
+command's release bars, under which nothing may be pending, so it fails
+while the ECO's two goals stand in `signoff/pending`.
 
 The hand-off views for chip integration are built by `make handoff` into
 `build/flow/handoff`: the merged GDS, the abstract LEF, the routed netlist,
@@ -212,14 +273,15 @@ check-sram-gates`. Build output goes to `build/`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, top module `frltx` |
-| `tb/` | self-checking top-level testbench and the SRAM and clock gate models |
-| `model/` | Python reference model with a two-error RS decoder |
+| `rtl/` | SystemVerilog RTL of release 1.2, top module `frltx` |
+| `tb/` | self-checking top-level testbench and the SRAM and clock gate models of release 1.2 |
+| `model/` | Python reference model with a two-error RS decoder, of release 1.2 |
+| `eco/` | the RTL, testbench and model changes of release 1.3 as patches, which `eco.mk` applies to a copy |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
-| `flow/` | layout scripts in OpenROAD commands |
+| `flow/` | layout scripts in OpenROAD commands, the ECO's stages among them (`eco_*.tcl`) |
 | `tools/` | the tool commands, synthesis script and tool notes |
 | `scripts/` | floorplan, density, scan and reset checks |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations of release 1.2 (`frltx.toml`) and of the ECO (`frltx_eco.toml`, with its generated frozen table), their shared part, the specification's limits and the pending items |
 | `runs/` | table of runs and run records |
 | `tests/` | test inputs written by the project |
