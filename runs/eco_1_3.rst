@@ -313,15 +313,32 @@ pass on the ECO's layout (``make eco-checks``, ``make eco-frozen-check``,
    * - power on the workload, TT
      - 82.18 mW
      - 82.28 mW
-   * - IR drop VDD
-     - 2.20%
-     - 2.20%
+   * - IR drop VDD, VSS
+     - 2.20%, 2.13%
+     - 2.20%, 2.13%
    * - wire length
      - 544,730 um
      - 549,143 um
    * - mutants, coverage
      - 28 of 30, 17 of 20; 99.6%, 99.6%
      - 28 of 30, 17 of 20; 99.6%, 99.6%
+
+The ``make signoff`` run from a fresh clone of 3ce1d0a took 47 minutes on
+8 cores. It rebuilt release 1.2's DEF bit for bit and the ECO's DEF the
+same as eco-12's, passed every project check on the ECO's layout and the
+hand-off views with their negative cases, and ended as follows. The record
+row of the ECO's configuration in ``runs/signoff.csv`` was written by this
+run (``--record``), since the configuration had none.
+
+.. code-block:: text
+
+    FAIL  goals        6 of 8 items passed, 0 s
+            fail cells_added: 1092 (at most 1000) [open: ...]
+            fail nets_rerouted: 1157 (at most 650) [open: ...]
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN frltx_eco (not signed off): 28 passed; open: goals; not
+    applicable: antenna, rebuilt, levels, faults, record
+    PASS  20 SRAM clock gates open only on the cycles that access their SRAM
 
 The picture below shows the ECO's layout (``make eco-picture``), with the
 spare groups in magenta squares and the change's other new cells as blue

@@ -14,3 +14,18 @@ frltx,setup_slack_ns,0.035166
 frltx,synth_cells,68552
 frltx,timed_endpoints,65946
 frltx,wire_length_um,544730
+frltx_eco,bench_lane_chars_per_kcycle,1000
+frltx_eco,bench_phy_words_per_kcycle,1000
+frltx_eco,cell_area_um2,12077.6
+frltx_eco,core_area_um2,31903.4
+frltx_eco,die_area_um2,33510.2
+frltx_eco,excepted_endpoints,636
+frltx_eco,exceptions,18
+frltx_eco,hold_slack_ns,0.014463
+frltx_eco,max_delays_ns,0.74
+frltx_eco,period_ns,0.740745
+frltx_eco,power_mw,82.2835
+frltx_eco,setup_slack_ns,0.03499
+frltx_eco,synth_cells,67523
+frltx_eco,timed_endpoints,66086
+frltx_eco,wire_length_um,549143
