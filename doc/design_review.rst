@@ -280,7 +280,8 @@ the same case.
      - Section 4.4 defines the start edge and the cancellation, and asks
        software to wait for ``STATUS.running`` to read 0. The interface
        row on a write of ``run`` during a stop says the same.
-     - ``registers`` run (a start taken back by a stop while stopping)
+     - none: the bench does not set ``run`` again before a stop takes
+       effect (verification document, section 8.3)
    * - E2
      - A start while the lanes stop comes 6 cycles after
        ``STATUS.running`` clears (7 with a swap pending), not on the next
@@ -355,7 +356,8 @@ the same case.
        start.
      - minor
      - Order free at the ports (interface, section 6).
-     - ``registers`` run
+     - ``registers`` run, for a write that reaches the core well before
+       the start; a write on or next to the start edge is not placed
    * - E12
      - A disabled rule also loads its next occurrence and count, which
        words 4 and 5 show.
