@@ -280,8 +280,8 @@ the same case.
      - Section 4.4 defines the start edge and the cancellation, and asks
        software to wait for ``STATUS.running`` to read 0. The interface
        row on a write of ``run`` during a stop says the same.
-     - none: the bench does not set ``run`` again before a stop takes
-       effect (verification document, section 8.3)
+     - ``registers`` run (a stop cancelled early in the write pass's
+       super-block)
    * - E2
      - A start while the lanes stop comes 6 cycles after
        ``STATUS.running`` clears (7 with a swap pending), not on the next

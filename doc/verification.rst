@@ -533,6 +533,11 @@ and 5 of the rules are read back after each case.
      - no re-arm
    * - start taken back by a stop while stopping
      - no start, no PHY word, STATUS stopped, CONTROL 0x6, rules unchanged
+   * - ``run`` cleared and set again with ``rearm`` set, early in a
+       super-block of a run in which rule 0 has run out its count
+     - no start: STATUS reads running and SUPERBLOCK counts on through the
+       next super-block, words 4 and 5 of rules 0, 1, 2 and the last are
+       unchanged, and the PHY stream goes on as one run
    * - ``phy_rst_n``, ``dma_rst_n``, ``bus_rst_n`` and ``reg_rst_n`` alone,
        with a start in the first cycle after
      - ``rearm`` kept and the start re-arms. In traffic, each of the last
@@ -616,8 +621,8 @@ The following behaviour of release 1.3 is not checked:
 * a write of ``CONTROL.rearm`` that reaches the core on the start edge or
   the edge after it, since every such write in the runs comes many cycles
   away from a start;
-* a start set again before the write pass has finished its super-block,
-  which cancels the stop;
+* a stop cancelled late in the write pass's super-block, since the case
+  sets ``run`` again within the first quarter of the super-block on the PHY;
 * ``rearm_edges`` at another core_clk period, where the change of outcome can
   leave the delays searched;
 * the rule state right after a start at a slower phy_clk, because it is read

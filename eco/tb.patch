@@ -85,7 +85,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2169,6 +2188,498 @@
+@@ -2169,6 +2188,573 @@
        fail("scan: capture bus did not resume after leaving test_mode");
    endtask
  
@@ -208,12 +208,31 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +      expect_snapshot(rules[i], what);
 +  endtask
 +
++  // Super-block of the PHY in which run is cleared and set again. Rules 0, 1
++  // and the last have run out by then and the disabled rule never runs, so
++  // their state holds still while the reference runs ahead of the design.
++  localparam int CANCEL_SUPERBLOCK = 5;
++
++  task automatic check_still_rules(int last, string what);
++    int rules [4];
++    rules = '{RULE_COUNTED, RULE_SINGLE, RULE_DISABLED, last};
++    foreach (rules[i])
++      expect_rule_state(rules[i], what);
++  endtask
++
 +  task automatic run_rearm();
 +    logic [31:0] data;
 +    int          superblocks;
 +    int          last;
 +    logic [4:0]  alone [4];
 +    string       alone_name [4];
++    longint      superblock;
++    logic [31:0] status;
++    logic [15:0] number;
++    logic [15:0] first_number;
++    int          reads;
++    longint      cancel_word;
++    real         limit;
 +
 +    last = rule_count - 1;
 +
@@ -323,6 +342,62 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
 +    csr_expect(ADDR_STATUS, {29'd0, active_table[0], 2'd0}, "rearm, STATUS after a stop while stopping");
 +    csr_expect(ADDR_CONTROL, 32'h6, "rearm, CONTROL after a stop while stopping");
 +    check_rearm_states(last, "after a stop while stopping");
++
++    // run cleared and set again early in a super-block, with rearm set. The
++    // stop is cancelled, so the run goes on with no start and no re-arm, and
++    // the reference and the scoreboard go on with it.
++    register_write(ADDR_CONTROL, 32'h7);
++    wait_words(CANCEL_SUPERBLOCK * SB_WORDS - SB_WORDS / 2, 40000.0);
++    if (board.main_ref.rule_armed[RULE_COUNTED] || board.main_ref.rule_remaining[RULE_COUNTED] != 16'd0 ||
++        board.main_ref.rule_armed[last] || board.main_ref.rule_armed[RULE_SINGLE] ||
++        !board.main_ref.rule_armed[RULE_RUNNING])
++      fail("rearm, cancelled stop: the run left rules 0, 1, 3 and the last in other states than the case needs");
++    check_still_rules(last, "before a cancelled stop");
++    wait_words(CANCEL_SUPERBLOCK * SB_WORDS + 1, 20000.0);
++    superblock = board.word_index / SB_WORDS;
++    csr_write_raw(ADDR_CONTROL, 32'h6);
++    csr_write_raw(ADDR_CONTROL, 32'h7);
++    cancel_word = board.word_index - superblock * SB_WORDS;
++    if (cancel_word > SB_WORDS / 4)
++      fail($sformatf("rearm, cancelled stop: run set again at PHY word %0d of the super-block, not early in it",
++                     cancel_word));
++    csr_expect(ADDR_CONTROL, 32'h7, "rearm, CONTROL after a cancelled stop");
++    check_still_rules(last, "right after a cancelled stop");
++
++    // Through the end of the next super-block, where a stop would have ended
++    // the stream, STATUS must read running and SUPERBLOCK must count on.
++    number       = 16'(superblock);
++    first_number = number;
++    reads        = 0;
++    limit        = $realtime + 3.0 * SB_WORDS * phy_period_ns + 5000.0;
++    while (board.word_index < (superblock + 2) * SB_WORDS && board.running && !board.broken) begin
++      if ($realtime > limit) begin
++        fail("rearm, cancelled stop: the PHY stopped delivering words");
++        break;
++      end
++      csr_read(ADDR_STATUS, status);
++      if (status[0] !== 1'b1 || status[5] !== 1'b1) begin
++        fail($sformatf("rearm, cancelled stop: STATUS %h, expected running", status));
++        break;
++      end
++      csr_read(ADDR_SUPERBLOCK, data);
++      if (data[31:16] !== 16'd0 || data[15:0] < number) begin
++        fail($sformatf("rearm, cancelled stop: SUPERBLOCK reads %h after %0d", data, number));
++        break;
++      end
++      if (reads++ == 0)
++        first_number = data[15:0];
++      number = data[15:0];
++    end
++    if (number < superblock + 1)
++      fail($sformatf("rearm, cancelled stop: SUPERBLOCK reached %0d by the end of super-block %0d on the PHY",
++                     number, superblock + 1));
++    check_still_rules(last, "after the super-block of a cancelled stop");
++    stop_keeping_rearm(int'(superblock) + 3, superblocks);
++    $display("rearm: stop cancelled by PHY word %0d of super-block %0d, SUPERBLOCK %0d to %0d, %0d super-blocks sent",
++             cancel_word, superblock, first_number, number, superblocks);
++    csr_expect(ADDR_CONTROL, 32'h6, "rearm, CONTROL after a cancelled stop and a stop");
++    check_rearm_states(last, "after a cancelled stop");
 +
 +    // Each reset but core_rst_n alone keeps rearm, and a start in the first
 +    // cycle after it re-arms. The first run also takes the other resets in
@@ -584,7 +659,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
    // ===========================================================================
    // Main
    // ===========================================================================
-@@ -2208,7 +2719,8 @@
+@@ -2208,7 +2794,8 @@
  
      csr_read(ADDR_CONFIG, config_word);
      rule_count = int'(config_word[7:0]);
@@ -594,7 +669,7 @@ diff -ruN a/tb/frltx_tb.sv b/tb/frltx_tb.sv
        fail($sformatf("CONFIG reads %h", config_word));
        if (rule_count < 12 || rule_count > 56)
          rule_count = 12;
-@@ -2230,6 +2742,8 @@
+@@ -2230,6 +2817,8 @@
        "capture":     run_capture();
        "registers":   run_registers();
        "scan":        run_scan();
