@@ -154,9 +154,9 @@ to the count (68,552 synthesized cells against its bound).
 - The timed re-arm run places rule writes on the edges around the re-arm
   edge by a probe of internal signals, which only classifies each trial; it
   runs outside the sign-off's bench, and is tuned to the nominal core_clk
-  period and phy_clk rate. The new `period`, the counting of a new `repeat`
-  after the re-arm edge and a start that cancels a stop are not checked by
-  the bench.
+  period and phy_clk rate. The new `period` and the counting of a new
+  `repeat` after the re-arm edge are not checked by the bench, and a stop
+  is cancelled only early in a super-block.
 - The spare cells stand where legalization could place them: in the full
   rows some groups lie up to about 24 um from their centre.
 
