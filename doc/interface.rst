@@ -106,12 +106,13 @@ Address                  Name               Access  Content
 =======================  =================  ======  ==================================================================
 0x0000                   ID                 RO      0x46524C54
 0x0001                   CONFIG             RO      [7:0] RULE_COUNT, [11:8] lanes built (4), [15:12] design
-                                                    revision (1)
+                                                    revision (2)
 0x0002                   CONTROL            RW      [0] run (reset 0), [1] four_lanes (reset 1), [2] rearm
                                                     (reset 0)
 0x0003                   COMMAND            WO      [0] sequence swap, [1] fault-log swap, [2] clear counters; reads 0
 0x0004                   STATUS             RO      [0] running, [1] swap_pending, [2] active sequence table,
-                                                    [3] filling fault log, [4] filling log full, [5] PHY started
+                                                    [3] filling fault log, [4] filling log full, [5] PHY started,
+                                                    [6] rearmed (the last start re-armed the rules, reset 0)
 0x0005                   SUPERBLOCK         RO      [15:0] super-block number of the read pass
 0x0006                   ACTIVE_CYCLES      RO      core cycles in which the lanes advanced (wraps)
 0x0007                   HELD_CYCLES        RO      core cycles in which the lanes ran but were held (wraps)
@@ -135,6 +136,10 @@ stopping. Software finds the re-arm in a block whose ``CONFIG[15:12]`` reads 1
 or more. Revision 0 (releases 1.0 to 1.2) reads 0 there, ignores a write of
 ``CONTROL[2]`` and never re-arms, so software that must serve both writes word
 0 of every rule before each start, which works on every revision.
+``STATUS.rearmed`` is 1 from a start that re-armed the rules until the next
+start, and 0 from a start that did not and after the core reset
+(specification, section 5.6). It is found in a block whose ``CONFIG[15:12]``
+reads 2 or more. Revisions 0 and 1 read 0 in ``STATUS[6]``.
 ``COMMAND[2]`` clears ACTIVE_CYCLES, HELD_CYCLES and the LANE_CHARS counters.
 LOG_DROPPED is cleared by the core reset and when its log becomes the filling
 one at a swap. A window read of a record at or above the read-side count
@@ -199,7 +204,13 @@ start                                           the new ``repeat`` and ``first_s
                                                 while ``STATUS.running`` reads 0, is always taken by the
                                                 start. The specification, section 5.5, gives the cycles.
 write of ``rearm`` and a start waiting for a    Order free. The start re-arms the rules or not by either the
-stop                                            old or the new value.
+stop                                            old or the new value, and ``STATUS.rearmed`` shows which.
+STATUS read and a start                         A read served before the start edge returns ``running`` clear
+                                                and ``rearmed`` of the previous start. A read served in the
+                                                core cycle after the start edge returns ``running`` set and
+                                                ``rearmed`` still of the previous start. A later read returns
+                                                ``running`` set and ``rearmed`` of this start, so a read that
+                                                follows one that found ``running`` set gives the start's value.
 AXI4-Stream back-pressure                       A beat is held by the sender until accepted. Packet frames are
                                                 limited by the table write rate and see back-pressure.
 ==============================================  ==============================================================

@@ -27,14 +27,18 @@ built is four.
 The RTL is frozen at commit baa3cf7. Any later change to it needs a reason
 from a report, a review or a failing test, named in its commit message.
 
-This specification describes design revision 1 (release 1.3), which reads 1
-in ``CONFIG[15:12]``. Revision 1 can arm every rule afresh at each start
-(``CONTROL.rearm``, section 5.5). Revision 0 (releases 1.0 to 1.2) reads 0
-there, has no ``rearm`` bit and never arms a rule at a start, so software must
-write word 0 of each rule before each start. With ``rearm`` clear, revision 1
-behaves as revision 0 cycle for cycle at every functional port and in every
-register but ``CONFIG[15:12]``. Its scan chains hold the new flops (section
-2.5), so they are longer than those of revision 0.
+This specification describes design revision 2 (release 1.4), which reads 2
+in ``CONFIG[15:12]``. Revision 1 (release 1.3) added ``CONTROL.rearm``, with
+which every start arms each rule afresh (section 5.5). Revision 2 adds
+``STATUS.rearmed`` (``STATUS[6]``), which shows whether the last start
+re-armed the rules (section 5.6). Revision 0 (releases 1.0 to 1.2) reads 0 in
+``CONFIG[15:12]``, has no ``rearm`` bit and never arms a rule at a start, so
+software must write word 0 of each rule before each start. With ``rearm``
+clear, revision 1 behaves as revision 0 cycle for cycle at every functional
+port and in every register but ``CONFIG[15:12]``. With ``STATUS[6]`` ignored,
+revision 2 behaves as revision 1 in the same way. The scan chains of revision
+1 hold its new flops (section 2.5), so they are longer than those of revision
+0, and revision 2 adds one more.
 
 The main figures are given in the following table.
 
@@ -184,7 +188,7 @@ the procedure.
 Revision 1 adds 35 core_clk flops to the scan chains (the register of
 ``rearm``, its start pulse in the sequencer and the state strobe of each
 rule), each beside a flop of its own unit, so the chains are longer than in
-revision 0.
+revision 0. Revision 2 adds the register of ``STATUS.rearmed`` to one chain.
 
 3. Character stream
 ===================
@@ -539,13 +543,36 @@ Software that finishes its rule writes before it writes ``CONTROL.run``, after
 ``STATUS.running`` reads 0, never meets these cases. A write sent while a
 start waits for the lanes to stop can meet any of them. The same holds for a
 write of ``rearm`` alone in that time: the start re-arms or not by the value
-that ``rearm`` holds in the cycle after the start edge.
+that ``rearm`` holds in the cycle after the start edge, and ``STATUS.rearmed``
+shows which (section 5.6).
 
 Every re-armed run numbers its super-blocks from 0, so the fault log records
 of successive runs are alike. Software that keeps the records of each run
 apart swaps the fault log between runs, after ``STATUS[5]`` (PHY started)
 reads 0. A re-arm opens the clock gate of each rule once a start, as the
 word 0 writes that it replaces did.
+
+5.6 Re-arm status
+-----------------
+
+``STATUS.rearmed`` (``STATUS[6]``) shows whether the last start re-armed the
+rules. It takes the value that the sequencer takes from ``rearm`` at each
+start, on the second core_clk edge after the start edge, one edge before the
+re-arm edge. It is 1 from a start that re-armed the rules until the next
+start, and 0 from a start that did not. The core reset clears it, and no
+other reset changes it. A cancelled stop is not a start and leaves it as it
+is, and so do a stop, a sequence swap and writes of ``rearm`` between
+starts. While the sequence is stopped, ``rearmed`` therefore still shows
+whether the last run was re-armed.
+
+A STATUS read returns every bit as it stands in one core cycle. In the one
+core cycle between the start edge and the edge that updates ``rearmed``, a
+read returns ``running`` set and ``rearmed`` of the previous start. A read
+served after that cycle returns the new value. Software that writes
+``rearm`` while a start waits for the lanes to stop, and must know which
+value the start took, reads STATUS until ``running`` reads 1 and then reads
+it once more. The second read is served at least one register request after
+the first, so it is later than that cycle and its ``rearmed`` is the start's.
 
 6. Lanes
 ========
