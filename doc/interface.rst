@@ -125,7 +125,8 @@ Address                  Name               Access  Content
 0x1000 + 2n + h          LOG_WINDOW         RO      record n (0 to 255) of the read-side log, h = 0 low word, 1 high
 =======================  =================  ======  ==================================================================
 
-Reserved bits read 0. Rule words of a rule number at or above ``RULE_COUNT``,
+Reserved bits read 0, and software must ignore them when it reads a register,
+because a later revision can define them. Rule words of a rule number at or above ``RULE_COUNT``,
 and rule words 4 to 7, ignore writes, and the former read 0.
 Reserved bits must be written 0. ``CONTROL.four_lanes`` changes only while
 ``STATUS.running`` is clear. A write of CONTROL while running updates ``run``
@@ -139,7 +140,8 @@ or more. Revision 0 (releases 1.0 to 1.2) reads 0 there, ignores a write of
 ``STATUS.rearmed`` is 1 from a start that re-armed the rules until the next
 start, and 0 from a start that did not and after the core reset
 (specification, section 5.6). It is found in a block whose ``CONFIG[15:12]``
-reads 2 or more. Revisions 0 and 1 read 0 in ``STATUS[6]``.
+reads 2 or more. Revisions 0 and 1 read 0 in ``STATUS[6]``, so STATUS reads
+0x40 on revision 2 with the block idle after a re-armed run.
 ``COMMAND[2]`` clears ACTIVE_CYCLES, HELD_CYCLES and the LANE_CHARS counters.
 LOG_DROPPED is cleared by the core reset and when its log becomes the filling
 one at a swap. A window read of a record at or above the read-side count
@@ -204,13 +206,16 @@ start                                           the new ``repeat`` and ``first_s
                                                 while ``STATUS.running`` reads 0, is always taken by the
                                                 start. The specification, section 5.5, gives the cycles.
 write of ``rearm`` and a start waiting for a    Order free. The start re-arms the rules or not by either the
-stop                                            old or the new value, and ``STATUS.rearmed`` shows which.
-STATUS read and a start                         A read served before the start edge returns ``running`` clear
-                                                and ``rearmed`` of the previous start. A read served in the
-                                                core cycle after the start edge returns ``running`` set and
-                                                ``rearmed`` still of the previous start. A later read returns
-                                                ``running`` set and ``rearmed`` of this start, so a read that
-                                                follows one that found ``running`` set gives the start's value.
+stop                                            old or the new value. ``STATUS.rearmed`` shows which once the
+                                                start has taken place (specification, section 5.6).
+STATUS read and a start                         A read served at the start edge or before it returns
+                                                ``rearmed`` of the previous start, and so does a read served
+                                                at the edge after it, which returns ``running`` set. A later
+                                                read returns ``rearmed`` of this start. A read requested
+                                                after the acknowledge of a CONTROL write that starts the
+                                                sequence from the stopped state returns the start's value. A
+                                                start that waits for a stop does not show in STATUS, because
+                                                ``running`` stays set (specification, section 5.6).
 AXI4-Stream back-pressure                       A beat is held by the sender until accepted. Packet frames are
                                                 limited by the table write rate and see back-pressure.
 ==============================================  ==============================================================

@@ -35,10 +35,13 @@ re-armed the rules (section 5.6). Revision 0 (releases 1.0 to 1.2) reads 0 in
 ``CONFIG[15:12]``, has no ``rearm`` bit and never arms a rule at a start, so
 software must write word 0 of each rule before each start. With ``rearm``
 clear, revision 1 behaves as revision 0 cycle for cycle at every functional
-port and in every register but ``CONFIG[15:12]``. With ``STATUS[6]`` ignored,
-revision 2 behaves as revision 1 in the same way. The scan chains of revision
-1 hold its new flops (section 2.5), so they are longer than those of revision
-0, and revision 2 adds one more.
+port and in every register but ``CONFIG[15:12]``. Revision 2 behaves as
+revision 1 cycle for cycle at every functional port and in every register
+but ``CONFIG[15:12]`` and ``STATUS[6]``. STATUS therefore differs from
+revision 1 after a re-armed start, also once the sequence has stopped, and
+software must ignore reserved bits when it reads a register. The scan chains
+of revision 1 hold its new flops (section 2.5), so they are longer than those
+of revision 0, and revision 2 adds one flop to one chain.
 
 The main figures are given in the following table.
 
@@ -188,7 +191,9 @@ the procedure.
 Revision 1 adds 35 core_clk flops to the scan chains (the register of
 ``rearm``, its start pulse in the sequencer and the state strobe of each
 rule), each beside a flop of its own unit, so the chains are longer than in
-revision 0. Revision 2 adds the register of ``STATUS.rearmed`` to one chain.
+revision 0. Revision 2 adds the register of ``STATUS.rearmed`` to one chain,
+between two core_clk flops of the sequencer, and no other chain changes. The
+integration notes give the chain and its length.
 
 3. Character stream
 ===================
@@ -377,6 +382,12 @@ Software that restarts the sequence therefore waits until ``STATUS.running``
 reads 0 before it sets ``run`` again. A sequence swap while running is not a
 start.
 
+From the stopped state, the start edge follows the edge at which a CONTROL
+write sets ``run`` within a few core cycles, far less than one register
+request takes. A register read requested after the acknowledge of that
+write therefore returns ``STATUS.running`` set and the start's
+``STATUS.rearmed``.
+
 5. Fault rules
 ==============
 
@@ -555,24 +566,49 @@ word 0 writes that it replaces did.
 5.6 Re-arm status
 -----------------
 
-``STATUS.rearmed`` (``STATUS[6]``) shows whether the last start re-armed the
-rules. It takes the value that the sequencer takes from ``rearm`` at each
-start, on the second core_clk edge after the start edge, one edge before the
-re-arm edge. It is 1 from a start that re-armed the rules until the next
-start, and 0 from a start that did not. The core reset clears it, and no
-other reset changes it. A cancelled stop is not a start and leaves it as it
-is, and so do a stop, a sequence swap and writes of ``rearm`` between
-starts. While the sequence is stopped, ``rearmed`` therefore still shows
-whether the last run was re-armed.
+``STATUS.rearmed`` (``STATUS[6]``) is the value that the last start took from
+``rearm``. It is 1 from a start that re-armed the rules until the next start,
+and 0 from a start that did not. It reads 0 after the core reset until the
+first start. Its register is in the sequencer and is cleared by the core
+reset alone, so the register port's resets (``reg_rst_n``) and every other
+reset leave it. A cancelled stop is not a start and leaves it as it is, and
+so do a stop, a sequence swap and writes of ``rearm`` between starts. While
+the sequence is stopped, ``rearmed`` therefore still shows whether the last
+run was re-armed. It says nothing of rule words written near the start,
+which section 5.5 covers.
 
-A STATUS read returns every bit as it stands in one core cycle. In the one
-core cycle between the start edge and the edge that updates ``rearmed``, a
-read returns ``running`` set and ``rearmed`` of the previous start. A read
-served after that cycle returns the new value. Software that writes
-``rearm`` while a start waits for the lanes to stop, and must know which
-value the start took, reads STATUS until ``running`` reads 1 and then reads
-it once more. The second read is served at least one register request after
-the first, so it is later than that cycle and its ``rearmed`` is the start's.
+A register read returns the values that the core registers hold in the core
+cycle before the core_clk edge that loads its read data (the serving edge),
+so every bit of one STATUS read comes from the same cycle. The edges of a
+start, counted from the start edge, are given in the following table. They
+are the same for every start, from the stopped state, after a stop and with a
+sequence swap pending.
+
+======  ===================================================================
+Edge    Event
+======  ===================================================================
+0       start edge: ``STATUS.running`` set
+1       ``rearm`` taken as it stands after edge 0, ``STATUS.rearmed`` updated,
+        the sequencer's re-arm pulse set
+2       the state strobe of each rule set
+3       re-arm edge: each rule loads its state
+======  ===================================================================
+
+A read served at edge 1 therefore returns ``running`` set and ``rearmed`` of
+the previous start, and a read served at a later edge returns ``rearmed`` of
+this start. ``rearmed`` rises two edges before the rules load.
+
+A start from the stopped state can be seen in STATUS, and a read requested
+after the acknowledge of the CONTROL write that makes it returns the start's
+value (section 4.4). A start that waits for a stop cannot be seen in STATUS,
+because ``running`` reads 1 until the stop ends and the start follows 6 core
+cycles later, and if the stop is cancelled no start takes place. For such a
+start, ``rearmed`` shows which value the start took once software knows by
+other means that the start has taken place, for example from the sink, which
+sees the positions restart. Software that must know the value from the
+registers alone writes ``rearm`` only while ``STATUS.running`` reads 0. It
+clears ``run``, waits for ``running`` to read 0 and then sets ``run`` and
+``rearm`` in one CONTROL write.
 
 6. Lanes
 ========
