@@ -182,6 +182,7 @@ power-breakdown: scripts/power_breakdown.py scripts/power_pins.tcl
 
 include checks.mk
 include eco.mk
+include rev2.mk
 
 # Each corner in its own session, so no corner's timing mixes with another's
 check-clocks: $(BUILD)/final.def scripts/clock_report.tcl
