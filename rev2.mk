@@ -10,15 +10,31 @@ REV2_SRC     := $(REV2)/src
 REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
 REV2_CONFIG  := signoff/frltx_rev2.toml
 
-.PHONY: rev2-src rev2-model-test rev2-bench
+.PHONY: rev2 rev2-src rev2-synth rev2-route rev2-final rev2-model-test rev2-bench
 
-rev2-src: $(REV2)/design.json
+rev2:       $(REV2)/final.gds
+rev2-src:   $(REV2)/design.json
+rev2-synth: $(REV2)/synth.v
+rev2-route: $(REV2)/route.odb
+rev2-final: $(REV2)/final.def
 
 # -----------------------------------------------------------------------------
 # Content stamps
 # -----------------------------------------------------------------------------
 
-INPUTS_rev2/src = $(REV2_PATCHES) $(ECO_PATCHES) $(ECO_COPIED)
+REV2_FLOW := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
+
+INPUTS_rev2/src   = $(REV2_PATCHES) $(ECO_PATCHES) $(ECO_COPIED)
+INPUTS_rev2/synth = $(REV2)/design.json $(addprefix $(REV2_SRC)/,$(RTL)) $(BUILD)/synth_choices.txt $(SYNTH_SDC) \
+                    $(SYNTH_SCRIPT) tools/tools.mk
+INPUTS_rev2/route = $(REV2)/start.odb $(ECO)/chains.txt flow/rev2_eco.tcl flow/rev2_mapping.tcl $(REV2_FLOW)
+INPUTS_rev2/final = $(REV2)/route.odb flow/final.tcl $(REV2_FLOW)
+INPUTS_rev2/gds   = $(REV2)/final.def flow/stream.py
+
+$(REV2)/synth.sum: $(REV2)/design.json $(BUILD)/synth.v
+$(REV2)/route.sum: $(REV2)/start.odb $(ECO)/chains.txt
+$(REV2)/final.sum: $(REV2)/route.odb
+$(REV2)/gds.sum:   $(REV2)/final.def
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -30,6 +46,34 @@ $(REV2)/design.json: $(REV2)/src.sum
 	tar cf - $(ECO_COPIED) | tar xf - -C $(REV2_SRC)
 	for patch in $(ECO_PATCHES) $(REV2_PATCHES); do patch -s -p1 -d $(REV2_SRC) < $$patch || exit 1; done
 	sed -e 's#"\(rtl\|tb\|model\|tests\)/#"$(REV2_SRC)/\1/#' $(REV2_SRC)/design.json > $@
+
+# -----------------------------------------------------------------------------
+# Synthesis of the revision 2 sources
+# -----------------------------------------------------------------------------
+
+# The netlist that the sign-off's equivalence check compares the layout's
+# with. The layout itself is made in metal, by the stage below.
+$(REV2)/synth.v: $(REV2)/synth.sum
+	SYNTH_ROOT=$(REV2_SRC) SYNTH_LIKE=$(BUILD)/synth_choices.txt SYNTH_NETLIST=$@ $(SYNTH_COMMAND) > $(REV2)/synth.log 2>&1 \
+	    || { tail -20 $(REV2)/synth.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Metal-only layout on release 1.3's database
+# -----------------------------------------------------------------------------
+
+$(REV2)/start.odb: $(ECO)/final.def
+	mkdir -p $(REV2)
+	cp $(ECO)/final.odb $@
+
+$(REV2)/route.odb $(REV2)/chains.txt &: $(REV2)/route.sum
+	FLOW_BUILD=$(REV2) REV2_START_CHAINS=$(ECO)/chains.txt REV2_CHAINS=$(REV2)/chains.txt \
+	    $(PNR_COMMAND) flow/rev2_eco.tcl > $(REV2)/route.log 2>&1 || { tail -20 $(REV2)/route.log; exit 1; }
+
+$(REV2)/final.def: $(REV2)/final.sum
+	FLOW_BUILD=$(REV2) $(PNR_COMMAND) flow/final.tcl > $(REV2)/final.log 2>&1 || { tail -20 $(REV2)/final.log; exit 1; }
+
+$(REV2)/final.gds: $(REV2)/gds.sum
+	$(PYTHON_EXE) flow/stream.py $(REV2)/final.def $@ > $(REV2)/gds.log 2>&1 || { tail -20 $(REV2)/gds.log; exit 1; }
 
 # The reference model's tests on the revision 2 copy
 rev2-model-test: rev2-src

@@ -24,7 +24,7 @@ gds   = "$build/rev2/final.gds"
 [frozen]
 start  = "$build/eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_*_sdfhx1_*"]
+except = ["spare_control_5_sdfhx1_0"]
 reason = "the spare flop of STATUS.rearmed joins a leaf net of core_clk"
 
 # ------------------------------------------------------------------------------
@@ -46,3 +46,7 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
