@@ -141,6 +141,20 @@ equiv-negative: equiv-reference
 	tools/equiv.sh negative $(BUILD)/synth.v
 
 # -----------------------------------------------------------------------------
+# Project's checks on an ECO's layout
+# -----------------------------------------------------------------------------
+
+# The checks of make signoff on a layout in a folder of its own, given as a
+# build (folder, patched sources, name). The -o options keep make from
+# building the folder's views by the flow's rules.
+define layout_checks
+	mkdir -p build/checks
+	$(MAKE) BUILD=$(1) -o $(1)/final.def -o $(1)/place.def -o $(1)/final.gds checks check-floorplan density \
+	    negative-checks reset-x-gate reset-x-gate-negative scan-flush scan-capture scan-capture-negative
+	RTL_DIR=$(2)/rtl WORK_DIR=build/checks/$(3)_reset_x scripts/reset_x_check.sh
+endef
+
+# -----------------------------------------------------------------------------
 # SRAM clock gates on the workload
 # -----------------------------------------------------------------------------
 

@@ -140,15 +140,11 @@ eco-frozen-check: $(ECO)/final.def scripts/eco_frozen.py
 # Project's checks on the ECO's database
 # -----------------------------------------------------------------------------
 
-# The checks of make signoff, run on the ECO's folder as a build of its own.
-# The -o options keep make from building the ECO's views by the flow's rules.
+# Views of the ECO's folder, taken as a build of its own
 ECO_AS_BUILD := BUILD=$(ECO) -o $(ECO)/final.def -o $(ECO)/place.def -o $(ECO)/final.gds
 
 eco-checks: $(ECO)/final.gds
-	mkdir -p build/checks
-	$(MAKE) $(ECO_AS_BUILD) checks check-floorplan density negative-checks reset-x-gate reset-x-gate-negative \
-	    scan-flush scan-capture scan-capture-negative
-	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=build/checks/eco_reset_x scripts/reset_x_check.sh
+	$(call layout_checks,$(ECO),$(ECO_SRC),eco)
 
 # Hand-off views of the ECO's layout, with their check and negative cases
 eco-handoff: $(ECO)/final.gds

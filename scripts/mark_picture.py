@@ -79,6 +79,36 @@ def write_png(path, width, height, step, pixels):
 
 
 # -----------------------------------------------------------------------------
+# Marks
+# -----------------------------------------------------------------------------
+
+def group_parts(boxes):
+    """Boxes of the parts of a group that stand apart, each the union of its cells."""
+    clusters = []
+    for box in boxes:
+        for cluster in clusters:
+            if (box[0] < cluster[2] + GROUP_REACH and box[2] > cluster[0] - GROUP_REACH
+                    and box[1] < cluster[3] + GROUP_REACH and box[3] > cluster[1] - GROUP_REACH):
+                cluster[:] = [min(cluster[0], box[0]), min(cluster[1], box[1]),
+                              max(cluster[2], box[2]), max(cluster[3], box[3])]
+                break
+        else:
+            clusters.append(list(box))
+    return clusters
+
+
+def square(paint, x0, y0, x1, y1, colour):
+    """A hollow square round a pixel box, 8 pixels wider than its longer side."""
+    side = max(x1 - x0, y1 - y0) + 8
+    x0, y0 = (x0 + x1 - side) // 2, (y0 + y1 - side) // 2
+    x1, y1 = x0 + side, y0 + side
+    paint(x0, y0, x1, y0 + 1, colour)
+    paint(x0, y1 - 1, x1, y1, colour)
+    paint(x0, y0, x0 + 1, y1, colour)
+    paint(x1 - 1, y0, x1, y1, colour)
+
+
+# -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------
 
@@ -124,27 +154,12 @@ def main():
     # split by legalization is not drawn as one box over half the die.
     parts = 0
     for boxes in spare_groups.values():
-        clusters = []
-        for box in boxes:
-            for cluster in clusters:
-                if (box[0] < cluster[2] + GROUP_REACH and box[2] > cluster[0] - GROUP_REACH
-                        and box[1] < cluster[3] + GROUP_REACH and box[3] > cluster[1] - GROUP_REACH):
-                    cluster[:] = [min(cluster[0], box[0]), min(cluster[1], box[1]),
-                                  max(cluster[2], box[2]), max(cluster[3], box[3])]
-                    break
-            else:
-                clusters.append(list(box))
+        clusters = group_parts(boxes)
         parts += len(clusters)
         for cluster in clusters:
             x0, y0 = to_pixel(cluster[0], cluster[3])
             x1, y1 = to_pixel(cluster[2], cluster[1])
-            side = max(x1 - x0, y1 - y0) + 8
-            x0, y0 = (x0 + x1 - side) // 2, (y0 + y1 - side) // 2
-            x1, y1 = x0 + side, y0 + side
-            paint(x0, y0, x1, y0 + 1, SPARE_COLOUR)
-            paint(x0, y1 - 1, x1, y1, SPARE_COLOUR)
-            paint(x0, y0, x0 + 1, y1, SPARE_COLOUR)
-            paint(x1 - 1, y0, x1, y1, SPARE_COLOUR)
+            square(paint, x0, y0, x1, y1, SPARE_COLOUR)
 
     # New cells
     for cell in new_cells:
