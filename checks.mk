@@ -181,20 +181,32 @@ check-sram-gates-negative:
 # Whole sign-off, outside CI
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-base release
+.PHONY: signoff signoff-eco signoff-base release
 
 SIGNOFF_FLAGS      ?=
 ECO_SIGNOFF_CONFIG := signoff/frltx_eco.toml
 
-# Release 1.3: the start of release 1.2 from make flow, the ECO on it, the
-# project's checks and hand-off views on the ECO's layout, and the sign-off
-# of the ECO's configuration
+# Release 1.4: the start of release 1.2 from make flow, the ECO of release
+# 1.3 on it and revision 2 in metal on that, the project's checks and
+# hand-off views on revision 2's layout, and the sign-off of its
+# configuration
 signoff:
 	mkdir -p build/checks
 	$(MAKE) flow
 	$(MAKE) eco
+	$(MAKE) rev2 rev2-synth
+	$(MAKE) rev2-checks rev2-model-test rev2-handoff rev2-masks rev2-masks-negative rev2-picture
+	signoff run $(REV2_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx_rev2
+	$(MAKE) check-sram-gates check-sram-gates-negative SIGNOFF_RUN=$(SIGNOFF_OUT)/frltx_rev2
+
+# Release 1.3, not signed off: the ECO's layout, its checks and the sign-off
+# of its configuration, which ends open on the two goals in signoff/pending
+signoff-eco:
+	mkdir -p build/checks
+	$(MAKE) flow
+	$(MAKE) eco
 	$(MAKE) eco-frozen-check eco-checks eco-bench-edges eco-model-test eco-handoff
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/frltx_eco
 	$(MAKE) check-sram-gates check-sram-gates-negative SIGNOFF_RUN=$(SIGNOFF_OUT)/frltx_eco
 
 # Release 1.2, the start, with its own configuration

@@ -10,7 +10,7 @@ REV2_SRC     := $(REV2)/src
 REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
 REV2_CONFIG  := signoff/frltx_rev2.toml
 
-.PHONY: rev2 rev2-src rev2-synth rev2-route rev2-final rev2-model-test rev2-bench
+.PHONY: rev2 rev2-src rev2-synth rev2-route rev2-final rev2-model-test rev2-bench rev2-ci
 
 rev2:       $(REV2)/final.gds
 rev2-src:   $(REV2)/design.json
@@ -82,3 +82,93 @@ rev2-model-test: rev2-src
 # The revision 2 bench under its own configuration
 rev2-bench: rev2-src
 	signoff run $(REV2_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/rev2_bench
+
+# -----------------------------------------------------------------------------
+# Masks that change
+# -----------------------------------------------------------------------------
+
+.PHONY: rev2-masks rev2-masks-negative
+
+REV2_LYP := $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+rev2-masks: $(REV2)/masks.txt
+
+$(REV2)/masks.txt: $(ECO)/final.gds $(REV2)/final.gds scripts/gds_masks.py
+	$(PYTHON_EXE) scripts/gds_masks.py $(ECO)/final.gds $(REV2)/final.gds --lyp $(REV2_LYP) > $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -3 $@
+
+# The comparison must fail on a GDS with one shape added on a base layer
+rev2-masks-negative: $(REV2)/final.gds
+	mkdir -p build/checks
+	$(PYTHON_EXE) tests/cases/gds_masks/base_shape.py $(REV2)/final.gds build/checks/rev2_base_shape.gds
+	! $(PYTHON_EXE) scripts/gds_masks.py $(ECO)/final.gds build/checks/rev2_base_shape.gds --lyp $(REV2_LYP) \
+	    > build/checks/rev2_masks_bad.txt
+	grep -x 'changed base layers: 11/0 Active drawing' build/checks/rev2_masks_bad.txt
+
+# -----------------------------------------------------------------------------
+# Project's checks on revision 2's database
+# -----------------------------------------------------------------------------
+
+# Its placement is release 1.3's, whose placed DEF the floorplan and density
+# checks read.
+REV2_AS_BUILD := BUILD=$(REV2) -o $(REV2)/final.def -o $(REV2)/place.def -o $(REV2)/final.gds
+
+.PHONY: rev2-checks rev2-handoff rev2-handoff-compare
+
+$(REV2)/place.def: $(ECO)/place.def
+	cp $< $@
+
+rev2-checks: $(REV2)/final.gds $(REV2)/place.def
+	$(call layout_checks,$(REV2),$(REV2_SRC),rev2)
+
+# Hand-off views of revision 2's layout, with their check and negative cases
+rev2-handoff: $(REV2)/final.gds
+	$(MAKE) $(REV2_AS_BUILD) handoff-check handoff-negative
+
+# LEF pins and model arcs of revision 2's views against release 1.3's
+rev2-handoff-compare: scripts/handoff_compare.py
+	$(MAKE) eco-handoff rev2-handoff
+	python3 scripts/handoff_compare.py $(ECO)/handoff $(REV2)/handoff
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# The metal-only stage on the ECO's layout, the model's tests and the
+# revision 2 bench under its configuration, then the check that only metal
+# and via layers changed
+rev2-ci:
+	$(MAKE) rev2 rev2-model-test
+	$(MAKE) rev2-bench
+	$(MAKE) rev2-masks rev2-masks-negative
+
+# -----------------------------------------------------------------------------
+# Picture of the spares
+# -----------------------------------------------------------------------------
+
+.PHONY: rev2-picture
+
+rev2-picture: $(REV2)/final_spares.png
+
+# The layout viewer cannot highlight cells in batch mode, so the spares are
+# drawn over its plain picture afterwards.
+$(REV2)/final_spares.png: $(REV2)/final.def flow/eco_picture.tcl scripts/mark_spares.py
+	PICTURE_DEF=$(REV2)/final.def PICTURE_PNG=$(REV2)/final_plain.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/eco_picture.tcl > $(REV2)/picture.log 2>&1 || { tail -20 $(REV2)/picture.log; exit 1; }
+	$(PYTHON_EXE) scripts/mark_spares.py $(REV2)/final.def $(REV2)/final_plain.png $@ > $(REV2)/final_spares.txt
+	cat $(REV2)/final_spares.txt
+
+# -----------------------------------------------------------------------------
+# Equivalence of revision 2's netlist with its RTL
+# -----------------------------------------------------------------------------
+
+.PHONY: rev2-equiv
+
+REV2_EQUIV := EQUIV_DESIGN=$(REV2)/design.json SYNTH_ROOT=$(REV2_SRC) SYNTH_LIKE=$(BUILD)/synth_choices.txt \
+              EQUIV_DIR=build/equiv_rev2
+
+rev2-equiv: $(REV2)/final.def $(REV2)/synth.v
+	$(REV2_EQUIV) tools/equiv.sh reference $(REV2)/synth.v
+	$(REV2_EQUIV) tools/equiv.sh check rev2 $(REV2)/final.odb
