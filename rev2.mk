@@ -10,7 +10,7 @@ REV2_SRC     := $(REV2)/src
 REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
 REV2_CONFIG  := signoff/frltx_rev2.toml
 
-.PHONY: rev2 rev2-src rev2-synth rev2-route rev2-final rev2-model-test rev2-bench rev2-ci
+.PHONY: rev2 rev2-src rev2-synth rev2-route rev2-final rev2-model-test rev2-bench rev2-bench-edges rev2-ci
 
 rev2:       $(REV2)/final.gds
 rev2-src:   $(REV2)/design.json
@@ -82,6 +82,13 @@ rev2-model-test: rev2-src
 # The revision 2 bench under its own configuration
 rev2-bench: rev2-src
 	signoff run $(REV2_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/rev2_bench
+
+# The timed re-arm run on the revision 2 copy, with the probe that only its
+# file list names (the run of release 1.3, eco-bench-edges)
+rev2-bench-edges: rev2-src
+	cd $(REV2_SRC) && THREADS=$(THREADS) sh $(CURDIR)/tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl +test=rearm_edges \
+	    > $(abspath $(REV2))/bench_edges.log 2>&1 || { tail -20 $(abspath $(REV2))/bench_edges.log; exit 1; }
+	grep -qx 'BENCH PASS' $(REV2)/bench_edges.log || { grep -E '^(ERROR|BENCH)' $(REV2)/bench_edges.log | tail -20; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Masks that change

@@ -613,7 +613,9 @@ one that the specification names.
 8.3 Not covered
 ---------------
 
-The following behaviour of release 1.3 is not checked:
+The following behaviour is not checked by the testbench of release 1.3.
+The testbench of release 1.4 checks the first three items and the start in
+the first cycle after ``core_rst_n`` (section 9.5).
 
 * the new ``period`` and the counting of a new ``repeat`` after a write on or
   after the re-arm edge, which a one-super-block run does not show, and the
@@ -661,3 +663,283 @@ surviving mutants are those of section 7.2. Two mutants of the draw act on
 the re-arm. One holds the sequencer's re-arm pulse set and is caught by
 ``model``. The other holds at 1 a term of the branch in which one rule's
 state strobe loads ``armed``, and is caught by ``registers``.
+
+9. Release 1.4
+==============
+
+Release 1.4 (design revision 2) adds ``STATUS.rearmed`` as an ECO. Its
+testbench is kept as a patch to that of release 1.3 (``eco/rev2/tb.patch``),
+which make applies after the patches of release 1.3 to a copy of the sources
+(``make rev2-src``). Every run of release 1.3 is kept. Two of its lines
+change with the revision, as given in the following table, and no check is
+removed or loosened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Run
+     - Release 1.3
+     - Release 1.4
+   * - every run, after the first reset
+     - ``CONFIG[15:12]`` reads 1
+     - ``CONFIG[15:12]`` reads 2
+   * - ``registers`` (re-arm cases)
+     - ``CONFIG`` reads revision 1, 4 lanes and ``RULE_COUNT``
+     - ``CONFIG`` reads revision 2, 4 lanes and ``RULE_COUNT``
+
+Three checks of release 1.3 compare the whole STATUS word, and expect bit 6
+to be 0: the reset value in ``registers``, the value after each
+``core_rst_n`` of ``reset_min``, and the value after a stop while stopping
+in the re-arm cases. Revision 2 also reads 0 there, because the core reset
+clears ``rearmed`` and the start before the stop while stopping does not
+re-arm, so these lines stay as they are.
+
+The scoreboard keeps the expected ``rearmed`` and checks bit 6 of every
+STATUS read of every run, so each run that starts the sequence checks it
+while running and once stopped. A start from the stopped state sets the
+expected value at its CONTROL write, and every read requested after the
+acknowledge of that write must give it. A start made while the lanes stop
+sets it when the scoreboard takes the first PHY word of the new run, which
+comes more than 510 core cycles after the start edge. A read requested
+before then may give the value of the previous start, and also that of the
+new one if it finds ``running`` set. A read that finds ``running`` clear must
+give the previous value. ``core_rst_n`` clears the expected value, and no
+other reset, stop, cancelled stop, swap or ``rearm`` write changes it.
+
+Where a CONTROL write changes ``rearm`` while a start waits for the lanes,
+the scoreboard builds the first super-block of the new run both with and
+without the re-arm. Exactly one of them, or the old run, must match the first
+PHY word, and the expected ``rearmed`` is then the value of the run that
+matched. With one new run alone, this is the match of release 1.3.
+
+9.1 Cases of rearmed
+--------------------
+
+After the re-arm cases, ``registers`` pulses ``core_rst_n`` alone and runs
+the cases of ``rearmed`` in the same simulation. ``+test=rearmed`` runs the
+same cases alone. Rule 0 (MARKER, period 0) takes the marker of super-block
+0 once, so every re-arm shows in the first PHY word of a run. Rule 1 is
+disabled and shows every re-arm in its words 4 and 5. Rules 2 to 5
+(FEC_CORR, one byte a codeword) have their first occurrence in super-block
+1. The cases and their checks are given in the following table. Throughout,
+every PHY word and every decoded block is compared with the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Checks
+   * - ``core_rst_n`` alone
+     - STATUS reads stopped with ``rearmed`` 0
+   * - start with ``rearm`` clear
+     - the first read after the write gives ``running`` 1 and ``rearmed`` 0
+   * - stop cancelled late in the write pass's super-block, with ``rearm``
+       set (section 9.2)
+     - no start: ``rearmed`` stays 0, the lanes stand still over both
+       writes, STATUS reads running and SUPERBLOCK counts on, the stream
+       goes on as one run, words 4 and 5 of rules 0 and 1 are unchanged
+   * - two stops with phy_clk held, a start between them, two swaps while
+       stopped
+     - each run ends in the super-block that section 9.2 gives, ``rearmed``
+       stays 0
+   * - start with ``rearm`` set, then words 1 to 3 of rules 2 to 5 written
+       after the first PHY word (section 9.3)
+     - the first read after the write gives 1, the rules fault as re-armed
+       with the old ``first_sb`` and ``repeat`` and the new ``period``,
+       ``repeat`` and ``mask``, words 4 and 5 of every rule after the stop
+   * - ``rearm`` cleared while running, then ``phy_rst_n``, ``dma_rst_n``,
+       ``bus_rst_n`` and ``reg_rst_n`` alone in traffic
+     - ``rearmed`` 1, read in the first cycle after each reset
+   * - stop, ``rearm`` cleared and set while stopped, the same four resets
+       alone
+     - ``rearmed`` 1, read in the first cycle after each reset
+   * - 25 starts while the lanes stop, with a timed ``rearm`` write or
+       STATUS read (section 9.4)
+     - ``rearmed`` agrees with the first super-block and with words 4 and 5
+       of rule 1, one change of outcome over the delays, the reads around
+       the start
+   * - ``core_rst_n`` alone after a re-armed run
+     - ``rearmed`` 1 before, 0 in the first read after the reset
+   * - ``core_rst_n`` alone, and a start with ``rearm`` set in the first
+       cycle after it, from table 0, which the sequence was loaded into
+       before the reset
+     - ``rearmed`` 1 at once and after the stop
+
+9.2 Stop cancelled late
+-----------------------
+
+The late stop is placed with phy_clk held, so every lane stands still while
+``run`` is cleared and set again, which ACTIVE_CYCLES read before and after
+the two writes confirms. The hold comes after PHY word 664 of super-block 1.
+Two plain stops place it. A stop made with phy_clk held after word 664 of
+super-block 3 must end the run with super-block 3, and one made after word
+676 of super-block 1 of the next run must end it with super-block 2. At word
+664 the write pass therefore stands in the last 12 PHY words (27 characters)
+of its super-block. Further stops, made once outside the runs, put the end
+of the write pass's super-block between words 672 and 673, so the two stops
+of the run lie 8 words before it and 3 words after it.
+
+9.3 Rule words after the re-arm
+-------------------------------
+
+A write of words 1 to 3 made long after the re-arm edge acts as one in the
+column of the edge after it (specification, section 5.5). The run re-armed
+in section 9.1 writes them once its first PHY word has arrived and checks
+that the reference holds each outcome, which the scoreboard compares with
+the stream. The rules and the super-blocks that show the outcome are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Rule
+     - Write after the re-arm
+     - Outcome checked
+   * - 2
+     - ``period`` 2 to 1, ``first_sb`` 1 to 3
+     - faults in super-blocks 1 and 2, so the old ``first_sb`` and the new
+       ``period`` apply
+   * - 3
+     - ``repeat`` 0 to 2
+     - a fault in super-block 3, so the count loaded as 0 wraps and does not
+       disarm the rule
+   * - 4
+     - ``repeat`` 3 to 0, after a run that disarmed the rule
+     - a fault in super-block 4 and a remaining count of 3 after the stop
+   * - 5
+     - ``mask`` changed
+     - the new mask from super-block 1 on
+
+``rearm_edges`` also writes words 1 and 2 on the re-arm edge, as the probe
+finds it, and lets each run go on for five super-blocks. The rule then has
+an occurrence in every super-block from 1 on. After ``repeat`` 0 to 2, it
+still faults super-block 3 and reads a remaining count of 65532. After
+``period`` 2 to 1 and ``first_sb`` 1 to 3, it faults super-blocks 1 and 2.
+This run stays outside sign-off, as in section 8.2. It is started on the
+revision 2 copy as ``make eco-bench-edges`` starts it on that of release
+1.3, and it passes there.
+
+9.4 Starts while stopping
+-------------------------
+
+Each trial stops the run of the last trial in its first super-block, posts
+a start while phy_clk holds the lanes 24 words before its end, and lets
+phy_clk go a set number of core_clk edges after a reg_clk edge that lies
+0.3 ns after a core_clk edge, as ``rearm_edges`` does. The timed request
+follows 42 reg_clk cycles after that edge, so each step of the delay moves
+the start one core cycle later against it. Rule 1 takes new words 1 and 2
+before every trial. In the first kind of trial, the start is posted with one
+value of ``rearm`` and the timed request is a CONTROL write of the other.
+The delay from which the start takes the written value is found from the
+ports by a binary search over delays 1 to 64 with ``rearm`` set by the
+write. ``rearm`` is then cleared by the write at the two delays on either
+side of it. In the second kind, the start is posted with the value that
+``rearmed`` does not hold, and the timed request is a STATUS read, at the
+delays from 4 below to 8 above the change.
+
+In every trial the run taken at the PHY, words 4 and 5 of rule 1 and
+``rearmed`` read after the first PHY word must agree. Each write trial must
+take the written value from the delay found on, and the old one before it.
+By rising delay each read comes one core cycle earlier against the start.
+The reads must give the new value with ``running`` set, then exactly one
+read with ``running`` set and the old value, which is served at the edge
+after the start edge, then six reads with ``running`` clear and the old
+value, and then ``running`` set with the old value while the lanes still
+stop. The results on the patched RTL are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Delay
+     - Timed ``rearm`` write
+     - Timed STATUS read
+   * - 1, 32
+     - set, not taken
+     - ``running`` 1, new ``rearmed`` (at 32)
+   * - 31, 33
+     - cleared, not taken (at 33)
+     - ``running`` 1, new ``rearmed``
+   * - 34
+     - set and cleared, not taken
+     - ``running`` 1, old ``rearmed``
+   * - 35, 36
+     - set and cleared, taken
+     - ``running`` 0, old ``rearmed``
+   * - 37 to 40
+     - set, taken (at 40)
+     - ``running`` 0, old ``rearmed``
+   * - 41 to 43
+     - not tried
+     - ``running`` 1, old ``rearmed``
+   * - 48, 64
+     - set, taken
+     - not tried
+
+The read at delay 34 is served at edge 1 of the start and the one at 35 at
+the start edge. The start takes ``rearm`` as it stands after the start edge
+(specification, section 5.6), so a write that is taken from delay 35 on
+takes effect on the edge at which a read of the same timing is served. The
+write trials at delays 35 and 34 therefore reach the core on the start edge
+and on the edge after it, and those at 36 and 33 one edge further out.
+
+9.5 Not covered
+---------------
+
+The testbench of release 1.4 checks the new ``period``, the counting of a
+new ``repeat`` and the new ``mask`` after a write on or after the re-arm
+edge, a ``rearm`` write on each core_clk edge around a start, a stop
+cancelled late in the write pass's super-block and a start in the first
+cycle after ``core_rst_n``. The following behaviour is not checked:
+
+* the remaining items of section 8.3;
+* writes on the re-arm edge in runs of more than one super-block outside
+  ``rearm_edges``, which sign-off does not run;
+* the STATUS reads and ``rearm`` writes of section 9.4 at another core_clk
+  period or phy_clk rate, where the change of outcome can leave the delays
+  tried;
+* a STATUS read in the core cycles around a start from the stopped state,
+  which a read requested after the acknowledge of the start write cannot
+  reach, so that only the values after it are checked.
+
+9.6 Sign-off figures
+--------------------
+
+The function group of the revision 2 sign-off gives the figures in the
+following table on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+   * - lines and branches covered
+     - 99.6% and 99.6%
+     - 99.6% and 99.6%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+   * - simulated time of ``registers``
+     - 414 us
+     - 254 us
+
+The branches not reached are the two of section 7.3, and the five
+surviving mutants are those of section 7.2. One mutant of the draw acts on
+the new logic. It holds a term of the register of ``rearmed`` at 1 and is
+caught by ``registers``. A second draw (``--seed 2``) gives 30 of 30 and 18
+of 20, with the two survivors of section 7.2's second draw, which hold a
+register clock gate open. In Verilator ``registers`` takes 9 s to 12 s,
+against 5.8 s for release 1.3, and the twelve runs take 16.5 s to 26 s
+together as the load of the machine varies, within the 40 s that the design
+description allows.
