@@ -381,3 +381,112 @@ the same case.
      - The model works in whole super-blocks and takes each such write as
        a completed stop. Its tests also cover words written between runs.
      - ``make model-test`` on the patched copy
+
+4. Re-arm status
+================
+
+``STATUS.rearmed`` and revision 2 of ``CONFIG`` (sections 1 and 5.6 of the
+specification) were reviewed before the RTL patch was written, from the
+requirements, the specification and interface description with the change
+and the reference model's patch. The findings are listed below. The
+specification and model were revised for each before the RTL patch was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reading STATUS until ``running`` reads 1 and then once more does
+       not give the value of a start that waits for a stop, because
+       ``running`` stays set through the stop. Software can take the old
+       value, and cannot tell a cancelled stop from a start.
+     - major
+     - Section 5.6 says that such a start does not show in STATUS, that
+       ``rearmed`` gives its value once the start is known to have taken
+       place, and that software which must know from the registers alone
+       writes ``rearm`` only while ``running`` reads 0. The interface rows
+       say the same.
+     - ``registers`` run (``rearm`` written while a start waits, and a
+       stop cancelled with ``rearm`` set)
+   * - R2
+     - The update edge and the one-cycle window disagreed, and the edge
+       that serves a read was not defined.
+     - major
+     - Section 5.6 gives a table of the edges of a start (``rearmed`` on
+       edge 1, the re-arm edge 3) and defines the serving edge.
+     - equiv and rtl checks of the sign-off on the layout's netlist;
+       ``registers`` run
+   * - R3
+     - No latency was given from the CONTROL write that sets ``run`` to
+       the start edge, so no read after it was sure to see the start.
+     - major
+     - Section 4.4 states that the start edge follows within a few core
+       cycles, so that a read requested after the write's acknowledge
+       returns the start's value.
+     - ``registers`` run (read after the acknowledge of each start)
+   * - R4
+     - STATUS reads 0x40 with the block idle after a re-armed run, which
+       breaks software that compares whole STATUS words.
+     - major
+     - The interface asks software to ignore reserved bits on reads and
+       names the idle value. Section 1 says that STATUS differs from
+       revision 1 after a re-armed start.
+     - every bench run (the STATUS reads of the bench keep bit 6 apart)
+   * - R5
+     - The model completes a stop at once, so a write that sets ``run``
+       again is a start there and a cancelled stop in the design. The
+       same shortcut takes ``four_lanes`` during a stop.
+     - major
+     - The model's description states both, and its test names the
+       completed stop. A cancelled stop is left to the bench.
+     - ``make rev2-model-test``; ``registers`` run (cancelled stops)
+   * - R6
+     - The model's STATUS gave bit 6 alone, and the bench's model run
+       reads neither STATUS nor CONFIG.
+     - medium
+     - The model returns the STATUS bits that it keeps and says which it
+       does not. The bench checks STATUS and CONFIG itself.
+     - ``make rev2-model-test``; every bench run
+   * - R7
+     - The chain that takes the new flop, its place and length were not
+       given, and a chain that mixes clocks would need a lockup latch.
+     - medium
+     - Section 2.5 places the flop between two core_clk flops of the
+       sequencer; the integration notes give the chain and its length.
+     - scan flush and capture checks on the layout's netlist
+   * - R8
+     - One added flop is enough only if the netlist has a start-timed
+       signal that does not depend on ``rearm``.
+     - medium
+     - The netlist has ``pipe_run`` and ``pipe_run_q``, which mark the
+       start whatever ``rearm`` holds. The ECO's plan maps the register
+       onto them.
+     - equiv and rtl checks of the sign-off
+   * - R9
+     - The sentence of section 1 on what revision 2 keeps of revision 1
+       was ambiguous.
+     - minor
+     - Section 1 names the two registers that differ and the longer
+       chain.
+     - none needed
+   * - R10
+     - The register's reset was not given, and the register port's
+       core-side reset is also asserted by ``reg_rst_n``.
+     - minor
+     - Section 5.6 puts the register in the sequencer, cleared by the core
+       reset alone.
+     - ``resets`` and ``registers`` runs (each domain's reset alone)
+   * - R11
+     - What ``rearmed`` set means, and its value before the first start,
+       were not defined.
+     - minor
+     - Section 5.6 defines it as the value that the start took, says that
+       it rises two edges before the rules load and says nothing of rule
+       words written near the start, and gives 0 before the first start.
+     - ``registers`` run

@@ -646,8 +646,54 @@ region in the following table.
 ==========  ======  =====  ==============================================
 Region      Groups  Cells  Units
 ==========  ======  =====  ==============================================
-rule_bank   26      312    the rule bank
+rule_bank   27      324    the rule bank
 lanes       17      204    lanes, assemblers and re-encode buffers
 control     9       108    sequencer, loader, register file, fault log logic
-phy         12      144    PHY FIFOs and the PHY start
+phy         11      132    PHY FIFOs and the PHY start
 ==========  ======  =====  ==============================================
+
+9. Release 1.4
+==============
+
+Design revision 2 (``STATUS.rearmed``, specification section 5.6) is made
+in the metal and via layers of release 1.3, on eight of its spare cells. The
+chip keeps release 1.3's base layers, and only the masks of the metal and
+via layers given below are made again. What revision 2's views change for
+the chip is given in the following table, from ``make rev2-handoff``,
+``make rev2-handoff-compare`` and ``make rev2-masks`` on revision 2's
+layout.
+
+==========================  =================================================================
+View                        Change against release 1.3
+==========================  =================================================================
+Masks                       M2 to M7 and V1 to V6 change. Every other layer of the GDS is the
+                            same as release 1.3's, the cells' layers, M1, M8, M9, V7 and V8
+                            included (``make rev2-masks``, which fails on a base layer
+                            changed by one shape, ``make rev2-masks-negative``)
+LEF                         none: the abstract is byte for byte release 1.3's
+GDS, netlist, SPEF          23 nets routed again, 8 spare cells connected, no cell added,
+                            removed, resized or moved
+Liberty models              largest change of any arc 0.03 ps (``dma_rst_n`` recovery to
+                            scan_clk at SS); every pin of the LEF the same
+Plain SDC                   regenerated, same commands
+CONFIG[15:12]               reads 2 (revision 1 reads 1, revision 0 reads 0)
+STATUS[6]                   ``rearmed``, 0 after the core reset (revisions 0 and 1 read 0)
+Scan chain 3                1,124 flops (1,123 in release 1.3), the new one after
+                            ``u_table_loader.ack_q[3]`` and before ``u_sequencer.pipe_run_q``;
+                            no other chain changes
+==========================  =================================================================
+
+The spare cells left for later fixes are given by region and kind in the
+following table (the tie cells apart). Group ``control_5`` keeps its two
+inverters, two NAND2, the AOI22 and the OAI22, and group ``control_6`` its
+two inverters, two NAND2, the AOI22, the OAI22, the BUFx2 and the SDFHx1.
+
+==========  ======  =====  =====  =====  =====  =====  =====  =====  ======  =====
+Region      Groups  AO22   AOI22  BUFx2  INVx2  NAND2  NOR2   OAI22  SDFHx1  Total
+==========  ======  =====  =====  =====  =====  =====  =====  =====  ======  =====
+rule_bank   27      27     27     27     54     54     54     27     27      297
+lanes       17      17     17     17     34     34     34     17     17      187
+control     9       7      9      8      18     18     14     9      8       91
+phy         11      11     11     11     22     22     22     11     11      121
+total       64      62     64     63     128    128    124    64     63      696
+==========  ======  =====  =====  =====  =====  =====  =====  =====  ======  =====
