@@ -195,7 +195,7 @@ signoff:
 	$(MAKE) flow
 	$(MAKE) eco
 	$(MAKE) rev2 rev2-synth
-	$(MAKE) rev2-checks rev2-model-test rev2-handoff rev2-masks rev2-masks-negative rev2-picture
+	$(MAKE) rev2-checks rev2-model-test rev2-bench-edges rev2-handoff rev2-masks rev2-masks-negative rev2-picture
 	signoff run $(REV2_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx_rev2
 	$(MAKE) check-sram-gates check-sram-gates-negative SIGNOFF_RUN=$(SIGNOFF_OUT)/frltx_rev2
 
@@ -206,6 +206,7 @@ signoff-eco:
 	$(MAKE) flow
 	$(MAKE) eco
 	$(MAKE) eco-frozen-check eco-checks eco-bench-edges eco-model-test eco-handoff
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/frltx_eco
 	$(MAKE) check-sram-gates check-sram-gates-negative SIGNOFF_RUN=$(SIGNOFF_OUT)/frltx_eco
 
@@ -236,3 +237,4 @@ ci:
 	$(MAKE) handoff-check handoff-negative
 	$(MAKE) early
 	$(MAKE) eco-ci
+	$(MAKE) rev2-ci

@@ -159,13 +159,13 @@ eco-handoff-compare: scripts/handoff_compare.py
 eco-model-test: eco-src
 	cd $(ECO_SRC) && python3 -m pytest -q model
 
-# The ECO in CI: the stage on the flow's layout, its frozen table, the
-# model's tests, the patched bench under the ECO's configuration and its
-# timed run. The equivalence tool gives no answer on the ECO's netlist, and
-# the sign-off's equivalence checks run in make signoff only.
+# The ECO in CI: the stage on the flow's layout, its frozen table and the
+# model's tests. The bench of release 1.3 and its timed run go with make
+# signoff-eco, since CI runs revision 2's, which keeps every check of it.
+# The equivalence tool gives no answer on the ECO's netlist, and the
+# sign-off's equivalence checks run in make signoff-eco only.
 eco-ci:
-	$(MAKE) eco eco-frozen-check eco-model-test eco-bench-edges
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+	$(MAKE) eco eco-frozen-check eco-model-test
 
 # -----------------------------------------------------------------------------
 # Picture of the change
