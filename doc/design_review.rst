@@ -412,8 +412,9 @@ written.
        place, and that software which must know from the registers alone
        writes ``rearm`` only while ``running`` reads 0. The interface rows
        say the same.
-     - ``registers`` run (``rearm`` written while a start waits, and a
-       stop cancelled with ``rearm`` set)
+     - ``registers`` run (25 timed starts while the lanes stop, with a
+       ``rearm`` write or a STATUS read swept over the start, and a stop
+       cancelled with ``rearm`` set)
    * - R2
      - The update edge and the one-cycle window disagreed, and the edge
        that serves a read was not defined.
@@ -429,7 +430,8 @@ written.
      - Section 4.4 states that the start edge follows within a few core
        cycles, so that a read requested after the write's acknowledge
        returns the start's value.
-     - ``registers`` run (read after the acknowledge of each start)
+     - every bench run (each read requested after the acknowledge of a
+       start from the stopped state must give the start's value)
    * - R4
      - STATUS reads 0x40 with the block idle after a re-armed run, which
        breaks software that compares whole STATUS words.
@@ -437,7 +439,9 @@ written.
      - The interface asks software to ignore reserved bits on reads and
        names the idle value. Section 1 says that STATUS differs from
        revision 1 after a re-armed start.
-     - every bench run (the STATUS reads of the bench keep bit 6 apart)
+     - every bench run (bit 6 of every STATUS read against the expected
+       value; the three checks of whole STATUS words expect 0 where
+       revision 2 reads 0)
    * - R5
      - The model completes a stop at once, so a write that sets ``run``
        again is a start there and a cancelled stop in the design. The
@@ -481,7 +485,8 @@ written.
      - minor
      - Section 5.6 puts the register in the sequencer, cleared by the core
        reset alone.
-     - ``resets`` and ``registers`` runs (each domain's reset alone)
+     - ``registers`` run (each domain's reset alone, STATUS read in the
+       first cycle after it)
    * - R11
      - What ``rearmed`` set means, and its value before the first start,
        were not defined.
