@@ -56,6 +56,8 @@ eco-0       1986ba3+  ECO GDS      -          -       -      0         0      - 
 eco-7       af15823+  sign-off     +5.4       0       +14.4  0         0      12,098    eco_1_3.rst
 eco-11      3e99cee+  ECO GDS      +22.0      0       +9.6   0         0      -         eco_1_3.rst
 eco-12      3ce1d0a   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_3.rst
+rev2-1      ee7a3c8   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_4.rst
+rev2-2      20fcc8f   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_4.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -135,4 +137,6 @@ database of release 1.2 as an ECO for release 1.3; eco-0 tried the stage
 scripts before the plan, and the runs between the rows listed here are
 given in the ECO's record. Their slacks of an ECO GDS are the router's
 reading after its repair on extracted wires. The eco-12 layout was read by
-the whole sign-off and by make signoff from a fresh clone.
+the whole sign-off and by make signoff from a fresh clone. Runs rev2-1 and rev2-2 make
+revision 2 in metal on the eco-12 layout for release 1.4 and were read by
+the sign-off; rev2-2 read the same layout with the revision 2 bench.

@@ -193,3 +193,162 @@ the following table. The sign-off configuration of revision 2 holds them as
    * - ``die_area_um2``
      - at most 33,511
      - the outline of the specification's limits, unchanged
+
+2. Stage
+========
+
+``flow/rev2_eco.tcl`` reads release 1.3's routed database, fill included,
+and opens an incremental global route. For each row of the mapping it takes
+the pin off its net (a spare's off its group's tie net) and connects it to
+the named net, creating the eight ``rev2_*`` nets. The wires of every net
+whose pins changed are removed, so that no wire is left on a pin that left
+the net, and the incremental global route and the detailed router route
+those nets again, leaving every other wire as it is. The stage then fails
+unless every cell of the start stands with the same master, place and
+orientation, and writes the chain report with the new flop in chain 3. The
+final step of the flow (``flow/final.tcl``) writes the views, and its
+filler step places no cell, since release 1.3's rows are full.
+
+3. Runs
+=======
+
+Each run that decided something is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Run
+     - Commit
+     - Result
+   * - rev2-1
+     - ee7a3c8
+     - The stage connected 31 pins and touched the 23 nets of the plan.
+       The detailed router needed two passes for two violations, then
+       none. No cell changed, the filler step placed none, and the frozen
+       check of the sign-off gave 0 cells added, removed, resized or moved
+       and 23 nets rerouted, no neighbour among them. The logic, timing,
+       layout and decks groups of the sign-off passed (20 checks, equiv and
+       rtl among them, DRC on the kit's deck). Power and IR failed because
+       their workload ran release 1.3's bench, which reads
+       ``CONFIG = 0x2421`` as a failure; the bench of revision 2 was not
+       yet written.
+   * - rev2-2
+     - 20fcc8f
+     - The same layout with the revision 2 bench. The whole sign-off gave
+       29 checks passed and failed only the record check, which had no row
+       for the new configuration yet: bench 12 of 12 runs, coverage
+       99.6/99.6%, mutants 28 of 30 and 17 of 20 (release 1.3's survivors),
+       gate simulation of both netlists, power 82.29 mW, IR 2.20%, DRC and
+       LVS, equiv and rtl. 50 minutes on 8 cores beside other runs.
+   * - rev2-rec
+     - bb8c039
+     - The checks that give the record's figures, run with ``--record`` to
+       write the configuration's row into ``runs/signoff.csv``.
+
+The stage was not run again after rev2-1: the layout of every later run is
+the one that rev2-1 made, and make rebuilds it from the committed files.
+
+4. Closure
+==========
+
+Revision 2's layout against release 1.3's is given in the following table.
+The sign-off figures come from the runs eco-12 (release 1.3, make signoff
+of 3ce1d0a) and rev2-2, the clock spreads from ``make check-clocks`` on each
+layout, and the slacks of the new paths from the timer on revision 2's
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - cells added, removed, resized, moved (frozen check)
+     - 1,092, 43, 0, 0 (against release 1.2)
+     - 0, 0, 0, 0
+   * - nets rerouted (frozen check)
+     - 1,157
+     - 23
+   * - placed cells, cell area
+     - 82,543, 12,077.6 um2
+     - 82,543, 12,077.6 um2
+   * - setup func SS / TT / FF
+     - +35.0 / +131.7 / +182.2 ps
+     - +35.0 / +131.2 / +182.7 ps
+   * - setup shift SS / TT / FF
+     - +317.5 / +455.5 / +531.2 ps
+     - +317.4 / +455.4 / +531.1 ps
+   * - hold func SS / TT / FF
+     - +41.5 / +26.9 / +14.5 ps
+     - +41.5 / +26.9 / +14.5 ps
+   * - hold shift SS / TT / FF
+     - +41.5 / +24.3 / +14.5 ps
+     - +41.5 / +22.9 / +14.5 ps
+   * - core_clk at SS: sinks, insertion, spread
+     - 12,960, 300.1 to 338.2 ps, 38.1 ps
+     - 12,961, 300.1 to 338.2 ps, 38.1 ps
+   * - core_clk at TT and FF: spread
+     - 29.9 ps, 25.2 ps
+     - 29.9 ps, 25.2 ps
+   * - bus_clk, dma_clk, phy_clk, reg_clk at SS: spread, largest insertion
+     - 14.2, 8.8, 4.4, 1.1 ps; 282.9, 331.3, 217.1, 167.9 ps
+     - the same
+   * - every SRAM clock pin inside the registers' spread (SS, TT, FF)
+     - yes
+     - yes
+   * - hold cells of the cell area
+     - 3.90%
+     - 3.90%
+   * - power on the workload, TT
+     - 82.28 mW
+     - 82.29 mW
+   * - static IR drop, VDD
+     - 2.20%
+     - 2.20%
+   * - wire length, vias
+     - 549,143 um, 785,314
+     - 549,330 um, 785,391
+   * - scan chain 3
+     - 1,123 flops
+     - 1,124 flops
+
+The new paths on extracted wires have the slacks in the following table,
+close to the plan's estimate on placement wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path end
+     - Setup SS (func)
+     - Hold FF (func)
+     - Hold FF (shift)
+   * - ``rearmed`` D
+     - +205.0 ps
+     - +51.1 ps
+     - +53.5 ps
+   * - ``rearmed`` SI
+     - n/a
+     - n/a
+     - +36.6 ps
+   * - ``pipe_run_q`` SI
+     - n/a
+     - n/a
+     - +30.8 ps
+   * - bit 6, bit 13, bit 12 read data
+     - +187.4, +153.8, +174.2 ps
+     - +125.7, +97.5, +90.3 ps
+     - n/a
+
+Every goal of section 1.5 is met. The GDS of the two releases differ on M2
+to M7 and V1 to V6 alone (``make rev2-masks``), so the masks of M2 to M7
+and V1 to V6 are made again and every other mask of release 1.3 stands. The
+picture of the spares used and left is ``doc/rev2_layout.png``.
+
+Not checked: the equivalence tool gives no answer on revision 2's netlist
+(three settings, see the README), so equivalence rests on the sign-off's
+equiv and rtl checks. The slacks of the new paths were read by the
+project's own timing session on the flow's extraction; the sign-off's slack
+check times every path on its own extraction and passes.

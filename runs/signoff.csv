@@ -29,3 +29,18 @@ frltx_eco,setup_slack_ns,0.03499
 frltx_eco,synth_cells,67523
 frltx_eco,timed_endpoints,66086
 frltx_eco,wire_length_um,549143
+frltx_rev2,bench_lane_chars_per_kcycle,1000
+frltx_rev2,bench_phy_words_per_kcycle,1000
+frltx_rev2,cell_area_um2,12077.6
+frltx_rev2,core_area_um2,31903.4
+frltx_rev2,die_area_um2,33510.2
+frltx_rev2,excepted_endpoints,636
+frltx_rev2,exceptions,18
+frltx_rev2,hold_slack_ns,0.014463
+frltx_rev2,max_delays_ns,0.74
+frltx_rev2,period_ns,0.740745
+frltx_rev2,power_mw,82.2865
+frltx_rev2,setup_slack_ns,0.03499
+frltx_rev2,synth_cells,67595
+frltx_rev2,timed_endpoints,66090
+frltx_rev2,wire_length_um,549330
