@@ -58,6 +58,7 @@ eco-11      3e99cee+  ECO GDS      +22.0      0       +9.6   0         0      - 
 eco-12      3ce1d0a   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_3.rst
 rev2-1      ee7a3c8   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_4.rst
 rev2-2      20fcc8f   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_4.rst
+release-14  8cf6f6f   sign-off     +35.0      0       +14.5  0         0      12,078    release_1_4.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -139,4 +140,6 @@ given in the ECO's record. Their slacks of an ECO GDS are the router's
 reading after its repair on extracted wires. The eco-12 layout was read by
 the whole sign-off and by make signoff from a fresh clone. Runs rev2-1 and rev2-2 make
 revision 2 in metal on the eco-12 layout for release 1.4 and were read by
-the sign-off; rev2-2 read the same layout with the revision 2 bench.
+the sign-off; rev2-2 read the same layout with the revision 2 bench. The
+release-14 run rebuilt the layouts of flow-7, eco-12 and rev2-1 bit for
+bit from a fresh clone of release 1.4.

@@ -21,34 +21,58 @@ them, and the PHY strip on the east.
 
 ## Releases
 
-Release 1.2 (commit 104d751) stays the released design. Release 1.3, design
-revision 1, adds `CONTROL.rearm`, with which every start arms the fault
-rules afresh, and reads revision 1 in `CONFIG[15:12]` (specification,
-sections 4.4 and 5.5). It is made as an ECO on the routed database of
-release 1.2, with the RTL, testbench and model changes as patches in `eco/`
-and 64 groups of spare cells for later fixes in metal only
-([runs/eco_1_3.rst](runs/eco_1_3.rst)). The ECO's layout passes every check
-of the sign-off command and every check of the project's own, but two of
-the ECO's own goals, set in its plan before the first run, are missed:
-1,092 cells added against at most 1,000 and 1,157 nets rerouted against at
-most 650. Both stand in `signoff/pending` with their cause, so the sign-off
-of the ECO's configuration ends SIGNOFF OPEN and release 1.3 is not
-released. `make signoff` builds release 1.2's database, the ECO on it and
-its views and checks, and signs off the ECO's configuration.
+Release 1.4, design revision 2, adds `STATUS.rearmed`, which shows whether
+the last start re-armed the fault rules, and reads revision 2 in
+`CONFIG[15:12]` (specification, section 5.6). It is made as a metal-only
+ECO on release 1.3's routed database: eight of release 1.3's spare cells
+are connected in the metal and via layers, and no cell is added, removed,
+resized or moved ([runs/eco_1_4.rst](runs/eco_1_4.rst)). The RTL,
+testbench and model changes are patches in `eco/rev2/`, applied after
+revision 1's. Release 1.4 is commit 8cf6f6f. From a fresh clone of it,
+with `build/` on an empty folder, `make release` built release 1.2's
+layout, the ECO of release 1.3 on it and revision 2 on that, ran the
+project's checks, the mask comparison and the hand-off views on revision
+2's layout, and ran the whole sign-off command with its release bars in 64
+minutes on 8 cores. It ended **SIGNOFF PASS** with 30 checks passed and
+nothing pending, the goals check holding cells added, removed, resized and
+moved to 0 and nets rerouted to 23 of at most 60
+([runs/release_1_4.rst](runs/release_1_4.rst)). The targets table below
+holds the figures of that run. To rebuild it, check out 8cf6f6f and run
+`make flow eco rev2 rev2-handoff` (the layout and the hand-off views) or
+`make release` (the same with the project's checks and the whole
+sign-off).
 
-Release 1.2 is commit 104d751. Each SRAM is clocked through a clock gate
-that its chip enable opens, which takes the block from 148.6 mW to 82.2 mW
-on the workload at TT, with every limit of release 1.1 held and every pin
-where release 1.1 has it. From a fresh clone of it, with `build/` on an
+Release 1.3, design revision 1, is commit 6b66eaf and is **not signed
+off**. It adds `CONTROL.rearm`, with which every start arms the fault rules
+afresh (specification, section 5.5), made as an ECO on release 1.2's routed
+database with 64 groups of spare cells for later fixes in metal only
+([runs/eco_1_3.rst](runs/eco_1_3.rst)). Its layout passes every check of
+the sign-off command and every check of the project's own, but two of the
+ECO's own goals, set in its plan before the first run, are missed: 1,092
+cells added against at most 1,000 and 1,157 nets rerouted against at most
+650. The plan under-counted the loads of each rule's state strobe and the
+hold buffers of the 35 new scan flops, and three ways of making the change
+came no nearer. Both goals stand in `signoff/pending`, so the sign-off of
+its configuration ends SIGNOFF OPEN (`make signoff` from a fresh clone of
+3ce1d0a, whose layout 6b66eaf rebuilds bit for bit). It is the base of
+release 1.4, whose change is made on its spare cells. To rebuild it, check
+out 6b66eaf and run `make flow eco` (the layout) or `make signoff` (with
+its checks and sign-off). At later commits `make signoff-eco` does the
+same.
+
+Release 1.2, commit 104d751, is the last signed-off release before 1.4.
+Each SRAM is clocked through a clock gate that its chip enable opens, which
+takes the block from 148.6 mW to 82.2 mW on the workload at TT, with every
+limit of release 1.1 held and every pin where release 1.1 has it. From a fresh clone of it, with `build/` on an
 empty folder, `make release` rebuilt the block to the GDS, ran the
 project's checks and the hand-off views, and ran the whole sign-off command
 with its release bars in 40 minutes on 8 cores. It ended **SIGNOFF PASS**
 with 29 checks passed and nothing pending, the record check comparing every
 main figure with the record renewed for release 1.2
-([runs/release_1_2.rst](runs/release_1_2.rst)). The targets table below
-holds the figures of that run. To rebuild it, check out commit 104d751 and
-run `make flow handoff` (the layout and the hand-off views) or `make
-release` (the same with the project's checks and the whole sign-off).
+([runs/release_1_2.rst](runs/release_1_2.rst)). To rebuild it, check out
+commit 104d751 and run `make flow handoff` (the layout and the hand-off
+views) or `make release` (the same with the project's checks and the whole
+sign-off).
 
 Release 1.1 is commit ce88a59. Its block may be placed in R0 and in MY, with
 every north and south pin on M7 and the M9 straps symmetric about the middle
@@ -74,16 +98,19 @@ project's checks and the whole sign-off).
 
 ## Status
 
-The release 1.3 candidate, the ECO of design revision 1 on release 1.2's
-routed database, passes every check of the sign-off command on its
-configuration but the ECO's own goals on cells added and nets rerouted,
-which stand in `signoff/pending` (SIGNOFF OPEN; `make signoff` from a fresh
-clone of 3ce1d0a, [runs/eco_1_3.rst](runs/eco_1_3.rst)). Its timing is that
-of release 1.2 within 10 ps at every mode and corner (setup +35.0 ps func
-SS, hold +14.5 ps FF), no start cell moved, its LEF is byte for byte release
-1.2's, and the project's own checks pass on its layout. The marked picture
-is [doc/eco_layout.png](doc/eco_layout.png). The rest of this section and
-the targets table describe release 1.2, the released design.
+Release 1.4, design revision 2 in metal on release 1.3, is the design that
+the sources describe. Its sign-off gives **SIGNOFF PASS** in both modes at
+SS, TT and FF with nothing pending (release run 1.4). Its layout changes
+release 1.3's in the metal and via layers alone: eight spare cells are
+connected, 23 nets are routed again, no cell is added, removed, resized or
+moved, and the GDS of releases 1.3 and 1.4 differ on M2 to M7 and V1 to V6
+only (`make rev2-masks`). Its slacks are release 1.3's within 1.5 ps at
+every mode and corner, its LEF is byte for byte release 1.3's, and the
+project's own checks pass on its layout. The spares used and the groups left are marked in
+[doc/rev2_layout.png](doc/rev2_layout.png).
+
+The paragraphs below describe release 1.2, the start of releases 1.3 and
+1.4, whose floorplan, pins, clock tree and power grid are theirs too.
 
 The whole sign-off run gives **SIGNOFF PASS** on the layout that `make flow`
 builds at commit a90aacc: both modes (`func`, `shift`) at SS, TT and FF, with
@@ -114,51 +141,63 @@ run and the commit that produced it; `runs/` holds the records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.2 | 104d751 |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.2 | 104d751 |
-| Setup at SS with 5% OCV, func | no negative slack | +35.2 ps | sign-off, release run 1.2 | 104d751 |
-| Setup at SS, shift | no negative slack | +317.5 ps | sign-off, release run 1.2 | 104d751 |
-| Hold at SS, TT and FF, both modes | no negative slack | +9.7 ps worst (FF) | sign-off, release run 1.2 | 104d751 |
-| Clock skew within each domain, SS | at most 60 ps | 30.5 ps (core_clk; 37.3 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, release run 1.2 | 104d751 |
-| Insertion delay of every functional tree, SS | at most 380 ps | 337.2 ps (core_clk; dma_clk 331.3 ps) | `make check-clocks`, release run 1.2 | 104d751 |
-| Hold-fix buffers and delay cells | under 7% of cell area | 3.93% | `make check-hold`, release run 1.2 | 104d751 |
-| SLVT share of cells | at most 28% | 0% | `make check-vt`, release run 1.2 | 104d751 |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.20%, VSS 2.13% | sign-off, release run 1.2 | 104d751 |
-| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, release run 1.2 | 104d751 |
-| Region density before tree, repair and hold cells | under about 65% | 57.0%, 17.2%, 61.4%, 62.5% | `make check-floorplan`, release run 1.2 | 104d751 |
-| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, release run 1.2 | 104d751 |
-| Placed instances | about 80,000 (the project's own figure) | 84,263 (81,494 cells, 2,749 taps, 20 SRAMs) | sign-off, release run 1.2 | 104d751 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, release run 1.2 | 104d751 |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, release run 1.2 | 104d751 |
-| Power on the workload, TT | at most 133.7 mW (the project's goal, 10% under release 1.1) | 82.2 mW (SRAMs at 2 mW each on top of their Liberty power) | sign-off, release run 1.2 | 104d751 |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.4 | 8cf6f6f |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload`, release run 1.4 | 8cf6f6f |
+| Setup at SS with 5% OCV, func | no negative slack | +35.0 ps | sign-off, release run 1.4 | 8cf6f6f |
+| Setup at SS, shift | no negative slack | +317.4 ps | sign-off, release run 1.4 | 8cf6f6f |
+| Hold at SS, TT and FF, both modes | no negative slack | +14.5 ps worst (FF) | sign-off, release run 1.4 | 8cf6f6f |
+| Clock skew within each domain, SS | at most 60 ps | 30.6 ps (core_clk; 38.1 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, release run 1.4 | 8cf6f6f |
+| Insertion delay of every functional tree, SS | at most 380 ps | 338.2 ps (core_clk; dma_clk 331.3 ps) | `make check-clocks`, release run 1.4 | 8cf6f6f |
+| Hold-fix buffers and delay cells | under 7% of cell area | 3.90% | `make check-hold`, release run 1.4 | 8cf6f6f |
+| SLVT share of cells | at most 28% | 0% | `make check-vt`, release run 1.4 | 8cf6f6f |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.20%, VSS 2.13% | sign-off, release run 1.4 | 8cf6f6f |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, release run 1.4 | 8cf6f6f |
+| Region density before tree, repair and hold cells | under about 65% | 57.6%, 17.2%, 62.5%, 63.1% | `make check-floorplan`, release run 1.4 | 8cf6f6f |
+| Outline | 1.6:1, long edges N and S, 62% start; die area at most 33,511 um2 | 231.552 x 144.720 um die, 33,510 um2 | sign-off, release run 1.4 | 8cf6f6f |
+| Placed instances | about 80,000 (the project's own figure) | 85,312 (82,543 cells with 768 spares, 2,749 taps, 20 SRAMs) | sign-off, release run 1.4 | 8cf6f6f |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, release run 1.4 | 8cf6f6f |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, release run 1.4 | 8cf6f6f |
+| Power on the workload, TT | at most 133.7 mW (the project's goal, 10% under release 1.1) | 82.3 mW (SRAMs at 2 mW each on top of their Liberty power) | sign-off, release run 1.4 | 8cf6f6f |
+| ECO goals of release 1.4 | no cell added, removed, resized or moved; at most 60 nets rerouted | 0, 0, 0, 0; 23 nets | sign-off, release run 1.4 | 8cf6f6f |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
-to the count (68,552 synthesized cells against its bound).
+to the count (67,595 synthesized cells of the revision 2 RTL against its
+bound).
 
 ## Open items and estimates
 
-- Release 1.3 misses two of the ECO's own goals: 1,092 cells added (at
-  most 1,000) and 1,157 nets rerouted (at most 650), by the sign-off
-  command's frozen figures. The plan counted 110 to 195 cells and 110 to 150
-  changed nets for the change; each rule's word 0 strobe turned out to feed
-  some 80 loads of both the state and the configuration through shared
-  gates, the new state strobe needs five cells a rule, and the 35 new scan
-  flops took 71 hold buffers. Three ways of making the change came no
-  nearer (runs/eco_1_3.rst), so release 1.2 stays the released design.
-- The equivalence tool gives no answer on the ECO's netlist (INCONCLUSIVE,
-  no relation between the registers found, with the synthesis hints and,
-  on an earlier ECO netlist, without them). The sign-off command's equiv
-  check (ECO netlist against the patched synthesized netlist) and rtl check
-  (against the patched RTL) pass.
-- The timed re-arm run places rule writes on the edges around the re-arm
-  edge by a probe of internal signals, which only classifies each trial; it
-  runs outside the sign-off's bench, and is tuned to the nominal core_clk
-  period and phy_clk rate. The new `period` and the counting of a new
-  `repeat` after the re-arm edge are not checked by the bench, and a stop
-  is cancelled only early in a super-block.
+- Release 1.3 stays not signed off: its ECO missed two of its own goals,
+  1,092 cells added (at most 1,000) and 1,157 nets rerouted (at most 650),
+  by the sign-off command's frozen figures. The plan counted 110 to 195
+  cells and 110 to 150 changed nets for the change; each rule's word 0
+  strobe turned out to feed some 80 loads of both the state and the
+  configuration through shared gates, the new state strobe needs five
+  cells a rule, and the 35 new scan flops took 71 hold buffers. Three ways
+  of making the change came no nearer (runs/eco_1_3.rst). Both rows stay in
+  `signoff/pending` for its configuration.
+- The equivalence tool gives no answer on the netlists of releases 1.3 and
+  1.4 (INCONCLUSIVE). On revision 2's it found no relation between the
+  registers in 530 s (`make rev2-equiv`), and with the five resets named it
+  used up its search budget at 1,243 s, and at 1,793 s with unset registers
+  chosen after the reset (tools/README.rst). The sign-off command's equiv
+  check (the layout's netlist against the resynthesized revision 2 RTL) and
+  rtl check (against the revision 2 RTL) pass, so `make rev2-equiv` stays
+  out of CI and `make signoff`.
+- The timed runs of the bench (`rearm_edges`, and the 25 timed starts and
+  the late cancelled stop of the `registers` run) are tuned to the nominal
+  core_clk period and phy_clk rate. `rearm_edges` classifies its trials by
+  a probe of internal signals and runs outside the sign-off's bench (`make
+  rev2-bench-edges`). A STATUS read in the few cycles right after a start
+  from the stopped state cannot be placed from the ports, since no read can
+  be sent before the acknowledge of the write that starts. Rule numbers
+  above `RULE_COUNT` other than `RULE_COUNT` and 63, and the rule state
+  right after a start at a slow phy_clk, are not checked.
 - The spare cells stand where legalization could place them: in the full
   rows some groups lie up to about 24 um from their centre.
+- The mask comparison counts a layer as changed only where its shapes
+  differ geometrically; M1, which gained via placements whose M1 lies inside
+  the cells' pins, compares the same.
 
 - The SRAM timing and power rest on the kit's typical-only SRAM views, so
   the slack of paths through the SRAMs, the power and the IR drop are
@@ -229,25 +268,29 @@ the routed netlist with its negative case, the sign-off command's placement, mac
 grid, routing and slack checks on that database, the equivalence check of
 the synthesized and routed netlists against the RTL, the scan chain flush,
 the hand-off views with their check, and `signoff run --early` on the placed
-DEF. It then runs the ECO of release 1.3 on that database (`make eco-ci`):
-the stage itself, the check that the committed frozen table fits its
-layout, the model's tests and the timed re-arm run on the patched copy, and
-the bench, design and lock checks of the ECO's sign-off configuration. The
-ECO's equivalence runs only in `make signoff`, as the sign-off command's
-equiv and rtl checks, because the equivalence tool gives no answer on the
-ECO's netlist (`make eco-equiv` ends INCONCLUSIVE).
+DEF. It then runs the ECO of release 1.3 on that database (`make eco-ci`:
+the stage, the check that the committed frozen table fits its layout and
+the model's tests on the patched copy) and revision 2 in metal on the ECO's
+layout (`make rev2-ci`: the stage, the model's tests, the bench, design and
+lock checks of revision 2's sign-off configuration, the timed re-arm run,
+and the comparison of the GDS of releases 1.3 and 1.4 layer by layer).
+Release 1.3's own bench and timed run, the negative case of the mask
+comparison and the sign-off command's equivalence checks of both ECOs run
+in `make signoff` or `make signoff-eco` only, for time.
 
-`make signoff` builds release 1.2's database, the ECO on it (`make eco`),
-runs the project's checks on the ECO's layout (`make eco-checks`: clock
-report, trunk, hold cells, SLVT, utilization, density, floorplan, the
-negative cases, the reset check on the patched RTL and on the netlist, scan
-flush and capture), the timed re-arm run, the model's tests and the
-hand-off views with their check (`make eco-handoff`), signs off the ECO's
-configuration (`signoff/frltx_eco.toml`) and runs the SRAM gate check on its
-workload. `make signoff-base` does the same for release 1.2 alone with its
-own configuration. `make release` runs `make signoff` with the sign-off
-command's release bars, under which nothing may be pending, so it fails
-while the ECO's two goals stand in `signoff/pending`.
+`make signoff` builds release 1.2's database, the ECO of release 1.3 on it
+(`make eco`) and revision 2 on that (`make rev2`), runs the project's
+checks on revision 2's layout (`make rev2-checks`: clock report, trunk,
+hold cells, SLVT, utilization, density, floorplan, the negative cases, the
+reset check on the revision 2 RTL and on the netlist, scan flush and
+capture), the model's tests, the timed re-arm run, the hand-off views with
+their check (`make rev2-handoff`), the mask comparison with its negative
+case and the picture of the spares, signs off revision 2's configuration
+(`signoff/frltx_rev2.toml`) and runs the SRAM gate check on its workload.
+`make release` does the same with the sign-off command's release bars.
+`make signoff-eco` does the same for release 1.3 with its configuration
+(`signoff/frltx_eco.toml`), and ends SIGNOFF OPEN on its two pending goals,
+and `make signoff-base` does it for release 1.2 alone.
 
 The hand-off views for chip integration are built by `make handoff` into
 `build/flow/handoff`: the merged GDS, the abstract LEF, the routed netlist,
@@ -276,12 +319,12 @@ check-sram-gates`. Build output goes to `build/`.
 | `rtl/` | SystemVerilog RTL of release 1.2, top module `frltx` |
 | `tb/` | self-checking top-level testbench and the SRAM and clock gate models of release 1.2 |
 | `model/` | Python reference model with a two-error RS decoder, of release 1.2 |
-| `eco/` | the RTL, testbench and model changes of release 1.3 as patches, which `eco.mk` applies to a copy |
+| `eco/` | the RTL, testbench and model changes of release 1.3 as patches, and in `eco/rev2/` those of release 1.4, which `eco.mk` and `rev2.mk` apply to copies |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
-| `flow/` | layout scripts in OpenROAD commands, the ECO's stages among them (`eco_*.tcl`) |
+| `flow/` | layout scripts in OpenROAD commands, the ECO stages among them (`eco_*.tcl` for release 1.3, `rev2_*.tcl` for release 1.4) |
 | `tools/` | the tool commands, synthesis script and tool notes |
-| `scripts/` | floorplan, density, scan and reset checks |
-| `signoff/` | sign-off configurations of release 1.2 (`frltx.toml`) and of the ECO (`frltx_eco.toml`, with its generated frozen table), their shared part, the specification's limits and the pending items |
+| `scripts/` | floorplan, density, scan, reset and mask checks, and the pictures' marks |
+| `signoff/` | sign-off configurations of release 1.2 (`frltx.toml`), of release 1.3's ECO (`frltx_eco.toml`, with its generated frozen table) and of release 1.4 (`frltx_rev2.toml`), their shared part, the specification's limits and the pending items |
 | `runs/` | table of runs and run records |
 | `tests/` | test inputs written by the project |
