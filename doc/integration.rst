@@ -673,8 +673,8 @@ Masks                       M2 to M7 and V1 to V6 change. Every other layer of t
 LEF                         none: the abstract is byte for byte release 1.3's
 GDS, netlist, SPEF          23 nets routed again, 8 spare cells connected, no cell added,
                             removed, resized or moved
-Liberty models              largest change of any arc 0.03 ps (``dma_rst_n`` recovery to
-                            scan_clk at SS); every pin of the LEF the same
+Liberty models              largest change of any arc 0.03 ps (``dma_rst_n`` setup to
+                            scan_clk in shift at SS); every pin of the LEF the same
 Plain SDC                   regenerated, same commands
 CONFIG[15:12]               reads 2 (revision 1 reads 1, revision 0 reads 0)
 STATUS[6]                   ``rearmed``, 0 after the core reset (revisions 0 and 1 read 0)
