@@ -345,7 +345,8 @@ close to the plan's estimate on placement wires.
 Every goal of section 1.5 is met. The GDS of the two releases differ on M2
 to M7 and V1 to V6 alone (``make rev2-masks``), so the masks of M2 to M7
 and V1 to V6 are made again and every other mask of release 1.3 stands. The
-picture of the spares used and left is ``doc/rev2_layout.png``.
+picture of the spares used and left, from the layout of run rev2-1, is
+``doc/rev2_layout.png``.
 
 Not checked: the equivalence tool gives no answer on revision 2's netlist
 (three settings, see the README), so equivalence rests on the sign-off's

@@ -107,7 +107,8 @@ moved, and the GDS of releases 1.3 and 1.4 differ on M2 to M7 and V1 to V6
 only (`make rev2-masks`). Its slacks are release 1.3's within 1.5 ps at
 every mode and corner, its LEF is byte for byte release 1.3's, and the
 project's own checks pass on its layout. The spares used and the groups left are marked in
-[doc/rev2_layout.png](doc/rev2_layout.png).
+[doc/rev2_layout.png](doc/rev2_layout.png) (layout of run rev2-1, `make
+rev2-picture`).
 
 The paragraphs below describe release 1.2, the start of releases 1.3 and
 1.4, whose floorplan, pins, clock tree and power grid are theirs too.
