@@ -2,9 +2,9 @@
 .. eco_1_4.rst - release 1.4, revision 2 in metal on release 1.3's spares
 .. ============================================================================
 
-=========================================
+===========================================
 Release 1.4: revision 2 as a metal-only ECO
-=========================================
+===========================================
 
 Design revision 2 adds ``STATUS.rearmed`` and reads 2 in ``CONFIG[15:12]``
 (specification, sections 1 and 5.6). Release 1.3's base layers are taken as

@@ -8,9 +8,10 @@ FRLTX run: release 1.4
 
 Release 1.4 is commit 8cf6f6f. Design revision 2 adds ``STATUS.rearmed`` and
 reads 2 in ``CONFIG[15:12]``, made in the metal and via layers of release
-1.3 on eight of its spare cells (eco_1_4.rst). The release run started from
-a fresh clone of that commit, with the locked limits beside it and
-``build/`` on an empty folder, and ran::
+1.3 on eight of its spare cells (Release 1.4: revision 2 as a metal-only
+ECO, section 1). The release run started from a fresh clone of that commit,
+with the locked limits beside it and ``build/`` on an empty folder, and
+ran::
 
     make release THREADS=8
 
