@@ -63,6 +63,12 @@ listed). The SRAM gate check ended::
 
     PASS  20 SRAM clock gates open only on the cycles that access their SRAM
 
+A first release run, from a fresh clone of bb8c039, was stopped after 20
+minutes in the project's checks, once run rev2-2 had shown that the record
+check had no row for revision 2's configuration and so would fail. The row
+was written by run rev2-rec, committed with 8cf6f6f, and the run above
+started afresh from an empty folder.
+
 The mask comparison of the same run ended::
 
     changed metal and via layers: 20/0 M2 drawing, 21/0 V1 drawing, 25/0 V2 drawing,
