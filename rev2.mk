@@ -144,13 +144,12 @@ rev2-handoff-compare: scripts/handoff_compare.py
 # -----------------------------------------------------------------------------
 
 # The metal-only stage on the ECO's layout, the model's tests, the revision
-# 2 bench under its configuration and its timed run, then the check that
-# only metal and via layers changed. Its negative case and the sign-off's
-# equivalence checks go with make signoff, for time.
+# 2 bench under its configuration and its timed run. The mask comparison
+# with its negative case and the sign-off's equivalence checks go with make
+# signoff, for time.
 rev2-ci:
 	$(MAKE) rev2 rev2-model-test
 	$(MAKE) rev2-bench rev2-bench-edges
-	$(MAKE) rev2-masks
 
 # -----------------------------------------------------------------------------
 # Picture of the spares

@@ -273,11 +273,11 @@ DEF. It then runs the ECO of release 1.3 on that database (`make eco-ci`:
 the stage, the check that the committed frozen table fits its layout and
 the model's tests on the patched copy) and revision 2 in metal on the ECO's
 layout (`make rev2-ci`: the stage, the model's tests, the bench, design and
-lock checks of revision 2's sign-off configuration, the timed re-arm run,
-and the comparison of the GDS of releases 1.3 and 1.4 layer by layer).
-Release 1.3's own bench and timed run, the negative case of the mask
-comparison and the sign-off command's equivalence checks of both ECOs run
-in `make signoff` or `make signoff-eco` only, for time.
+lock checks of revision 2's sign-off configuration and the timed re-arm
+run). Release 1.3's own bench and timed run, the comparison of the GDS of
+releases 1.3 and 1.4 layer by layer with its negative case, and the
+sign-off command's equivalence checks of both ECOs run in `make signoff` or
+`make signoff-eco` only, to keep CI near 30 minutes.
 
 `make signoff` builds release 1.2's database, the ECO of release 1.3 on it
 (`make eco`) and revision 2 on that (`make rev2`), runs the project's
