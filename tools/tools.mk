@@ -22,10 +22,3 @@ export CTS_ARGS = -max_skew 40
 
 # Repair, reroute and extraction in rounds after detailed routing
 export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
-
-# -----------------------------------------------------------------------------
-# ECO
-# -----------------------------------------------------------------------------
-
-# The routed design takes on the new netlist by the router's own command
-export ECO_NETLIST_TCL = tools/eco_netlist.tcl
