@@ -171,7 +171,7 @@ $(BUILD)/density.rpt: $(BUILD)/place.def scripts/region_density.py flow/settings
 # Power of a sign-off run by group, unit and clock tree, read with the layout
 # that it measured. POWER_BEFORE, an earlier sign-off folder and its layout,
 # adds a table of both.
-POWER_SIGNOFF ?= $(SIGNOFF_OUT)/frltx
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/frltx_1500
 POWER_OUT     ?= $(BUILD)/power
 
 .PHONY: power-breakdown
@@ -181,8 +181,6 @@ power-breakdown: scripts/power_breakdown.py scripts/power_pins.tcl
 	    --out $(POWER_OUT) $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 include checks.mk
-include eco.mk
-include rev2.mk
 
 # Each corner in its own session, so no corner's timing mixes with another's
 check-clocks: $(BUILD)/final.def scripts/clock_report.tcl

@@ -2,7 +2,7 @@
 # checks.mk - verification and continuous integration targets
 # =============================================================================
 
-SIGNOFF_CONFIG := signoff/frltx.toml
+SIGNOFF_CONFIG := signoff/frltx_1500.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci bench function model-test sram-model-check reset-x reset-x-negative reset-x-gate \
@@ -141,24 +141,10 @@ equiv-negative: equiv-reference
 	tools/equiv.sh negative $(BUILD)/synth.v
 
 # -----------------------------------------------------------------------------
-# Project's checks on an ECO's layout
-# -----------------------------------------------------------------------------
-
-# The checks of make signoff on a layout in a folder of its own, given as a
-# build (folder, patched sources, name). The -o options keep make from
-# building the folder's views by the flow's rules.
-define layout_checks
-	mkdir -p build/checks
-	$(MAKE) BUILD=$(1) -o $(1)/final.def -o $(1)/place.def -o $(1)/final.gds checks check-floorplan density \
-	    negative-checks reset-x-gate reset-x-gate-negative scan-flush scan-capture scan-capture-negative
-	RTL_DIR=$(2)/rtl WORK_DIR=build/checks/$(3)_reset_x scripts/reset_x_check.sh
-endef
-
-# -----------------------------------------------------------------------------
 # SRAM clock gates on the workload
 # -----------------------------------------------------------------------------
 
-SIGNOFF_RUN ?= $(SIGNOFF_OUT)/frltx
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/frltx_1500
 
 .PHONY: check-sram-gates check-sram-gates-negative
 
@@ -181,42 +167,18 @@ check-sram-gates-negative:
 # Whole sign-off, outside CI
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-eco signoff-base release
+.PHONY: signoff release
 
-SIGNOFF_FLAGS      ?=
-ECO_SIGNOFF_CONFIG := signoff/frltx_eco.toml
+SIGNOFF_FLAGS ?=
 
-# Release 1.4: the start of release 1.2 from make flow, the ECO of release
-# 1.3 on it and revision 2 in metal on that, the project's checks and
-# hand-off views on revision 2's layout, and the sign-off of its
-# configuration
+# Speed grade 1500: the layout, the project's checks on it, the hand-off
+# views and the sign-off of the grade's configuration
 signoff:
 	mkdir -p build/checks
 	$(MAKE) flow
-	$(MAKE) eco
-	$(MAKE) rev2 rev2-synth
-	$(MAKE) rev2-checks rev2-model-test rev2-bench-edges rev2-handoff rev2-masks rev2-masks-negative rev2-picture
-	signoff run $(REV2_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx_rev2
-	$(MAKE) check-sram-gates check-sram-gates-negative SIGNOFF_RUN=$(SIGNOFF_OUT)/frltx_rev2
-
-# Release 1.3, not signed off: the ECO's layout, its checks and the sign-off
-# of its configuration, which ends open on the two goals in signoff/pending
-signoff-eco:
-	mkdir -p build/checks
-	$(MAKE) flow
-	$(MAKE) eco
-	$(MAKE) eco-frozen-check eco-checks eco-bench-edges eco-model-test eco-handoff
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/frltx_eco
-	$(MAKE) check-sram-gates check-sram-gates-negative SIGNOFF_RUN=$(SIGNOFF_OUT)/frltx_eco
-
-# Release 1.2, the start, with its own configuration
-signoff-base:
-	mkdir -p build/checks
-	$(MAKE) flow
 	$(MAKE) check-floorplan density negative-checks reset-x reset-x-gate reset-x-gate-negative scan-flush \
-	    scan-capture scan-capture-negative handoff-check handoff-negative
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx
+	    scan-capture scan-capture-negative handoff-check handoff-negative picture-final
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx_1500
 	$(MAKE) check-sram-gates check-sram-gates-negative
 
 # The same from the sources, with the release bars: nothing may be pending
@@ -232,9 +194,5 @@ ci:
 	$(MAKE) function
 	$(MAKE) model-test sram-model-check reset-x reset-x-negative
 	$(MAKE) final density check-floorplan check-trunk negative-checks reset-x-gate reset-x-gate-negative
-	$(MAKE) layout-checks
 	$(MAKE) equiv scan-flush
-	$(MAKE) handoff-check handoff-negative
 	$(MAKE) early
-	$(MAKE) eco-ci
-	$(MAKE) rev2-ci

@@ -34,12 +34,12 @@
     {
       "port": "core_clk",
       "period_ns": 0.74075,
-      "target_ns": 0.74075
+      "target_ns": 0.66667
     },
     {
       "port": "dma_clk",
       "period_ns": 1.48149,
-      "target_ns": 1.48149
+      "target_ns": 1.33334
     },
     {
       "port": "phy_clk",

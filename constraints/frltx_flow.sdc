@@ -6,17 +6,17 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# core_clk is set 5 fs under its specified 740.75 ps so that dma_clk is exactly
-# twice its period, as in functional mode
-create_clock -name core_clk -period   740.745 [get_ports core_clk]
-create_clock -name dma_clk  -period  1481.490 [get_ports dma_clk]
+# Speed grade 1500: core_clk 1.5 GHz and dma_clk, its half, exactly twice its
+# period, as in functional mode
+create_clock -name core_clk -period   666.670 [get_ports core_clk]
+create_clock -name dma_clk  -period  1333.340 [get_ports dma_clk]
 create_clock -name phy_clk  -period  3333.340 [get_ports phy_clk]
 create_clock -name bus_clk  -period   833.340 [get_ports bus_clk]
 create_clock -name reg_clk  -period 10000.000 [get_ports reg_clk]
 create_clock -name scan_clk -period  5000.000 [get_ports scan_clk]
 
-set_clock_uncertainty -setup  22.2 [get_clocks core_clk]
-set_clock_uncertainty -setup  44.4 [get_clocks dma_clk]
+set_clock_uncertainty -setup  20.0 [get_clocks core_clk]
+set_clock_uncertainty -setup  40.0 [get_clocks dma_clk]
 set_clock_uncertainty -setup 100.0 [get_clocks phy_clk]
 set_clock_uncertainty -setup  25.0 [get_clocks bus_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks reg_clk]
@@ -119,7 +119,7 @@ proc scan_bits {name first last} {
 }
 
 foreach {clock first last budget} {
-    core_clk   0 11  370.4
+    core_clk   0 11  333.4
     bus_clk   12 13  416.7
     phy_clk   14 14 1666.7
     reg_clk   15 15 5000
@@ -155,7 +155,7 @@ set reset_inputs [get_ports {core_rst_n dma_rst_n phy_rst_n bus_rst_n reg_rst_n}
 
 # Asynchronous inputs that reach only the reset synchronizers, bounded by one
 # core_clk period
-set_max_delay 740 -ignore_clock_latency -from $reset_inputs
+set_max_delay 666 -ignore_clock_latency -from $reset_inputs
 # Release is resynchronized, so removal at the synchronizers is not checked
 set_false_path -hold -from $reset_inputs
 
@@ -164,11 +164,11 @@ set_false_path -hold -from $reset_inputs
 # ------------------------------------------------------------------------------
 
 # PHY FIFO words, write pointer and start flag, bounded by one core_clk period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
 # No fixed phase between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
 # PHY FIFO read pointer, bounded like the write pointer
-set_max_delay 740 -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
 # No fixed phase between the clocks
 set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
 
@@ -177,10 +177,10 @@ set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
 # ------------------------------------------------------------------------------
 
 # Register request with its held address and data, one core_clk period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # No fixed phase between the clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Acknowledge and held read data, bounded like the request
-set_max_delay 740 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # No fixed phase between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

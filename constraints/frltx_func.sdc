@@ -6,17 +6,18 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# core_clk is set 5 fs under its specified period so that dma_clk is exactly
-# twice it. Otherwise the timer finds dma_clk edges 10 fs ahead of core_clk
-# edges and uses them as the setup window of dma to core paths.
-create_clock -name core_clk -period   740.745 [get_ports core_clk]
-create_clock -name dma_clk  -period  1481.490 [get_ports dma_clk]
+# Speed grade 1500: core_clk at 1.5 GHz and dma_clk at exactly twice its
+# period. A dma_clk period off the double by a few fs would let the timer find
+# dma_clk edges just ahead of core_clk edges and take them as the setup window
+# of dma to core paths.
+create_clock -name core_clk -period   666.670 [get_ports core_clk]
+create_clock -name dma_clk  -period  1333.340 [get_ports dma_clk]
 create_clock -name phy_clk  -period  3333.340 [get_ports phy_clk]
 create_clock -name bus_clk  -period   833.340 [get_ports bus_clk]
 create_clock -name reg_clk  -period 10000.000 [get_ports reg_clk]
 
-set_clock_uncertainty -setup  22.2 [get_clocks core_clk]
-set_clock_uncertainty -setup  44.4 [get_clocks dma_clk]
+set_clock_uncertainty -setup  20.0 [get_clocks core_clk]
+set_clock_uncertainty -setup  40.0 [get_clocks dma_clk]
 set_clock_uncertainty -setup 100.0 [get_clocks phy_clk]
 set_clock_uncertainty -setup  25.0 [get_clocks bus_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks reg_clk]
@@ -119,7 +120,7 @@ proc scan_bits {name first last} {
 # Each chain stays in one domain, so its ports are timed on that domain's clock
 # with half a period on each side
 foreach {clock first last budget} {
-    core_clk   0 11  370.4
+    core_clk   0 11  333.4
     bus_clk   12 13  416.7
     phy_clk   14 14 1666.7
     reg_clk   15 15 5000
@@ -140,7 +141,7 @@ set reset_inputs [get_ports {core_rst_n dma_rst_n phy_rst_n bus_rst_n reg_rst_n}
 # The reset inputs are asynchronous and reach only the asynchronous pins of the
 # reset synchronizers. One core_clk period bounds each path, the shortest clock
 # that a synchronizer of every reset input runs on.
-set_max_delay 740 -ignore_clock_latency -from $reset_inputs
+set_max_delay 666 -ignore_clock_latency -from $reset_inputs
 # Release is resynchronized, so removal at the synchronizers is not checked
 set_false_path -hold -from $reset_inputs
 
@@ -151,11 +152,11 @@ set_false_path -hold -from $reset_inputs
 # PHY FIFO words, write pointer and start flag. One core_clk period, the faster
 # clock, bounds the skew between the bits of a Gray pointer and keeps every
 # word ahead of the pointer that announces it.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
 # The two clocks have no fixed phase, so a hold check has no edge to refer to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
 # PHY FIFO read pointer, bounded like the write pointer
-set_max_delay 740 -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
 # No fixed phase between the clocks
 set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
 
@@ -165,10 +166,10 @@ set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
 
 # Register request and its held address and data. One core_clk period, the
 # faster clock, keeps the data settled before the synchronized request is seen.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # No fixed phase between the clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Acknowledge and held read data, bounded like the request
-set_max_delay 740 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # No fixed phase between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

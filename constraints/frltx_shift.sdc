@@ -86,6 +86,6 @@ set reset_inputs [get_ports {core_rst_n dma_rst_n phy_rst_n bus_rst_n reg_rst_n}
 
 # The reset inputs stay asynchronous in shift and reach only the asynchronous
 # pins of the reset synchronizers, bounded as in functional mode
-set_max_delay 740 -ignore_clock_latency -from $reset_inputs
+set_max_delay 666 -ignore_clock_latency -from $reset_inputs
 # Release is resynchronized, so removal at the synchronizers is not checked
 set_false_path -hold -from $reset_inputs

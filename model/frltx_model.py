@@ -49,10 +49,14 @@ TABLE_PATTERN    = 0
 TABLE_PACKET     = 1
 TABLE_SEQUENCE   = 2
 
+ADDR_CONFIG      = 0x0001
 ADDR_CONTROL     = 0x0002
 ADDR_COMMAND     = 0x0003
+ADDR_STATUS      = 0x0004
 ADDR_RULE_BASE   = 0x0800
 DEFAULT_RULES    = 48
+LANES_BUILT      = 4
+DESIGN_REVISION  = 2
 
 # -----------------------------------------------------------------------------
 # GF(2^8) and Reed-Solomon parity
@@ -393,10 +397,13 @@ class Rule:
     def write(self, word, data):
         self.words[word] = data & 0xFFFFFFFF
         if word == 0:
-            config = self.config
-            self.armed = config.enable
-            self.next_sb = config.first_sb
-            self.remaining = config.repeat
+            self.arm()
+
+    def arm(self):
+        config = self.config
+        self.armed = config.enable
+        self.next_sb = config.first_sb
+        self.remaining = config.repeat
 
     def read(self, word):
         if word < 4:
@@ -551,6 +558,8 @@ class FrltxModel:
         self.rules = [Rule() for _ in range(rule_count)]
         self.run = False
         self.four_lanes = True
+        self.rearm = False
+        self.rearmed = False
         self.swap_pending = False
         self.sequencer = Sequencer(self.tables)
         self.loader_state = "header"
@@ -618,8 +627,13 @@ class FrltxModel:
             run = bool(data & 1)
             if not self.run:
                 self.four_lanes = bool(data & 2)
+            self.rearm = bool(data & 4)
             if run and not self.run:
                 self._restart()
+                self.rearmed = self.rearm
+                if self.rearm:
+                    for rule in self.rules:
+                        rule.arm()
             self.run = run
         elif address == ADDR_COMMAND:
             if data & 1:
@@ -632,6 +646,13 @@ class FrltxModel:
                 self.rules[offset // 8].write(offset % 8, data)
 
     def csr_read(self, address):
+        if address == ADDR_CONFIG:
+            return (DESIGN_REVISION << 12) | (LANES_BUILT << 8) | (self.rule_count & 0xFF)
+        if address == ADDR_CONTROL:
+            return int(self.run) | (int(self.four_lanes) << 1) | (int(self.rearm) << 2)
+        if address == ADDR_STATUS:
+            return (int(self.run) | (int(self.swap_pending) << 1) | (self.tables.active << 2)
+                    | (int(self.rearmed) << 6))
         if ADDR_RULE_BASE <= address < ADDR_RULE_BASE + 8 * self.rule_count:
             offset = address - ADDR_RULE_BASE
             return self.rules[offset // 8].read(offset % 8)

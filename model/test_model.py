@@ -448,6 +448,112 @@ def test_period_zero_with_repeat_lowers_the_count():
             assert changes == ({40: 0xA5C3, 41: 0xA5C3} if hit else {})
 
 
+@pytest.mark.parametrize("rearm", [False, True])
+def test_rearm_at_start(rearm):
+    instance = filled_model(sequence=PATTERN_ONLY, rule_count=33)
+    counted = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x1, block=1, first_char=5,
+                         burst=1, repeat=2, first_sb=0, period=1, mask=0x0004)
+    single = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x2, block=2, first_char=6,
+                        burst=1, repeat=0, first_sb=1, period=0, mask=0x0008)
+    disabled = RuleConfig(enable=False, kind=model.KIND_DATA, lane_mask=0x4, block=0, first_char=7,
+                          burst=1, repeat=0, first_sb=0, period=1, mask=0x0010)
+    running = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x8, block=3, first_char=8,
+                         burst=1, repeat=0, first_sb=1, period=2, mask=0x0020)
+    for index, config in [(0, counted), (1, single), (2, disabled), (32, running)]:
+        instance.write_rule(index, config)
+    control = 0x3 | (0x4 if rearm else 0)
+    base = model.ADDR_RULE_BASE
+
+    def states():
+        return [(instance.csr_read(base + 8 * r + 4), instance.csr_read(base + 8 * r + 5))
+                for r in (0, 1, 2, 32)]
+
+    instance.csr_write(model.ADDR_CONTROL, control)
+    instance.run_superblocks(4)
+    after_first = states()
+    assert after_first == [(2 << 16, 0), (1 << 16, 0), (0, 0), (1 | 5 << 16, 0)]
+
+    # a stop, then a second start: only rearm brings the first state back
+    instance.csr_write(model.ADDR_CONTROL, control & ~1)
+    instance.csr_write(model.ADDR_CONTROL, control)
+    if rearm:
+        assert states() == [(1, 2), (1 | 1 << 16, 0), (0, 0), (1 | 1 << 16, 0)]
+    else:
+        assert states() == after_first
+    instance.run_superblocks(2)
+    hits = [bool(b.applied) for b in instance.blocks[0] if b.block == 1]
+    assert hits == ([True, True] if rearm else [False, False])
+    assert instance.csr_read(model.ADDR_CONTROL) == control
+    assert instance.csr_read(model.ADDR_CONFIG) == 2 << 12 | 4 << 8 | 33
+
+
+def test_rearmed_follows_each_start():
+    instance = filled_model(sequence=PATTERN_ONLY)
+    assert instance.csr_read(model.ADDR_STATUS) == 0
+
+    # set by a re-arming start, kept over its stop and a rearm write; the
+    # model completes a stop at once
+    instance.csr_write(model.ADDR_CONTROL, 0x7)
+    assert instance.csr_read(model.ADDR_STATUS) == 1 << 6 | 1
+    instance.run_superblocks(1)
+    instance.csr_write(model.ADDR_CONTROL, 0x6)
+    assert instance.csr_read(model.ADDR_STATUS) == 1 << 6
+    instance.csr_write(model.ADDR_CONTROL, 0x2)
+    assert instance.csr_read(model.ADDR_STATUS) == 1 << 6
+
+    # cleared by a start without re-arm, kept by a rearm write while running
+    instance.csr_write(model.ADDR_CONTROL, 0x3)
+    assert instance.csr_read(model.ADDR_STATUS) == 1
+    instance.csr_write(model.ADDR_CONTROL, 0x7)
+    assert instance.csr_read(model.ADDR_STATUS) == 1
+    instance.csr_write(model.ADDR_CONTROL, 0x6)
+    instance.csr_write(model.ADDR_CONTROL, 0x7)
+    assert instance.csr_read(model.ADDR_STATUS) == 1 << 6 | 1
+
+    # a swap while stopped leaves it
+    instance.csr_write(model.ADDR_CONTROL, 0x6)
+    instance.csr_write(model.ADDR_COMMAND, 0x1)
+    assert instance.csr_read(model.ADDR_STATUS) == 1 << 6 | 1 << 2
+
+    # a new model is the core reset
+    assert model.FrltxModel().csr_read(model.ADDR_STATUS) == 0
+
+
+def test_rearm_takes_words_written_between_runs():
+    instance = filled_model(sequence=PATTERN_ONLY)
+    rule = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x1, block=2, first_char=11,
+                      burst=1, repeat=1, first_sb=0, period=0, mask=0x0080)
+    start(instance, [(0, rule)])
+    instance.csr_write(model.ADDR_CONTROL, 0x7)
+    instance.run_superblocks(2)
+    assert instance.csr_read(model.ADDR_RULE_BASE + 4) == 0
+
+    # a completed stop, new repeat, first_sb and period, and no word 0 write
+    instance.csr_write(model.ADDR_CONTROL, 0x6)
+    instance.csr_write(model.ADDR_RULE_BASE + 1, 2 << 16 | 1)
+    instance.csr_write(model.ADDR_RULE_BASE + 2, 1 << 16 | 1)
+    instance.csr_write(model.ADDR_CONTROL, 0x7)
+    assert instance.csr_read(model.ADDR_RULE_BASE + 4) == 1 | 1 << 16
+    assert instance.csr_read(model.ADDR_RULE_BASE + 5) == 2
+    instance.run_superblocks(4)
+    hits = [bool(b.applied) for b in instance.blocks[0] if b.block == 2]
+    assert hits == [False, True, True, False]
+
+
+def test_rearm_written_while_running_applies_at_next_start():
+    instance = filled_model(sequence=PATTERN_ONLY)
+    rule = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x1, block=0, first_char=3,
+                      burst=1, repeat=1, first_sb=0, period=1, mask=0x0040)
+    start(instance, [(0, rule)])
+    instance.run_superblocks(2)
+    instance.csr_write(model.ADDR_CONTROL, 0x7)
+    assert instance.csr_read(model.ADDR_RULE_BASE + 4) == 1 << 16
+    instance.csr_write(model.ADDR_CONTROL, 0x6)
+    instance.csr_write(model.ADDR_CONTROL, 0x7)
+    assert instance.csr_read(model.ADDR_RULE_BASE + 4) == 1
+    assert instance.csr_read(model.ADDR_RULE_BASE + 5) == 1
+
+
 # -----------------------------------------------------------------------------
 # Gearbox and fault log
 # -----------------------------------------------------------------------------

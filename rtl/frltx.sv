@@ -178,6 +178,9 @@ module frltx
   logic        log_rd_valid;
   logic [31:0] log_rd_data;
   logic        pipe_run;
+  logic        rearm;
+  logic        rearm_start;
+  logic        rearmed;
   logic        hold_req;
   logic        running;
   logic        swap_pending;
@@ -206,6 +209,7 @@ module frltx
     .rsp_rdata         (rsp_rdata),
     .run               (run),
     .four_lanes        (four_lanes),
+    .rearm             (rearm),
     .seq_swap_cmd      (seq_swap_cmd),
     .log_swap_cmd      (log_swap_cmd),
     .rule_wr_en        (rule_wr_en),
@@ -221,6 +225,7 @@ module frltx
     .pipe_run          (pipe_run),
     .hold_req          (hold_req),
     .running           (running),
+    .rearmed           (rearmed),
     .swap_pending      (swap_pending),
     .active_table      (active_table),
     .sb_count          (sb_count),
@@ -295,6 +300,7 @@ module frltx
     .clk              (core_clk_root),
     .rst              (core_rst),
     .run              (run),
+    .rearm            (rearm),
     .four_lanes       (four_lanes),
     .seq_swap_cmd     (seq_swap_cmd),
     .swap_pending     (swap_pending),
@@ -316,6 +322,8 @@ module frltx
     .seq_wr_data      (seq_wr_data),
     .seq_frame_busy   (seq_frame_busy),
     .pipe_run         (pipe_run),
+    .rearm_start      (rearm_start),
+    .rearmed          (rearmed),
     .hold_req         (hold_req),
     .command_valid    (command_valid),
     .command_marker   (command_marker),
@@ -359,6 +367,7 @@ module frltx
     .rst           (core_rst),
     .scan_en       (scan_en),
     .pipe_run      (pipe_run),
+    .rearm_start   (rearm_start),
     .hold_req      (hold_req),
     .rule_wr_en    (rule_wr_en),
     .rule_addr     (rule_addr),

@@ -22,6 +22,7 @@ module frltx_csr_regs
   // Control
   output logic        run,
   output logic        four_lanes,
+  output logic        rearm,
   output logic        seq_swap_cmd,
   output logic        log_swap_cmd,
 
@@ -43,6 +44,7 @@ module frltx_csr_regs
   input  logic        pipe_run,
   input  logic        hold_req,
   input  logic        running,
+  input  logic        rearmed,
   input  logic        swap_pending,
   input  logic        active_table,
   input  logic [15:0] sb_count,
@@ -121,6 +123,7 @@ module frltx_csr_regs
     if (rst) begin
       run           <= 1'b0;
       four_lanes    <= 1'b1;
+      rearm         <= 1'b0;
       seq_swap_cmd  <= 1'b0;
       log_swap_cmd  <= 1'b0;
       counter_clear <= 1'b0;
@@ -130,7 +133,8 @@ module frltx_csr_regs
       counter_clear <= write_command && request_wdata[2];
 
       if (write_control) begin
-        run <= request_wdata[0];
+        run   <= request_wdata[0];
+        rearm <= request_wdata[2];
       end
 
       // The lane count is fixed while the pipeline runs.
@@ -239,7 +243,8 @@ module frltx_csr_regs
 
   // The register is chosen by a one-hot select decoded when the request is
   // taken, which keeps the 14-way read mux to an AND-OR tree.
-  localparam int LOCAL_COUNT = 14;
+  localparam int LOCAL_COUNT     = 14;
+  localparam int DESIGN_REVISION = 2;
 
   logic [LOCAL_COUNT-1:0] request_select;
   logic [31:0]            local_value [LOCAL_COUNT];
@@ -255,10 +260,10 @@ module frltx_csr_regs
 
   // Local registers by word address
   assign local_value[0]  = ID_VALUE;
-  assign local_value[1]  = {20'd0, 4'd4, 8'(RULE_COUNT)};
-  assign local_value[2]  = {30'd0, four_lanes, run};
+  assign local_value[1]  = {16'd0, 4'(DESIGN_REVISION), 4'd4, 8'(RULE_COUNT)};
+  assign local_value[2]  = {29'd0, rearm, four_lanes, run};
   assign local_value[3]  = '0;
-  assign local_value[4]  = {26'd0, phy_started, log_fill_full, log_filling_index, active_table, swap_pending, running};
+  assign local_value[4]  = {25'd0, rearmed, phy_started, log_fill_full, log_filling_index, active_table, swap_pending, running};
   assign local_value[5]  = {16'd0, sb_count};
   assign local_value[6]  = active_cycles;
   assign local_value[7]  = held_cycles;

@@ -12,6 +12,7 @@ module frltx_fault_rule
 
   input  logic [3:0]  write_word,
   input  logic [31:0] write_data,
+  input  logic        arm,
   input  logic [2:0]  read_word,
   output logic [31:0] read_data,
 
@@ -60,7 +61,7 @@ module frltx_fault_rule
   logic gated_clk;
   logic clock_enable;
 
-  assign clock_enable = (|write_word) | (armed & position_last);
+  assign clock_enable = (|write_word) | arm | (armed & position_last);
 
   frltx_clock_gate u_clock_gate (
     .clk         (clk),
@@ -123,8 +124,8 @@ module frltx_fault_rule
       armed     <= 1'b0;
       next_sb   <= 16'd0;
       remaining <= 16'd0;
-    end else if (write_word[0]) begin
-      armed     <= write_data[0];
+    end else if (arm) begin
+      armed     <= write_word[0] ? write_data[0] : enable;
       next_sb   <= first_sb;
       remaining <= repeat_count;
     end else if (occurrence_end) begin
@@ -157,8 +158,8 @@ module frltx_fault_rule
   logic [4:0]  span_after;
 
   always_comb begin
-    if (write_word[0]) begin
-      armed_after   = write_data[0];
+    if (arm) begin
+      armed_after   = write_word[0] ? write_data[0] : enable;
       next_sb_after = first_sb;
     end else if (occurrence_end) begin
       armed_after   = ~final_occurrence;

@@ -12,6 +12,7 @@ module frltx_rule_bank
   input  logic        scan_en,
 
   input  logic        pipe_run,
+  input  logic        rearm_start,
   input  logic        hold_req,
 
   input  logic        rule_wr_en,
@@ -189,6 +190,7 @@ module frltx_rule_bank
         // Rule and word are decoded ahead of the bus register, so each word
         // strobe reaches the window and period sums straight from a flop.
         logic [3:0] write_q;
+        logic       arm_q;
 
         always_ff @(posedge clk) begin
           if (rst) begin
@@ -200,12 +202,19 @@ module frltx_rule_bank
           end
         end
 
+        // The state is loaded by a word 0 write or a re-arm, the
+        // configuration by the write alone
+        always_ff @(posedge clk) begin
+          arm_q <= ~rst & rule_wr_en & (rule_addr == {6'(FIRST_RULE + i), 3'd0}) | rearm_start;
+        end
+
         frltx_fault_rule u_rule (
           .clk            (clk),
           .rst            (rst),
           .scan_en        (scan_en),
           .write_word     (write_q),
           .write_data     (wdata_q),
+          .arm            (arm_q),
           .read_word      (addr_q[2:0]),
           .read_data      (rule_read_data[FIRST_RULE + i]),
           .advance        (advance),

@@ -10,6 +10,7 @@ module frltx_sequencer
 
   // Control and status
   input  logic                        run,
+  input  logic                        rearm,
   input  logic                        four_lanes,
   input  logic                        seq_swap_cmd,
   output logic                        swap_pending,
@@ -39,6 +40,8 @@ module frltx_sequencer
 
   // Lockstep
   output logic                        pipe_run,
+  output logic                        rearm_start,
+  output logic                        rearmed,
   input  logic                        hold_req,
 
   // Write-pass commands, one copy per lane
@@ -90,9 +93,21 @@ module frltx_sequencer
   logic        swap_point;
   logic        tail_end_next;
 
+  // The re-arm pulse follows the rise of pipe_run. It needs no reset, since
+  // rearm is cleared by the reset that clears pipe_run.
   always_ff @(posedge clk) begin
-    pipe_run_q <= pipe_run;
-    hold_q     <= hold_req;
+    pipe_run_q  <= pipe_run;
+    hold_q      <= hold_req;
+    rearm_start <= rearm & pipe_run & ~pipe_run_q;
+  end
+
+  // The start's value of rearm, taken on the edge that sets the re-arm pulse
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rearmed <= 1'b0;
+    end else if (pipe_run & ~pipe_run_q) begin
+      rearmed <= rearm;
+    end
   end
 
   assign advance = pipe_run_q & ~hold_q;

@@ -1,9 +1,10 @@
 # ==============================================================================
-# frltx.toml - sign-off configuration of the frltx block
+# frltx_1500.toml - sign-off of speed grade 1500 (release 2.0): design
+# revision 2 at a 1.5 GHz core clock in the slot of releases 1.0 to 1.4
 # ==============================================================================
 
-include = ["signoff/frltx.limits.toml", "signoff/frltx_common.toml"]
-design  = "design.json"
+include  = ["signoff/frltx_1500.limits.toml", "signoff/frltx_common.toml"]
+design   = "design.json"
 patience = 3
 
 # The build folder of the flow, as make's BUILD (signoff run ... -D build=DIR)
@@ -14,4 +15,3 @@ build = "build/flow"
 synth = "$build/synth.v"
 def   = "$build/final.def"
 gds   = "$build/final.gds"
-
