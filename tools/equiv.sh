@@ -39,7 +39,7 @@ print(" ".join(design["macros"]))
 ' "${EQUIV_DESIGN:-design.json}")
 
 libraries=""
-for vt in LVT RVT; do
+for vt in LVT RVT SLVT; do
     for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
                  OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
                  SEQ_${vt}_SS_nldm_220123.lib; do

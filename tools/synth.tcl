@@ -16,10 +16,11 @@ set_thread_count $::env(THREADS)
 # Libraries
 # -----------------------------------------------------------------------------
 
-# Standard cells at SS in LVT and RVT. SLVT stays out because the block must
-# hold its share under 28 % and timing closes without it so far.
+# Standard cells at SS in all three thresholds. At the 1.5 GHz core clock
+# the estimate missed by 54 ps without SLVT; with it synthesis chose SLVT
+# for 5 % of the cells, well under the 28 % that the block may hold.
 set cell_libs {}
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
                    OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
                    SEQ_%s_SS_nldm_220123.lib} {
