@@ -9,6 +9,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $clock_routing_layer-$max_routing_layer
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+source [file dirname [info script]]/spares.tcl
+
+# -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
 
@@ -16,7 +23,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # turned a scan_in buffer that drives 14 fF of wire into a delay cell with a
 # 311 ps slew. The buffers of the capture bus join the fence of the rank at
 # their edge, which no other cell may enter.
-set block [ord::get_db_block]
 buffer_ports -inputs -outputs
 
 set fences {cap_in_* capture_south cap_out_* capture_north}
@@ -51,6 +57,13 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+
+foreach inst $spares {
+    set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    if {$x + 0.1 > $band_left && $x < $band_right} {
+        error "spare cell [$inst getName] landed in the capture band at x = $x um"
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -5,7 +5,7 @@
 # Each corner is timed in a session of its own with only its libraries
 # loaded. With several corners in one session, the fast view would get the
 # slow clock-to-output and hide hold misses at the top.
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                         OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                         SEQ_${vt}_${corner}_nldm_220123.lib] {

@@ -78,6 +78,32 @@ set place_density       0.62
 set place_seed          1
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# One group of spares for fixes in metal alone: cell and count
+set spare_group {
+    INVx2_ASAP7_75t_R   2
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R  2
+    AOI22x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R  1
+    BUFx2_ASAP7_75t_R   1
+    SDFHx1_ASAP7_75t_R  1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+
+# Groups of each region, in proportion to the cell area of its units
+set spare_groups       64
+set spare_regions {
+    rule_bank {u_rule_bank}
+    lanes     {u_lane_* u_assembler_* u_reencode_buffer_*}
+    control   {u_sequencer u_table_loader u_csr_regs u_csr_port u_fault_log_logic u_resets}
+    phy       {u_phy_fifo_* u_phy_start}
+}
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 

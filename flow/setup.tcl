@@ -18,7 +18,7 @@ set_thread_count $::env(THREADS)
 define_corners slow fast
 
 foreach {corner tag} {slow SS fast FF} {
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
         foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                             OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                             SEQ_${vt}_${tag}_nldm_220123.lib] {
@@ -40,6 +40,7 @@ if {[info exists stage_input]} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
     foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
         read_lef $platform/lef/$macro.lef
     }

@@ -12,6 +12,7 @@ PLATFORM_DIR = os.environ.get(
 LEF_FILES = [
     "lef/asap7sc7p5t_28_R_1x_220121a.lef",
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     "lef/fakeram_256x64.lef",
     "lef/fakeram7_256x32.lef",
     "lef/fakeram7_128x64.lef",

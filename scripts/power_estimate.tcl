@@ -14,7 +14,7 @@ set macro_mw 2.0
 # Design at TT
 # -----------------------------------------------------------------------------
 
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach group [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
                         OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
                         SEQ_${vt}_TT_nldm_220123.lib] {
