@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/frltx_1500.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: ci bench function model-test sram-model-check reset-x reset-x-negative reset-x-gate \
+.PHONY: ci bench bench-edges bench-grade function model-test sram-model-check reset-x reset-x-negative reset-x-gate \
         reset-x-gate-negative early negative-checks \
         layout-checks scan-flush scan-capture scan-capture-negative picture-final
 
@@ -23,6 +23,48 @@ function:
 
 model-test:
 	python3 -m pytest -q model
+
+# The workload and the crossing runs with core_clk and dma_clk at the grade's
+# periods. The registers run's re-arm race sweeps a start over delays of 1 to
+# 64 core cycles after a write that reg_clk times, and at 1.5 GHz the delay
+# where the outcome changes lies beyond that (94), so the run must end with
+# that one error and no other. If it passes, the exception must go.
+BENCH_GRADE_DIR  := build/checks/bench_grade
+BENCH_GRADE_RUNS := workload resets reset_min three_lanes capture registers
+BENCH_GRADE_MISS := rearmed: rearm set while a start waits is taken not yet at delay 1 and not even at delay 64
+
+bench-grade:
+	rm -rf $(BENCH_GRADE_DIR)
+	mkdir -p $(BENCH_GRADE_DIR)
+	status=0; \
+	for run in $(BENCH_GRADE_RUNS); do \
+	    log=$(BENCH_GRADE_DIR)/$$run.log; \
+	    THREADS=4 sh tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl +test=$$run +period_ns=0.66667 > $$log 2>&1; \
+	    last=$$(tail -n 1 $$log); \
+	    if [ $$run = registers ]; then \
+	        errors=$$(sed -n 's/^ERROR [0-9.]* ns: //p' $$log); \
+	        if [ "$$last" = "BENCH FAIL 1 errors" ] && [ "$$errors" = "$(BENCH_GRADE_MISS)" ]; then \
+	            echo "$$run: the listed miss and nothing else"; \
+	            continue; \
+	        fi; \
+	    elif [ "$$last" = "BENCH PASS" ]; then \
+	        echo "$$run: BENCH PASS"; \
+	        continue; \
+	    fi; \
+	    echo "$$run: $$last ($$log)"; \
+	    status=1; \
+	done; \
+	exit $$status
+
+# The timed re-arm run classifies each trial by a probe of internal signals,
+# which the sign-off bench cannot compile, so it runs here with the file list
+# that names the probe
+bench-edges:
+	mkdir -p build/checks
+	THREADS=$(THREADS) sh tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl +test=rearm_edges \
+	    > build/checks/bench_edges.log 2>&1 || { tail -20 build/checks/bench_edges.log; exit 1; }
+	grep -qx 'BENCH PASS' build/checks/bench_edges.log \
+	    || { grep -E '^(ERROR|BENCH)' build/checks/bench_edges.log | tail -20; exit 1; }
 
 sram-model-check:
 	scripts/check_sram_models.sh tb/models build/checks/sram_models
@@ -192,7 +234,7 @@ release:
 ci:
 	mkdir -p build/checks
 	$(MAKE) function
-	$(MAKE) model-test sram-model-check reset-x reset-x-negative
+	$(MAKE) model-test sram-model-check reset-x reset-x-negative bench-grade
 	$(MAKE) final density check-floorplan check-trunk negative-checks reset-x-gate reset-x-gate-negative
 	$(MAKE) equiv scan-flush
 	$(MAKE) early

@@ -304,7 +304,7 @@ the same case.
      - major
      - The interface gives order-free outcomes at the ports. The edge
        table stays in section 5.5 with the wrap spelled out.
-     - ``rearm_edges`` run (``make eco-bench-edges``)
+     - ``rearm_edges`` run (``make bench-edges``)
    * - E5
      - When ``rearm`` is sampled was ambiguous, and sampling it at the rule
        bank needs a one-cycle path from the register file across the die.
@@ -449,14 +449,14 @@ written.
      - major
      - The model's description states both, and its test names the
        completed stop. A cancelled stop is left to the bench.
-     - ``make rev2-model-test``; ``registers`` run (cancelled stops)
+     - ``make model-test``; ``registers`` run (cancelled stops)
    * - R6
      - The model's STATUS gave bit 6 alone, and the bench's model run
        reads neither STATUS nor CONFIG.
      - medium
      - The model returns the STATUS bits that it keeps and says which it
        does not. The bench checks STATUS and CONFIG itself.
-     - ``make rev2-model-test``; every bench run
+     - ``make model-test``; every bench run
    * - R7
      - The chain that takes the new flop, its place and length were not
        given, and a chain that mixes clocks would need a lockup latch.

@@ -618,7 +618,7 @@ The ECO of design revision 1 (``CONTROL.rearm``, specification section
 the released design, because the ECO misses two of its own goals (cells
 added and nets rerouted, see the README). What the ECO's views change for
 the chip is given in the following table, from ``make eco-handoff`` and
-``make eco-handoff-compare`` on the ECO's layout.
+``make eco-handoff-compare`` on the ECO's layout at release 1.3's commit.
 
 ==========================  =================================================================
 View                        Change against release 1.2
@@ -661,7 +661,8 @@ chip keeps release 1.3's base layers, and only the masks of the metal and
 via layers given below are made again. What revision 2's views change for
 the chip is given in the following table, from ``make rev2-handoff``,
 ``make rev2-handoff-compare`` and ``make rev2-masks`` on revision 2's
-layout.
+layout at release 1.4's commit. These targets left the head with the ECO
+stages.
 
 ==========================  =================================================================
 View                        Change against release 1.3

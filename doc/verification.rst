@@ -472,8 +472,9 @@ from the ports, so sign-off lists them as exclusions.
 ==============
 
 Release 1.3 (design revision 1) adds ``CONTROL.rearm`` as an ECO. Its
-testbench is kept as a patch to that of release 1.2 (``eco/tb.patch``), which
-make applies with the RTL patch to a copy of the sources. Every run of
+testbench was kept as a patch to that of release 1.2, which make applied
+with the RTL patch to a copy of the sources. From release 2.0 on, the
+patches of releases 1.3 and 1.4 are part of ``tb/``. Every run of
 release 1.2 is kept. Two of its checks change with the revision, as given in
 the following table, and no check is removed or loosened.
 
@@ -604,7 +605,7 @@ samples the write. The run prints this number of edges for each trial.
 The probe reads internal signals, which the sign-off bench and a netlist do
 not have, so ``rearm_edges`` is left out of the runs that sign-off lists
 and fails at once where the probe is not compiled in. ``make
-eco-bench-edges`` runs it on the patched copy. The internal signals only
+bench-edges`` runs it with the file list that names the probe. The internal signals only
 choose the column of the table, and every expected value comes from the
 reference. The start edge is taken from the register that drives
 ``STATUS.running``, so the column still rests on that register being the
@@ -668,9 +669,8 @@ state strobe loads ``armed``, and is caught by ``registers``.
 ==============
 
 Release 1.4 (design revision 2) adds ``STATUS.rearmed`` as an ECO. Its
-testbench is kept as a patch to that of release 1.3 (``eco/rev2/tb.patch``),
-which make applies after the patches of release 1.3 to a copy of the sources
-(``make rev2-src``). Every run of release 1.3 is kept. Two of its lines
+testbench was kept as a patch to that of release 1.3, which make applied
+after the patches of release 1.3 to a copy of the sources. Every run of release 1.3 is kept. Two of its lines
 change with the revision, as given in the following table, and no check is
 removed or loosened.
 
@@ -818,9 +818,8 @@ finds it, and lets each run go on for five super-blocks. The rule then has
 an occurrence in every super-block from 1 on. After ``repeat`` 0 to 2, it
 still faults super-block 3 and reads a remaining count of 65532. After
 ``period`` 2 to 1 and ``first_sb`` 1 to 3, it faults super-blocks 1 and 2.
-This run stays outside sign-off, as in section 8.2. It is started on the
-revision 2 copy as ``make eco-bench-edges`` starts it on that of release
-1.3, and it passes there.
+This run stays outside sign-off, as in section 8.2, and ``make bench-edges``
+starts it.
 
 9.4 Starts while stopping
 -------------------------

@@ -261,11 +261,20 @@ estimate_parasitics -placement
 # Late latency of the registers of one clock whose names match a pattern.
 # scan_clk is held off while this is used, so that arrivals are those of the
 # functional clocks.
+# The spare flops have their clock pins tied low and carry no clock.
+proc clock_of {pin} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+        return ""
+    }
+    return [get_name $clocks]
+}
+
 proc mean_latency {clock pattern} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
-        if {[string match $pattern [get_full_name $pin]] && [get_name [get_property $pin clocks]] eq $clock} {
+        if {[string match $pattern [get_full_name $pin]] && [clock_of $pin] eq $clock} {
             set total [expr {$total + [get_property $pin arrival_max_rise]}]
             incr count
         }
@@ -278,7 +287,7 @@ proc mean_latency {clock pattern} {
 proc register_middle {} {
     set latencies {}
     foreach pin [all_registers -clock_pins] {
-        if {![string match *.u_macro/clk [get_full_name $pin]] && [get_name [get_property $pin clocks]] eq "core_clk"} {
+        if {![string match *.u_macro/clk [get_full_name $pin]] && [clock_of $pin] eq "core_clk"} {
             lappend latencies [get_property $pin arrival_max_rise]
         }
     }
