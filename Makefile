@@ -236,7 +236,7 @@ HANDOFF_ARGS     := --layout $(BUILD)/final.def \
 HANDOFF_NEGATIVE := $(HANDOFF_WORK)/negative
 HANDOFF_CASES    := $(wildcard tests/cases/handoff_check/*.txt)
 
-.PHONY: handoff handoff-check handoff-negative
+.PHONY: handoff handoff-check handoff-negative handoff-pins handoff-pins-negative
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
@@ -307,6 +307,21 @@ $(HANDOFF_CORNERS:%=$(HANDOFF)/frltx_%.lib): $(HANDOFF)/frltx_%.lib: \
 $(HANDOFF_WORK)/slack_func_SS_plain_at_FF.txt: $(HANDOFF)/frltx_func_SS.sdc flow/handoff_sdc.tcl flow/handoff_corner.tcl
 	HANDOFF_CORNER=FF HANDOFF_SDC=$< HANDOFF_SLACK=$@ $(PNR_COMMAND) flow/handoff_sdc.tcl \
 	    > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+# Every pin of the abstract must stand where release 1.4's stands, on the same
+# layer, with the same direction and use, since the grade takes its slot
+SLOT_PINS := flow/slot_pins.txt
+
+handoff-pins: $(HANDOFF)/frltx.lef scripts/lef_pins.py
+	python3 scripts/lef_pins.py $< --compare $(SLOT_PINS)
+
+# The comparison must find one pin moved by a track
+handoff-pins-negative: $(HANDOFF)/frltx.lef scripts/lef_pins.py
+	mkdir -p build/checks
+	sed -f tests/cases/handoff_pins/moved_pin.sed $< > build/checks/moved_pin.lef
+	! cmp -s $< build/checks/moved_pin.lef
+	! python3 scripts/lef_pins.py build/checks/moved_pin.lef --compare $(SLOT_PINS) > build/checks/moved_pin.log
+	grep '^FAIL axis_tdata\[0\]: ' build/checks/moved_pin.log
 
 handoff-check: handoff $(HANDOFF_TIMING) $(HANDOFF_CHECK)
 	python3 scripts/handoff_check.py $(HANDOFF) $(HANDOFF_ARGS) --timing $(HANDOFF_WORK)

@@ -218,8 +218,9 @@ SIGNOFF_FLAGS ?=
 signoff:
 	mkdir -p build/checks
 	$(MAKE) flow
-	$(MAKE) check-floorplan density negative-checks reset-x reset-x-gate reset-x-gate-negative scan-flush \
-	    scan-capture scan-capture-negative handoff-check handoff-negative picture-final
+	$(MAKE) check-floorplan density negative-checks reset-x reset-x-negative reset-x-gate reset-x-gate-negative \
+	    scan-flush scan-capture scan-capture-negative equiv equiv-negative bench-grade bench-edges model-test
+	$(MAKE) handoff-check handoff-negative handoff-pins handoff-pins-negative picture-final
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx_1500
 	$(MAKE) check-sram-gates check-sram-gates-negative
 
@@ -234,7 +235,8 @@ release:
 ci:
 	mkdir -p build/checks
 	$(MAKE) function
-	$(MAKE) model-test sram-model-check reset-x reset-x-negative bench-grade
+	$(MAKE) model-test sram-model-check reset-x reset-x-negative bench-grade bench-edges
 	$(MAKE) final density check-floorplan check-trunk negative-checks reset-x-gate reset-x-gate-negative
+	$(MAKE) layout-checks
 	$(MAKE) equiv scan-flush
 	$(MAKE) early

@@ -495,3 +495,128 @@ written.
        it rises two edges before the rules load and says nothing of rule
        words written near the start, and gives 0 before the first start.
      - ``registers`` run
+
+5. Speed grade 1500
+===================
+
+The plan of the 1.5 GHz grade (run record of the grade, section 1) was
+reviewed from the requirements, the specification, the grade's limits and
+the plan, with release 1.4's layout timed at the grade's clocks as data. The
+reviewer worked each case through the kit's Liberty tables and the timing
+reports. The findings are listed below with what covers them. Run grade-1
+is the first layout of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Nothing in the flow holds the SLVT share down. Repair may swap any
+       cell on a failing cone, and the 160 failing endpoints of release
+       1.4's layout reach 21% of the cells. Leakage does not restrain the
+       swap.
+     - major
+     - The share is checked on the final layout against the 28% limit.
+       The plan's aim of 15% is an aim, not a bound.
+     - ``make check-vt``: 10.31% SLVT in run grade-1 (8,654 of 83,923
+       cells)
+   * - G2
+     - Three near-failing classes carry hold pads of 60 to 185 ps at SS
+       on their worst paths, at endpoints whose hold slack at FF is 47 to
+       70 ps, and SLVT cells make those paths no shorter.
+     - major
+     - None in the flow: setup repair on the grade's layout closes these
+       endpoints with the pads in place. The pads stand because each SRAM
+       input needs about 50 ps of hold.
+     - sign-off slack of run grade-1 (setup func SS +21.4 ps, hold FF
+       +12.8 ps)
+   * - G3
+     - The budget's 75 ps clock-to-output fits an LVT launch flop only.
+       The worst launches are RVT (96 to 112 ps), the capture flops' setup
+       is 23 to 35 ps, and core_clk and dma_clk paths share no clock path,
+       so their budget is about 487 ps.
+     - minor
+     - The plan states the flop threshold that the budget assumes and
+       gives the paths between core_clk and dma_clk their own figure.
+     - path-class table of run grade-1
+   * - G4
+     - The flop figures of the plan's cell table are falls at 2.5 fF, and
+       the gate figures are first arcs, not worst arcs.
+     - minor
+     - The table's caption says so. The ratios between thresholds, on
+       which the plan rests, hold for the worst arcs too.
+     - none needed
+   * - G5
+     - SLVT flops shorten every zero-logic scan path at FF by up to 12 ps,
+       which calls for more hold pads.
+     - note
+     - None: even with every flop in SLVT the pads would reach about 5.1%
+       of the cell area, under 7%.
+     - ``make check-hold``: 4.99% in run grade-1
+   * - G6
+     - Clock gate enables (+2.8 ps) and core_clk scan inputs (+9.4 ps)
+       were close to failing at the grade, and setup repair may move the
+       clock tree, which the plan ruled out.
+     - minor
+     - None: the skew and insertion limits are checked after repair.
+     - ``make check-clocks`` of run grade-1 (core_clk 41.1 ps skew and
+       324.5 ps insertion at SS, every SRAM pin inside the registers'
+       spread) and its sign-off slack
+   * - G7
+     - The sign-off bench runs core_clk at the locked testbench's
+       1.35 GHz, so the power workload would be taken at that clock.
+     - minor
+     - The power workload is run with core_clk at the grade's period
+       (``[power] workload`` of the grade's configuration).
+     - sign-off power check of the release run
+   * - G8
+     - The power estimate scaled the 40 mW of the SRAMs, which does not
+       change with the clock, and the IR estimate scaled with power,
+       which release 1.2 showed it does not.
+     - note
+     - None: both estimates are upper bounds.
+     - sign-off power and IR figures of the release run
+   * - G9
+     - The SRAM setup of 50 ps takes no derate; the 10% derate applies to
+       the access time (240 ps late).
+     - note
+     - The wording of the plan is taken as loose; the figures hold.
+     - none needed
+   * - G10
+     - The constraints notes still gave the 1.35 GHz clocks, scan budgets
+       and crossing bounds, and the specification and interface named
+       1.35 GHz.
+     - minor
+     - Constraints notes, specification sections 1, 2.1, 6.3 and 13 and
+       the interface table name both grades.
+     - none needed
+   * - G11
+     - The tree script read the clock of every register clock pin, and
+       the spare flops, placed before the tree, carry none.
+     - minor
+     - The tree script passes by clock pins without a clock.
+     - run grade-1 (clock trees built)
+   * - G12
+     - All spares are RVT, which a metal-only fix cannot speed up, and the
+       rule bank and lanes end near zero slack.
+     - minor
+     - None: the spares keep release 1.3's kinds, which the grade keeps
+       by plan. A fix on a critical path in metal alone may miss timing.
+     - listed in the README's open items
+   * - G13
+     - Gate counts of the plan's worst paths were off by one or two, and
+       the loader path runs from dma_clk to core_clk.
+     - note
+     - The plan's text was corrected.
+     - none needed
+   * - G14
+     - The checkout has no project pending list.
+     - note
+     - None: the sign-off takes one list of open items, and the locked
+       testbench's ``tb/pending`` is that list.
+     - sign-off lock check

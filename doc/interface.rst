@@ -15,7 +15,7 @@ size at RTL freeze). Every output is driven by a register. The ports are listed 
 ==================  ====  =====  =========  ====  ================================================
 Port                Dir   Width  Clock      Edge  Function
 ==================  ====  =====  =========  ====  ================================================
-core_clk            in    1      -          N     core clock, 1.35 GHz
+core_clk            in    1      -          N     core clock, 1.5 GHz
 dma_clk             in    1      -          N     table-load clock, core_clk / 2, edges aligned
 phy_clk             in    1      -          E     PHY clock, 75 to 300 MHz
 bus_clk             in    1      -          S     capture bus clock, 1.2 GHz

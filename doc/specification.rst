@@ -20,14 +20,16 @@ exactly as programmed. A 576-bit capture bus of the analyzer passes through
 the block on its own clock.
 
 The block is flat, with one sign-off level named ``frltx``. It is built on
-ASAP7 at a 1.35 GHz core clock. Its size parameter is ``RULE_COUNT`` (12 to
+ASAP7 in two speed grades of the same function: a 1.35 GHz core clock
+(releases 1.0 to 1.4) and a 1.5 GHz core clock (speed grade 1500, release
+2.0), which takes the same slot. Its size parameter is ``RULE_COUNT`` (12 to
 56). Three or four lanes are active, chosen by register. The number of lanes
 built is four.
 
 The RTL is frozen at commit baa3cf7. Any later change to it needs a reason
 from a report, a review or a failing test, named in its commit message.
 
-This specification describes design revision 2 (release 1.4), which reads 2
+This specification describes design revision 2 (releases 1.4 and 2.0), which reads 2
 in ``CONFIG[15:12]``. Revision 1 (release 1.3) added ``CONTROL.rearm``, with
 which every start arms each rule afresh (section 5.5). Revision 2 adds
 ``STATUS.rearmed`` (``STATUS[6]``), which shows whether the last start
@@ -48,10 +50,10 @@ The main figures are given in the following table.
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Core clock                         1.35 GHz (740.74 ps)
+Core clock                         1.5 GHz (666.67 ps); 1.35 GHz up to release 1.4
 Lanes                              4 built, 3 or 4 active
 Lane rate                          3 to 12 Gbit/s (phy_clk 75 to 300 MHz)
-Characters per lane                one per core cycle, 24.3 Gbit/s coded
+Characters per lane                one per core cycle, 27.0 Gbit/s coded
 Fault rules                        ``RULE_COUNT``, 12 to 56
 Character block                    510 characters (502 message, 8 parity)
 Super-block                        4 blocks, 2040 characters, 918 PHY words
@@ -72,9 +74,9 @@ are listed in the following table.
 ==========  ==========  ===========  ===================================  ===================================================
 Clock       Frequency   Period       Relation                             Logic clocked
 ==========  ==========  ===========  ===================================  ===================================================
-core_clk    1.35 GHz    740.74 ps    main clock                           sequencer, assemblers, rule bank, lanes, PHY FIFO
+core_clk    1.5 GHz     666.67 ps    main clock                           sequencer, assemblers, rule bank, lanes, PHY FIFO
                                                                           write side, register file, fault log, all SRAMs
-dma_clk     675 MHz     1481.48 ps   core_clk divided by two at the       AXI4-Stream side of the table loader
+dma_clk     750 MHz     1333.33 ps   core_clk divided by two at the       AXI4-Stream side of the table loader
                                      source, rising edges aligned
 phy_clk     75-300 MHz  3333.33 ps   asynchronous                         PHY FIFO read side and output registers
 bus_clk     1.2 GHz     833.33 ps    asynchronous                         capture bus ranks
@@ -82,7 +84,8 @@ reg_clk     100 MHz     10 ns        asynchronous                         regist
 scan_clk    200 MHz     5 ns         scan shift only                      every register through the root muxes
 ==========  ==========  ===========  ===================================  ===================================================
 
-dma_clk is timed with core_clk in both directions. Every other pair of
+Releases 1.0 to 1.4 run core_clk at 1.35 GHz (740.74 ps) and dma_clk at
+675 MHz. dma_clk is timed with core_clk in both directions. Every other pair of
 functional clocks is asynchronous. Signals cross between them only through
 the structures of section 2.4.
 
@@ -653,10 +656,11 @@ already 0 because ``repeat`` was written without arming the rule again wraps to
 6.3 Throughput
 --------------
 
-Each lane sends one character per core cycle, or 1.35 G characters per second.
-After 16b/18b coding this is 24.3 Gbit/s, twice the 12 Gbit/s of the fastest
-lane rate. The PHY FIFO therefore fills, and the almost-full hold stops the
-lanes about half of the time at 12 Gbit/s. A fault in every block costs no
+Each lane sends one character per core cycle, or 1.5 G characters per second
+(1.35 G at the 1.35 GHz grade). After 16b/18b coding this is 27.0 Gbit/s,
+2.25 times the 12 Gbit/s of the fastest lane rate. The PHY FIFO therefore
+fills, and the almost-full hold stops the lanes more than half of the time at
+12 Gbit/s. A fault in every block costs no
 cycle, because every position is compared in its own cycle.
 
 6.4 PHY FIFO
@@ -891,9 +895,9 @@ leaves the lane array's tracks to the rule bank's broadcast and merge.
 13.3 Rule compare timing
 ------------------------
 
-A core_clk path has 740.7 ps, less 22.2 ps of setup uncertainty, about
-60 ps of skew and 5% derate on data and clock, which leaves about 620 ps of
-logic and wire. The rule path is split over two cycles so that each half fits
+A core_clk path has 666.7 ps, less 20.0 ps of setup uncertainty, about
+60 ps of skew and 5% derate on data and clock, which leaves about 555 ps of
+logic and wire (620 ps at the 1.35 GHz grade). The rule path is split over two cycles so that each half fits
 with margin. The first registers each rule's match: a 16-bit comparison of the
 next super-block number, a 9-bit window comparison and the lane mask, about
 350 ps. The second selects the winner: a four-level priority tree over twelve
@@ -907,5 +911,5 @@ A PHY FIFO of 16 words flags almost-full at 12. The flag is a register, and
 each consumer registers the OR of the flags again, so two more words can be
 written before the lanes stop. Each lane writes at most 0.45 words a core
 cycle, so the FIFO never holds more than 14 words and never overflows. The
-read side takes one word in 4.5 core cycles at 300 MHz, so 12 words cover
-54 core cycles, far more than the few cycles that the lanes need to restart.
+read side takes one word in 5 core cycles at 300 MHz, so 12 words cover
+60 core cycles, far more than the few cycles that the lanes need to restart.

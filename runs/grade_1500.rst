@@ -52,28 +52,29 @@ Capture bus, ports          0          -         -
 The worst path of each class shows where the time goes:
 
 * Rule bank. ``position_match`` of rule 0 through an AND2 with 21 loads, an
-  AND3 with 19 and a chain of six AO221/AO21 gates into ``win_mask[4]``:
+  AND3 with 19 and a chain of eight AO and OA gates into ``win_mask[4]``:
   633 ps from clock to D, of which 86 ps is the clock-to-output of an LVT
   SDFHx2, and the capture flop is clocked 25 ps earlier than the launch flop
   after reconvergence.
 * Lane pipeline. The scrambler's state loop, ``state_q[14]`` to
-  ``state_q[0]``: an RVT SDFHx1 (102 ps to QN) and eight XOR levels, six of
-  them RVT. 667 ps from clock to D.
+  ``state_q[0]``: an RVT SDFHx1 (102 ps to QN) and seven XOR and XNOR levels,
+  six of them RVT. 667 ps from clock to D.
 * SRAM inputs. ``u_assembler_0.hold_q`` to ``addr_in[1]`` of the packet table
   (fakeram7_256x32, setup 50 ps in its typical view with the 10% derate). Two
   hold pads (HB2xp67 and HB1xp67, 135 ps) stand on the path, since every
   SRAM input needs about 50 ps of hold.
 * Control. The carry of a 32-bit lane character counter in the register
   file, an RVT flop into AND5 gates.
-* core_clk and dma_clk. ``u_table_loader.write_toggle`` to the table's write
-  data, one core period from a core_clk edge to the aligned dma_clk edge.
+* core_clk and dma_clk. ``u_table_loader.write_toggle`` on dma_clk to the
+  table's write data on core_clk, one core period between aligned edges.
 
 1.2 Budgets at 666.67 ps
 ------------------------
 
-The kit's SS figures at a 30 ps input slew and a 2 fF load were read from
-its Liberty tables. SLVT is about a fifth faster than LVT, LVT about a
-quarter faster than RVT.
+The kit's SS figures at a 30 ps input slew were read from its Liberty
+tables: the flop's clock to QN falling at 2.5 fF, each gate's first input
+rising at 2 fF. SLVT is about a fifth faster than LVT, LVT about a quarter
+faster than RVT, and the worst arcs of each gate keep these ratios.
 
 =============================  =====  =====  =====
 Cell, SS                       RVT    LVT    SLVT
@@ -99,11 +100,21 @@ Skew after CRPR        10      25        10        45          10
 Logic and wire         537     522       537       477         rest
 =====================  ======  ========  ========  ==========  ==========
 
+The clock-to-output and setup figures assume LVT flops. An RVT launch flop
+takes 96 to 112 ps and an RVT capture flop 30 to 35 ps of setup, which the
+logic of its path must then give back. Paths between core_clk and dma_clk
+share no clock path, so their launch and capture stand about 60 ps apart
+and leave about 487 ps of logic and wire.
+
 Release 1.4's worst paths used 547 ps (rule bank), 566 ps (scrambler) and
 490 ps (SRAM address, with 135 ps of hold pads) of logic and wire after a
-flop's output, so each class closes if its cells are made 8 to 15% faster.
-That is within what LVT does for RVT cells and SLVT for LVT cells, without
-a change of RTL or placement.
+flop's output, so each class closes if its cells are made 3 to 15% faster,
+the more where its flops stay RVT. That is within what LVT does for RVT
+cells and SLVT for LVT cells, without a change of RTL or placement.
+
+The plan was reviewed by a reviewer with no part in it. The findings (G1
+to G14) and what covers each are in the design review, section 5. The text
+above carries its corrections.
 
 1.3 Measures
 ------------

@@ -58,19 +58,20 @@ def main():
     parser.add_argument("tables", nargs="+", help="NAME=FILE, one a mode and corner")
     args = parser.parse_args()
 
-    print(f"{'scene':<10} {'check':<6} {'class':<22} {'ends':>6} {'WNS ps':>8} {'TNS ps':>9}")
+    print(f"{'scene':<10} {'check':<6} {'class':<22} {'ends':>6} {'worst ps':>8} {'sum<0 ps':>9}")
     for item in args.tables:
         name, _, path = item.partition("=")
         groups = defaultdict(list)
         for kind, slack, klass in read_paths(path):
             groups[(kind, klass)].append(slack)
         if not groups:
-            print(f"{name:<10} {'-':<6} {'none under zero slack':<22} {0:>6}")
+            print(f"{name:<10} {'-':<6} {'none listed':<22} {0:>6}")
         for kind in ("setup", "hold"):
             for klass in CLASSES:
                 slacks = groups.get((kind, klass))
                 if slacks:
-                    print(f"{name:<10} {kind:<6} {klass:<22} {len(slacks):>6} {min(slacks):>8.1f} {sum(slacks):>9.1f}")
+                    negative = sum(slack for slack in slacks if slack < 0)
+                    print(f"{name:<10} {kind:<6} {klass:<22} {len(slacks):>6} {min(slacks):>8.1f} {negative:>9.1f}")
 
 
 if __name__ == "__main__":

@@ -7,6 +7,7 @@ set corner   $::env(CORNER)
 set mode     $::env(MODE)
 set layout   $::env(LAYOUT_DEF)
 set output   $::env(PATHS_OUT)
+set ceiling  [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
 
 # -----------------------------------------------------------------------------
 # Design at one corner
@@ -48,7 +49,7 @@ set ::clock_tree_built [info exists ::env(SPEF)]
 read_sdc constraints/frltx_$mode.sdc
 
 # -----------------------------------------------------------------------------
-# Endpoints under zero slack, worst path of each
+# Endpoints under the ceiling of slack, worst path of each
 # -----------------------------------------------------------------------------
 
 proc clock_name {clock} {
@@ -61,13 +62,13 @@ proc clock_name {clock} {
 set handle [open $output w]
 foreach {check kind} {max setup min hold} {
     set ends [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max 0.0]
+                  -slack_max $ceiling]
     foreach path_end $ends {
         puts $handle [join [list $kind [format %.1f [get_property $path_end slack]] \
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
             [clock_name [get_property $path_end startpoint_clock]] \
             [clock_name [get_property $path_end endpoint_clock]]] \t]
     }
-    puts "$kind: [llength $ends] endpoints under zero slack"
+    puts "$kind: [llength $ends] endpoints under $ceiling ps of slack"
 }
 close $handle
