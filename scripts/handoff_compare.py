@@ -8,22 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-
-def lef_pins(path):
-    """Pin name to its sorted layer and rectangle lines."""
-    pins = {}
-    name = None
-    for line in Path(path).read_text().splitlines():
-        words = line.split()
-        if words[:1] == ["PIN"]:
-            name = words[1]
-            pins[name] = []
-        elif words[:1] == ["END"] and name and words[1:2] == [name]:
-            pins[name].sort()
-            name = None
-        elif name and words[:1] in (["LAYER"], ["RECT"]):
-            pins[name].append(" ".join(words))
-    return pins
+from lef_pins import pin_table
 
 
 def arcs(folder):
@@ -48,8 +33,8 @@ def main():
     parser.add_argument("after", help="hand-off folder of the later layout")
     arguments = parser.parse_args()
 
-    before_pins = lef_pins(Path(arguments.before) / "frltx.lef")
-    after_pins = lef_pins(Path(arguments.after) / "frltx.lef")
+    before_pins = pin_table(Path(arguments.before) / "frltx.lef")
+    after_pins = pin_table(Path(arguments.after) / "frltx.lef")
     moved = sorted(name for name in before_pins if after_pins.get(name) != before_pins[name])
     added = sorted(set(after_pins) - set(before_pins))
     print(f"LEF pins: {len(before_pins)} before, {len(after_pins)} after, "
