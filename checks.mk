@@ -142,7 +142,11 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	    > $(BUILD)/picture_final.log 2>&1 || { tail -20 $(BUILD)/picture_final.log; exit 1; }
 
-picture-final: $(BUILD)/final.png
+# The README's small copy, in 256 colours
+$(BUILD)/final_small.png: $(BUILD)/final.png
+	convert $< -resize 720x -colors 256 $@
+
+picture-final: $(BUILD)/final.png $(BUILD)/final_small.png
 
 # -----------------------------------------------------------------------------
 # Scan on the final netlist

@@ -698,3 +698,65 @@ control     9       7      9      8      18     18     14     9      8       91
 phy         11      11     11     11     22     22     22     11     11      121
 total       64      62     64     63     128    128    124    64     63      696
 ==========  ======  =====  =====  =====  =====  =====  =====  =====  ======  =====
+
+10. Speed grade 1500 (release 2.0)
+==================================
+
+Release 2.0 is design revision 2, the function of release 1.4, laid out
+anew from synthesis with core_clk at 1.5 GHz (666.67 ps) and dma_clk at 750
+MHz, core_clk divided by two at the source with aligned rising edges as
+before. phy_clk, bus_clk, reg_clk and scan_clk do not change, nor does any
+port budget in ns. The block takes the slot of releases 1.0 to 1.4: the same
+die, every pin on the edge, layer and position of release 1.4's abstract,
+the same M9 straps, and R0 and MY legal. Release 1.4 stays the 1.35 GHz
+block, and a chip chooses one of the two by its clock.
+
+What the grade's views change for the chip is given in the following table,
+from ``make handoff-check``, ``make handoff-pins`` and
+``scripts/handoff_compare.py`` against release run 1.4's views, on the
+layout of run grade-1.
+
+==========================  =================================================================
+View                        Change against release 1.4
+==========================  =================================================================
+LEF                         every one of the 1,575 pins with the same name, direction, use,
+                            layer and rectangle (``make handoff-pins``, which fails on one pin
+                            moved by a track, ``make handoff-pins-negative``); same size and
+                            obstructions
+GDS, netlist, SPEF          a new implementation: every cell and wire is new
+Liberty models              every arc is timed anew. Of 37,362 functional arcs 35,858 move by
+                            more than 1 ps and 8,207 by more than 20 ps. The largest changes
+                            at SS: the ``core_rst_n`` recovery arc to reg_clk falls by 238 ps
+                            (229 to -8 ps), ``axis_tdata`` setup arcs to dma_clk rise by up to
+                            202 ps (-37 to +165 ps, inside the 733 ps that the 600 ps budget
+                            leaves), and in shift the ``scan_en`` setup arc rises by 301 ps
+                            (633 to 934 ps, inside the 2.5 ns budget) and ``scan_out[14]``
+                            comes 216 ps earlier
+Plain SDC                   regenerated with the grade's periods and uncertainties
+Scan chains                 16 chains as before, 15,530 flops: chains 0 to 2 of 1,123 flops,
+                            3 to 11 of 1,122, 12 and 13 of 865, 14 of 248 and 15 of 85
+Register map                none: ``CONFIG[15:12]`` reads 2 as in release 1.4
+==========================  =================================================================
+
+One copy draws 84.5 mW on the workload at TT with core_clk at 1.5 GHz,
+against 82.3 mW for release 1.4 at 1.35 GHz. The SRAMs' 40 mW of the limits
+do not follow the clock, and the lanes hold more of the time at the faster
+clock, since the PHY rate does not change. Of the figure, 49.2 mW are the
+SRAMs (their views and the 2 mW each of the limits), 9.9 mW the clock trees
+and 2.7 mW leakage. Static IR drop within the block is 2.20% on VDD and
+2.25% on VSS. These are the sign-off command's figures for run grade-1.
+
+The grade carries 64 groups of spare cells of release 1.3's kinds and
+naming, placed by the main flow after the scan stitch, none in the capture
+band, as given in the following table. Every spare is RVT, since the kinds
+are those of release 1.3, so a fix in metal alone on a path near zero slack
+may not meet the grade's clock.
+
+==========  ======  =====  ==============================================
+Region      Groups  Cells  Units
+==========  ======  =====  ==============================================
+rule_bank   26      312    the rule bank
+lanes       17      204    lanes, assemblers and re-encode buffers
+control     9       108    sequencer, loader, register file, fault log logic
+phy         12      144    PHY FIFOs and the PHY start
+==========  ======  =====  ==============================================

@@ -942,3 +942,80 @@ register clock gate open. In Verilator ``registers`` takes 9 s to 12 s,
 against 5.8 s for release 1.3, and the twelve runs take 16.5 s to 26 s
 together as the load of the machine varies, within the 40 s that the design
 description allows.
+
+10. Speed grade 1500
+====================
+
+Release 2.0 runs core_clk at 1.5 GHz and dma_clk at 750 MHz. The testbench
+of release 1.4 is the sources' own from release 2.0 on, unchanged, and the
+sign-off runs it at its own core_clk period of 0.74075 ns (section 2), which
+is the period that ``design.json`` gives the bench. The grade's periods are
+the targets there, and the constraints and the sign-off's timing use them.
+
+10.1 Runs at the grade's clocks
+-------------------------------
+
+``make bench-grade`` runs the workload and the crossing runs with
+``+period_ns=0.66667``, so that core_clk runs at 1.5 GHz and dma_clk at
+750 MHz, and no file of the testbench changes. The runs, what each crosses
+and their result are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Crossings and resets
+     - Result at 0.66667 ns
+   * - ``workload``
+     - PHY FIFO with phy_clk paused and resumed, rate windows; register
+       port
+     - pass, 1000 lane characters and 1000 PHY words per kcycle
+   * - ``resets``
+     - each reset alone in traffic, ``reg_rst_n`` in a read
+     - pass
+   * - ``reset_min``
+     - ``phy_rst_n`` at each eighth of a phy_clk cycle, ``core_rst_n``
+       around the first PHY words, ``reg_rst_n`` and ``core_rst_n`` at
+       each reg_clk cycle of a write, ``dma_rst_n`` at each dma_clk cycle
+       of a frame, all five together
+     - pass
+   * - ``three_lanes``
+     - PHY FIFO at a 13.33 ns phy_clk
+     - pass
+   * - ``capture``
+     - capture bus, ``bus_rst_n``
+     - pass
+   * - ``registers``
+     - every register, the timed races of section 9.4
+     - one check fails, as below
+
+The other six runs of the sign-off bench pass at 0.66667 ns as well, in the
+simulator and in Verilator.
+
+The failing check is the ``rearm`` write that meets a start made while
+stopping (section 9.4). Its request goes out a fixed 42 reg_clk cycles after
+an aligned reg_clk edge, and phy_clk is let go 1 to 64 core_clk edges after
+that edge. At 1.35 GHz the outcome changes at delay 35. At 1.5 GHz the start
+comes about 40 ns earlier in core cycles, so the change moves to delay 94,
+outside the delays tried, and the check reports that the start takes the
+old value at both ends. With the two window constants raised to 128 in a
+copy of the testbench outside the project, the check passes at both periods
+and finds the change at delay 94 (1.5 GHz) and 35 (1.35 GHz). Its STATUS
+reads show the six-cycle start of section 4.4 of the specification, and
+``rearm_edges`` in the same copy finds each word's write taken on the edges
+of the table of section 5.5. This is a limit of the testbench's window, not
+of the design, and it stays listed. ``make bench-grade`` fails unless the
+``registers`` run ends with exactly that one error, so that any other
+failure shows, and fails too if the run passes, so that the listed miss is
+then removed. It was seen to fail on an RTL copy that reads
+``STATUS.rearmed`` as 0 (``registers``: 156 errors).
+
+10.2 Not covered
+----------------
+
+* The ``rearm`` race of section 9.4 and ``rearm_edges`` at 1.5 GHz, whose
+  windows end short of the change of outcome; ``rearm_edges`` runs at the
+  testbench's own period in ``make bench-edges``.
+* Gate-level runs at the grade's clocks: the sign-off's gate runs take the
+  netlists at the bench's own period, and no run has delays.

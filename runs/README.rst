@@ -59,6 +59,8 @@ eco-12      3ce1d0a   sign-off     +35.0      0       +14.5  0         0      12
 rev2-1      ee7a3c8   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_4.rst
 rev2-2      20fcc8f   sign-off     +35.0      0       +14.5  0         0      12,078    eco_1_4.rst
 release-14  8cf6f6f   sign-off     +35.0      0       +14.5  0         0      12,078    release_1_4.rst
+g1500-0     8cf6f6f   timing       -36.9      -2,280  +14.5  -         -      12,078    grade_1500.rst
+grade-1     5f7a621   sign-off     +21.4      0       +12.8  0         0      12,108    grade_1500.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -143,3 +145,11 @@ revision 2 in metal on the eco-12 layout for release 1.4 and were read by
 the sign-off; rev2-2 read the same layout with the revision 2 bench. The
 release-14 run rebuilt the layouts of flow-7, eco-12 and rev2-1 bit for
 bit from a fresh clone of release 1.4.
+
+Speed grade 1500 starts from run g1500-0, the sign-off's timing of release
+1.4's routed layout (release run 1.4) with the grade's constraints, and no
+layout change. Its setup slack misses at SS in func only, over 160
+endpoints; its hold is that of release 1.4. Run grade-1 is the first layout
+of the grade, from synthesis at 666.67 ps to the GDS, read by the whole
+sign-off with ``--record`` and by the power and IR checks again with the
+workload at the grade's clock.

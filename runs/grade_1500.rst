@@ -163,3 +163,80 @@ chain, named ``spare_REGION_N_KIND_M``. Groups go to the regions in
 proportion to the cell area of their units, at the centres of their logic,
 none in the capture band. The gates are kept from repair; the flop stays
 free, since the tree builder stops on a flop that is kept.
+
+2. Runs
+=======
+
+2.1 Run grade-1: the first layout of the grade
+----------------------------------------------
+
+The flow of commit 5f7a621 (``make flow``, 8 threads, 4 min 18 s from the
+synthesis to the GDS and the layout checks): synthesis at 666.67 ps in three
+thresholds, the floorplan, pins, grid and regions of release 1.4, the spare
+groups after the scan stitch, the trees and repair as in release 1.4. Two
+faults stopped the first try and were fixed before it: the tree script read
+a clock on every register clock pin and met the spare flops, whose clock
+pins are tied low, and the fill had no SLVT filler for rows beside SLVT
+cells.
+
+The flow's own reports along the way, on estimated wires up to the tree and
+on extracted wires after routing, are given in the following table.
+
+=================================  ==========  =========  =========
+Stage                              Setup (ps)  TNS (ps)   Hold (ps)
+=================================  ==========  =========  =========
+Detailed placement                 -33.2       -78.4      -
+Repair after the tree              +8.7        0          +5.1
+Routing, repair on extraction      +6.0        0          +10.6
+=================================  ==========  =========  =========
+
+Routing ended with no router violation. The final stage's report under the
+flow's constraints, which leave ``scan_en`` and ``test_mode`` free, reads
+-18.7 ps on scan inputs of table loader registers timed on dma_clk. No
+signed-off mode times those paths (func holds ``scan_en`` low, shift times
+them on scan_clk), and the sign-off's slack check passes both modes.
+
+The sign-off's timing on run grade-1 (``--only slack,electrical``) passed
+every mode and corner: setup func SS +21.4 ps, TT +107.3, FF +149.7; shift SS
++373.3 ps; hold +12.8 ps at FF in both modes. The endpoints within 50 ps of
+failing at SS in func are given by class in the following table, against
+the failing ones of release 1.4's layout at the grade's clocks (section
+1.1), from ``scripts/path_classes.tcl`` with the sign-off's parasitics.
+
+==========================  ==================  ==================
+Class (func, SS, setup)     Release 1.4         Run grade-1
+                            ends < 0, WNS (ps)  ends < 50, worst
+==========================  ==================  ==================
+Rule bank                   137, -30.2          4, +16.7
+Lane pipeline               10, -38.1           0
+Control                     16, -14.6           9, +25.2
+SRAM inputs                 3, -8.8             0
+core_clk and dma_clk        2, -7.5             5, +20.4
+Ports                       0                   5, +29.8
+Capture bus                 0                   0
+==========================  ==================  ==================
+
+Each class closed without an RTL, placement or tree change: synthesis at the
+grade's period with SLVT built the rule bank's compare and the scrambler
+from faster cells, and the repair on the tree and the extracted wires did
+the rest. The project's layout checks on run grade-1 are given in the
+following table.
+
+========================================  =========================================
+Check                                     Run grade-1
+========================================  =========================================
+Clock trees at SS (``make check-clocks``) core_clk 41.1 ps skew, 324.5 ps insertion;
+                                          dma_clk 10.7, 290.4; bus_clk 23.7, 257.6;
+                                          phy_clk 5.1, 212.7; reg_clk 2.6, 170.0;
+                                          every SRAM pin inside the registers'
+                                          spread at SS, TT and FF
+Trunk (``make check-trunk``)              pass, 83.9% of the ruled wire on M6/M7
+Hold cells (``make check-hold``)          4.99% of the cell area (9,618 cells)
+SLVT (``make check-vt``)                  10.31% of 83,923 cells
+Utilization (``make check-utilization``)  67.48% of the core
+Floorplan and regions                     pass; density 56.8, 17.2, 61.6, 62.9%
+Scan flush and capture                    16 chains, 15,530 flops, pass
+Reset check, RTL and netlist              pass, with both negative cases
+Equivalence of the netlists with the RTL  EQUIVALENT (synthesis and layout)
+Hand-off check, negative cases, pins      pass; 1,575 pins as release 1.4's
+========================================  =========================================

@@ -15,3 +15,8 @@ build = "build/flow"
 synth = "$build/synth.v"
 def   = "$build/final.def"
 gds   = "$build/final.gds"
+
+# The testbench runs core_clk at its own 1.35 GHz unless told otherwise, and
+# power is taken at the grade's clock
+[power]
+workload = "test=workload +period_ns=0.66667"
