@@ -240,3 +240,44 @@ Reset check, RTL and netlist              pass, with both negative cases
 Equivalence of the netlists with the RTL  EQUIVALENT (synthesis and layout)
 Hand-off check, negative cases, pins      pass; 1,575 pins as release 1.4's
 ========================================  =========================================
+
+3. Against release 1.4
+======================
+
+The figures of run grade-1 are given beside those of release run 1.4 in the
+following table. Slacks, skew and area are the sign-off command's, the tree
+figures those of ``make check-clocks`` at SS (late latency at every register
+clock pin), power and IR drop the sign-off's with the workload at each
+release's own core clock.
+
+=====================================  ==========================  ==========================
+Figure                                 Release 1.4 (1.35 GHz)      Grade 1500, run grade-1
+=====================================  ==========================  ==========================
+core_clk period                        740.75 ps                   666.67 ps
+Setup WNS and TNS, func, SS            +35.0 ps, 0                 +21.4 ps, 0
+Setup, shift, SS                       +317.4 ps                   +373.3 ps
+Worst hold (FF, both modes)            +14.5 ps                    +12.8 ps
+SLVT share of cells                    0%                          10.31%
+Hold cells, share of cell area         3.90%                       4.99%
+Synthesized cells                      67,595                      67,790
+Placed cells (spares included)         82,543                      83,923
+Placed instances                       85,312                      86,692
+Standard-cell area                     12,078 um2                  12,108 um2
+Utilization of the core                67.4%                       67.5%
+Power, workload at TT                  82.3 mW                     84.5 mW
+Static IR drop, VDD and VSS            2.20%, 2.13%                2.20%, 2.25%
+core_clk skew (sign-off)               30.6 ps                     36.7 ps
+core_clk, SS: insertion, spread        338.2 ps, 38.1 ps           324.5 ps, 41.1 ps
+dma_clk, SS: insertion, spread         331.3 ps, 8.8 ps            290.4 ps, 10.7 ps
+bus_clk, SS: insertion, spread         282.9 ps, 14.2 ps           257.6 ps, 23.7 ps
+phy_clk, SS: insertion, spread         217.1 ps, 4.4 ps            212.7 ps, 5.1 ps
+reg_clk, SS: insertion, spread         167.9 ps, 1.1 ps            170.0 ps, 2.6 ps
+Wire length                            549,330 um                  550,420 um
+=====================================  ==========================  ==========================
+
+The trees came out shorter than release 1.4's from the same tree script;
+the cause was not traced. The dma_clk tree is padded to the core registers
+of the loader as before (9.5 ps apart at SS). What the grade gives up is
+margin: 21 ps of
+setup at SS against 35, and 1.7 ps of hold at FF, bought with 10% of the
+cells in SLVT and a fifth more hold cells.
