@@ -61,6 +61,7 @@ rev2-2      20fcc8f   sign-off     +35.0      0       +14.5  0         0      12
 release-14  8cf6f6f   sign-off     +35.0      0       +14.5  0         0      12,078    release_1_4.rst
 g1500-0     8cf6f6f   timing       -36.9      -2,280  +14.5  -         -      12,078    grade_1500.rst
 grade-1     5f7a621   sign-off     +21.4      0       +12.8  0         0      12,108    grade_1500.rst
+release-20  3ba25e1   sign-off     +21.4      0       +12.8  0         0      12,108    release_2_0.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -152,4 +153,5 @@ layout change. Its setup slack misses at SS in func only, over 160
 endpoints; its hold is that of release 1.4. Run grade-1 is the first layout
 of the grade, from synthesis at 666.67 ps to the GDS, read by the whole
 sign-off with ``--record`` and by the power and IR checks again with the
-workload at the grade's clock.
+workload at the grade's clock. The release-20 run rebuilt the layout of
+grade-1 bit for bit from a fresh clone of release 2.0.

@@ -281,3 +281,11 @@ of the loader as before (9.5 ps apart at SS). What the grade gives up is
 margin: 21 ps of
 setup at SS against 35, and 1.7 ps of hold at FF, bought with 10% of the
 cells in SLVT and a fifth more hold cells.
+
+4. Release
+==========
+
+Release run 2.0 (``make release`` from a fresh clone of 3ba25e1, run record
+of release 2.0) rebuilt the layout of run grade-1 bit for bit and ended
+SIGNOFF PASS with 29 checks passed and nothing pending. No target of the
+grade was missed, so nothing of it stands open in the sign-off's list.

@@ -16,11 +16,12 @@ pins and the same straps.
 
 ![Routed layout of speed grade 1500](doc/layout.png)
 
-The picture shows the routed layout of speed grade 1500 (run grade-1, wires
-on M2 to M4, `make picture-final`): the fault log and sequence-table SRAMs in
-the control column on the west, the capture band with the bus wires running
-north, the lane array with two rows of SRAM pairs facing their channels and
-the rule bank between them, and the PHY strip on the east.
+The picture shows the routed layout of speed grade 1500 (run grade-1, whose
+DEF release run 2.0 rebuilt bit for bit; wires on M2 to M4, `make
+picture-final`): the fault log and sequence-table SRAMs in the control
+column on the west, the capture band with the bus wires running north, the
+lane array with two rows of SRAM pairs facing their channels and the rule
+bank between them, and the PHY strip on the east.
 
 ## Releases
 
@@ -32,10 +33,16 @@ release 1.4 has it, on the same layer, and the die and the M9 straps are
 release 1.4's, so the block drops into the slot of releases 1.0 to 1.4. The
 RTL, testbench and model of revision 2, which releases 1.3 and 1.4 kept as
 patches, are the sources, and no RTL changed for the grade. The layout
-carries release 1.3's 64 groups of spare cells. Its release run is `make
-release` from a fresh clone with `build/` on an empty folder: the grade's
-layout, the project's checks, the hand-off views and the sign-off with its
-release bars.
+carries release 1.3's 64 groups of spare cells. Release 2.0 is commit
+3ba25e1. From a fresh clone of it, with `build/` on an empty folder, `make
+release` built the grade's layout, ran the project's checks, the hand-off
+views with the pin comparison against release 1.4, and the whole sign-off
+command with its release bars in 53 minutes on 8 cores. It ended **SIGNOFF
+PASS** with 29 checks passed and nothing pending, the record check comparing
+every main figure with the row of run grade-1
+([runs/release_2_0.rst](runs/release_2_0.rst)). The targets table below
+holds the figures of that run. To rebuild it, check out 3ba25e1 and run
+`make flow handoff` (the layout and the hand-off views) or `make release`.
 
 Release 1.4, commit 8cf6f6f, stays the released 1.35 GHz block. It adds
 `STATUS.rearmed` and reads revision 2 in `CONFIG[15:12]` (specification,
@@ -76,18 +83,17 @@ made them; their sign-off against today's locked files is not run.
 
 ## Status
 
-Speed grade 1500 is the design that the sources describe. On the layout of
-run grade-1 (the flow of 5f7a621) the whole sign-off command of the grade's
-configuration passes every check but power, in both modes at SS, TT and FF:
-setup +21.4 ps at SS in func, hold +12.8 ps at FF, skew 36.7 ps and
-insertion 329.6 ps on core_clk, no router or DRC violation, the bench on the
-RTL and on both netlists, equivalence, crossings and LVS. Its power check
-found the workload at the testbench's own 1.35 GHz; with the grade's period
-passed to the workload (26ab0eb) power reads 84.5 mW at TT and IR drop
-2.25%, and both pass. Every class of path that failed on release 1.4's
+Speed grade 1500 is the design that the sources describe. Its sign-off
+gives **SIGNOFF PASS** in both modes at SS, TT and FF with nothing pending
+(release run 2.0): setup +21.4 ps at SS in func with core_clk at 666.67 ps,
+hold +12.8 ps at FF, skew 36.7 ps and insertion 329.6 ps on core_clk, no
+router or DRC violation, the bench on the RTL and on both netlists,
+equivalence, crossings, LVS, power 84.5 mW on the workload at 1.5 GHz and
+static IR drop of 2.25%. Every class of path that failed on release 1.4's
 layout at the grade's clocks closed through synthesis at the grade's period
 with SLVT cells and the flow's repair, with no change of RTL, placement,
-regions or clock trees. The project's own checks pass on the same layout.
+regions or clock trees (runs/grade_1500.rst). The project's own checks pass
+on the same layout.
 
 The targets and the measured figures of speed grade 1500 are listed below.
 Each figure names the run and the commit that produced it; `runs/` holds the
@@ -95,23 +101,23 @@ records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 (and 1000 at 1.5 GHz in `make bench-grade` and the power workload) | bench `test=workload`, run grade-1 | 26ab0eb |
-| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 (and 1000 at 1.5 GHz) | bench `test=workload`, run grade-1 | 26ab0eb |
-| Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +21.4 ps | sign-off, run grade-1 | 5f7a621 |
-| Setup at SS, shift | no negative slack | +373.3 ps | sign-off, run grade-1 | 5f7a621 |
-| Hold at SS, TT and FF, both modes | no negative slack | +12.8 ps worst (FF) | sign-off, run grade-1 | 5f7a621 |
-| Clock skew within each domain, SS | at most 60 ps | 36.7 ps (core_clk; 41.1 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, run grade-1 | 5f7a621 |
-| Insertion delay of every functional tree, SS | at most 380 ps | 324.5 ps core_clk, 290.4 dma_clk, 257.6 bus_clk, 212.7 phy_clk, 170.0 reg_clk | `make check-clocks`, run grade-1 | 5f7a621 |
-| Hold-fix buffers and delay cells | under 7% of cell area | 4.99% | `make check-hold`, run grade-1 | 5f7a621 |
-| SLVT share of cells | at most 28% | 10.31% | `make check-vt`, run grade-1 | 5f7a621 |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.20%, VSS 2.25% | sign-off, run grade-1 | 26ab0eb |
-| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, run grade-1 | 5f7a621 |
-| Region density before tree, repair and hold cells | under about 65% | 56.8%, 17.2%, 61.6%, 62.9% | sign-off placement check, run grade-1 | 5f7a621 |
-| Outline and slot | die of 231.552 x 144.720 um, at most 33,511 um2; every pin as in release 1.4 | 33,510 um2; 1,575 of 1,575 pins as release 1.4's (`make handoff-pins`) | sign-off and hand-off, run grade-1 | 5f7a621 |
-| Placed instances | about 80,000 (the project's own figure) | 86,692 (83,923 cells with 768 spares, 2,749 taps, 20 SRAMs) | sign-off, run grade-1 | 5f7a621 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, run grade-1 | 5f7a621 |
-| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, run grade-1 | 5f7a621 |
-| Power on the workload, TT, core_clk 1.5 GHz | at most 133.7 mW (the project's goal since release 1.2) | 84.5 mW (SRAMs at 2 mW each on top of their Liberty power) | sign-off, run grade-1 | 26ab0eb |
+| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 (and 1000 at 1.5 GHz in `make bench-grade` and the power workload) | bench `test=workload`, release run 2.0 | 3ba25e1 |
+| PHY words per 1000 phy_clk cycles | at least 1000 | 1000 (and 1000 at 1.5 GHz) | bench `test=workload`, release run 2.0 | 3ba25e1 |
+| Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +21.4 ps | sign-off, release run 2.0 | 3ba25e1 |
+| Setup at SS, shift | no negative slack | +373.3 ps | sign-off, release run 2.0 | 3ba25e1 |
+| Hold at SS, TT and FF, both modes | no negative slack | +12.8 ps worst (FF) | sign-off, release run 2.0 | 3ba25e1 |
+| Clock skew within each domain, SS | at most 60 ps | 36.7 ps (core_clk; 41.1 ps by `make check-clocks`, every SRAM pin inside the registers' spread) | sign-off, release run 2.0 | 3ba25e1 |
+| Insertion delay of every functional tree, SS | at most 380 ps | 324.5 ps core_clk, 290.4 dma_clk, 257.6 bus_clk, 212.7 phy_clk, 170.0 reg_clk | `make check-clocks`, release run 2.0 | 3ba25e1 |
+| Hold-fix buffers and delay cells | under 7% of cell area | 4.99% | `make check-hold`, release run 2.0 | 3ba25e1 |
+| SLVT share of cells | at most 28% | 10.31% | `make check-vt`, release run 2.0 | 3ba25e1 |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.20%, VSS 2.25% | sign-off, release run 2.0 | 3ba25e1 |
+| DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off, release run 2.0 | 3ba25e1 |
+| Region density before tree, repair and hold cells | under about 65% | 56.8%, 17.2%, 61.6%, 62.9% | sign-off placement check, release run 2.0 | 3ba25e1 |
+| Outline and slot | die of 231.552 x 144.720 um, at most 33,511 um2; every pin as in release 1.4 | 33,510 um2; 1,575 of 1,575 pins as release 1.4's (`make handoff-pins`) | sign-off and `make handoff-pins`, release run 2.0 | 3ba25e1 |
+| Placed instances | about 80,000 (the project's own figure) | 86,692 (83,923 cells with 768 spares, 2,749 taps, 20 SRAMs) | sign-off, release run 2.0 | 3ba25e1 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off, release run 2.0 | 3ba25e1 |
+| RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off, release run 2.0 | 3ba25e1 |
+| Power on the workload, TT, core_clk 1.5 GHz | at most 133.7 mW (the project's goal since release 1.2) | 84.5 mW (SRAMs at 2 mW each on top of their Liberty power) | sign-off, release run 2.0 | 3ba25e1 |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
