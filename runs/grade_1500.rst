@@ -86,18 +86,19 @@ AO221x1 (ps)                   55.3   42.9   35.7
 =============================  =====  =====  =====
 
 A register path at SS then has the budget below, with the 5% late derate in
-the cell figures. The SRAM paths take the macro's setup or access time, with
-its 10% derate, in place of a flop's.
+the cell figures. The SRAM paths take the macro's figures in place of a
+flop's: its access time of 218 ps with the 10% derate (240 ps), and its
+setup of 50 ps, which takes no derate.
 
 =====================  ======  ========  ========  ==========  ==========
 Item (ps)              Flops   Rule      Lanes     SRAM input  SRAM read
 =====================  ======  ========  ========  ==========  ==========
 Period                 666.7   666.7     666.7     666.7       666.7
 Uncertainty            20.0    20.0      20.0      20.0        20.0
-Clock to output        75      75        75        75          access
+Clock to output        75      75        75        75          240
 Setup                  25      25        25        50          25
 Skew after CRPR        10      25        10        45          10
-Logic and wire         537     522       537       477         rest
+Logic and wire         537     522       537       477         372
 =====================  ======  ========  ========  ==========  ==========
 
 The clock-to-output and setup figures assume LVT flops. An RVT launch flop
