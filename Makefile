@@ -203,6 +203,23 @@ check-vt: $(BUILD)/final.def scripts/vt_share.py
 check-utilization: $(BUILD)/final.def scripts/utilization.py
 	python3 scripts/utilization.py $(BUILD)/final.def
 
+# Endpoints within PATHS_SLACK ps of failing, by path class, at each mode and
+# corner, with the parasitics of a sign-off run (SIGNOFF_RUN)
+PATHS_SLACK ?= 0
+PATHS_OUT   ?= $(BUILD)/paths
+
+.PHONY: path-classes
+
+path-classes: $(BUILD)/final.def scripts/path_classes.tcl scripts/path_classes.py
+	@mkdir -p $(PATHS_OUT)
+	@for mode in func shift; do for corner in SS TT FF; do \
+	    CORNER=$$corner MODE=$$mode SLACK_MAX=$(PATHS_SLACK) LAYOUT_DEF=$(BUILD)/final.def \
+	        SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef PATHS_OUT=$(PATHS_OUT)/$${mode}_$$corner.tsv \
+	        $(PNR_COMMAND) scripts/path_classes.tcl > $(PATHS_OUT)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(PATHS_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/path_classes.py $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)=$(PATHS_OUT)/$(mode)_$(corner).tsv))
+
 # Workload power of one stage's database on estimated wires, with the
 # activity and port loads of a sign-off run
 POWER_STAGE ?= cts

@@ -34,7 +34,8 @@ GHz, since no hold check depends on the core period).
 
 The failing endpoints were tabled by path class with
 ``scripts/path_classes.tcl`` (each mode and corner in a session of its own,
-with the sign-off's parasitics) and ``scripts/path_classes.py``. The timer
+with the sign-off's parasitics) and ``scripts/path_classes.py``, which
+``make path-classes`` runs. The timer
 there reads 168 endpoints and -38.1 ps, within 1.2 ps of the sign-off.
 
 ==========================  =========  ========  =========

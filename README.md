@@ -236,9 +236,9 @@ picture`, `make check-floorplan`, `make check-trunk`, `make bench`, `make
 model-test`, `make reset-x`, `make equiv`, `make scan-flush`, `make
 scan-capture`, `make power-breakdown` (power by group, unit and clock tree
 from a sign-off run), `make power-estimate` (workload power of one stage's
-database) and `make check-sram-gates`. The timing of a layout by path class
-is given by `scripts/path_classes.tcl` and `scripts/path_classes.py`. Build
-output goes to `build/`.
+database), `make check-sram-gates` and `make path-classes` (the endpoints
+within `PATHS_SLACK` ps of failing by path class, at each mode and corner,
+with the parasitics of a sign-off run). Build output goes to `build/`.
 
 ## Contents
 
