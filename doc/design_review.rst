@@ -620,3 +620,72 @@ is the first layout of the grade.
      - None: the sign-off takes one list of open items, and the locked
        testbench's ``tb/pending`` is that list.
      - sign-off lock check
+
+6. Derivative LP: function
+==========================
+
+Derivative LP changes the function that the bench checks, so each change of
+the specification (section 14) and of the interface description is listed
+here with the test that is to cover it, before the RTL changes. Bench runs
+are named by their plusargs and run on both products; LP's runs are those of
+its own design description and make target. Section 7 takes the findings of
+the review of LP's plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Case
+     - Severity
+     - Requirement
+     - Covered by
+   * - L1
+     - A pattern word holds eight characters, character c at bits
+       [16c+15:16c], and ``base`` and ``words`` count 128-bit words.
+     - major
+     - Specification section 14.2; the reference model sends LP's
+       characters from its own tables.
+     - every bench run on LP against the bench's reference; the model's
+       tests of both products
+   * - L2
+     - A segment that starts mid-table wraps from word 255 to word 0.
+     - major
+     - Addresses modulo 256 (section 14.2).
+     - ``test=table_wrap``
+   * - L3
+     - A loop of 2,048 characters (all 256 words) repeats exactly.
+     - major
+     - ``words`` = 0 acts as 256 (section 14.2).
+     - ``test=table_loop``
+   * - L4
+     - A pattern load while the lanes send from the same table never
+       stalls a lane, and a word that is not being sent changes at once.
+     - major
+     - Table writes take cycles without a read (sections 7 and 14.2).
+     - ``test=load_traffic``
+   * - L5
+     - A fault in every block at full rate with eight-character words.
+     - major
+     - One character per core cycle with a fault in every block
+       (section 14.4); both throughput figures at least 1000.
+     - ``test=fault_every`` and ``test=workload``
+   * - L6
+     - A pattern frame's data beat holds one 128-bit word in LP and two
+       64-bit words in the base design.
+     - major
+     - Section 14.3.
+     - ``test=table_wrap``, ``test=load_traffic`` and every run that
+       loads a pattern table
+   * - L7
+     - Software tells the products apart and learns the pattern word size.
+     - minor
+     - ``CONFIG[17:16]`` reads 1 in LP and 0 in the base design
+       (section 14.5).
+     - ``test=product_field``
+   * - L8
+     - The base design changes in nothing.
+     - major
+     - ``LONG_PATTERNS`` = 0 builds release 2.0's synthesized netlist and
+       layout bit for bit, or the base is laid out and signed off again.
+     - ``make base-identity``

@@ -9,8 +9,11 @@ FRLTX: interface description
 1. Ports
 ========
 
-The top module is ``frltx`` with the parameter ``RULE_COUNT`` (default 33, the
-size at RTL freeze). Every output is driven by a register. The ports are listed in the following table.
+The top module is ``frltx`` with the parameters ``RULE_COUNT`` (default 33, the
+size at RTL freeze) and ``LONG_PATTERNS`` (default 0, the base design of
+release 2.0; 1 builds derivative LP, with pattern tables of 128-bit words,
+specification section 14). A simulation that cannot set a parameter defines
+``FRLTX_LP`` to make 1 the default. Both products have the ports below. Every output is driven by a register. The ports are listed in the following table.
 
 ==================  ====  =====  =========  ====  ================================================
 Port                Dir   Width  Clock      Edge  Function
@@ -74,7 +77,9 @@ full, and for the first data beat of a sequence-table frame while
 because the swap waits for it. After a core reset in mid-frame the loader
 accepts and drops the remaining beats up to and including ``axis_tlast``, and
 takes the next beat as a header. The frame
-format is given in the specification, section 7.
+format is given in the specification, section 7. In LP a data beat of a
+pattern frame holds one 128-bit pattern word (specification, section 14.3),
+and other frames are as in the base design.
 
 3. Register port
 ================
@@ -106,7 +111,8 @@ Address                  Name               Access  Content
 =======================  =================  ======  ==================================================================
 0x0000                   ID                 RO      0x46524C54
 0x0001                   CONFIG             RO      [7:0] RULE_COUNT, [11:8] lanes built (4), [15:12] design
-                                                    revision (2)
+                                                    revision (2), [17:16] pattern_word (0: four characters
+                                                    in 64 bits; 1: eight characters in 128 bits, LP)
 0x0002                   CONTROL            RW      [0] run (reset 0), [1] four_lanes (reset 1), [2] rearm
                                                     (reset 0)
 0x0003                   COMMAND            WO      [0] sequence swap, [1] fault-log swap, [2] clear counters; reads 0
@@ -142,6 +148,10 @@ start, and 0 from a start that did not and after the core reset
 (specification, section 5.6). It is found in a block whose ``CONFIG[15:12]``
 reads 2 or more. Revisions 0 and 1 read 0 in ``STATUS[6]``, so STATUS reads
 0x40 on revision 2 with the block idle after a re-armed run.
+``CONFIG[17:16]`` reads 1 in derivative LP and 0 in the base design and in
+every release up to 2.0, so software that reads it tells the products apart
+and learns the pattern word size: a pattern table holds 1024 <<
+``pattern_word`` characters (specification, section 14.5).
 ``COMMAND[2]`` clears ACTIVE_CYCLES, HELD_CYCLES and the LANE_CHARS counters.
 LOG_DROPPED is cleared by the core reset and when its log becomes the filling
 one at a swap. A window read of a record at or above the read-side count

@@ -26,6 +26,15 @@ ASAP7 in two speed grades of the same function: a 1.35 GHz core clock
 56). Three or four lanes are active, chosen by register. The number of lanes
 built is four.
 
+Derivative LP (long patterns) is the same design at the 1.5 GHz grade with
+pattern tables of 128-bit words, eight characters a word and 2,048
+characters a lane, where the base design holds four characters in a 64-bit
+word and 1,024 characters a lane. The top parameter ``LONG_PATTERNS``
+chooses the product: 0 builds the base design (release 2.0), 1 builds LP.
+Both build from one source tree, and everything else, every port, clock,
+reset and mode included, is the same. Section 14 gives every difference.
+Release 2.0 is the released design; LP is in development.
+
 The RTL is frozen at commit baa3cf7. Any later change to it needs a reason
 from a report, a review or a failing test, named in its commit message.
 
@@ -55,9 +64,10 @@ Lanes                              4 built, 3 or 4 active
 Lane rate                          3 to 12 Gbit/s (phy_clk 75 to 300 MHz)
 Characters per lane                one per core cycle, 27.0 Gbit/s coded
 Fault rules                        ``RULE_COUNT``, 12 to 56
+Pattern characters per lane        1,024; 2,048 in LP
 Character block                    510 characters (502 message, 8 parity)
 Super-block                        4 blocks, 2040 characters, 918 PHY words
-SRAMs                              20 single-port macros, 9,340 um2
+SRAMs                              20 single-port macros, 9,340 um2; 12,149 um2 in LP
 Capture bus                        576 bits, 3 bus_clk cycles
 =================================  ==========================================
 
@@ -323,7 +333,7 @@ Bits       Field   Meaning
 [1:0]      kind    0 pattern, 1 packet, 2 gap, 3 training
 [2]        last    after this segment the sequencer continues at entry 0
 [23:8]     pairs   segment length in character pairs (0 acts as 1)
-[31:24]    base    first table word of a pattern or packet segment
+[31:24]    base    first table word of a pattern or packet segment (LP: 128-bit words)
 [39:32]    words   number of table words in the loop (0 acts as 256)
 [55:40]    value   gap character (gap), training id in [41:40] (training)
 =========  ======  ==============================================================
@@ -333,8 +343,8 @@ Other bits are reserved and must be written 0.
 4.2 Segments
 ------------
 
-A pattern table word holds four characters and a packet table word two, with
-character c at bits [16c+15:16c]. A pattern or packet segment sends the
+A pattern table word holds four characters (eight in LP, section 14) and a
+packet table word two, with character c at bits [16c+15:16c]. A pattern or packet segment sends the
 characters of words base, base + 1, up to base + words - 1 in order, then
 starts again at base, with addresses modulo 256. A gap segment sends its value
 repeatedly. A training segment sends the pattern of section 3.6. Every segment
@@ -699,8 +709,9 @@ Bits       Field
 [15:8]     first word address (sequence: [14:8])
 =========  ===================================================================
 
-A data beat holds two pattern words (word n in [63:0]), four packet words
-(word n in [31:0]) or two sequence entries (entry n in [63:0]). Addresses
+A data beat holds two pattern words (word n in [63:0]; in LP one pattern
+word of 128 bits), four packet words (word n in [31:0]) or two sequence
+entries (entry n in [63:0]). Addresses
 wrap within the table. A header with ``axis_tlast`` set is an empty frame.
 
 Pattern and packet table writes use cycles in which the lane does not read
@@ -740,6 +751,10 @@ Sequence tables       u_sequence_table_0, 1          fakeram7_128x64   16.72 x 2
 Re-encode buffers     u_reencode_buffer_0 to 7       fakeram7_256x34   8.93 x 42.0   one access in two cycles
 Fault log             u_fault_log_0, 1               fakeram_256x64    16.72 x 42.0  one record a lane and block
 ====================  =============================  ================  ============  =================================
+
+In LP each pattern table is one ``fakeram_256x128`` macro of 16.72 x 84.0 um
+under the same instance name, read once in eight cycles per lane, and the 20
+macros cover 12,149 um2.
 
 The kit's Liberty view of these macros is typical only (218 ps clock to
 output, 50 ps setup and hold), so it is derated by 10% at every corner, and
@@ -913,3 +928,66 @@ written before the lanes stop. Each lane writes at most 0.45 words a core
 cycle, so the FIFO never holds more than 14 words and never overflows. The
 read side takes one word in 5 core cycles at 300 MHz, so 12 words cover
 60 core cycles, far more than the few cycles that the lanes need to restart.
+
+14. Derivative LP
+=================
+
+14.1 Selection
+--------------
+
+The top parameter ``LONG_PATTERNS`` (a bit, default 0) selects the product.
+Synthesis and layout set it. A simulation that cannot set a parameter of the
+top defines ``FRLTX_LP``, which makes 1 the default. With
+``LONG_PATTERNS`` = 0 the design is that of release 2.0, cycle for cycle and
+register for register. Both products have the same ports, clocks, resets,
+modes, scan structure and register map but for the field of section 14.5.
+
+14.2 Pattern tables
+-------------------
+
+Each lane's pattern table is one SRAM of 256 words of 128 bits. A word holds
+eight characters, character c at bits [16c+15:16c], so a lane holds 2,048
+pattern characters. A pattern segment's ``base`` and ``words`` count
+128-bit words, with addresses modulo 256 (``words`` = 0 acts as 256). The
+segment sends characters 0 to 7 of word base, then of base + 1, up to
+base + words - 1, then starts again at character 0 of word base. A segment
+that starts at word w with words = n wraps from word 255 to word 0 when
+w + n > 256. The lane reads its pattern table once in eight cycles while it
+sends a pattern segment, and a table write takes any cycle without a read,
+so a load never stalls a lane. Packet tables, sequence tables, fault rules,
+the fault log and the capture bus are those of the base design.
+
+14.3 Table loader
+-----------------
+
+A data beat of a pattern frame holds one pattern word, ``axis_tdata[127:0]``,
+which is written at the header's first word address plus the number of data
+beats before it, modulo 256. A pattern frame of n data beats therefore
+writes n words. The header, packet frames and sequence frames are those of
+section 7.
+
+14.4 Throughput
+---------------
+
+Each lane sends one character per core cycle, with or without a fault in
+every block, as in the base design. Both throughput figures, characters per
+lane and PHY words per lane per thousand cycles, stay at 1000 or more.
+
+14.5 Product field
+------------------
+
+``CONFIG[17:16]`` (``pattern_word``) gives the pattern word size: 0 for
+64-bit words of four characters (the base design, and every release up to
+2.0, which read 0 there), 1 for 128-bit words of eight characters (LP).
+Values 2 and 3 are not used. A pattern table holds 1024 << ``pattern_word``
+characters, so software that reads the field learns both the product and
+the segment size of a pattern word.
+
+14.6 Memories and outline
+-------------------------
+
+LP's pattern tables are ``fakeram_256x128`` macros of 16.72 x 84.0 um,
+twice as tall as the base design's ``fakeram_256x64``, so that the 20
+macros cover 12,149 um2 against 9,340. LP has an outline of its own, sized
+by the rule of section 13.1 from LP's synthesis, and a floorplan for its
+tall macros. The run record of LP gives both.
