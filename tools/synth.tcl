@@ -6,6 +6,7 @@
 set root       [expr {[info exists ::env(SYNTH_ROOT)] ? $::env(SYNTH_ROOT) : [pwd]}]
 set platform   $::env(PLATFORM_DIR)
 set rule_count $::env(RULE_COUNT)
+set long_patterns [expr {[info exists ::env(LONG_PATTERNS)] ? $::env(LONG_PATTERNS) : 0}]
 set sdc_file   $::env(SYNTH_SDC)
 set netlist    $::env(SYNTH_NETLIST)
 set report_dir [file dirname $netlist]
@@ -28,9 +29,14 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 
-# Macros last, since the first library sets the units
+# Macros last, since the first library sets the units. Derivative LP adds
+# its pattern table macro.
+set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34}
+if {$long_patterns} {
+    lappend macros fakeram_256x128
+}
 set macro_libs {}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
+foreach macro $macros {
     lappend macro_libs $platform/lib/NLDM/$macro.lib
 }
 
@@ -84,7 +90,8 @@ set_design_rules -same_polarity
 # counts go by.
 set_keep_hierarchy -all -across
 
-read_rtl -top frltx -parameter RULE_COUNT=$rule_count -ignore_assertions {*}$sources
+read_rtl -top frltx -parameter RULE_COUNT=$rule_count -parameter LONG_PATTERNS=$long_patterns \
+    -ignore_assertions {*}$sources
 
 # -----------------------------------------------------------------------------
 # Constraints and build
