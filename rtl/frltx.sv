@@ -5,7 +5,8 @@
 module frltx
   import frltx_pkg::*;
 #(
-  parameter int RULE_COUNT = 33
+  parameter int RULE_COUNT    = 33,
+  parameter bit LONG_PATTERNS = LONG_PATTERNS_DEFAULT
 ) (
   // Clocks and resets
   input  logic           core_clk,
@@ -50,6 +51,8 @@ module frltx
   output logic [511:0]   cap_out_data,
   output logic [63:0]    cap_out_ecc
 );
+
+  localparam int PATTERN_BITS = LONG_PATTERNS ? 128 : 64;
 
   // ===========================================================================
   // Clock roots
@@ -196,7 +199,8 @@ module frltx
   logic        phy_started;
 
   frltx_csr_regs #(
-    .RULE_COUNT (RULE_COUNT)
+    .RULE_COUNT    (RULE_COUNT),
+    .LONG_PATTERNS (LONG_PATTERNS)
   ) u_csr_regs (
     .clk               (core_clk_root),
     .rst               (core_rst),
@@ -246,14 +250,16 @@ module frltx
   logic [3:0]  tbl_wr_req;
   logic        tbl_wr_table;
   logic [7:0]  tbl_wr_addr;
-  logic [63:0] tbl_wr_data;
+  logic [PATTERN_BITS-1:0] tbl_wr_data;
   logic [3:0]  tbl_wr_ack;
   logic        seq_wr_en;
   logic [6:0]  seq_wr_addr;
   logic [63:0] seq_wr_data;
   logic        seq_frame_busy;
 
-  frltx_table_loader u_table_loader (
+  frltx_table_loader #(
+    .LONG_PATTERNS (LONG_PATTERNS)
+  ) u_table_loader (
     .dma_clk         (dma_clk_root),
     .loader_dma_rst  (loader_dma_rst),
     .dma_rst         (dma_rst),
@@ -296,7 +302,9 @@ module frltx
   logic [3:0][8:0]  command_position;
   logic [3:0]       command_buffer;
 
-  frltx_sequencer u_sequencer (
+  frltx_sequencer #(
+    .LONG_PATTERNS (LONG_PATTERNS)
+  ) u_sequencer (
     .clk              (core_clk_root),
     .rst              (core_rst),
     .run              (run),
@@ -396,8 +404,8 @@ module frltx
   logic        pat0_ce;
   logic        pat0_we;
   logic [7:0]  pat0_addr;
-  logic [63:0] pat0_wdata;
-  logic [63:0] pat0_rdata;
+  logic [PATTERN_BITS-1:0] pat0_wdata;
+  logic [PATTERN_BITS-1:0] pat0_rdata;
   logic        pkt0_ce;
   logic        pkt0_we;
   logic [7:0]  pkt0_addr;
@@ -410,7 +418,8 @@ module frltx
   logic        buf0_block_done;
 
   frltx_lane_assembler #(
-    .LANE (0)
+    .LANE          (0),
+    .LONG_PATTERNS (LONG_PATTERNS)
   ) u_assembler_0 (
     .clk              (core_clk_root),
     .rst              (core_rst),
@@ -444,14 +453,47 @@ module frltx
     .buf_block_done   (buf0_block_done)
   );
 
-  frltx_sram_256x64 u_pattern_table_0 (
-    .clk   (core_clk_root),
-    .ce    (pat0_ce),
-    .we    (pat0_we),
-    .addr  (pat0_addr),
-    .wdata (pat0_wdata),
-    .rdata (pat0_rdata)
-  );
+  // The pattern tables are built here rather than by a wrapper, so that
+  // both products keep the macro and gate paths of the base design
+  if (LONG_PATTERNS) begin : u_pattern_table_0
+    logic macro_clk;
+
+    frltx_clock_gate u_clock_gate (
+      .clk         (core_clk_root),
+      .enable      (pat0_ce),
+      .test_enable (1'b0),
+      .rst         (1'b0),
+      .gclk        (macro_clk)
+    );
+
+    fakeram_256x128 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (pat0_ce),
+      .we_in   (pat0_we),
+      .addr_in (pat0_addr),
+      .wd_in   (pat0_wdata),
+      .rd_out  (pat0_rdata)
+    );
+  end else begin : u_pattern_table_0
+    logic macro_clk;
+
+    frltx_clock_gate u_clock_gate (
+      .clk         (core_clk_root),
+      .enable      (pat0_ce),
+      .test_enable (1'b0),
+      .rst         (1'b0),
+      .gclk        (macro_clk)
+    );
+
+    fakeram_256x64 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (pat0_ce),
+      .we_in   (pat0_we),
+      .addr_in (pat0_addr),
+      .wd_in   (pat0_wdata),
+      .rd_out  (pat0_rdata)
+    );
+  end
 
   frltx_sram_256x32 u_packet_table_0 (
     .clk   (core_clk_root),
@@ -540,8 +582,8 @@ module frltx
   logic        pat1_ce;
   logic        pat1_we;
   logic [7:0]  pat1_addr;
-  logic [63:0] pat1_wdata;
-  logic [63:0] pat1_rdata;
+  logic [PATTERN_BITS-1:0] pat1_wdata;
+  logic [PATTERN_BITS-1:0] pat1_rdata;
   logic        pkt1_ce;
   logic        pkt1_we;
   logic [7:0]  pkt1_addr;
@@ -554,7 +596,8 @@ module frltx
   logic        buf1_block_done;
 
   frltx_lane_assembler #(
-    .LANE (1)
+    .LANE          (1),
+    .LONG_PATTERNS (LONG_PATTERNS)
   ) u_assembler_1 (
     .clk              (core_clk_root),
     .rst              (core_rst),
@@ -588,14 +631,45 @@ module frltx
     .buf_block_done   (buf1_block_done)
   );
 
-  frltx_sram_256x64 u_pattern_table_1 (
-    .clk   (core_clk_root),
-    .ce    (pat1_ce),
-    .we    (pat1_we),
-    .addr  (pat1_addr),
-    .wdata (pat1_wdata),
-    .rdata (pat1_rdata)
-  );
+  if (LONG_PATTERNS) begin : u_pattern_table_1
+    logic macro_clk;
+
+    frltx_clock_gate u_clock_gate (
+      .clk         (core_clk_root),
+      .enable      (pat1_ce),
+      .test_enable (1'b0),
+      .rst         (1'b0),
+      .gclk        (macro_clk)
+    );
+
+    fakeram_256x128 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (pat1_ce),
+      .we_in   (pat1_we),
+      .addr_in (pat1_addr),
+      .wd_in   (pat1_wdata),
+      .rd_out  (pat1_rdata)
+    );
+  end else begin : u_pattern_table_1
+    logic macro_clk;
+
+    frltx_clock_gate u_clock_gate (
+      .clk         (core_clk_root),
+      .enable      (pat1_ce),
+      .test_enable (1'b0),
+      .rst         (1'b0),
+      .gclk        (macro_clk)
+    );
+
+    fakeram_256x64 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (pat1_ce),
+      .we_in   (pat1_we),
+      .addr_in (pat1_addr),
+      .wd_in   (pat1_wdata),
+      .rd_out  (pat1_rdata)
+    );
+  end
 
   frltx_sram_256x32 u_packet_table_1 (
     .clk   (core_clk_root),
@@ -684,8 +758,8 @@ module frltx
   logic        pat2_ce;
   logic        pat2_we;
   logic [7:0]  pat2_addr;
-  logic [63:0] pat2_wdata;
-  logic [63:0] pat2_rdata;
+  logic [PATTERN_BITS-1:0] pat2_wdata;
+  logic [PATTERN_BITS-1:0] pat2_rdata;
   logic        pkt2_ce;
   logic        pkt2_we;
   logic [7:0]  pkt2_addr;
@@ -698,7 +772,8 @@ module frltx
   logic        buf2_block_done;
 
   frltx_lane_assembler #(
-    .LANE (2)
+    .LANE          (2),
+    .LONG_PATTERNS (LONG_PATTERNS)
   ) u_assembler_2 (
     .clk              (core_clk_root),
     .rst              (core_rst),
@@ -732,14 +807,45 @@ module frltx
     .buf_block_done   (buf2_block_done)
   );
 
-  frltx_sram_256x64 u_pattern_table_2 (
-    .clk   (core_clk_root),
-    .ce    (pat2_ce),
-    .we    (pat2_we),
-    .addr  (pat2_addr),
-    .wdata (pat2_wdata),
-    .rdata (pat2_rdata)
-  );
+  if (LONG_PATTERNS) begin : u_pattern_table_2
+    logic macro_clk;
+
+    frltx_clock_gate u_clock_gate (
+      .clk         (core_clk_root),
+      .enable      (pat2_ce),
+      .test_enable (1'b0),
+      .rst         (1'b0),
+      .gclk        (macro_clk)
+    );
+
+    fakeram_256x128 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (pat2_ce),
+      .we_in   (pat2_we),
+      .addr_in (pat2_addr),
+      .wd_in   (pat2_wdata),
+      .rd_out  (pat2_rdata)
+    );
+  end else begin : u_pattern_table_2
+    logic macro_clk;
+
+    frltx_clock_gate u_clock_gate (
+      .clk         (core_clk_root),
+      .enable      (pat2_ce),
+      .test_enable (1'b0),
+      .rst         (1'b0),
+      .gclk        (macro_clk)
+    );
+
+    fakeram_256x64 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (pat2_ce),
+      .we_in   (pat2_we),
+      .addr_in (pat2_addr),
+      .wd_in   (pat2_wdata),
+      .rd_out  (pat2_rdata)
+    );
+  end
 
   frltx_sram_256x32 u_packet_table_2 (
     .clk   (core_clk_root),
@@ -828,8 +934,8 @@ module frltx
   logic        pat3_ce;
   logic        pat3_we;
   logic [7:0]  pat3_addr;
-  logic [63:0] pat3_wdata;
-  logic [63:0] pat3_rdata;
+  logic [PATTERN_BITS-1:0] pat3_wdata;
+  logic [PATTERN_BITS-1:0] pat3_rdata;
   logic        pkt3_ce;
   logic        pkt3_we;
   logic [7:0]  pkt3_addr;
@@ -842,7 +948,8 @@ module frltx
   logic        buf3_block_done;
 
   frltx_lane_assembler #(
-    .LANE (3)
+    .LANE          (3),
+    .LONG_PATTERNS (LONG_PATTERNS)
   ) u_assembler_3 (
     .clk              (core_clk_root),
     .rst              (core_rst),
@@ -876,14 +983,45 @@ module frltx
     .buf_block_done   (buf3_block_done)
   );
 
-  frltx_sram_256x64 u_pattern_table_3 (
-    .clk   (core_clk_root),
-    .ce    (pat3_ce),
-    .we    (pat3_we),
-    .addr  (pat3_addr),
-    .wdata (pat3_wdata),
-    .rdata (pat3_rdata)
-  );
+  if (LONG_PATTERNS) begin : u_pattern_table_3
+    logic macro_clk;
+
+    frltx_clock_gate u_clock_gate (
+      .clk         (core_clk_root),
+      .enable      (pat3_ce),
+      .test_enable (1'b0),
+      .rst         (1'b0),
+      .gclk        (macro_clk)
+    );
+
+    fakeram_256x128 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (pat3_ce),
+      .we_in   (pat3_we),
+      .addr_in (pat3_addr),
+      .wd_in   (pat3_wdata),
+      .rd_out  (pat3_rdata)
+    );
+  end else begin : u_pattern_table_3
+    logic macro_clk;
+
+    frltx_clock_gate u_clock_gate (
+      .clk         (core_clk_root),
+      .enable      (pat3_ce),
+      .test_enable (1'b0),
+      .rst         (1'b0),
+      .gclk        (macro_clk)
+    );
+
+    fakeram_256x64 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (pat3_ce),
+      .we_in   (pat3_we),
+      .addr_in (pat3_addr),
+      .wd_in   (pat3_wdata),
+      .rd_out  (pat3_rdata)
+    );
+  end
 
   frltx_sram_256x32 u_packet_table_3 (
     .clk   (core_clk_root),

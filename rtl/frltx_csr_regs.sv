@@ -5,7 +5,8 @@
 module frltx_csr_regs
   import frltx_pkg::*;
 #(
-  parameter int RULE_COUNT = 48
+  parameter int RULE_COUNT    = 48,
+  parameter bit LONG_PATTERNS = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -260,7 +261,7 @@ module frltx_csr_regs
 
   // Local registers by word address
   assign local_value[0]  = ID_VALUE;
-  assign local_value[1]  = {16'd0, 4'(DESIGN_REVISION), 4'd4, 8'(RULE_COUNT)};
+  assign local_value[1]  = {14'd0, 2'(LONG_PATTERNS), 4'(DESIGN_REVISION), 4'd4, 8'(RULE_COUNT)};
   assign local_value[2]  = {29'd0, rearm, four_lanes, run};
   assign local_value[3]  = '0;
   assign local_value[4]  = {25'd0, rearmed, phy_started, log_fill_full, log_filling_index, active_table, swap_pending, running};

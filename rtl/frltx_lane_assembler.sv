@@ -5,7 +5,9 @@
 module frltx_lane_assembler
   import frltx_pkg::*;
 #(
-  parameter int LANE = 0
+  parameter int LANE          = 0,
+  parameter bit LONG_PATTERNS = 1'b0,
+  parameter int PATTERN_BITS  = LONG_PATTERNS ? 128 : 64
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -26,8 +28,8 @@ module frltx_lane_assembler
   output logic        pat_ce,
   output logic        pat_we,
   output logic [7:0]  pat_addr,
-  output logic [63:0] pat_wdata,
-  input  logic [63:0] pat_rdata,
+  output logic [PATTERN_BITS-1:0] pat_wdata,
+  input  logic [PATTERN_BITS-1:0] pat_rdata,
 
   // Packet table
   output logic        pkt_ce,
@@ -40,7 +42,7 @@ module frltx_lane_assembler
   input  logic        tbl_wr_req,
   input  logic        tbl_wr_table,
   input  logic [7:0]  tbl_wr_addr,
-  input  logic [63:0] tbl_wr_data,
+  input  logic [PATTERN_BITS-1:0] tbl_wr_data,
   output logic        tbl_wr_ack,
 
   // Re-encode buffer write
@@ -50,6 +52,9 @@ module frltx_lane_assembler
   output logic [33:0] buf_wr_data,
   output logic        buf_block_done
 );
+
+  // Character index within a pattern word
+  localparam int CHAR_BITS = LONG_PATTERNS ? 3 : 2;
 
   // ===========================================================================
   // Lockstep
@@ -105,7 +110,7 @@ module frltx_lane_assembler
 
   assign s0_pattern   = s0_valid & ~s0_marker & (s0_kind == SEG_PATTERN);
   assign s0_packet    = s0_valid & ~s0_marker & (s0_kind == SEG_PACKET);
-  assign pattern_read = advance & s0_pattern & (s0_value[9:8] == 2'd0);
+  assign pattern_read = advance & s0_pattern & (s0_value[8 +: CHAR_BITS] == '0);
   assign packet_read  = advance & s0_packet & ~s0_value[8];
 
   // A read takes the other capture register; later characters of the same
@@ -113,7 +118,7 @@ module frltx_lane_assembler
   always_comb begin
     s0_slot = 1'b0;
     if (s0_pattern) begin
-      s0_slot = pattern_slot ^ (s0_value[9:8] == 2'd0);
+      s0_slot = pattern_slot ^ (s0_value[8 +: CHAR_BITS] == '0);
     end else if (s0_packet) begin
       s0_slot = packet_slot ^ ~s0_value[8];
     end
@@ -207,7 +212,7 @@ module frltx_lane_assembler
   logic        packet_read_q;
   logic        pattern_slot_q;
   logic        packet_slot_q;
-  logic [63:0] pattern_word [2];
+  logic [PATTERN_BITS-1:0] pattern_word [2];
   logic [31:0] packet_word [2];
 
   always_ff @(posedge clk) begin
@@ -239,7 +244,7 @@ module frltx_lane_assembler
   logic [15:0] character_value;
   logic        character_control;
   logic [15:0] training_value;
-  logic [63:0] pattern_selected;
+  logic [PATTERN_BITS-1:0] pattern_selected;
   logic [31:0] packet_selected;
 
   assign pattern_selected = pattern_word[s2_slot];
@@ -258,7 +263,7 @@ module frltx_lane_assembler
     character_control = s2_marker | (s2_kind == SEG_TRAINING);
 
     case (s2_kind)
-      SEG_PATTERN: character_value = pattern_selected[16 * s2_value[9:8] +: 16];
+      SEG_PATTERN: character_value = pattern_selected[16 * s2_value[8 +: CHAR_BITS] +: 16];
       SEG_PACKET:  character_value = packet_selected[16 * s2_value[8] +: 16];
       SEG_GAP:     character_value = s2_value;
       default:     character_value = training_value;

@@ -4,6 +4,13 @@
 
 package frltx_pkg;
 
+  // Product: derivative LP keeps eight characters in a pattern word
+`ifdef FRLTX_LP
+  localparam bit LONG_PATTERNS_DEFAULT = 1'b1;
+`else
+  localparam bit LONG_PATTERNS_DEFAULT = 1'b0;
+`endif
+
   // Character block format
   localparam int BLOCK_CHARS    = 510;
   localparam int MESSAGE_CHARS  = 502;

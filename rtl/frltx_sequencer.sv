@@ -4,7 +4,9 @@
 
 module frltx_sequencer
   import frltx_pkg::*;
-(
+#(
+  parameter bit LONG_PATTERNS = 1'b0
+) (
   input  logic                        clk,
   input  logic                        rst,
 
@@ -65,6 +67,9 @@ module frltx_sequencer
 
   // Descriptor fields kept from a table word: value, words, base, pairs, kind
   localparam int ENTRY_BITS = 50;
+
+  // Character index within a pattern word
+  localparam int CHAR_BITS = LONG_PATTERNS ? 3 : 2;
 
   state_t      state;
   logic        pipe_run_q;
@@ -322,7 +327,7 @@ module frltx_sequencer
   logic [7:0]  segment_words;
   logic [7:0]  segment_address;
   logic [7:0]  segment_offset;
-  logic [1:0]  segment_char;
+  logic [CHAR_BITS-1:0] segment_char;
   logic [15:0] segment_value;
   logic [13:0] segment_index;
   logic        segment_step;
@@ -334,7 +339,7 @@ module frltx_sequencer
   assign segment_done = segment_second & (segment_pairs[15:1] == 15'd0);
   assign take_entry   = ~flush & (fifo_count != 2'd0) & (~segment_valid | segment_step & segment_done);
 
-  assign word_done = (segment_kind == SEG_PATTERN) ? (segment_char == 2'd3) : segment_char[0];
+  assign word_done = (segment_kind == SEG_PATTERN) ? (segment_char == '1) : segment_char[0];
   assign loop_done = (segment_offset + 8'd1) == segment_words;
 
   always_ff @(posedge clk) begin
@@ -362,7 +367,7 @@ module frltx_sequencer
     end else if (segment_step) begin
       segment_second <= ~segment_second;
       segment_index  <= segment_index + 14'd1;
-      segment_char   <= segment_char + 2'd1;
+      segment_char   <= segment_char + CHAR_BITS'(1);
 
       if (segment_second) begin
         segment_pairs <= segment_pairs - 16'd1;
@@ -394,7 +399,7 @@ module frltx_sequencer
 
   always_comb begin
     case (segment_kind)
-      SEG_PATTERN: next_value = {6'd0, segment_char, segment_address};
+      SEG_PATTERN: next_value = {(8 - CHAR_BITS)'(0), segment_char, segment_address};
       SEG_PACKET:  next_value = {7'd0, segment_char[0], segment_address};
       SEG_GAP:     next_value = segment_value;
       default:     next_value = {segment_value[1:0], segment_index};

@@ -4,7 +4,10 @@
 
 module frltx_table_loader
   import frltx_pkg::*;
-(
+#(
+  parameter bit LONG_PATTERNS = 1'b0,
+  parameter int PATTERN_BITS  = LONG_PATTERNS ? 128 : 64
+) (
   // DMA side
   input  logic                  dma_clk,
   input  logic                  loader_dma_rst,
@@ -23,7 +26,7 @@ module frltx_table_loader
   output logic [LANE_COUNT-1:0] tbl_wr_req,
   output logic                  tbl_wr_table,
   output logic [7:0]            tbl_wr_addr,
-  output logic [63:0]           tbl_wr_data,
+  output logic [PATTERN_BITS-1:0] tbl_wr_data,
   input  logic [LANE_COUNT-1:0] tbl_wr_ack,
 
   // Sequence table writes
@@ -183,7 +186,7 @@ module frltx_table_loader
   logic [LANE_COUNT-1:0] request_left;
   logic                  issue;
   logic                  consume;
-  logic [63:0]           word_data;
+  logic [PATTERN_BITS-1:0] word_data;
 
   assign core_busy = entry_valid[read_pointer] | (|tbl_wr_req) | seq_wr_en | (|ack_q);
 
@@ -202,14 +205,31 @@ module frltx_table_loader
   // A lane request is only replaced once every lane of it has acknowledged
   assign entry_ready = entry_valid[read_pointer] & (request_left == '0);
   assign issue       = entry_ready & ~entry_header;
-  assign word_last   = (table_select == TABLE_PACKET) ? (word_index == 2'd3) : word_index[0];
   assign consume     = entry_ready & (entry_header | word_last);
 
-  always_comb begin
-    if (table_select == TABLE_PACKET) begin
-      word_data = {32'd0, entry_data[32 * word_index +: 32]};
-    end else begin
-      word_data = entry_data[64 * word_index[0] +: 64];
+  // A pattern beat of LP is one whole word
+  if (LONG_PATTERNS) begin : g_long_words
+    assign word_last = (table_select == TABLE_PACKET) ? (word_index == 2'd3)
+                     : (table_select == TABLE_PATTERN) | word_index[0];
+
+    always_comb begin
+      if (table_select == TABLE_PACKET) begin
+        word_data = {96'd0, entry_data[32 * word_index +: 32]};
+      end else if (table_select == TABLE_PATTERN) begin
+        word_data = entry_data;
+      end else begin
+        word_data = {64'd0, entry_data[64 * word_index[0] +: 64]};
+      end
+    end
+  end else begin : g_words
+    assign word_last = (table_select == TABLE_PACKET) ? (word_index == 2'd3) : word_index[0];
+
+    always_comb begin
+      if (table_select == TABLE_PACKET) begin
+        word_data = {32'd0, entry_data[32 * word_index +: 32]};
+      end else begin
+        word_data = entry_data[64 * word_index[0] +: 64];
+      end
     end
   end
 
@@ -262,7 +282,7 @@ module frltx_table_loader
   end
 
   assign seq_wr_addr = tbl_wr_addr[6:0];
-  assign seq_wr_data = tbl_wr_data;
+  assign seq_wr_data = tbl_wr_data[63:0];
 
   // ===========================================================================
   // Sequence frame in progress
