@@ -48,6 +48,10 @@ FIRING_KINDS     = (KIND_DATA, KIND_MARKER, KIND_TRAINING, KIND_FEC_CORR, KIND_F
 TABLE_PATTERN    = 0
 TABLE_PACKET     = 1
 TABLE_SEQUENCE   = 2
+BEAT_BITS        = 128
+
+PATTERN_CHARS    = 4
+PATTERN_CHARS_LP = 8
 
 ADDR_CONFIG      = 0x0001
 ADDR_CONTROL     = 0x0002
@@ -273,7 +277,9 @@ class Segment:
 
 
 class Tables:
-    def __init__(self):
+    def __init__(self, long_patterns=False):
+        self.pattern_characters = PATTERN_CHARS_LP if long_patterns else PATTERN_CHARS
+        self.pattern_bits = 16 * self.pattern_characters
         self.pattern = [[0] * 256 for _ in range(LANE_COUNT)]
         self.packet = [[0] * 256 for _ in range(LANE_COUNT)]
         self.sequence = [[0] * 128, [0] * 128]
@@ -283,8 +289,9 @@ class Tables:
 def segment_character(tables, lane, segment, index):
     """Character index (from 0) of a segment on one lane: (value, control)."""
     if segment.kind == SEGMENT_PATTERN:
-        address = (segment.base + (index // 4) % segment.loop_words()) % 256
-        return (tables.pattern[lane][address] >> (16 * (index % 4))) & 0xFFFF, False
+        characters = tables.pattern_characters
+        address = (segment.base + (index // characters) % segment.loop_words()) % 256
+        return (tables.pattern[lane][address] >> (16 * (index % characters))) & 0xFFFF, False
     if segment.kind == SEGMENT_PACKET:
         address = (segment.base + (index // 2) % segment.loop_words()) % 256
         return (tables.packet[lane][address] >> (16 * (index % 2))) & 0xFFFF, False
@@ -552,9 +559,10 @@ def send_block(lane, superblock, block, clean, rules, scrambler):
 
 
 class FrltxModel:
-    def __init__(self, rule_count=DEFAULT_RULES):
+    def __init__(self, rule_count=DEFAULT_RULES, long_patterns=False):
         self.rule_count = rule_count
-        self.tables = Tables()
+        self.long_patterns = long_patterns
+        self.tables = Tables(long_patterns)
         self.rules = [Rule() for _ in range(rule_count)]
         self.run = False
         self.four_lanes = True
@@ -580,6 +588,10 @@ class FrltxModel:
     def active_lanes(self):
         return LANE_COUNT if self.four_lanes else LANE_COUNT - 1
 
+    @property
+    def pattern_word(self):
+        return 1 if self.long_patterns else 0
+
     # -- table loader ---------------------------------------------------------
 
     def load_beat(self, tlast, tdata):
@@ -599,9 +611,10 @@ class FrltxModel:
         if self.loader_state == "data":
             table, lanes = self.loader_target
             if table == TABLE_PATTERN:
-                for n in range(2):
+                width = self.tables.pattern_bits
+                for n in range(BEAT_BITS // width):
                     for lane in lanes:
-                        self.tables.pattern[lane][self.loader_address] = (tdata >> (64 * n)) & ((1 << 64) - 1)
+                        self.tables.pattern[lane][self.loader_address] = (tdata >> (width * n)) & ((1 << width) - 1)
                     self.loader_address = (self.loader_address + 1) % 256
             elif table == TABLE_PACKET:
                 for n in range(4):
@@ -647,7 +660,8 @@ class FrltxModel:
 
     def csr_read(self, address):
         if address == ADDR_CONFIG:
-            return (DESIGN_REVISION << 12) | (LANES_BUILT << 8) | (self.rule_count & 0xFF)
+            return ((self.pattern_word << 16) | (DESIGN_REVISION << 12) | (LANES_BUILT << 8)
+                    | (self.rule_count & 0xFF))
         if address == ADDR_CONTROL:
             return int(self.run) | (int(self.four_lanes) << 1) | (int(self.rearm) << 2)
         if address == ADDR_STATUS:

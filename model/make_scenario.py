@@ -20,6 +20,7 @@ LANE_WORDS       = 2000
 SUPERBLOCKS      = 3
 DEFAULT_OUTPUT   = os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                 "..", "tests", "cases", "model_scenario")
+DEFAULT_OUTPUT_LP = DEFAULT_OUTPUT + "_lp"
 
 SEQUENCE = [
     Segment(kind=model.SEGMENT_PATTERN, pairs=300, base=0x00, words=16),
@@ -51,6 +52,14 @@ def table_words(seed, count, width):
     return words
 
 
+def pattern_words(seed, count, long_patterns):
+    """Pattern table words; an LP word joins two base words, low half first."""
+    if not long_patterns:
+        return table_words(seed, count, 64)
+    halves = table_words(seed, 2 * count, 64)
+    return [halves[2 * n] | (halves[2 * n + 1] << 64) for n in range(count)]
+
+
 def header(table, lane=0, all_lanes=False, address=0):
     return table | (lane << 2) | (int(all_lanes) << 4) | (address << 8)
 
@@ -69,17 +78,19 @@ def frame(head, words, per_beat, width):
     return frame_beats
 
 
-def build_beats():
+def build_beats(long_patterns=False):
     beats = []
 
     # pattern tables
+    width = 128 if long_patterns else 64
+    per_beat = model.BEAT_BITS // width
     beats += frame(header(model.TABLE_PATTERN, all_lanes=True, address=0xFC),
-                   table_words(1, 8, 64), 2, 64)
+                   pattern_words(1, 8, long_patterns), per_beat, width)
     for lane in range(model.LANE_COUNT):
         beats += frame(header(model.TABLE_PATTERN, lane=lane, address=0x00),
-                       table_words(10 + lane, 16, 64), 2, 64)
+                       pattern_words(10 + lane, 16, long_patterns), per_beat, width)
     beats += frame(header(model.TABLE_PATTERN, lane=1, address=0xFE),
-                   table_words(20, 2, 64), 2, 64)
+                   pattern_words(20, 2, long_patterns), per_beat, width)
 
     # packet tables
     beats += frame(header(model.TABLE_PACKET, all_lanes=True, address=0x10),
@@ -105,8 +116,8 @@ def build_beats():
 # -----------------------------------------------------------------------------
 
 
-def clean_run(beats):
-    dry = model.FrltxModel()
+def clean_run(beats, long_patterns=False):
+    dry = model.FrltxModel(long_patterns=long_patterns)
     dry.load_beats(beats)
     dry.csr_write(model.ADDR_COMMAND, 1)
     dry.csr_write(model.ADDR_CONTROL, 3)
@@ -136,8 +147,8 @@ def find_data(blocks, superblock, block, length):
     raise RuntimeError("no data run in block %d.%d" % (superblock, block))
 
 
-def build_rules(beats):
-    blocks = clean_run(beats)
+def build_rules(beats, long_patterns=False):
+    blocks = clean_run(beats, long_patterns)
     training_block, training_first = find_training(blocks, 0, 6)
     data_first = find_data(blocks, 1, 2, 8)
     rules = {
@@ -174,11 +185,11 @@ def build_rules(beats):
 # -----------------------------------------------------------------------------
 
 
-def build_scenario():
-    beats = build_beats()
-    rules = build_rules(beats)
+def build_scenario(long_patterns=False):
+    beats = build_beats(long_patterns)
+    rules = build_rules(beats, long_patterns)
 
-    scenario = model.FrltxModel()
+    scenario = model.FrltxModel(long_patterns=long_patterns)
     scenario.load_beats(beats)
     writes = []
     for index, config in rules.items():
@@ -196,8 +207,8 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_scenario(output):
-    beats, writes, lanes, _ = build_scenario()
+def write_scenario(output, long_patterns=False):
+    beats, writes, lanes, _ = build_scenario(long_patterns)
     os.makedirs(output, exist_ok=True)
     write_lines(os.path.join(output, "axis.hex"),
                 ["%01x%032x" % (tlast, tdata) for tlast, tdata in beats])
@@ -211,9 +222,12 @@ def write_scenario(output):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the model scenario files.")
-    parser.add_argument("output", nargs="?", default=DEFAULT_OUTPUT)
+    parser.add_argument("output", nargs="?")
+    parser.add_argument("--long-patterns", action="store_true",
+                        help="derivative LP, with pattern words of eight characters")
     arguments = parser.parse_args()
-    beats, writes = write_scenario(arguments.output)
+    output = arguments.output or (DEFAULT_OUTPUT_LP if arguments.long_patterns else DEFAULT_OUTPUT)
+    beats, writes = write_scenario(output, arguments.long_patterns)
     print("%d beats, %d register writes, %d words a lane" % (beats, writes, LANE_WORDS))
 
 

@@ -2,6 +2,7 @@
 # test_model.py - tests of the reference model and RS decoder
 # =============================================================================
 
+import hashlib
 import os
 import random
 import sys
@@ -29,11 +30,12 @@ FINE_SEQUENCE = [
 PATTERN_ONLY = [Segment(kind=model.SEGMENT_PATTERN, pairs=4, base=0, words=16, last=True)]
 
 
-def filled_model(sequence=FINE_SEQUENCE, rule_count=model.DEFAULT_RULES, seed=7):
+def filled_model(sequence=FINE_SEQUENCE, rule_count=model.DEFAULT_RULES, seed=7, long_patterns=False):
     generator = random.Random(seed)
-    instance = model.FrltxModel(rule_count)
+    instance = model.FrltxModel(rule_count, long_patterns)
+    width = instance.tables.pattern_bits
     for lane in range(model.LANE_COUNT):
-        instance.tables.pattern[lane] = [generator.getrandbits(64) for _ in range(256)]
+        instance.tables.pattern[lane] = [generator.getrandbits(width) for _ in range(256)]
         instance.tables.packet[lane] = [generator.getrandbits(32) for _ in range(256)]
     for index, segment in enumerate(sequence):
         instance.tables.sequence[0][index] = segment.entry()
@@ -250,9 +252,10 @@ def expected_changes(kind, block, clean):
     return changes
 
 
-def test_every_rule_kind_gives_its_outcome():
+@pytest.mark.parametrize("long_patterns", [False, True], ids=["base", "lp"])
+def test_every_rule_kind_gives_its_outcome(long_patterns):
     superblocks = 3
-    instance = filled_model()
+    instance = filled_model(long_patterns=long_patterns)
     rules = every_kind_rules()
     start(instance, rules)
     instance.run_superblocks(superblocks)
@@ -293,7 +296,8 @@ def test_every_rule_kind_gives_its_outcome():
     assert len(training_hits) == 3 * superblocks
 
 
-def test_lowest_rule_wins_even_when_it_does_not_fit():
+@pytest.mark.parametrize("long_patterns", [False, True], ids=["base", "lp"])
+def test_lowest_rule_wins_even_when_it_does_not_fit(long_patterns):
     rules = [
         (0, RuleConfig(enable=True, kind=model.KIND_TRAINING, lane_mask=0xF, block=2,
                        first_char=2, burst=4, mask=0x0001)),
@@ -306,7 +310,7 @@ def test_lowest_rule_wins_even_when_it_does_not_fit():
         (4, RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0x2, block=2,
                        first_char=30, burst=2, mask=0x0040)),
     ]
-    instance = filled_model(sequence=PATTERN_ONLY)
+    instance = filled_model(sequence=PATTERN_ONLY, long_patterns=long_patterns)
     start(instance, rules)
     instance.run_superblocks(1)
     for lane in range(model.LANE_COUNT):
@@ -735,5 +739,190 @@ def test_scenario_covers_every_kind():
     kinds = {scenario.rules[rule].config.kind for rule in applied}
     assert kinds == set(KIND_ORDER)
     assert 8 not in applied and 9 not in applied and 5 not in applied
+    outcomes = {block.outcome for lane in range(4) for block in model.receive(lanes[lane], lane)}
+    assert outcomes == {rs_decoder.CLEAN, rs_decoder.CORRECTED, rs_decoder.UNCORRECTABLE}
+
+
+# -----------------------------------------------------------------------------
+# Derivative LP
+# -----------------------------------------------------------------------------
+
+def lp_character(lane, word, character):
+    return (lane << 12) | (word << 4) | character
+
+
+def lp_word(lane, word):
+    return sum(lp_character(lane, word, c) << (16 * c) for c in range(model.PATTERN_CHARS_LP))
+
+
+def lp_tables(sequence, tables=None):
+    tables = tables or model.Tables(long_patterns=True)
+    for lane in range(model.LANE_COUNT):
+        tables.pattern[lane] = [lp_word(lane, word) for word in range(256)]
+    for index, segment in enumerate(sequence):
+        tables.sequence[0][index] = segment.entry()
+    return tables
+
+
+def lane_values(characters):
+    assert not any(control for _, control in characters)
+    return [value for value, _ in characters]
+
+
+def test_lp_characters_in_word_order():
+    word = 0x8888777766665555_4444333322221111
+    instance = model.FrltxModel(long_patterns=True)
+    instance.load_beats(make_scenario.frame(make_scenario.header(model.TABLE_PATTERN, lane=2, address=0x40),
+                                            [word], 1, 128))
+    assert instance.tables.pattern[2][0x40] == word
+    instance.tables.sequence[0][0] = Segment(kind=model.SEGMENT_PATTERN, pairs=7, base=0x40, words=1,
+                                             last=True).entry()
+    characters = model.Sequencer(instance.tables).next_characters(16)[2]
+    expected = [0x1111, 0x2222, 0x3333, 0x4444, 0x5555, 0x6666, 0x7777, 0x8888]
+    assert lane_values(characters) == expected + expected[:6] + expected[:2]
+
+
+def test_lp_segment_wraps_from_word_255_to_word_0():
+    segment = Segment(kind=model.SEGMENT_PATTERN, pairs=24, base=0xFD, words=5, last=True)
+    lanes = model.Sequencer(lp_tables([segment])).next_characters(48 + 8)
+    order = [0xFD, 0xFE, 0xFF, 0x00, 0x01, 0xFD, 0xFD]
+    for lane in range(model.LANE_COUNT):
+        expected = [lp_character(lane, word, c) for word in order for c in range(8)]
+        assert lane_values(lanes[lane]) == expected
+
+
+def test_lp_loop_of_2048_characters():
+    segment = Segment(kind=model.SEGMENT_PATTERN, pairs=1100, base=0x80, words=0, last=True)
+    values = lane_values(model.Sequencer(lp_tables([segment])).next_characters(2200)[3])
+    expected = [lp_character(3, (0x80 + n // 8) % 256, n % 8) for n in range(2200)]
+    assert values == expected
+    assert len(set(values[:2048])) == 2048
+    assert values[2048:2056] == values[:8]
+
+    # the base product loops the same entry after 1024 characters
+    tables = model.Tables()
+    tables.pattern[3] = [sum(((word << 2 | c) << (16 * c)) for c in range(4)) for word in range(256)]
+    tables.sequence[0][0] = segment.entry()
+    base_values = lane_values(model.Sequencer(tables).next_characters(1032)[3])
+    assert len(set(base_values[:1024])) == 1024
+    assert base_values[1024:] == base_values[:8]
+
+
+def test_lp_pattern_frame_wraps_the_loader_address():
+    generator = random.Random(17)
+    shared = [generator.getrandbits(128) | 1 << 127 for _ in range(2)]
+    own = [generator.getrandbits(128) | 1 << 127 for _ in range(5)]
+    packets = [generator.getrandbits(32) for _ in range(6)]
+    entries = [generator.getrandbits(56) for _ in range(3)]
+    beats = []
+    beats += make_scenario.frame(make_scenario.header(model.TABLE_PATTERN, all_lanes=True, address=0xFF),
+                                 shared, 1, 128)
+    beats += make_scenario.frame(make_scenario.header(model.TABLE_PATTERN, lane=1, address=0xFD),
+                                 own, 1, 128)
+    beats += make_scenario.frame(make_scenario.header(model.TABLE_PACKET, lane=0, address=0xFE),
+                                 packets, 4, 32)
+    beats += make_scenario.frame(make_scenario.header(model.TABLE_SEQUENCE, address=0x7F),
+                                 entries, 2, 64)
+    assert len(beats) == 3 + 6 + 3 + 3
+    instance = model.FrltxModel(long_patterns=True)
+    instance.load_beats(beats)
+    pattern = instance.tables.pattern
+    assert pattern[1][0xFD:] + pattern[1][:3] == own + [0]
+    for lane in (0, 2, 3):
+        assert pattern[lane][0xFF] == shared[0] and pattern[lane][0x00] == shared[1]
+        assert pattern[lane][0x01] == 0 and pattern[lane][0xFE] == 0
+
+    # the base product takes two 64-bit words from each pattern beat
+    base = model.FrltxModel()
+    base.load_beats(beats)
+    halves = [(word >> shift) & ((1 << 64) - 1) for word in own for shift in (0, 64)]
+    assert base.tables.pattern[1][0xFD:] + base.tables.pattern[1][:8] == halves + [0]
+    assert base.tables.packet == instance.tables.packet
+    assert base.tables.packet[0][0xFE:] + base.tables.packet[0][:4] == packets
+    assert base.tables.sequence == instance.tables.sequence
+    assert instance.tables.sequence[1][0x7F] == entries[0]
+    assert instance.tables.sequence[1][0:2] == entries[1:]
+
+
+@pytest.mark.parametrize("long_patterns", [False, True], ids=["base", "lp"])
+def test_config_pattern_word(long_patterns):
+    instance = model.FrltxModel(33, long_patterns)
+    config = instance.csr_read(model.ADDR_CONFIG)
+    field = (config >> 16) & 0x3
+    assert field == (1 if long_patterns else 0)
+    assert config & 0xFFFF == 2 << 12 | 4 << 8 | 33
+    assert config >> 18 == 0
+    assert 1024 << field == 256 * instance.tables.pattern_characters
+
+
+def test_lp_data_fault_on_pattern_characters():
+    segment = Segment(kind=model.SEGMENT_PATTERN, pairs=20, base=0xFE, words=3, last=True)
+    instance = model.FrltxModel(long_patterns=True)
+    lp_tables([segment], instance.tables)
+    data = RuleConfig(enable=True, kind=model.KIND_DATA, lane_mask=0xF, block=1, first_char=20,
+                      burst=6, first_sb=0, period=1, mask=0x5A5A)
+    uncorrectable = RuleConfig(enable=True, kind=model.KIND_FEC_UNCORR, lane_mask=0x4, block=3,
+                               first_sb=1, mask=0x0201)
+    start(instance, [(0, data), (1, uncorrectable)])
+    instance.run_superblocks(2)
+
+    # A super-block carries 2007 stream characters, and the segment of 40 characters
+    # restarts at word 0xFE, so its offset in block 1 moves from one super-block to the next.
+    def clean(lane, superblock, position):
+        offset = (2007 * superblock + 501 + position) % 40
+        return lp_character(lane, (0xFE + (offset // 8) % 3) % 256, offset % 8)
+
+    for lane in range(model.LANE_COUNT):
+        received = model.receive(instance.words[lane], lane)
+        for superblock in range(2):
+            sent_block = instance.blocks[lane][4 * superblock + 1]
+            assert sent_block.clean == [(clean(lane, superblock, p), False)
+                                        for p in range(model.MESSAGE_CHARS)]
+            assert sent_block.applied == {p: 0 for p in range(20, 26)}
+            expected = [(clean(lane, superblock, p) ^ (0x5A5A if 20 <= p < 26 else 0), False)
+                        for p in range(model.MESSAGE_CHARS)]
+            assert received[4 * superblock + 1].outcome == rs_decoder.CLEAN
+            assert received[4 * superblock + 1].content == expected
+        hit = lane == 2
+        assert received[7].outcome == (rs_decoder.UNCORRECTABLE if hit else rs_decoder.CLEAN)
+        assert received[3].outcome == rs_decoder.CLEAN
+    assert [(record & 0x3, record >> 50) for record in instance.log] == \
+        [(lane, 1) for lane in range(4)] + [(lane, 5) for lane in range(4)] + [(2, 7)]
+
+
+def test_base_product_is_unchanged(tmp_path):
+    assert not model.FrltxModel().long_patterns
+    instance = filled_model(long_patterns=False)
+    start(instance, every_kind_rules())
+    instance.run_superblocks(3)
+    digest = hashlib.sha256()
+    for lane in range(model.LANE_COUNT):
+        for word in instance.words[lane]:
+            digest.update(b"%010x\n" % word)
+
+    # lane words of this run as release 2.0's model gave them
+    assert digest.hexdigest() == "8dd40f45d46fab194a7284669c8243773fd5fa7ae0dd6e7d4e5f2bb7380ab0f9"
+    assert len(instance.log) == 42
+
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                             "..", "tests", "cases", "model_scenario")
+    make_scenario.write_scenario(str(tmp_path), long_patterns=False)
+    for name in ["axis.hex", "csr.hex"] + ["lane%d.hex" % lane for lane in range(4)]:
+        with open(os.path.join(committed, name)) as old, open(tmp_path / name) as new:
+            assert old.read() == new.read(), name
+
+
+def test_lp_scenario_covers_every_kind():
+    beats, writes, lanes, scenario = make_scenario.build_scenario(long_patterns=True)
+    base_beats, base_writes, base_lanes, _ = make_scenario.build_scenario()
+    assert len(beats) == len(base_beats) + 4 + 4 * 8 + 1
+    assert writes == base_writes
+    assert scenario.tables.pattern[1][0xFE:] == make_scenario.pattern_words(20, 2, True)
+    assert scenario.tables.pattern[0][0x00:0x10] == make_scenario.pattern_words(10, 16, True)
+    assert all(len(words) == make_scenario.LANE_WORDS for words in lanes)
+    assert all(lanes[lane] != base_lanes[lane] for lane in range(model.LANE_COUNT))
+    kinds = {scenario.rules[rule].config.kind for lane in range(model.LANE_COUNT)
+             for sent_block in scenario.blocks[lane] for rule in sent_block.applied.values()}
+    assert kinds == set(KIND_ORDER)
     outcomes = {block.outcome for lane in range(4) for block in model.receive(lanes[lane], lane)}
     assert outcomes == {rs_decoder.CLEAN, rs_decoder.CORRECTED, rs_decoder.UNCORRECTABLE}
