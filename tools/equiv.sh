@@ -179,7 +179,8 @@ reference)
     for port in $scan_outputs; do
         remove_ports="$remove_ports --remove-port $port"
     done
-    gatesyn ref --top "$top" -G RULE_COUNT="${RULE_COUNT:?}" $(printf -- '--lib %s ' $libraries) \
+    gatesyn ref --top "$top" -G RULE_COUNT="${RULE_COUNT:?}" -G LONG_PATTERNS="${LONG_PATTERNS:-0}" \
+        $(printf -- '--lib %s ' $libraries) \
         --threads "$threads" --ignore-assertions $remove_ports \
         --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources \
         > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
