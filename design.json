@@ -26,6 +26,7 @@
     "rtl/frltx_sram_256x32.sv",
     "rtl/frltx_sram_256x34.sv",
     "rtl/frltx_sram_256x64.sv",
+    "rtl/frltx_sram_pattern.sv",
     "rtl/frltx_sync.sv",
     "rtl/frltx_table_loader.sv"
   ],

@@ -453,47 +453,16 @@ module frltx
     .buf_block_done   (buf0_block_done)
   );
 
-  // The pattern tables are built here rather than by a wrapper, so that
-  // both products keep the macro and gate paths of the base design
-  if (LONG_PATTERNS) begin : u_pattern_table_0
-    logic macro_clk;
-
-    frltx_clock_gate u_clock_gate (
-      .clk         (core_clk_root),
-      .enable      (pat0_ce),
-      .test_enable (1'b0),
-      .rst         (1'b0),
-      .gclk        (macro_clk)
-    );
-
-    fakeram_256x128 u_macro (
-      .clk     (macro_clk),
-      .ce_in   (pat0_ce),
-      .we_in   (pat0_we),
-      .addr_in (pat0_addr),
-      .wd_in   (pat0_wdata),
-      .rd_out  (pat0_rdata)
-    );
-  end else begin : u_pattern_table_0
-    logic macro_clk;
-
-    frltx_clock_gate u_clock_gate (
-      .clk         (core_clk_root),
-      .enable      (pat0_ce),
-      .test_enable (1'b0),
-      .rst         (1'b0),
-      .gclk        (macro_clk)
-    );
-
-    fakeram_256x64 u_macro (
-      .clk     (macro_clk),
-      .ce_in   (pat0_ce),
-      .we_in   (pat0_we),
-      .addr_in (pat0_addr),
-      .wd_in   (pat0_wdata),
-      .rd_out  (pat0_rdata)
-    );
-  end
+  frltx_sram_pattern #(
+    .LONG_PATTERNS (LONG_PATTERNS)
+  ) u_pattern_table_0 (
+    .clk   (core_clk_root),
+    .ce    (pat0_ce),
+    .we    (pat0_we),
+    .addr  (pat0_addr),
+    .wdata (pat0_wdata),
+    .rdata (pat0_rdata)
+  );
 
   frltx_sram_256x32 u_packet_table_0 (
     .clk   (core_clk_root),
@@ -631,45 +600,16 @@ module frltx
     .buf_block_done   (buf1_block_done)
   );
 
-  if (LONG_PATTERNS) begin : u_pattern_table_1
-    logic macro_clk;
-
-    frltx_clock_gate u_clock_gate (
-      .clk         (core_clk_root),
-      .enable      (pat1_ce),
-      .test_enable (1'b0),
-      .rst         (1'b0),
-      .gclk        (macro_clk)
-    );
-
-    fakeram_256x128 u_macro (
-      .clk     (macro_clk),
-      .ce_in   (pat1_ce),
-      .we_in   (pat1_we),
-      .addr_in (pat1_addr),
-      .wd_in   (pat1_wdata),
-      .rd_out  (pat1_rdata)
-    );
-  end else begin : u_pattern_table_1
-    logic macro_clk;
-
-    frltx_clock_gate u_clock_gate (
-      .clk         (core_clk_root),
-      .enable      (pat1_ce),
-      .test_enable (1'b0),
-      .rst         (1'b0),
-      .gclk        (macro_clk)
-    );
-
-    fakeram_256x64 u_macro (
-      .clk     (macro_clk),
-      .ce_in   (pat1_ce),
-      .we_in   (pat1_we),
-      .addr_in (pat1_addr),
-      .wd_in   (pat1_wdata),
-      .rd_out  (pat1_rdata)
-    );
-  end
+  frltx_sram_pattern #(
+    .LONG_PATTERNS (LONG_PATTERNS)
+  ) u_pattern_table_1 (
+    .clk   (core_clk_root),
+    .ce    (pat1_ce),
+    .we    (pat1_we),
+    .addr  (pat1_addr),
+    .wdata (pat1_wdata),
+    .rdata (pat1_rdata)
+  );
 
   frltx_sram_256x32 u_packet_table_1 (
     .clk   (core_clk_root),
@@ -807,45 +747,16 @@ module frltx
     .buf_block_done   (buf2_block_done)
   );
 
-  if (LONG_PATTERNS) begin : u_pattern_table_2
-    logic macro_clk;
-
-    frltx_clock_gate u_clock_gate (
-      .clk         (core_clk_root),
-      .enable      (pat2_ce),
-      .test_enable (1'b0),
-      .rst         (1'b0),
-      .gclk        (macro_clk)
-    );
-
-    fakeram_256x128 u_macro (
-      .clk     (macro_clk),
-      .ce_in   (pat2_ce),
-      .we_in   (pat2_we),
-      .addr_in (pat2_addr),
-      .wd_in   (pat2_wdata),
-      .rd_out  (pat2_rdata)
-    );
-  end else begin : u_pattern_table_2
-    logic macro_clk;
-
-    frltx_clock_gate u_clock_gate (
-      .clk         (core_clk_root),
-      .enable      (pat2_ce),
-      .test_enable (1'b0),
-      .rst         (1'b0),
-      .gclk        (macro_clk)
-    );
-
-    fakeram_256x64 u_macro (
-      .clk     (macro_clk),
-      .ce_in   (pat2_ce),
-      .we_in   (pat2_we),
-      .addr_in (pat2_addr),
-      .wd_in   (pat2_wdata),
-      .rd_out  (pat2_rdata)
-    );
-  end
+  frltx_sram_pattern #(
+    .LONG_PATTERNS (LONG_PATTERNS)
+  ) u_pattern_table_2 (
+    .clk   (core_clk_root),
+    .ce    (pat2_ce),
+    .we    (pat2_we),
+    .addr  (pat2_addr),
+    .wdata (pat2_wdata),
+    .rdata (pat2_rdata)
+  );
 
   frltx_sram_256x32 u_packet_table_2 (
     .clk   (core_clk_root),
@@ -983,45 +894,16 @@ module frltx
     .buf_block_done   (buf3_block_done)
   );
 
-  if (LONG_PATTERNS) begin : u_pattern_table_3
-    logic macro_clk;
-
-    frltx_clock_gate u_clock_gate (
-      .clk         (core_clk_root),
-      .enable      (pat3_ce),
-      .test_enable (1'b0),
-      .rst         (1'b0),
-      .gclk        (macro_clk)
-    );
-
-    fakeram_256x128 u_macro (
-      .clk     (macro_clk),
-      .ce_in   (pat3_ce),
-      .we_in   (pat3_we),
-      .addr_in (pat3_addr),
-      .wd_in   (pat3_wdata),
-      .rd_out  (pat3_rdata)
-    );
-  end else begin : u_pattern_table_3
-    logic macro_clk;
-
-    frltx_clock_gate u_clock_gate (
-      .clk         (core_clk_root),
-      .enable      (pat3_ce),
-      .test_enable (1'b0),
-      .rst         (1'b0),
-      .gclk        (macro_clk)
-    );
-
-    fakeram_256x64 u_macro (
-      .clk     (macro_clk),
-      .ce_in   (pat3_ce),
-      .we_in   (pat3_we),
-      .addr_in (pat3_addr),
-      .wd_in   (pat3_wdata),
-      .rd_out  (pat3_rdata)
-    );
-  end
+  frltx_sram_pattern #(
+    .LONG_PATTERNS (LONG_PATTERNS)
+  ) u_pattern_table_3 (
+    .clk   (core_clk_root),
+    .ce    (pat3_ce),
+    .we    (pat3_we),
+    .addr  (pat3_addr),
+    .wdata (pat3_wdata),
+    .rdata (pat3_rdata)
+  );
 
   frltx_sram_256x32 u_packet_table_3 (
     .clk   (core_clk_root),
