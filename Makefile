@@ -10,6 +10,21 @@ include tools/tools.mk
 
 THREADS      ?= 8
 RULE_COUNT   ?= 33
+
+# PRODUCT=lp builds derivative LP, with pattern tables of 128-bit words, in a
+# folder and a sign-off configuration of its own
+PRODUCT      ?= base
+ifeq ($(PRODUCT),lp)
+LONG_PATTERNS  := 1
+BUILD          ?= build/lp
+SIGNOFF_CONFIG ?= signoff/frltx_lp.toml
+SIGNOFF_NAME   ?= frltx_lp
+SIGNOFF_OUT    ?= build/signoff_lp
+export EQUIV_DESIGN ?= design_lp.json
+export EQUIV_DIR    ?= build/equiv_lp
+else
+LONG_PATTERNS  := 0
+endif
 BUILD        ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_SDC    ?= constraints/frltx_func.sdc
@@ -21,12 +36,12 @@ ifeq ($(strip $(RTL)),)
 RTL := $(wildcard rtl/*.sv)
 endif
 
-export PLATFORM_DIR THREADS RULE_COUNT SYNTH_SDC FLOW_SDC
+export PLATFORM_DIR THREADS RULE_COUNT LONG_PATTERNS SYNTH_SDC FLOW_SDC
 export FLOW_BUILD    := $(BUILD)
 export FLOW_NETLIST  := $(BUILD)/synth.v
 export SYNTH_NETLIST := $(BUILD)/synth.v
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(if $(filter 1,$(LONG_PATTERNS)),flow/settings_lp.tcl) $(FLOW_SDC)
 
 .PHONY: synth floorplan place cts route final gds flow picture density checks \
         check-floorplan check-clocks check-trunk check-hold check-vt check-utilization clean-flow FORCE
@@ -60,7 +75,7 @@ $(BUILD)/%.sum: FORCE
 	@{ echo "$(STAMP_$*)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-STAMP_synth      := RULE_COUNT=$(RULE_COUNT)
+STAMP_synth      := RULE_COUNT=$(RULE_COUNT) LONG_PATTERNS=$(LONG_PATTERNS)
 STAMP_tree       := CTS_ARGS=$(CTS_ARGS)
 INPUTS_synth      = $(RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 INPUTS_floorplan  = $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
@@ -171,7 +186,7 @@ $(BUILD)/density.rpt: $(BUILD)/place.def scripts/region_density.py flow/settings
 # Power of a sign-off run by group, unit and clock tree, read with the layout
 # that it measured. POWER_BEFORE, an earlier sign-off folder and its layout,
 # adds a table of both.
-POWER_SIGNOFF ?= $(SIGNOFF_OUT)/frltx_1500
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 POWER_OUT     ?= $(BUILD)/power
 
 .PHONY: power-breakdown

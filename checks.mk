@@ -2,8 +2,9 @@
 # checks.mk - verification and continuous integration targets
 # =============================================================================
 
-SIGNOFF_CONFIG := signoff/frltx_1500.toml
-SIGNOFF_OUT    := build/signoff
+SIGNOFF_CONFIG ?= signoff/frltx_1500.toml
+SIGNOFF_NAME   ?= frltx_1500
+SIGNOFF_OUT    ?= build/signoff
 
 .PHONY: ci bench bench-edges bench-grade function model-test sram-model-check reset-x reset-x-negative reset-x-gate \
         reset-x-gate-negative early negative-checks \
@@ -190,7 +191,7 @@ equiv-negative: equiv-reference
 # SRAM clock gates on the workload
 # -----------------------------------------------------------------------------
 
-SIGNOFF_RUN ?= $(SIGNOFF_OUT)/frltx_1500
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 
 .PHONY: check-sram-gates check-sram-gates-negative
 
@@ -225,7 +226,7 @@ signoff:
 	$(MAKE) check-floorplan density negative-checks reset-x reset-x-negative reset-x-gate reset-x-gate-negative \
 	    scan-flush scan-capture scan-capture-negative equiv equiv-negative bench-grade bench-edges model-test
 	$(MAKE) handoff-check handoff-negative handoff-pins handoff-pins-negative picture-final
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/frltx_1500
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 	$(MAKE) check-sram-gates check-sram-gates-negative
 
 # The same from the sources, with the release bars: nothing may be pending

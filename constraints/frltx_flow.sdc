@@ -55,10 +55,8 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAMs have one typical view for every corner, so their delays carry 10%
 # each way in place of the 5% of the cells
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
-}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # ------------------------------------------------------------------------------
 # Table load, AXI4-Stream on dma_clk

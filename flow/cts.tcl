@@ -368,9 +368,12 @@ foreach sram $srams {
     set gate   $sram_gate($sram)
     set copy   [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
     set feeds  [list [[$copy findITerm A] getNet]]
-    set parent [[[lindex $feeds 0] getFirstOutput] getInst]
-    if {[[$parent getMaster] findMTerm A] ne "NULL"} {
-        lappend feeds [[$parent findITerm A] getNet]
+    for {set level 0} {$level < $sram_feed_levels} {incr level} {
+        set driver [[lindex $feeds end] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm A] eq "NULL"} {
+            break
+        }
+        lappend feeds [[[$driver getInst] findITerm A] getNet]
     }
 
     set pad [odb::dbInst_create $block [$db findMaster $sram_pad_cell] "clkpad_sram_$name"]

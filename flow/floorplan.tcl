@@ -104,23 +104,38 @@ if {2 * ($macro_width + 2 * $channel_width) > $lane_width} {
     error "the SRAM rows need [expr {2 * ($macro_width + 2 * $channel_width)}] um, the lane array is $lane_width um"
 }
 
-foreach lane {0 1 2 3} {
-    set x [expr {$lane_left + ($lane % 2) * (2 * $channel_width + $macro_width)}]
+# Each SRAM of a lane stands on the core edge of its row
+proc place_lane_sram {wrapper lane x orientation} {
+    global core_bottom core_top
     if {$lane < 2} {
         set y $core_bottom
     } else {
-        set y [expr {$core_top - [sram_height u_pattern_table_$lane]}]
+        set y [expr {$core_top - [sram_height $wrapper]}]
     }
-    set first_buffer  u_reencode_buffer_[expr {2 * $lane}]
-    set second_buffer u_reencode_buffer_[expr {2 * $lane + 1}]
+    place_sram $wrapper $x $y $orientation
+}
 
-    place_sram u_pattern_table_$lane $x $y MY
-    set x [expr {$x + [sram_width u_pattern_table_$lane] + $channel_width}]
-    place_sram u_packet_table_$lane $x $y R0
-    set x [expr {$x + [sram_width u_packet_table_$lane]}]
-    place_sram $first_buffer $x $y MY
-    set x [expr {$x + [sram_width $first_buffer] + $channel_width}]
-    place_sram $second_buffer $x $y R0
+# A pair faces a shared channel: the west SRAM mirrored, the east one not
+proc place_pair {west east lane x} {
+    place_lane_sram $west $lane $x MY
+    set x [expr {$x + [sram_width $west] + $::channel_width}]
+    place_lane_sram $east $lane $x R0
+    return [expr {$x + [sram_width $east]}]
+}
+
+set group_width [expr {$macro_width + 2 * $channel_width}]
+foreach {lane order} $lane_pairs {
+    set x $lane_left
+    if {$lane % 2 == 1} {
+        set x [expr {$lane_east_flush ? $lane_left + $lane_width - $group_width : $lane_left + $group_width}]
+    }
+    set pairs [dict create \
+        tables      [list u_pattern_table_$lane u_packet_table_$lane] \
+        tables_east [list u_packet_table_$lane u_pattern_table_$lane] \
+        buffers     [list u_reencode_buffer_[expr {2 * $lane}] u_reencode_buffer_[expr {2 * $lane + 1}]]]
+    foreach pair $order {
+        set x [place_pair {*}[dict get $pairs $pair] $lane $x]
+    }
 }
 
 # -----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # The SRAMs have a typical view only, which serves every corner
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 

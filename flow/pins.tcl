@@ -105,6 +105,9 @@ foreach inst [$block getInsts] {
     }
 }
 set west_y [expr {($sequence_top + $log_bottom) / 2}]
+if {[info exists west_clock_y]} {
+    set west_y $west_clock_y
+}
 set east_y [expr {$die_height / 2}]
 place_pin -pin_name reg_clk   -layer $side_pin_layer -location [list 0 [nearest_track $side_pin_layer [expr {$west_y + 1.0}]]] -force_to_die_boundary
 place_pin -pin_name reg_rst_n -layer $side_pin_layer -location [list 0 [nearest_track $side_pin_layer [expr {$west_y + 3.0}]]] -force_to_die_boundary
@@ -123,8 +126,16 @@ place_pin -pin_name phy_rst_n -layer $side_pin_layer -location [list $die_width 
 # abstract fits every later layout.
 source [file dirname [info script]]/side_pins.tcl
 
+# The frozen boxes stand on release 1.1's die, 231.552 um wide. On a wider
+# die (LP's) the east pins move with the east edge and keep their heights.
+set east_shift [expr {[$die xMax] - 231552}]
+
 foreach entry $side_pins {
     lassign $entry name layer left bottom right top
+    if {$left > 0} {
+        incr left  $east_shift
+        incr right $east_shift
+    }
     set port [$block findBTerm $name]
     if {$port eq "NULL" || [llength [$port getBPins]] > 0} {
         error "$name is no port without a pin"

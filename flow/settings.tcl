@@ -37,6 +37,18 @@ set rank_height         16.2
 set macro_halo          1.0
 set channel_width       11.28
 
+# SRAM pairs of each lane from west to east: tables (pattern table west of
+# packet table), tables_east (the other way round) and buffers (its two
+# re-encode buffers). Lanes 1 and 3 either follow lanes 0 and 2 or stand
+# against the PHY strip.
+set lane_pairs {
+    0 {tables buffers}
+    1 {tables buffers}
+    2 {tables buffers}
+    3 {tables buffers}
+}
+set lane_east_flush     0
+
 # Eight rows, a whole number of M4 pitches, so the upper SRAM of a stack
 # stays on the track grid
 set sram_stack_gap      2.16
@@ -133,6 +145,9 @@ set sram_copy_cells     {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L 
 # also tried on the nearest sram_leaf_count other leaves within
 # sram_leaf_reach um of its pin
 set sram_copy_balance   5
+
+# Tree levels above a leaf's input from which a copy may be fed
+set sram_feed_levels    1
 set sram_leaf_count     4
 set sram_leaf_reach     25.0
 
@@ -157,3 +172,12 @@ set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 
 set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# Derivative LP
+# -----------------------------------------------------------------------------
+
+# LP replaces the outline and the floorplan settings above
+if {[info exists ::env(LONG_PATTERNS)] && $::env(LONG_PATTERNS)} {
+    source [file join [file dirname [info script]] settings_lp.tcl]
+}

@@ -25,7 +25,7 @@ foreach {corner tag} {slow SS fast FF} {
             read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group
         }
     }
-    foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
+    foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
 }
@@ -41,7 +41,7 @@ if {[info exists stage_input]} {
     read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-    foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
+    foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
         read_lef $platform/lef/$macro.lef
     }
     read_verilog $::env(FLOW_NETLIST)

@@ -12,7 +12,7 @@ TOP = "frltx"
 
 CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 CELL_GDS = ["asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"]
-SRAMS = ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeram7_256x34"]
+SRAMS = ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64", "fakeram7_256x34"]
 
 
 def main(def_path, gds_path):

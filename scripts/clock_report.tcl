@@ -13,7 +13,7 @@ set skew_limit    60.0
 # Design at one corner
 # -----------------------------------------------------------------------------
 
-set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34}
+set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

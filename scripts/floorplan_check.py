@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import os
 import re
 from pathlib import Path
 import sys
@@ -18,9 +19,17 @@ DENSITY_LIMIT = 65.0
 ROW_HEIGHT = 0.27
 M4_PITCH = 0.048
 
-# Outline of RTL freeze, (left, bottom, right, top) in um
-FROZEN_DIE = (0.0, 0.0, 231.552, 144.720)
-FROZEN_CORE = (2.160, 2.160, 229.392, 142.560)
+# Outline of RTL freeze, (left, bottom, right, top) in um, and derivative
+# LP's, chosen by LONG_PATTERNS as the flow chooses it
+if os.environ.get("LONG_PATTERNS", "0") in ("", "0"):
+    FROZEN_DIE = (0.0, 0.0, 231.552, 144.720)
+    FROZEN_CORE = (2.160, 2.160, 229.392, 142.560)
+else:
+    FROZEN_DIE = (0.0, 0.0, 248.832, 155.520)
+    FROZEN_CORE = (2.160, 2.160, 246.672, 153.360)
+
+# Die width of the frozen side pins, whose east pins follow the east edge
+SIDE_PIN_DIE_RIGHT = 231.552
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PLAIN_FLOP = re.compile(r"^(DFF[HL]QN?x\d|DFFHQx4|DFFLQx4)_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_")
@@ -197,6 +206,8 @@ def check_macros(layout, masters, settings, report):
             if west is None or east is None:
                 faults.append(f"lane {lane} pair missing")
                 continue
+            if footprint(east, masters)[0] < footprint(west, masters)[0]:
+                west, east = east, west
             gap = footprint(east, masters)[0] - footprint(west, masters)[2]
             widths.append(gap)
             if not pins_face_east(west) or pins_face_east(east):
@@ -267,7 +278,9 @@ def read_frozen_pins(path):
 
 
 def check_frozen_pins(layout, path, report):
-    frozen = read_frozen_pins(path)
+    shift = layout.die[2] - SIDE_PIN_DIE_RIGHT
+    frozen = {name: (layer, x + shift if x > SIDE_PIN_DIE_RIGHT / 2 else x, y)
+              for name, (layer, x, y) in read_frozen_pins(path).items()}
     pins = {pin.name: pin for pin in layout.pins}
     moved = [name for name, (layer, x, y) in frozen.items()
              if name not in pins or pins[name].layer != layer or abs(pins[name].x - x) > 0.001 or abs(pins[name].y - y) > 0.001]

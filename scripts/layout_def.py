@@ -14,6 +14,7 @@ LEF_FILES = [
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
     "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     "lef/fakeram_256x64.lef",
+    "lef/fakeram_256x128.lef",
     "lef/fakeram7_256x32.lef",
     "lef/fakeram7_128x64.lef",
     "lef/fakeram7_256x34.lef",
@@ -67,7 +68,16 @@ class Layout:
 # -----------------------------------------------------------------------------
 
 def read_settings(path):
-    """Plain 'set name value' lines of a Tcl settings file."""
+    """Plain 'set name value' lines of a Tcl settings file, with derivative
+    LP's own file beside it read last when LONG_PATTERNS is set."""
+    settings = read_setting_lines(path)
+    lp_path = os.path.join(os.path.dirname(path), "settings_lp.tcl")
+    if os.environ.get("LONG_PATTERNS", "0") not in ("", "0") and os.path.exists(lp_path):
+        settings.update(read_setting_lines(lp_path))
+    return settings
+
+
+def read_setting_lines(path):
     settings = {}
     with open(path) as handle:
         for line in handle:

@@ -21,7 +21,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
     }
 }
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $layout

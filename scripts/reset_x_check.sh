@@ -102,17 +102,27 @@ echo "$mode run: $(wc -l < "$work/gate_masters.txt") ICG masters probed"
 # Every gate must have passed the clock during the reset and be closed after
 # it. The lane gates open only while the sequence runs. A gate in an SRAM
 # wrapper clocks only its macro, which has no reset, so it may stay closed
-# during the reset as well.
-sram_gates=$(sed -n 's/^ *frltx_sram_[0-9x]* \(u_[a-z0-9_]*\) (.*/\1.u_clock_gate.u_icg/p' "$rtl/frltx.sv" | tr '\n' ' ')
+# during the reset as well. The pattern table wrappers take a parameter, so
+# their instance names stand on a line of their own.
+sram_gates=$({
+    sed -n 's/^ *frltx_sram_[0-9x]* \(u_[a-z0-9_]*\) (.*/\1.u_clock_gate.u_icg/p' "$rtl/frltx.sv"
+    sed -n 's/^ *) \(u_pattern_table_[0-9]\) (.*/\1.u_clock_gate.u_icg/p' "$rtl/frltx.sv"
+} | tr '\n' ' ')
 if [ -z "$sram_gates" ]; then
     echo "FAIL: no SRAM wrapper found in $rtl/frltx.sv"
     exit 1
 fi
 
+# Derivative LP's RTL takes its product from a define
+defines=""
+if [ $mode = rtl ] && [ "${LONG_PATTERNS:-0}" = 1 ]; then
+    defines=-DFRLTX_LP
+fi
+
 failed=0
 for phy_half in 6.667 1.667; do
     log=$work/reset_x_phy_$phy_half.log
-    if ! "$simulate" reset_x_tb "$work/files.f" $mode "+phy_half=$phy_half" > "$log" 2>&1; then
+    if ! "$simulate" reset_x_tb "$work/files.f" $mode $defines "+phy_half=$phy_half" > "$log" 2>&1; then
         echo "FAIL: phy_clk half period $phy_half ns: the simulation reported errors, see $log"
         grep -i "error" "$log" | head -20
         failed=1

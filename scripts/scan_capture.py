@@ -360,7 +360,7 @@ def default_inputs(work):
 def netlist_from_def(layout, work):
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ["FLOW_HOME"]) / "platforms/asap7"))
     lefs = ["asap7_tech_1x_201209", "asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
-            "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64",
+            "asap7sc7p5t_28_SL_1x_220121a", "fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64",
             "fakeram7_256x34"]
     netlist = work / f"{layout.stem}.v"
     script = work / "netlist.tcl"

@@ -9,6 +9,10 @@ import sys
 from pathlib import Path
 
 SRAM_PATTERN = re.compile(r"^ *frltx_sram_\w+ (u_\w+) \(", re.M)
+
+# The pattern table wrappers take a parameter and hold the macro of either
+# product in a generate block
+PATTERN_TABLE = re.compile(r"^ *\) (u_pattern_table_\d+) \(", re.M)
 ACTIVITY_PATTERN = re.compile(r'^set "::so::activity\(([^)]*)\)" \{(\S+) (\S+)\}$', re.M)
 
 
@@ -19,7 +23,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.005, help="largest difference of open share and duty")
     arguments = parser.parse_args()
 
-    srams = SRAM_PATTERN.findall(Path(arguments.rtl).read_text())
+    text = Path(arguments.rtl).read_text()
+    srams = SRAM_PATTERN.findall(text) + PATTERN_TABLE.findall(text)
     if not srams:
         sys.exit(f"FAIL  no SRAM wrapper found in {arguments.rtl}")
     activity = {name.replace("\\", ""): (float(density), float(duty))
@@ -29,8 +34,9 @@ def main():
     failed = 0
     print(f"{'SRAM':22s} {'ce duty':>8s} {'open share':>11s} {'difference':>11s}")
     for sram in srams:
+        macro = f"{sram}.g_macro.u_macro" if sram.startswith("u_pattern_table_") else f"{sram}.u_macro"
         names = {"clock": f"{sram}.u_clock_gate.u_icg.CLK", "gated": f"{sram}.u_clock_gate.u_icg.GCLK",
-                 "enable": f"{sram}.u_macro.ce_in", "macro": f"{sram}.u_macro.clk"}
+                 "enable": f"{macro}.ce_in", "macro": f"{macro}.clk"}
         missing = [name for name in names.values() if name not in activity]
         if missing:
             print(f"{sram:22s} FAIL  no activity for {', '.join(missing)}")
