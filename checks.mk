@@ -2,11 +2,13 @@
 # checks.mk - verification and continuous integration targets
 # =============================================================================
 
-SIGNOFF_CONFIG ?= signoff/frltx_1500.toml
-SIGNOFF_NAME   ?= frltx_1500
-SIGNOFF_OUT    ?= build/signoff
+SIGNOFF_CONFIG    ?= signoff/frltx_1500.toml
+SIGNOFF_NAME      ?= frltx_1500
+SIGNOFF_OUT       ?= build/signoff
+SIM_THREADS       ?= 4
 
-.PHONY: ci bench bench-edges bench-grade function model-test sram-model-check reset-x reset-x-negative reset-x-gate \
+.PHONY: ci bench bench-edges bench-grade bench-base bench-lp bench-all function function-lp model-test \
+        sram-model-check sram-model-check-negative reset-x reset-x-negative reset-x-gate \
         reset-x-gate-negative early negative-checks \
         layout-checks scan-flush scan-capture scan-capture-negative picture-final
 
@@ -22,17 +24,18 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/function
 
+# The same for derivative LP, under its own configuration and folder
+function-lp:
+	$(MAKE) function PRODUCT=lp
+
 model-test:
 	python3 -m pytest -q model
 
 # The workload and the crossing runs with core_clk and dma_clk at the grade's
-# periods. The registers run's re-arm race sweeps a start over delays of 1 to
-# 64 core cycles after a write that reg_clk times, and at 1.5 GHz the delay
-# where the outcome changes lies beyond that (94), so the run must end with
-# that one error and no other. If it passes, the exception must go.
+# periods. The registers run's timed starts take their window of delays from
+# the core_clk and reg_clk periods, so every run must pass here.
 BENCH_GRADE_DIR  := build/checks/bench_grade
 BENCH_GRADE_RUNS := workload resets reset_min three_lanes capture registers
-BENCH_GRADE_MISS := rearmed: rearm set while a start waits is taken not yet at delay 1 and not even at delay 64
 
 bench-grade:
 	rm -rf $(BENCH_GRADE_DIR)
@@ -40,15 +43,9 @@ bench-grade:
 	status=0; \
 	for run in $(BENCH_GRADE_RUNS); do \
 	    log=$(BENCH_GRADE_DIR)/$$run.log; \
-	    THREADS=4 sh tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl +test=$$run +period_ns=0.66667 > $$log 2>&1; \
+	    THREADS=$(SIM_THREADS) sh tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl +test=$$run +period_ns=0.66667 > $$log 2>&1; \
 	    last=$$(tail -n 1 $$log); \
-	    if [ $$run = registers ]; then \
-	        errors=$$(sed -n 's/^ERROR [0-9.]* ns: //p' $$log); \
-	        if [ "$$last" = "BENCH FAIL 1 errors" ] && [ "$$errors" = "$(BENCH_GRADE_MISS)" ]; then \
-	            echo "$$run: the listed miss and nothing else"; \
-	            continue; \
-	        fi; \
-	    elif [ "$$last" = "BENCH PASS" ]; then \
+	    if [ "$$last" = "BENCH PASS" ]; then \
 	        echo "$$run: BENCH PASS"; \
 	        continue; \
 	    fi; \
@@ -59,16 +56,78 @@ bench-grade:
 
 # The timed re-arm run classifies each trial by a probe of internal signals,
 # which the sign-off bench cannot compile, so it runs here with the file list
-# that names the probe
+# that names the probe: the base design at the core_clk periods of 1.35 and
+# 1.5 GHz, and LP at 1.5 GHz
+BENCH_EDGES_DIR := build/checks/bench_edges
+
 bench-edges:
-	mkdir -p build/checks
-	THREADS=$(THREADS) sh tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl +test=rearm_edges \
-	    > build/checks/bench_edges.log 2>&1 || { tail -20 build/checks/bench_edges.log; exit 1; }
-	grep -qx 'BENCH PASS' build/checks/bench_edges.log \
-	    || { grep -E '^(ERROR|BENCH)' build/checks/bench_edges.log | tail -20; exit 1; }
+	rm -rf $(BENCH_EDGES_DIR)
+	mkdir -p $(BENCH_EDGES_DIR)
+	status=0; \
+	for case in base:0.74075 base:0.66667 lp:0.66667; do \
+	    product=$${case%%:*}; \
+	    period=$${case##*:}; \
+	    defines=; \
+	    if [ $$product = lp ]; then defines=-DFRLTX_LP; fi; \
+	    log=$(BENCH_EDGES_DIR)/$${product}_$$period.log; \
+	    THREADS=$(SIM_THREADS) sh tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl $$defines +test=rearm_edges \
+	        +period_ns=$$period > $$log 2>&1; \
+	    last=$$(tail -n 1 $$log); \
+	    echo "rearm_edges, $$product at $$period ns: $$last"; \
+	    if [ "$$last" != "BENCH PASS" ]; then \
+	        grep -E '^(ERROR|BENCH)' $$log | tail -20; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Every run of both sign-off benches, on each product, at the grade's core_clk
+# period. A run passes only with BENCH PASS as its last line.
+BENCH_RUNS     := workload model decode burst log loads resets reset_min three_lanes capture registers scan \
+                  table_wrap table_loop load_traffic fault_every product_field
+BENCH_BASE_DIR := build/checks/bench_base
+BENCH_LP_DIR   := build/checks/bench_lp
+
+# Folder, then the simulator's defines
+define bench_product
+	rm -rf $(1)
+	mkdir -p $(1)
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(1)/$$run.log; \
+	    THREADS=$(SIM_THREADS) sh tools/sim_run.sh frltx_tb tb/frltx_tb.f rtl $(2) +test=$$run +period_ns=0.66667 \
+	        > $$log 2>&1; \
+	    last=$$(tail -n 1 $$log); \
+	    echo "$$run: $$last"; \
+	    if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+bench-base:
+	$(call bench_product,$(BENCH_BASE_DIR),)
+
+bench-lp:
+	$(call bench_product,$(BENCH_LP_DIR),-DFRLTX_LP)
+
+bench-all: bench-base bench-lp
 
 sram-model-check:
 	scripts/check_sram_models.sh tb/models build/checks/sram_models
+
+# The model check must find a 256x128 model that keeps only the low half of
+# a written word
+SRAM_MODELS_BAD := build/checks/sram_models_bad
+
+sram-model-check-negative:
+	rm -rf $(SRAM_MODELS_BAD)
+	mkdir -p $(SRAM_MODELS_BAD)
+	cp -r tb/models $(SRAM_MODELS_BAD)/models
+	sed -f tests/cases/sram_models/upper_half_lost.sed tb/models/fakeram_256x128.sv \
+	    > $(SRAM_MODELS_BAD)/models/fakeram_256x128.sv
+	! cmp -s tb/models/fakeram_256x128.sv $(SRAM_MODELS_BAD)/models/fakeram_256x128.sv
+	! scripts/check_sram_models.sh $(SRAM_MODELS_BAD)/models $(SRAM_MODELS_BAD)/work > $(SRAM_MODELS_BAD)/check.log 2>&1
+	grep -c '^256x128 addr ' $(SRAM_MODELS_BAD)/check.log
 
 reset-x:
 	scripts/reset_x_check.sh
@@ -115,6 +174,8 @@ layout-checks: $(BUILD)/final.def
 	    --only placement,macros,grid,routing,slack \
 	    --out $(SIGNOFF_OUT)/layout
 
+OUTLINE_CASE := tests/cases/floorplan_check/other_outline$(if $(filter 1,$(LONG_PATTERNS)),_lp).sed
+
 # The floorplan check must reject settings that break the plan, a die off the
 # frozen outline, a north pin on another layer and a west pin off its frozen
 # place, the trunk check a core_clk trunk on a low layer with its mux at the
@@ -122,7 +183,9 @@ layout-checks: $(BUILD)/final.def
 negative-checks: $(BUILD)/place.def $(BUILD)/final.def
 	! python3 scripts/floorplan_check.py $(BUILD)/place.def \
 	    --settings tests/cases/floorplan_check/wide_layers.tcl > build/checks/floorplan_bad.log 2>&1
-	sed -f tests/cases/floorplan_check/other_outline.sed $(BUILD)/place.def > build/checks/other_outline.def
+	grep '^FAIL  signal layers ' build/checks/floorplan_bad.log
+	sed -f $(OUTLINE_CASE) $(BUILD)/place.def > build/checks/other_outline.def
+	! cmp -s $(BUILD)/place.def build/checks/other_outline.def
 	! python3 scripts/floorplan_check.py build/checks/other_outline.def > build/checks/outline_bad.log 2>&1
 	grep '^FAIL  die ' build/checks/outline_bad.log
 	sed -f tests/cases/floorplan_check/pin_layer.sed $(BUILD)/place.def > build/checks/pin_layer.def
@@ -224,7 +287,7 @@ signoff:
 	mkdir -p build/checks
 	$(MAKE) flow
 	$(MAKE) check-floorplan density negative-checks reset-x reset-x-negative reset-x-gate reset-x-gate-negative \
-	    scan-flush scan-capture scan-capture-negative equiv equiv-negative bench-grade bench-edges model-test
+	    scan-flush scan-capture scan-capture-negative equiv equiv-negative bench-grade bench-edges bench-all model-test
 	$(MAKE) handoff-check handoff-negative handoff-pins handoff-pins-negative picture-final
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 	$(MAKE) check-sram-gates check-sram-gates-negative
@@ -237,11 +300,16 @@ release:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+# The release's bench under its own configuration, LP's function with
+# coverage and mutants, every run on both products, and LP's layout through
+# detailed routing with its checks
 ci:
 	mkdir -p build/checks
-	$(MAKE) function
-	$(MAKE) model-test sram-model-check reset-x reset-x-negative bench-grade bench-edges
-	$(MAKE) final density check-floorplan check-trunk negative-checks reset-x-gate reset-x-gate-negative
-	$(MAKE) layout-checks
-	$(MAKE) equiv scan-flush
-	$(MAKE) early
+	$(MAKE) bench function-lp
+	$(MAKE) model-test sram-model-check sram-model-check-negative reset-x reset-x-negative bench-grade bench-edges \
+	    bench-all
+	$(MAKE) PRODUCT=lp reset-x
+	$(MAKE) PRODUCT=lp final density check-floorplan check-trunk negative-checks reset-x-gate reset-x-gate-negative
+	$(MAKE) PRODUCT=lp layout-checks
+	$(MAKE) PRODUCT=lp equiv scan-flush
+	$(MAKE) PRODUCT=lp early

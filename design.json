@@ -34,12 +34,12 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.74075,
+      "period_ns": 0.66667,
       "target_ns": 0.66667
     },
     {
       "port": "dma_clk",
-      "period_ns": 1.48149,
+      "period_ns": 1.33334,
       "target_ns": 1.33334
     },
     {

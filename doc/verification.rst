@@ -375,7 +375,9 @@ takes a few seconds.
 The following behaviour is not checked:
 
 * the word that a lane sends when a table write and a lane read of the same
-  word meet, which the specification leaves free (loads use other words);
+  word meet, which the specification leaves free (``load_traffic`` writes the
+  words being sent with their own contents, and other loads use other
+  words);
 * the scrambler reload when a MARKER rule changes an SRM in a super-block
   after the first, since every run stays below super-block 8 and the
   reference reloads by position;
@@ -947,17 +949,17 @@ description allows.
 ====================
 
 Release 2.0 runs core_clk at 1.5 GHz and dma_clk at 750 MHz. The testbench
-of release 1.4 is the sources' own from release 2.0 on, unchanged, and the
-sign-off runs it at its own core_clk period of 0.74075 ns (section 2), which
-is the period that ``design.json`` gives the bench. The grade's periods are
-the targets there, and the constraints and the sign-off's timing use them.
+of release 1.4 is the sources' own from release 2.0 on. ``design.json``
+gives the bench the grade's periods (0.66667 ns and 1.33334 ns), so the
+sign-off runs every run of the bench at the grade's clocks. The testbench's
+own default period stays 0.74075 ns (section 2).
 
 10.1 Runs at the grade's clocks
 -------------------------------
 
 ``make bench-grade`` runs the workload and the crossing runs with
 ``+period_ns=0.66667``, so that core_clk runs at 1.5 GHz and dma_clk at
-750 MHz, and no file of the testbench changes. The runs, what each crosses
+750 MHz, and requires ``BENCH PASS`` of each. The runs, what each crosses
 and their result are given in the following table.
 
 .. list-table::
@@ -988,34 +990,222 @@ and their result are given in the following table.
      - pass
    * - ``registers``
      - every register, the timed races of section 9.4
-     - one check fails, as below
+     - pass
 
 The other six runs of the sign-off bench pass at 0.66667 ns as well, in the
 simulator and in Verilator.
 
-The failing check is the ``rearm`` write that meets a start made while
-stopping (section 9.4). Its request goes out a fixed 42 reg_clk cycles after
-an aligned reg_clk edge, and phy_clk is let go 1 to 64 core_clk edges after
-that edge. At 1.35 GHz the outcome changes at delay 35. At 1.5 GHz the start
-comes about 40 ns earlier in core cycles, so the change moves to delay 94,
-outside the delays tried, and the check reports that the start takes the
-old value at both ends. With the two window constants raised to 128 in a
-copy of the testbench outside the project, the check passes at both periods
-and finds the change at delay 94 (1.5 GHz) and 35 (1.35 GHz). Its STATUS
-reads show the six-cycle start of section 4.4 of the specification, and
-``rearm_edges`` in the same copy finds each word's write taken on the edges
-of the table of section 5.5. This is a limit of the testbench's window, not
-of the design, and it stays listed. ``make bench-grade`` fails unless the
-``registers`` run ends with exactly that one error, so that any other
-failure shows, and fails too if the run passes, so that the listed miss is
-then removed. It was seen to fail on an RTL copy that reads
-``STATUS.rearmed`` as 0 (``registers``: 156 errors).
+10.2 Windows of the timed starts
+--------------------------------
 
-10.2 Not covered
+The timed starts of section 9.4 and of ``rearm_edges`` (section 8.2) meet a
+request that reg_clk times with a start that core_clk times. The request is
+raised on the reg_clk edge after its 42 cycles have run and taken by the
+register port on the next one, so it reaches the core (42 + 2) reg_clk
+periods after the aligned edge, plus a synchronizer and a register stage of
+about three core cycles. The start follows the release of phy_clk by a
+number of core cycles that hardly depends on the grade: the characters of
+the 24 words of the lead, the block slot at whose end the lanes stop and the
+6 cycles before a start. The delay d at which the two meet is therefore
+estimated as::
+
+   d = floor(44 T_reg / T_core) + 3 - (floor(24 x 40 / 18) + 510 + 6)
+
+with T_reg = 10 ns. Each sweep spans ceil(2 T_reg / T_core) delays on either
+side of d, and starts at delay 1 at the least. Before, both windows were
+delays 1 to 64, which were set for 1.35 GHz and missed the change at
+1.5 GHz. The windows and the delays found are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - core_clk period
+     - Estimate d
+     - Delays swept
+     - Change found
+   * - 0.74075 ns
+     - 28
+     - 1 to 54
+     - 35
+   * - 0.66667 ns
+     - 93
+     - 63 to 123
+     - 94
+
+Every check of the two runs is kept, and both pass at both periods, on both
+products. The estimate is 7 cycles short at 1.35 GHz and 1 at 1.5 GHz,
+because the start's latency has a part that phy_clk times (564 core cycles
+at 1.35 GHz, 571 at 1.5 GHz). ``make bench-edges`` runs ``rearm_edges`` at
+both periods on the base design and at 0.66667 ns on LP.
+
+10.3 Not covered
 ----------------
 
-* The ``rearm`` race of section 9.4 and ``rearm_edges`` at 1.5 GHz, whose
-  windows end short of the change of outcome; ``rearm_edges`` runs at the
-  testbench's own period in ``make bench-edges``.
-* Gate-level runs at the grade's clocks: the sign-off's gate runs take the
-  netlists at the bench's own period, and no run has delays.
+* Gate-level runs with delays: the sign-off's gate runs take the netlists
+  at the grade's clocks, and no run has delays.
+* The timed starts at a core_clk period far from both grades, where the
+  estimate of section 10.2 can miss by more than the span of the window.
+
+11. Derivative LP
+=================
+
+The testbench serves both products. Its reference package sets
+``LONG_PATTERNS`` from the define ``FRLTX_LP``, which also makes LP the
+design's default, so the bench never sets a parameter of ``dut``. From it
+follow the width of a pattern word in the shadow tables (64 or 128 bits),
+the characters of a word (4 or 8), the pattern words of a data beat (2 or 1)
+and the value of ``CONFIG[17:16]`` (0 or 1) that every run checks at its
+start. The reference sends character c of a word from its bits
+[16c+15:16c] and counts ``base`` and ``words`` in the product's words. Every
+pattern frame of a run writes the same number of words on both products,
+one beat a word on LP. On LP the ``model`` run reads the scenario in
+``tests/cases/model_scenario_lp``, which the reference model writes for LP
+(``make_scenario.py --long-patterns``), and the bench's reference agrees
+with it word for word.
+
+11.1 Runs of the pattern tables
+-------------------------------
+
+Five runs cover the changes of the specification's section 14 on both
+products, at the base design's sizes where LP's do not apply. Each compares
+every PHY word with the reference, as every run does. Each also walks the
+table word by word, the address going from 255 to 0, and compares the
+reference's clean characters of the segment with it. The runs are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``table_wrap``
+     - One frame a lane from word 224 on, 64 words, so the loader wraps to
+       word 0; a segment of words 240 to 255 and 0 to 23, and one of words
+       255 and 0; faults on the characters on either side of the wrap
+     - the walk of both segments, with at least two wraps in the first and
+       one in the second, rule state after the stop
+   * - ``table_loop``
+     - All 256 words of every lane, a segment with ``words`` = 0 from word
+       96, of two loops and 200 characters (4,296 characters on LP, 2,248 on
+       the base design)
+     - the walk, with two loops of 2,048 (1,024) characters and two wraps,
+       rule state after the stop
+   * - ``load_traffic``
+     - Words 0 to 15 sent from the start, words 64 to 79 from super-block 2,
+       block 1, position 249; the words being sent rewritten with their own
+       contents about 33 times over a window of 1,000 phy_clk cycles; words 64 to
+       79 written with new contents in the last 90 PHY words of
+       super-block 1
+     - 1,000 PHY words in the window, LANE_CHARS against ACTIVE_CYCLES over
+       the loads, the new words sent from their first character, the walk
+       of both segments
+   * - ``fault_every``
+     - Pattern segments of 1 to 32 words, one of them wrapping, and a short
+       training segment, with a fault in every block of every lane at
+       12 Gbit/s
+     - every PHY word and sink decode, a record for every lane and block in
+       the fault log, both figures of section 5 at least 1000
+   * - ``product_field``
+     - CONFIG read, written, and read in the first cycle after
+       ``core_rst_n``; a one-word and a two-word segment
+     - CONFIG with ``pattern_word`` of the product and the rest as in
+       release 2.0, the walk with the word size that the field gives,
+       three loops of the one-word segment
+
+The design description allows twelve runs, and both list twelve, so the
+five runs form an extra bench of each sign-off configuration, which counts
+for coverage and mutants but not for the bench check. ``make bench-lp``
+runs all seventeen runs on LP with the simulator, ``make bench-base`` on the
+base design, and ``make bench-all`` both. Each fails on any run whose last
+line is not ``BENCH PASS``.
+
+11.2 Results
+------------
+
+Every run passes on both products at 0.66667 ns, in the simulator and in
+Verilator, and ``rearm_edges`` passes on LP too. The simulated time of each
+run in Verilator is given in the following table. It is the same on both
+products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 25 15
+
+   * - Run
+     - Time (us)
+     - Run
+     - Time (us)
+   * - ``workload``
+     - 22
+     - ``three_lanes``
+     - 17
+   * - ``model``
+     - 15
+     - ``capture``
+     - 2
+   * - ``decode``
+     - 34
+     - ``registers``
+     - 409
+   * - ``burst``
+     - 33
+     - ``scan``
+     - 0.9
+   * - ``log``
+     - 126
+     - ``table_wrap``
+     - 12
+   * - ``loads``
+     - 18
+     - ``table_loop``
+     - 13
+   * - ``resets``
+     - 19
+     - ``load_traffic``
+     - 16
+   * - ``reset_min``
+     - 47
+     - ``fault_every``
+     - 31
+   * - ``product_field``
+     - 9
+     -
+     -
+
+The twelve runs of the design description take 20.6 s together in Verilator
+on LP and 22.1 s on the base design, and the five others about 2.4 s.
+
+The function group of LP's sign-off gives the figures in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - LP
+   * - runs passed
+     - 12 of 12, and 5 of 5 in the extra bench
+   * - lines and branches covered
+     - 99.6% and 99.6%
+   * - mutants caught, all modules
+     - 28 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+
+The lines and branches not reached are those of section 7.3, and the five
+survivors are those of section 7.2. ``load_traffic`` was seen to fail on an
+RTL copy whose table writes take the SRAM in a cycle of a lane read (the
+words of super-block 1 wrong on both products).
+
+11.3 Not covered
+----------------
+
+* The word that a lane sends when a table write with new contents meets a
+  lane read of the same word, which the interface description leaves free.
+* How soon a table write reaches a lane read of the same word, closer than
+  the reference's super-block: the new words of ``load_traffic`` are written
+  about 150 PHY words before the lanes first read them.

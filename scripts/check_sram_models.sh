@@ -13,6 +13,7 @@ mkdir -p "$work"
 verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD \
   --Mdir "$work/obj" --top-module sram_models_tb -o sram_models_tb \
   "$root/tests/sram_models/sram_models_tb.sv" \
+  "$models/fakeram_256x128.sv" \
   "$models/fakeram_256x64.sv" \
   "$models/fakeram7_256x32.sv" \
   "$models/fakeram7_128x64.sv" \

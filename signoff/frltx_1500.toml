@@ -16,7 +16,14 @@ synth = "$build/synth.v"
 def   = "$build/final.def"
 gds   = "$build/final.gds"
 
-# The testbench runs core_clk at its own 1.35 GHz unless told otherwise, and
-# power is taken at the grade's clock
+# Power is taken on the workload at the grade's clock
 [power]
 workload = "test=workload +period_ns=0.66667"
+
+# The design description holds twelve runs at most, so the runs of the
+# pattern tables form a bench of their own, which counts for coverage and
+# mutants
+[[extra_bench]]
+top      = "frltx_tb"
+files    = ["tb/frltx_tb_ref_pkg.sv", "tb/frltx_tb_board_pkg.sv", "tb/frltx_tb.sv"]
+plusargs = ["+test=table_wrap", "+test=table_loop", "+test=load_traffic", "+test=fault_every", "+test=product_field"]

@@ -128,21 +128,11 @@ to the count (67,810 synthesized cells against its bound).
 - Release 1.3 stays not signed off: its ECO missed two of its own goals
   (1,092 cells added of at most 1,000, 1,157 nets rerouted of at most 650);
   runs/eco_1_3.rst gives the cause and the three ways that came no nearer.
-- The sign-off's bench runs the locked testbench at its own core_clk of
-  1.35 GHz; the grade's periods are the targets of `design.json`, and the
-  power workload runs at 1.5 GHz (`[power] workload` of the grade's
-  configuration). `make bench-grade` runs the workload and the crossing runs
-  at the grade's clocks: all pass but one check of the `registers` run,
-  whose window for a `rearm` write meeting a start made while stopping
-  (start delays of 1 to 64 core cycles) ends short of the delay where the
-  outcome changes at 1.5 GHz (94). With the window widened in a copy outside
-  the project the check passes and the design follows the specification's
-  edge tables (verification plan, section 10). The miss stays listed, and
-  `rearm_edges` runs at the testbench's own period only.
-- The other timed runs (the 25 timed starts and the late cancelled stop of
-  `registers`) are tuned to the testbench's core_clk period and phy_clk
-  rate. A STATUS read in the few cycles right after a start from the stopped
-  state cannot be placed from the ports. Rule numbers above `RULE_COUNT`
+- The timed starts of `registers` and `rearm_edges` take their window of
+  delays from the core_clk and reg_clk periods (verification plan, section
+  10), but they and the late cancelled stop of `registers` are tuned to the
+  testbench's phy_clk rate. A STATUS read in the few cycles right after a
+  start from the stopped state cannot be placed from the ports. Rule numbers above `RULE_COUNT`
   other than `RULE_COUNT` and 63, and the rule state right after a start at
   a slow phy_clk, are not checked.
 - Nothing in the flow bounds the SLVT share while it repairs; the share is
@@ -196,12 +186,13 @@ The test command is:
 
 It runs the testbench under the grade's sign-off configuration with lock,
 design, coverage and mutants, the reference model's tests, the SRAM model
-check, the four-state reset simulation with its negative case, the workload
-and crossing runs at the grade's clocks (`make bench-grade`), the timed
-re-arm run (`make bench-edges`), the flow at full size through the routed
-database with the floorplan, region density and clock trunk checks and the
-negative cases of the layout checks, the reset simulation of the routed
-netlist with its negative case, the sign-off command's placement, macro,
+check with its negative case, the four-state reset simulation with its
+negative case, the workload and crossing runs at the grade's clocks (`make
+bench-grade`), the timed re-arm run (`make bench-edges`), every run of both
+sign-off benches on the base design and on derivative LP (`make bench-all`),
+the flow at full size through the routed database with the floorplan,
+region density and clock trunk checks and the negative cases of the layout
+checks, the reset simulation of the routed netlist with its negative case, the sign-off command's placement, macro,
 grid, routing and slack checks on that database, the equivalence check of
 the synthesized and routed netlists against the RTL, the scan chain flush,
 and `signoff run --early` on the placed DEF.
