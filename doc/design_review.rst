@@ -688,4 +688,115 @@ the review of LP's plan.
      - major
      - ``LONG_PATTERNS`` = 0 builds release 2.0's synthesized netlist and
        layout bit for bit, or the base is laid out and signed off again.
-     - ``make base-identity``
+       The base netlist keeps release run 2.0's cells one for one (the
+       flat cell report is identical), but the names inside the pattern
+       table wrappers change, and with them the placement, so the base is
+       laid out and signed off again.
+     - run grade-2 (``signoff/frltx_1500.toml``) and every bench run on
+       the base design
+
+7. Derivative LP: plan
+======================
+
+LP's plan (run record of derivative LP, section 1) was reviewed from the
+requirements, the specification, LP's limits and the plan, with the kit's
+Liberty and LEF views and a placed layout of LP as data. The reviewer worked
+each case through the timer on that placement and by hand. The findings are
+listed below with what covers them. Run lp-1 is the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With lanes 1 and 3 against the PHY strip, the sequencer's command
+       to lane 1 ran about 330 um with three repeaters and missed by
+       79.5 ps at placement, lane 3's merge by 48.3 ps, and the plan
+       budgeted no path from the control column to the lanes.
+     - major
+     - Lanes 1 and 3 keep release 2.0's x, with the pattern tables still
+       across from short SRAMs. The plan gives the placed figures of the
+       command, loader handshake and table input paths.
+     - detail placement report of run lp-1 (worst -30.4 ps before repair,
+       release 2.0 -33.2 ps) and the sign-off setup of run lp-1
+   * - P2
+     - Lane 2's SRAM clock pins, at the core's top edge, were clocked 1.0
+       and 1.5 ps after the latest register, since even the strongest
+       copy fed from a leaf's input landed about 20 ps late.
+     - major
+     - A copy may be fed up to two tree levels above a leaf and padded
+       (``sram_feed_levels``).
+     - ``make check-clocks PRODUCT=lp`` on run lp-1
+   * - P3
+     - In each group a north and a south pattern table overlap in y by
+       16.8 um, so no straight M2 or M4 track crosses the group; at
+       x = 105 um 1,068 nets cross where M2 and M4 offer 913 tracks.
+     - minor
+     - The plan names M6 over the tall tables as the east-west layer for
+       the rest. No blockage is placed; demand over M2, M4 and M6 is 0.45
+       of capacity.
+     - global route overflow and router violations of run lp-1
+   * - P4
+     - The pattern read budget left out the enable gate before each
+       capture flop (65 ps) and the measured skew, and the write side of
+       the tables had no budget.
+     - minor
+     - The plan's table takes the gate, the skew and OCV (about 245 ps
+       left) and adds the input side.
+     - sign-off setup at SS of run lp-1, path classes
+   * - P5
+     - Counting the taps (94.5 um2), as section 13.1 says, the chosen die
+       starts at 62.95% and the next larger one at 61.20%, which lies
+       nearer 62%.
+     - minor
+     - The rule is stated as applied to release 2.0 as well: the
+       utilization nearest 62% without going under it, taps counted.
+       Release 2.0 started at 63.0% against 61.2% for the next die.
+     - ``make check-floorplan PRODUCT=lp`` (frozen outline)
+   * - P6
+     - The pattern tables were written out in the top, not behind a
+       wrapper; the specification gave release 2.0's strap positions,
+       tree distances and lane array width only; the locked limits'
+       comment gives other cell counts than the plan.
+     - minor
+     - A pattern table wrapper holds the macro of either product. Section
+       14 gives LP's floorplan figures. The locked comment stays as
+       locked.
+     - run lp-1 (netlist paths ``u_pattern_table_N.g_macro.u_macro``)
+   * - P7
+     - LP's spares are LVT, a difference that section 14 did not list.
+     - note
+     - Section 14 lists it with its reason.
+     - none needed
+   * - P8
+     - Halving the pattern reads saves about 2.0 mW, since the macro's
+       clock energy is charged on both edges; section 10's 3.63 mW a macro
+       is the 1.35 GHz figure; LP's new hold exposure is the scan shift of
+       576 more flops, not the SRAM hold.
+     - note
+     - The plan and section 10 carry the corrected figures.
+     - sign-off power and ``make check-hold PRODUCT=lp`` of run lp-1
+   * - P9
+     - Static IR drop was inferred from release 2.0, while LP's grid has
+       11 M9 pitches and 19.6 um without M8 at the top.
+     - note
+     - None beyond the run.
+     - sign-off ir of run lp-1
+   * - P10
+     - No fault in the eight-character datapath or the loader's beat
+       format; the interface description said only packet frames see
+       back-pressure, while base pattern frames also run at half rate.
+     - note
+     - Interface section 6 is reworded.
+     - ``test=load_traffic`` on both products
+   * - P11
+     - The cell ceiling of 137,000 lies above the 110,000 cells that the
+       sign-off fits on this machine.
+     - note
+     - None: LP synthesizes to about 68,900 cells.
+     - trial synthesis

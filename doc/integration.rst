@@ -760,3 +760,33 @@ lanes       17      204    lanes, assemblers and re-encode buffers
 control     9       108    sequencer, loader, register file, fault log logic
 phy         12      144    PHY FIFOs and the PHY start
 ==========  ======  =====  ==============================================
+
+11. Derivative LP (in development)
+==================================
+
+Derivative LP is design revision 2 at speed grade 1500 with pattern tables
+of 128-bit words, eight characters a word (specification, section 14). It
+is built from the same sources with ``LONG_PATTERNS`` = 1 and has passed RTL
+freeze and a first full pass; it is not released, and no hand-off views are
+made for it yet. What differs for a chip is given in the following table.
+
+==========================  =================================================================
+Item                        LP against release 2.0
+==========================  =================================================================
+Outline                     die 248.832 x 155.520 um (38,698 um2), 17.28 um wider and
+                            10.80 um taller, so LP does not take release 2.0's slot
+Pins                        the same ports on the same edges, layers and order; the west pins
+                            at the same heights, the east pins at their heights on the east
+                            edge, core_clk and dma_clk at the middle of the north edge, the
+                            capture bus in one M7 window in the middle of the capture band
+M9 straps                   symmetric about the middle of the wider die (11 pitches of
+                            21.6 um), first VDD strap 5.616 um from the west edge
+Register map                ``CONFIG[17:16]`` reads 1 (0 in release 2.0)
+Table load                  one 128-bit pattern word a data beat of a pattern frame (two
+                            64-bit words in release 2.0); packet and sequence frames as before
+Clocks, resets, modes       unchanged, and so are the port budgets and the scan chains'
+                            structure (16 chains, 577 more core_clk flops)
+==========================  =================================================================
+
+Software that serves both products reads ``CONFIG[17:16]`` before it loads
+a pattern table, and sends one word a beat on LP and two on release 2.0.

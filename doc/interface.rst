@@ -226,6 +226,7 @@ STATUS read and a start                         A read served at the start edge 
                                                 sequence from the stopped state returns the start's value. A
                                                 start that waits for a stop does not show in STATUS, because
                                                 ``running`` stays set (specification, section 5.6).
-AXI4-Stream back-pressure                       A beat is held by the sender until accepted. Packet frames are
+AXI4-Stream back-pressure                       A beat is held by the sender until accepted. Packet frames, and
+                                                pattern frames of the base design with two words a beat, are
                                                 limited by the table write rate and see back-pressure.
 ==============================================  ==============================================================

@@ -37,6 +37,7 @@ Release 2.0 is the released design; LP is in development.
 
 The RTL is frozen at commit baa3cf7. Any later change to it needs a reason
 from a report, a review or a failing test, named in its commit message.
+Derivative LP's RTL is frozen at commit cb7f61c under the same rule.
 
 This specification describes design revision 2 (releases 1.4 and 2.0), which reads 2
 in ``CONFIG[15:12]``. Revision 1 (release 1.3) added ``CONTROL.rearm``, with
@@ -765,7 +766,7 @@ access. It is used in every RTL and netlist simulation.
 
 Each wrapper clocks its macro through a clock gate of its own, opened by the
 macro's chip enable. The Liberty view charges 1.345 pJ on every clock edge
-whatever ``ce_in`` is, which is 3.63 mW a macro at core_clk and about half the
+whatever ``ce_in`` is, which is 4.04 mW a macro at core_clk (3.63 mW at 1.35 GHz) and about half the
 power of the block when every macro clock runs free. Behind the gate a macro
 is clocked only in the cycles that access it. ``ce_in`` stays connected, so a
 closed gate changes nothing that the macro does, since with ``ce_in`` low it
@@ -879,7 +880,8 @@ registers.
 
 The outline is sized for a starting utilization of 62%: the synthesized cells
 after the scan swap, the taps and the 20 SRAMs (9,340 um2) over the core
-area. At 33 rules this gives a core of 227.232 x 140.400 um (31,903 um2) in a
+area. Dies are whole numbers of eight rows high, and the outline is the one
+whose utilization lies nearest 62% without going under it. At 33 rules this gives a core of 227.232 x 140.400 um (31,903 um2) in a
 die of 231.552 x 144.720 um (33,510 um2), a 1.6:1 rectangle with the long
 edges north and south. This is the outline of the frozen RTL. The floorplan
 settings hold its die and core boxes as fixed numbers, so that a change of
@@ -988,6 +990,35 @@ the segment size of a pattern word.
 
 LP's pattern tables are ``fakeram_256x128`` macros of 16.72 x 84.0 um,
 twice as tall as the base design's ``fakeram_256x64``, so that the 20
-macros cover 12,149 um2 against 9,340. LP has an outline of its own, sized
-by the rule of section 13.1 from LP's synthesis, and a floorplan for its
-tall macros. The run record of LP gives both.
+macros cover 12,149 um2 against 9,340. A pattern table wrapper holds the
+macro of either product. LP has an outline of its own, sized by the rule of
+section 13.1 from LP's synthesis: a die of 248.832 x 155.520 um
+(38,698 um2) with a core of 244.512 x 151.200 um, which starts at 63.0%
+with the taps. The floorplan settings hold both boxes as fixed numbers from
+LP's RTL freeze, and the floorplan check fails on any other outline.
+
+14.7 Floorplan
+--------------
+
+LP keeps the regions, their order and the widths of the control column
+(31 um), the capture band (35 um) and the PHY strip (22 um). The lane array
+takes the rest, 156.5 um. Each tall pattern table stands on the core edge
+across the middle from a short SRAM, which leaves a passage of 25.2 um
+between them: lane 0 in release 2.0's order, lane 2 with its re-encode
+buffers west of its tables, lane 3 with its packet table west of its
+pattern table, and lane 1 with its buffers west of its packet and pattern
+tables. Lanes 1 and 3 keep release 2.0's x. East-west wires that do not fit
+the passages on M2 and M4 cross the tall tables on M6, since a macro blocks
+M1 to M4 only.
+
+Every pin keeps its edge, layer and order. The west pins and reg_clk,
+reg_rst_n and scan_clk keep their heights, the east pins keep theirs on the
+wider die, core_clk and dma_clk stand at the middle of the north edge, and
+the capture bus keeps one M7 window in the middle of the band. The M9 straps
+follow the rule of section 11.4 on the wider die, the first VDD strap
+5.616 um and the first VSS strap 16.416 um from the west edge, with the
+extra VSS strap at 11.016 um. From the centre of the core_clk sinks the
+farthest sink lies about 198 um away, against 185 um in the base design.
+The spare cells are LVT, so that a gate patched in metal alone near zero
+slack is no slower than the cells that repair leaves there. The run record
+of LP gives the outline and the plan.
