@@ -281,14 +281,17 @@ check-sram-gates-negative:
 
 SIGNOFF_FLAGS ?=
 
-# Speed grade 1500: the layout, the project's checks on it, the hand-off
-# views and the sign-off of the grade's configuration
+# Hand-off views and their checks, made for the released product only
+SIGNOFF_HANDOFF := $(if $(filter 1,$(LONG_PATTERNS)),,handoff-check handoff-negative handoff-pins handoff-pins-negative)
+
+# The layout, the project's checks on it, the hand-off views and the
+# sign-off of the product's configuration (PRODUCT=lp for derivative LP)
 signoff:
 	mkdir -p build/checks
 	$(MAKE) flow
 	$(MAKE) check-floorplan density negative-checks reset-x reset-x-negative reset-x-gate reset-x-gate-negative \
 	    scan-flush scan-capture scan-capture-negative equiv equiv-negative bench-grade bench-edges bench-all model-test
-	$(MAKE) handoff-check handoff-negative handoff-pins handoff-pins-negative picture-final
+	$(MAKE) $(SIGNOFF_HANDOFF) picture-final
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 	$(MAKE) check-sram-gates check-sram-gates-negative
 

@@ -62,6 +62,8 @@ release-14  8cf6f6f   sign-off     +35.0      0       +14.5  0         0      12
 g1500-0     8cf6f6f   timing       -36.9      -2,280  +14.5  -         -      12,078    grade_1500.rst
 grade-1     5f7a621   sign-off     +21.4      0       +12.8  0         0      12,108    grade_1500.rst
 release-20  3ba25e1   sign-off     +21.4      0       +12.8  0         0      12,108    release_2_0.rst
+lp-0        ba4eb3d+  placement    -79.5      -       -      -         -      -         derivative_lp.rst
+lp-1        0086c75   sign-off     +20.9      0       +12.9  0         0      12,562    derivative_lp.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -155,3 +157,9 @@ of the grade, from synthesis at 666.67 ps to the GDS, read by the whole
 sign-off with ``--record`` and by the power and IR checks again with the
 workload at the grade's clock. The release-20 run rebuilt the layout of
 grade-1 bit for bit from a fresh clone of release 2.0.
+
+Derivative LP starts from run lp-0, the placement of its first floorplan
+with lanes 1 and 3 against the PHY strip, whose slack is the placement's
+before any repair. Run lp-1 is LP's first full pass at RTL freeze, read by
+the whole sign-off of ``signoff/frltx_lp.toml`` with ``--record``.
+

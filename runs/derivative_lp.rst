@@ -237,3 +237,143 @@ could miss the grade's clock. The spares' leakage at LVT is a few microwatts.
 A reviewer with no part in the plan worked concrete cases through it from the
 requirements, the specification and this section. The findings, with what
 covers each, are in the design review, section 7.
+
+2. First full pass
+==================
+
+2.1 Runs
+--------
+
+Run lp-0 placed LP with lanes 1 and 3 against the PHY strip, the first form
+of the plan. Its placement missed by 79.5 ps on the sequencer's command to
+lane 1 and its clock report put lane 2's SRAM pins after the latest register
+at SS; the review took both up (findings P1 and P2), and the plan moved the
+lanes back to release 2.0's x and let the SRAM clock copies feed from two
+tree levels above a leaf. Run lp-1 is the first full pass of LP at RTL
+freeze (commit cb7f61c for the RTL, f0ed8bd for the flow): synthesis, scan
+swap and stitch, clock trees, routing and GDS with ``make gds PRODUCT=lp``
+(3 min 31 s on 8 threads), then ``signoff run signoff/frltx_lp.toml -D
+build=build/lp --record``, the whole sign-off in both modes at SS, TT and
+FF (66 min on 8 threads, beside the project's checks), which wrote LP's row of ``runs/signoff.csv``.
+
+It ended **SIGNOFF PASS** with 28 checks passed and nothing pending::
+
+    PASS  slack        42 of 42 items passed, 921 s
+    PASS  coverage     3 of 3 items passed, 1403 s
+    PASS  bench        20 of 20 items passed, 1659 s
+    PASS  drc          3 of 3 items passed, 2697 s
+    PASS  ir           2 of 2 items passed, 2929 s
+    PASS  mutants      2 of 2 items passed, 3375 s
+    PASS  gatesim      24 of 24 items passed, 3534 s
+    SIGNOFF PASS frltx_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures are given in the following table against release run 2.0.
+
+========================================  ==================  ==================
+Figure                                    Release run 2.0     Run lp-1
+========================================  ==================  ==================
+Synthesized cells (sign-off's count)      67,790              68,862
+Placed cells (with 768 spares)            83,923              85,950
+Die                                       231.552 x 144.720   248.832 x 155.520
+Utilization (cells, taps, SRAMs)          67.48%              67.07%
+Setup, func SS (ps)                       +21.4               +20.9
+Setup, shift SS (ps)                      +373.3              +174.1
+Hold, FF (ps)                             +12.8               +12.9
+core_clk skew, SS (sign-off, ps)          36.7                33.0
+core_clk insertion, SS (clock report, ps) 324.5               350.8
+Hold cells, share of cell area            4.99%               4.41%
+SLVT share of cells                       10.31%              8.97%
+Power on the workload, TT (mW)            84.5                86.4
+Static IR drop, worst rail                2.25%               2.11%
+Wire length (um)                          550,420             680,305
+Router violations                         0                   0
+Mutants (all, control)                    28/30, 17/20        28/30, 17/20
+Line and branch coverage                  99.6%, 99.6%        99.6%, 99.6%
+========================================  ==================  ==================
+
+Power rose by 1.9 mW, not fell as planned: the SRAMs take 48.8 mW of the
+86.4 mW with their 2 mW each, and the larger die's clock tree (10.3 mW) and
+wires (24% more wire length, from the larger die and the wires that pass
+the tall tables) outweigh the halved pattern reads. Shift setup at SS drops to
++174.1 ps on the longer scan paths of the wider die, far inside 5 ns.
+
+2.2 Project checks
+------------------
+
+The project's checks on run lp-1's layout, each run with ``PRODUCT=lp``:
+
+==========================================  =========================================================
+Check                                       Result
+==========================================  =========================================================
+``check-floorplan``                         passed: LP's frozen outline, regions 53.1, 15.9, 58.2 and
+                                            59.6% before repair, SRAM pairs and halos, pins as frozen
+``density``                                 control 56.7%, band 18.4%, lane 60.7%, PHY 61.3% with
+                                            repair buffers
+``check-clocks``                            SS and TT pass (core_clk 36.1 ps skew and 350.8 ps
+                                            insertion at SS); **FF fails**: u_pattern_table_2's
+                                            clock pin 2.1 ps before the earliest register
+``check-trunk``                             passed, 91.3% of the ruled wire on M6 and M7
+``check-hold``                              4.41% of the cell area, under 7%
+``check-vt``                                SLVT 8.97% of 85,950 cells, under 28%
+``check-utilization``                       67.07%, under 70%
+``scan-flush``, ``scan-capture``            16 chains, 16,107 flops flushed; 4 domains captured
+``reset-x``, ``reset-x-gate``               passed on LP's RTL and routed netlist
+``check-sram-gates``                        20 gates open only on their SRAM's accesses
+``equiv``                                   synthesized and routed netlists equivalent to LP's RTL
+negative cases                              each check above that has one fails on its bad input
+==========================================  =========================================================
+
+The SRAM clock copy of lane 2's pattern table is fed two levels above a leaf
+and padded to the registers' middle at SS, where it lands at 325.3 ps inside
+the spread; at FF the copy's path is faster than the tree's, and the pin
+comes 2.1 ps before the earliest register. The sign-off's hold into the
+macro holds (the worst SRAM input has +19.8 ps at FF), but the plan's rule
+that every SRAM pin stands inside the registers' spread at every corner is
+missed, and stays open for LP's closure: the copy should be chosen for the
+worst of SS and FF, not for SS alone.
+
+2.3 Paths by class
+------------------
+
+No endpoint fails in either mode at any corner. The endpoints within 25 ps of
+failing, by class (``make path-classes PRODUCT=lp PATHS_SLACK=25`` with the
+parasitics of run lp-1):
+
+=========  ======  =====================  ======  ===========
+Scene      Check   Class                  Ends    Worst (ps)
+=========  ======  =====================  ======  ===========
+func SS    setup   rule bank              4       +19.2
+func SS    setup   control                1       +21.1
+func FF    hold    capture bus            709     +12.9
+func FF    hold    lane pipeline          3,208   +17.0
+func FF    hold    control                688     +18.1
+func FF    hold    rule bank              1,242   +19.6
+func FF    hold    SRAM inputs            23      +19.8
+shift FF   hold    ports                  306     +16.4
+=========  ======  =====================  ======  ===========
+
+The setup paths nearest failing are the rule bank's, as in release 2.0; no
+path of the pattern tables, the assemblers or the loader lies within 25 ps.
+
+2.4 RTL freeze and outline
+--------------------------
+
+With placed timing within about 5% of the period and the first pass signed
+off, LP's RTL is frozen at commit cb7f61c. Its die of 248.832 x 155.520 um
+(38,698.4 um2) and core of 244.512 x 151.200 um stand as fixed numbers in
+``flow/settings_lp.tcl``, which the floorplan check holds, and are to join
+LP's limits.
+
+2.5 Open
+--------
+
+* ``check-clocks`` at FF (section 2.2).
+* The flow's own final report reads -27.6 ps on scan inputs of register file
+  flops under its constraints that leave ``scan_en`` free; no signed-off mode
+  times these paths.
+* Power is 1.9 mW above release 2.0's, against a plan of 2 mW below.
+* No hand-off views are made for LP yet.
+
+.. image:: ../doc/lp_layout.png
+
+The picture is run lp-1's routed layout (``make picture-final PRODUCT=lp``).

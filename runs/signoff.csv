@@ -44,6 +44,21 @@ frltx_eco,setup_slack_ns,0.03499
 frltx_eco,synth_cells,67523
 frltx_eco,timed_endpoints,66086
 frltx_eco,wire_length_um,549143
+frltx_lp,bench_lane_chars_per_kcycle,1000
+frltx_lp,bench_phy_words_per_kcycle,1000
+frltx_lp,cell_area_um2,12562.3
+frltx_lp,core_area_um2,36970.2
+frltx_lp,die_area_um2,38698.4
+frltx_lp,excepted_endpoints,636
+frltx_lp,exceptions,18
+frltx_lp,hold_slack_ns,0.012909
+frltx_lp,max_delays_ns,0.666
+frltx_lp,period_ns,0.66667
+frltx_lp,power_mw,86.3734
+frltx_lp,setup_slack_ns,0.020905
+frltx_lp,synth_cells,68862
+frltx_lp,timed_endpoints,68908
+frltx_lp,wire_length_um,680305
 frltx_rev2,bench_lane_chars_per_kcycle,1000
 frltx_rev2,bench_phy_words_per_kcycle,1000
 frltx_rev2,cell_area_um2,12077.6
