@@ -730,8 +730,10 @@ listed below with what covers them. Run lp-1 is the first full pass.
        copy fed from a leaf's input landed about 20 ps late.
      - major
      - A copy may be fed up to two tree levels above a leaf and padded
-       (``sram_feed_levels``).
-     - ``make check-clocks PRODUCT=lp`` on run lp-1
+       (``sram_feed_levels``). Open at FF: chosen at SS, lane 2's pattern
+       table copy comes 2.1 ps before the earliest register there.
+     - ``make check-clocks PRODUCT=lp`` on run lp-1 (SS and TT pass, FF
+       fails)
    * - P3
      - In each group a north and a south pattern table overlap in y by
        16.8 um, so no straight M2 or M4 track crosses the group; at

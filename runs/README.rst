@@ -64,6 +64,7 @@ grade-1     5f7a621   sign-off     +21.4      0       +12.8  0         0      12
 release-20  3ba25e1   sign-off     +21.4      0       +12.8  0         0      12,108    release_2_0.rst
 lp-0        ba4eb3d+  placement    -79.5      -       -      -         -      -         derivative_lp.rst
 lp-1        0086c75   sign-off     +20.9      0       +12.9  0         0      12,562    derivative_lp.rst
+grade-2     0086c75   sign-off     +26.8      0       +14.6  0         0      11,931    grade_2.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -162,4 +163,6 @@ Derivative LP starts from run lp-0, the placement of its first floorplan
 with lanes 1 and 3 against the PHY strip, whose slack is the placement's
 before any repair. Run lp-1 is LP's first full pass at RTL freeze, read by
 the whole sign-off of ``signoff/frltx_lp.toml`` with ``--record``.
-
+Run grade-2 is the base design laid out again from the same sources, whose
+netlist keeps release 2.0's cells but not its names, signed off with
+``--record``.

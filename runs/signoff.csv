@@ -16,19 +16,19 @@ frltx,timed_endpoints,65946
 frltx,wire_length_um,544730
 frltx_1500,bench_lane_chars_per_kcycle,1000
 frltx_1500,bench_phy_words_per_kcycle,1000
-frltx_1500,cell_area_um2,12108.4
+frltx_1500,cell_area_um2,11931
 frltx_1500,core_area_um2,31903.4
 frltx_1500,die_area_um2,33510.2
 frltx_1500,excepted_endpoints,636
 frltx_1500,exceptions,18
-frltx_1500,hold_slack_ns,0.012827
+frltx_1500,hold_slack_ns,0.01456
 frltx_1500,max_delays_ns,0.666
 frltx_1500,period_ns,0.66667
-frltx_1500,power_mw,84.4649
-frltx_1500,setup_slack_ns,0.02136
+frltx_1500,power_mw,83.4719
+frltx_1500,setup_slack_ns,0.026794
 frltx_1500,synth_cells,67790
 frltx_1500,timed_endpoints,66090
-frltx_1500,wire_length_um,550420
+frltx_1500,wire_length_um,547750
 frltx_eco,bench_lane_chars_per_kcycle,1000
 frltx_eco,bench_phy_words_per_kcycle,1000
 frltx_eco,cell_area_um2,12077.6

@@ -10,9 +10,11 @@ at exact lane positions, so that the sink sees correctable or uncorrectable
 blocks as programmed. A 576-bit capture bus passes through the block on its own
 clock. The block is one flat level, `frltx`, built on ASAP7 with 20 SRAMs and
 `RULE_COUNT` = 33 rules, in two speed grades of design revision 2: a 1.5 GHz
-core clock (speed grade 1500, release 2.0, the sources at this commit) and a
+core clock (speed grade 1500, release 2.0, the released design) and a
 1.35 GHz core clock (release 1.4). Both take the same slot: one die, the same
-pins and the same straps.
+pins and the same straps. Derivative LP (long patterns), in development,
+builds from the same sources with pattern tables of 128-bit words, eight
+characters a word, in an outline of its own (`make PRODUCT=lp`).
 
 ![Routed layout of speed grade 1500](doc/layout.png)
 
@@ -83,17 +85,26 @@ made them; their sign-off against today's locked files is not run.
 
 ## Status
 
-Speed grade 1500 is the design that the sources describe. Its sign-off
-gives **SIGNOFF PASS** in both modes at SS, TT and FF with nothing pending
-(release run 2.0): setup +21.4 ps at SS in func with core_clk at 666.67 ps,
-hold +12.8 ps at FF, skew 36.7 ps and insertion 329.6 ps on core_clk, no
-router or DRC violation, the bench on the RTL and on both netlists,
-equivalence, crossings, LVS, power 84.5 mW on the workload at 1.5 GHz and
-static IR drop of 2.25%. Every class of path that failed on release 1.4's
-layout at the grade's clocks closed through synthesis at the grade's period
-with SLVT cells and the flow's repair, with no change of RTL, placement,
-regions or clock trees (runs/grade_1500.rst). The project's own checks pass
-on the same layout.
+Release 2.0 is the released design, and the targets table below holds the
+figures of its release run. The sources at this head build it with
+`LONG_PATTERNS` = 0. The parameter and the pattern table wrapper that
+serves both products keep the base design's synthesized cells one for one
+with release run 2.0's (the flat cell report is identical), but rename the
+nets inside the four pattern table wrappers, so the base design's netlist
+and layout are no longer bit for bit release run 2.0's. The base design was
+therefore laid out and signed off again at this head (run grade-2, commit
+0086c75): `signoff run signoff/frltx_1500.toml --record` gave
+**SIGNOFF PASS** with 28 checks passed and nothing pending, setup +26.8 ps at SS, hold +14.6 ps at FF,
+power 83.5 mW and IR drop 2.30%, and the project's checks
+(floorplan, density, clocks, trunk, hold, SLVT, utilization, scan flush and
+capture, reset check on RTL and netlist, equivalence, the hand-off views
+with 1,575 of 1,575 pins as release 1.4's, each with its negative case)
+pass on its layout ([runs/grade_2.rst](runs/grade_2.rst)).
+
+The testbench now takes its re-arm windows from the clock periods, so the
+sign-off bench runs core_clk at the grade's 666.67 ps, and the release 2.0
+miss of the `registers` run at 1.5 GHz is closed (verification plan,
+section 10).
 
 The targets and the measured figures of speed grade 1500 are listed below.
 Each figure names the run and the commit that produced it; `runs/` holds the
@@ -123,6 +134,48 @@ The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
 to the count (67,810 synthesized cells against its bound).
 
+## Derivative LP
+
+Derivative LP is design revision 2 at speed grade 1500 with each lane's
+pattern table built from one `fakeram_256x128` (16.72 x 84.0 um), eight
+characters a 128-bit word and 2,048 characters a lane (specification,
+section 14). `CONFIG[17:16]` reads 1 on LP and 0 on the base design. Its
+limits are `signoff/frltx_lp.limits.toml`, its configuration
+`signoff/frltx_lp.toml` and its design description `design_lp.json`.
+
+Stage: **RTL frozen** at commit cb7f61c, and **first full pass** done (run
+lp-1, commit 0086c75): `signoff run signoff/frltx_lp.toml` ended **SIGNOFF
+PASS** with 28 checks passed and nothing pending. Its outline is a die of
+248.832 x 155.520 um (38,698 um2), sized by the specification's rule from
+LP's synthesis, which joins LP's limits at its closure; closure and release
+follow in a later job. The plan, its review and the first pass are in
+[runs/derivative_lp.rst](runs/derivative_lp.rst) and the design review,
+section 7; the picture of run lp-1 is [doc/lp_layout.png](doc/lp_layout.png).
+
+| Target | Limit | LP, run lp-1 | Run | Commit |
+|---|---|---|---|---|
+| Lane characters and PHY words per 1000 cycles | at least 1000 each | 1000, 1000 | bench `test=workload` | 0086c75 |
+| Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +20.9 ps | sign-off | 0086c75 |
+| Setup at SS, shift | no negative slack | +174.1 ps | sign-off | 0086c75 |
+| Hold at SS, TT and FF, both modes | no negative slack | +12.9 ps worst (FF) | sign-off | 0086c75 |
+| Clock skew within each domain, SS | at most 60 ps | 33.0 ps (36.1 ps by `make check-clocks`) | sign-off | 0086c75 |
+| Insertion delay of every functional tree, SS | at most 380 ps | 350.8 ps core_clk | `make check-clocks PRODUCT=lp` | 0086c75 |
+| SRAM clock pins inside the registers' spread | every corner | SS and TT; **FF misses**: u_pattern_table_2 2.1 ps early | `make check-clocks PRODUCT=lp` | 0086c75 |
+| Hold-fix cells | under 7% of cell area | 4.41% | `make check-hold PRODUCT=lp` | 0086c75 |
+| SLVT share of cells | at most 28% | 8.97% | `make check-vt PRODUCT=lp` | 0086c75 |
+| Static IR drop, 2 mW per SRAM | within 3% | 2.11% | sign-off | 0086c75 |
+| Power on the workload, TT | at most 133.7 mW | 86.4 mW | sign-off | 0086c75 |
+| Cells | at most 137,000 (LP's limits) | 68,862 synthesized, 85,950 placed | sign-off | 0086c75 |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 28 of 30, 17 of 20; 99.6%, 99.6% | sign-off | 0086c75 |
+| Region density before repair | under 65% | 53.1%, 15.9%, 58.2%, 59.6% | `make check-floorplan PRODUCT=lp` | 0086c75 |
+
+Open for LP: the SRAM clock copy of lane 2's pattern table, chosen at SS,
+comes 2.1 ps before the earliest register at FF, so `make flow PRODUCT=lp`
+stops at its clock report; power is 1.9 mW above release 2.0's, against a
+plan of 2 mW below; no hand-off views are made; the flow's own report reads
+-27.6 ps on register file scan inputs under its constraints with `scan_en`
+free, which no signed-off mode times.
+
 ## Open items and estimates
 
 - Release 1.3 stays not signed off: its ECO missed two of its own goals
@@ -138,11 +191,13 @@ to the count (67,810 synthesized cells against its bound).
 - Nothing in the flow bounds the SLVT share while it repairs; the share is
   checked on the final layout only (10.31% of the cells, limit 28%).
 - The flow's own final report, under its constraints that leave `scan_en`
-  and `test_mode` free, reads -18.7 ps on scan inputs of table loader
-  registers timed on dma_clk. No signed-off mode times these paths, and the
+  and `test_mode` free, reads negative slack on scan inputs of register
+  file and table loader flops (-20.7 ps for the base design at
+  this head, -27.6 ps for LP). No signed-off mode times these paths, and the
   sign-off passes both modes.
-- Every spare cell is RVT, as release 1.3's kinds are, so a fix in metal
-  alone on a path near zero slack may not meet the grade's clock.
+- Every spare cell of the base design is RVT, as release 1.3's kinds are,
+  so a fix in metal alone on a path near zero slack may not meet the grade's
+  clock; LP's spares are LVT.
 - The SRAM timing and power rest on the kit's typical-only SRAM views, so
   the slack of paths through the SRAMs, the power and the IR drop are
   estimates. The kit's extraction rules hold one RC model, so one SPEF
@@ -165,12 +220,19 @@ to the count (67,810 synthesized cells against its bound).
   writer gives a longer one.
 - The H-tree below the core_clk trunk is the tree builder's topology from
   the central root.
-- The sign-off takes one list of open items, and the locked testbench's
-  `tb/pending` (one row `*`) is that list, so the project keeps none of its
-  own. Nothing was pending in the release run.
+- The testbench left the lock for derivative LP, and the sign-off holds any
+  row of `tb/pending` against a locked list, of which none is left, so
+  `tb/pending` (one row `*`) was removed; open items of the sign-off would
+  stand in `signoff/pending`. Nothing is pending in any configuration.
+- The design descriptions hold twelve runs at most, so the five runs added
+  for LP (`table_wrap`, `table_loop`, `load_traffic`, `fault_every`,
+  `product_field`) stand in an extra bench of both configurations, which
+  counts for coverage and mutants but not for the sign-off's bench check;
+  `make bench-all` runs all seventeen on both products.
 - The locked `cells = 133000` of both grades' limits is about twice the
   plan's 66,200 synthesized cells; it bounds what synthesis settings can do
-  rather than the design's size.
+  rather than the design's size. LP's `cells = 137000` likewise lies above
+  the size that the sign-off fits on this machine.
 
 ## Building and testing
 
@@ -184,27 +246,30 @@ The test command is:
 
     make ci
 
-It runs the testbench under the grade's sign-off configuration with lock,
-design, coverage and mutants, the reference model's tests, the SRAM model
-check with its negative case, the four-state reset simulation with its
-negative case, the workload and crossing runs at the grade's clocks (`make
-bench-grade`), the timed re-arm run (`make bench-edges`), every run of both
-sign-off benches on the base design and on derivative LP (`make bench-all`),
-the flow at full size through the routed database with the floorplan,
-region density and clock trunk checks and the negative cases of the layout
-checks, the reset simulation of the routed netlist with its negative case, the sign-off command's placement, macro,
-grid, routing and slack checks on that database, the equivalence check of
-the synthesized and routed netlists against the RTL, the scan chain flush,
-and `signoff run --early` on the placed DEF.
+It runs the sign-off's lock, design and bench checks under the release's
+configuration, and with coverage and mutants under LP's, the reference
+model's tests, the SRAM model check with its negative case, the four-state
+reset simulation on both products with its negative case, the workload and
+crossing runs at the grade's clocks (`make bench-grade`), the timed re-arm
+run at both grades' clocks and on LP (`make bench-edges`), every run of both
+sign-off benches on the base design and on LP (`make bench-all`), LP's flow
+at full size through the routed database with the floorplan, region density
+and clock trunk checks and the negative cases of the layout checks, the
+reset simulation of LP's routed netlist with its negative case, the sign-off
+command's placement, macro, grid, routing and slack checks on that database,
+the equivalence check of LP's synthesized and routed netlists against its
+RTL, the scan chain flush, and `signoff run --early` on LP's placed DEF.
 
+Every target takes `PRODUCT=lp` for derivative LP, which builds in
+`build/lp` and signs off `signoff/frltx_lp.toml` into `build/signoff_lp`.
 `make signoff` builds the layout (`make flow`, with the clock, trunk, hold,
 SLVT and utilization checks), runs the project's checks on it (floorplan,
 density, the negative cases, the reset check on the RTL and on the netlist,
 scan flush and capture, equivalence with its negative case, the bench at the
 grade's clocks, the timed re-arm run, the model's tests), builds the
 hand-off views with their check, negative cases and the pin comparison with
-release 1.4, draws the picture, signs off `signoff/frltx_1500.toml` and runs
-the SRAM gate check on its workload. `make release` does the same with the
+release 1.4 (the base design only), draws the picture, signs off the
+product's configuration and runs the SRAM gate check on its workload. `make release` does the same with the
 sign-off command's release bars.
 
 The hand-off views for chip integration are built by `make handoff` into
@@ -236,13 +301,13 @@ with the parasitics of a sign-off run). Build output goes to `build/`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of design revision 2, top module `frltx` |
-| `tb/` | self-checking top-level testbench with the SRAM and clock gate models, and its list of open items |
+| `tb/` | self-checking top-level testbench of both products, with the SRAM and clock gate models |
 | `model/` | Python reference model with a two-error RS decoder |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC, at the grade's clocks |
 | `flow/` | layout scripts in OpenROAD commands, and the pins of the slot |
 | `tools/` | the tool commands, synthesis script and tool notes |
 | `scripts/` | floorplan, density, clock, scan, reset, hand-off and path-class checks |
-| `signoff/` | the grade's sign-off configuration and limits, the part shared by every configuration, and the limits of the 1.35 GHz grade |
+| `signoff/` | the sign-off configurations and limits of the grade and of derivative LP, the part shared by every configuration, and the limits of the 1.35 GHz grade |
 | `runs/` | table of runs and run records |
 | `tests/` | test inputs written by the project |
