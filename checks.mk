@@ -7,7 +7,7 @@ SIGNOFF_NAME      ?= frltx_1500
 SIGNOFF_OUT       ?= build/signoff
 SIM_THREADS       ?= 4
 
-.PHONY: ci bench bench-edges bench-grade bench-base bench-lp bench-all function function-lp model-test \
+.PHONY: ci ci-function ci-layout bench bench-edges bench-grade bench-base bench-lp bench-all function function-lp model-test \
         sram-model-check sram-model-check-negative reset-x reset-x-negative reset-x-gate \
         reset-x-gate-negative early negative-checks \
         layout-checks scan-flush scan-capture scan-capture-negative picture-final
@@ -304,14 +304,19 @@ release:
 # -----------------------------------------------------------------------------
 
 # The release's bench under its own configuration, LP's function with
-# coverage and mutants, every run on both products, and LP's layout through
-# detailed routing with its checks
+# coverage and mutants and every run on both products, beside LP's layout
+# through detailed routing with its checks
 ci:
 	mkdir -p build/checks
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
 	$(MAKE) bench function-lp
 	$(MAKE) model-test sram-model-check sram-model-check-negative reset-x reset-x-negative bench-grade bench-edges \
 	    bench-all
 	$(MAKE) PRODUCT=lp reset-x
+
+ci-layout:
 	$(MAKE) PRODUCT=lp final density check-floorplan check-trunk negative-checks reset-x-gate reset-x-gate-negative
 	$(MAKE) PRODUCT=lp layout-checks
 	$(MAKE) PRODUCT=lp equiv scan-flush

@@ -246,14 +246,15 @@ The test command is:
 
     make ci
 
-It runs the sign-off's lock, design and bench checks under the release's
+It runs two chains side by side. The first runs the sign-off's lock,
+design and bench checks under the release's
 configuration, and with coverage and mutants under LP's, the reference
 model's tests, the SRAM model check with its negative case, the four-state
 reset simulation on both products with its negative case, the workload and
 crossing runs at the grade's clocks (`make bench-grade`), the timed re-arm
-run at both grades' clocks and on LP (`make bench-edges`), every run of both
-sign-off benches on the base design and on LP (`make bench-all`), LP's flow
-at full size through the routed database with the floorplan, region density
+run at both grades' clocks and on LP (`make bench-edges`) and every run of
+both sign-off benches on the base design and on LP (`make bench-all`). The
+second runs LP's flow at full size through the routed database with the floorplan, region density
 and clock trunk checks and the negative cases of the layout checks, the
 reset simulation of LP's routed netlist with its negative case, the sign-off
 command's placement, macro, grid, routing and slack checks on that database,
