@@ -22,3 +22,6 @@ export CTS_ARGS = -max_skew 40
 
 # Repair, reroute and extraction in rounds after detailed routing
 export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
+
+# Placement and routing of the SRAM clock trim's edits on the routed layout
+export EDIT_ROUTE_TCL = tools/edit_route.tcl
