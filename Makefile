@@ -43,7 +43,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(if $(filter 1,$(LONG_PATTERNS)),flow/settings_lp.tcl) $(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route final gds flow picture density checks \
+.PHONY: synth floorplan place cts route trim final gds flow picture density checks \
         check-floorplan check-clocks check-trunk check-hold check-vt check-utilization clean-flow FORCE
 
 synth:     $(BUILD)/synth.v $(BUILD)/synth_units.rpt
@@ -51,6 +51,7 @@ floorplan: $(BUILD)/scan.odb
 place:     $(BUILD)/place.def
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
+trim:      $(BUILD)/trim.odb
 final:     $(BUILD)/final.def
 gds:       $(BUILD)/final.gds
 flow:      gds checks
@@ -86,10 +87,13 @@ INPUTS_scan       = $(BUILD)/pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_place      = $(BUILD)/scan.odb flow/place.tcl $(FLOW_COMMON)
 INPUTS_stitch     = $(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 INPUTS_detail     = $(BUILD)/stitch.odb flow/detail_place.tcl flow/spares.tcl $(FLOW_COMMON)
-INPUTS_tree       = $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
+INPUTS_tree       = $(BUILD)/place.odb flow/cts.tcl flow/sram_clock.tcl $(FLOW_COMMON)
 INPUTS_cts        = $(BUILD)/clock_tree.odb flow/cts_repair.tcl $(FLOW_COMMON)
 INPUTS_route      = $(BUILD)/cts.odb flow/route.tcl $(POST_DETAIL_ROUTE_TCL) $(FLOW_COMMON)
-INPUTS_final      = $(BUILD)/route.odb flow/final.tcl $(FLOW_COMMON)
+INPUTS_trim       = $(BUILD)/route.odb flow/clock_trim.tcl flow/sram_clock.tcl constraints/frltx_func.sdc \
+                    $(EDIT_ROUTE_TCL) $(FLOW_COMMON)
+INPUTS_final      = $(BUILD)/trim.odb flow/final.tcl flow/final_report.tcl scripts/final_timing.py \
+                    constraints/frltx_func.sdc constraints/frltx_shift.sdc $(FLOW_COMMON)
 INPUTS_gds        = $(BUILD)/final.def flow/stream.py
 
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v
@@ -103,7 +107,8 @@ $(BUILD)/detail.sum:    $(BUILD)/stitch.odb
 $(BUILD)/tree.sum:      $(BUILD)/place.def
 $(BUILD)/cts.sum:       $(BUILD)/clock_tree.odb
 $(BUILD)/route.sum:     $(BUILD)/cts.odb
-$(BUILD)/final.sum:     $(BUILD)/route.odb
+$(BUILD)/trim.sum:      $(BUILD)/route.odb
+$(BUILD)/final.sum:     $(BUILD)/trim.odb
 $(BUILD)/gds.sum:       $(BUILD)/final.def
 
 # -----------------------------------------------------------------------------
@@ -162,8 +167,19 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(call run_stage,route,route)
 
+$(BUILD)/trim.odb: $(BUILD)/trim.sum
+	$(call run_stage,clock_trim,clock_trim)
+
+# The final report times the extracted layout under each sign-off mode's
+# constraints and under the merged ones, a session each
 $(BUILD)/final.def: $(BUILD)/final.sum
 	$(call run_stage,final,final)
+	for mode in merged func shift; do \
+	    REPORT_MODE=$$mode $(PNR_COMMAND) flow/final_report.tcl > $(BUILD)/final_$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD)/final_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/final_timing.py $(BUILD) > $(BUILD)/final_timing.rpt; status=$$?; cat $(BUILD)/final_timing.rpt; \
+	    [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
 # The kit's cell layouts are merged by KLayout. The SRAMs have LEF views only
 # and stay empty cells, which sign-off takes as black boxes.

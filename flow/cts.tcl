@@ -4,6 +4,13 @@
 
 set stage_input place
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sram_clock.tcl
+
+# SRAM clock copies are chosen against both loaded corners
+set tree_scenes         {slow fast}
+set sram_quick_arrivals 1
+set late_derate         1.05
+set early_derate        0.95
 
 set block [ord::get_db_block]
 
@@ -262,14 +269,6 @@ estimate_parasitics -placement
 # scan_clk is held off while this is used, so that arrivals are those of the
 # functional clocks.
 # The spare flops have their clock pins tied low and carry no clock.
-proc clock_of {pin} {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0} {
-        return ""
-    }
-    return [get_name $clocks]
-}
-
 proc mean_latency {clock pattern} {
     set total 0.0
     set count 0
@@ -282,16 +281,28 @@ proc mean_latency {clock pattern} {
     return [expr {$total / $count}]
 }
 
-# Middle of the spread of the core_clk registers' late latency, SRAM pins
-# aside
-proc register_middle {} {
-    set latencies {}
-    foreach pin [all_registers -clock_pins] {
-        if {![string match *.u_macro/clk [get_full_name $pin]] && [clock_of $pin] eq "core_clk"} {
-            lappend latencies [get_property $pin arrival_max_rise]
+# One pad at the driver of a clock net, and its removal
+proc insert_pad {net} {
+    set block [ord::get_db_block]
+    set pad   [$block findInst [get_full_name [insert_buffer -net $net -buffer_cell $::clock_pad_cell \
+        -buffer_name clkpad -net_name clkpad]]]
+    [[$pad findITerm Y] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    return $pad
+}
+
+proc remove_pad {pad} {
+    set pad_in  [[$pad findITerm A] getNet]
+    set pad_out [[$pad findITerm Y] getNet]
+    foreach iterm [$pad_out getITerms] {
+        if {[$iterm getInst] ne $pad} {
+            $iterm disconnect
+            $iterm connect $pad_in
         }
     }
-    return [expr {([tcl::mathfunc::min {*}$latencies] + [tcl::mathfunc::max {*}$latencies]) / 2}]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_out
+    estimate_parasitics -placement
 }
 
 # Buffers are put at the driver of a clock net, one at a time, until the
@@ -299,32 +310,48 @@ proc register_middle {} {
 # A pad that takes the latency further from the target than it was is taken
 # out again, because a pad that drives an SRAM pin adds about 40 ps.
 proc pad_clock {net measure target} {
-    set block [ord::get_db_block]
     for {set pads 0} {$pads < $::clock_pad_limit} {incr pads} {
         set latency [eval $measure]
         if {$target - $latency < $::clock_pad_balance} {
             break
         }
-        set pad     [$block findInst [get_full_name [insert_buffer -net $net -buffer_cell $::clock_pad_cell \
-            -buffer_name clkpad -net_name clkpad]]]
-        set pad_in  [[$pad findITerm A] getNet]
-        set pad_out [[$pad findITerm Y] getNet]
-        $pad_out setSigType CLOCK
-        estimate_parasitics -placement
+        set pad [insert_pad $net]
         if {abs([eval $measure] - $target) >= $target - $latency} {
-            foreach iterm [$pad_out getITerms] {
-                if {[$iterm getInst] ne $pad} {
-                    $iterm disconnect
-                    $iterm connect $pad_in
-                }
-            }
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $pad_out
-            estimate_parasitics -placement
+            remove_pad $pad
             break
         }
     }
     puts [format "%-34s %d pads, %6.1f ps against %6.1f ps" $net $pads [eval $measure] $target]
+}
+
+# A copy that lands early for every choice is padded at its gate's clock
+# input one buffer at a time while that gives the pin more room. Each pad
+# takes the drive and threshold of sram_late_pads that gives the most room,
+# since a pad's delay scales with the corner unlike the tree's.
+proc pad_sram {net pin} {
+    set db    [ord::get_db]
+    set room  [sram_room $pin]
+    for {set pads 0} {$pads < $::clock_pad_limit && $room < $::sram_room_goal} {incr pads} {
+        set pad  [insert_pad $net]
+        set best {}
+        foreach cell $::sram_late_pads {
+            $pad swapMaster [$db findMaster $cell]
+            set padded [sram_room $pin]
+            if {$best eq "" || $padded > [lindex $best 1]} {
+                set best [list $cell $padded]
+            }
+        }
+        lassign $best cell padded
+        if {$padded <= $room} {
+            remove_pad $pad
+            break
+        }
+        $pad swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        puts [format "%-34s pad %-20s %+6.1f ps of room" $net $cell $padded]
+        set room $padded
+    }
+    puts [format "%-34s %d pads, %+6.1f ps of room" $net $pads $room]
 }
 
 set_case_analysis 0 [get_ports scan_clk]
@@ -337,16 +364,18 @@ set_case_analysis 0 [get_ports scan_clk]
 pad_clock [[[$block findBTerm dma_clk] getNet] getName] {mean_latency dma_clk *} \
     [mean_latency core_clk u_table_loader.*]
 
-# Each SRAM is brought to the middle of the core registers' latency spread,
-# where it keeps the most room on both sides at every corner, by the level
-# that feeds its copy, a small pad ahead of the copy or none, the copy's
-# drive and the gate's drive. The gate's delay into the 25 fF of the SRAM
-# pin comes on top of the copy's, so a copy fed from the leaf's own net
-# comes out late and one fed a level higher about right; the pad and the
-# drives set the rest in steps of a few ps.
-set core_middle [register_middle]
+# Each SRAM is brought as deep into the core registers' latency spread as it
+# goes at SS and FF together, by the level that feeds its copy, a small
+# pad ahead of the copy or none, the copy's drive and the gate's drive. A
+# choice made at SS alone left a pin outside the spread at FF, since the
+# copy, gate and pad scale with the corner unlike the tree above them.
+set began       [clock milliseconds]
+set core_spread [register_spread]
 set db          [ord::get_db]
-puts [format "SRAM clock target %.1f ps, the middle of the core_clk registers" $core_middle]
+dict for {scene ends} $core_spread {
+    puts [format "core_clk registers at %-8s %6.1f to %6.1f ps" $scene {*}$ends]
+}
+puts [format "Spread of the registers found in %.1f s" [expr {([clock milliseconds] - $began) / 1000.0}]]
 
 proc feed_copy {copy pad pad_net feed padded} {
     foreach iterm [list [$copy findITerm A] [$pad findITerm A]] {
@@ -363,6 +392,7 @@ proc feed_copy {copy pad pad_net feed padded} {
 }
 
 foreach sram $srams {
+    set began  [clock milliseconds]
     set name   [lindex [split [$sram getName] .] 0]
     set pin    [get_pins [$sram getName]/clk]
     set gate   $sram_gate($sram)
@@ -388,7 +418,7 @@ foreach sram $srams {
     set best {}
     foreach round {nearest others} {
         if {$round eq "others"} {
-            if {abs([lindex $best 4]) <= $sram_copy_balance} {
+            if {[lindex $best 4] >= $sram_room_goal} {
                 break
             }
             lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
@@ -413,22 +443,25 @@ foreach sram $srams {
         }
         foreach feed $feeds {
             foreach padded {0 1} {
+                # Wires are estimated again only where the connections change,
+                # since a swap keeps them, and an estimate each swap made the
+                # search four times slower
                 feed_copy $copy $pad $pad_net $feed $padded
+                estimate_parasitics -placement
                 foreach gate_cell $sram_gate_cells {
                     $gate swapMaster [$db findMaster $gate_cell]
                     foreach cell $sram_copy_cells {
                         $copy swapMaster [$db findMaster $cell]
-                        estimate_parasitics -placement
-                        set error [expr {[get_property $pin arrival_max_rise] - $core_middle}]
-                        if {$best eq "" || abs($error) < abs([lindex $best 4])} {
-                            set best [list $feed $padded $cell $gate_cell $error]
+                        set room [sram_room $pin]
+                        if {$best eq "" || $room > [lindex $best 4]} {
+                            set best [list $feed $padded $cell $gate_cell $room]
                         }
                     }
                 }
             }
         }
     }
-    lassign $best feed padded cell gate_cell error
+    lassign $best feed padded cell gate_cell room
     feed_copy $copy $pad $pad_net $feed $padded
     $copy swapMaster [$db findMaster $cell]
     $gate swapMaster [$db findMaster $gate_cell]
@@ -437,9 +470,13 @@ foreach sram $srams {
         odb::dbNet_destroy $pad_net
     }
     estimate_parasitics -placement
-    puts [format "%-34s %-20s %-22s from %-28s %-6s %+6.1f ps" [$sram getName] $cell $gate_cell [$feed getName] \
-        [expr {$padded ? "pad" : "no pad"}] $error]
-    pad_clock [[[$gate findITerm CLK] getNet] getName] [list get_property $pin arrival_max_rise] $core_middle
+    puts [format "%-34s %-20s %-22s from %-28s %-6s %+6.1f ps of room" [$sram getName] $cell $gate_cell \
+        [$feed getName] [expr {$padded ? "pad" : "no pad"}] $room]
+    if {$room < $sram_room_goal} {
+        pad_sram [[[$gate findITerm CLK] getNet] getName] $pin
+    }
+    puts [format "%-34s %s (%.1f s)" [$sram getName] [sram_arrivals $pin] \
+        [expr {([clock milliseconds] - $began) / 1000.0}]]
 }
 
 unset_case_analysis [get_ports scan_clk]

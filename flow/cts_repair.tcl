@@ -13,6 +13,22 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # -----------------------------------------------------------------------------
+# Spare flops
+# -----------------------------------------------------------------------------
+
+# The spare flops stay off the tree's dont_touch list until the tree stands.
+# Repair then took LP's LVT spare flops to RVT, which no path asked for, so
+# they are held from here on like the other spares.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend spare_flops [$inst getName]
+    }
+}
+set_dont_touch [get_cells $spare_flops]
+puts "Spare flops held: [llength $spare_flops]"
+
+# -----------------------------------------------------------------------------
 # Setup and hold repair
 # -----------------------------------------------------------------------------
 

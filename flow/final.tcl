@@ -6,7 +6,7 @@
 # budgets count from the mean clock arrival that sign-off sees.
 set ::clock_tree_built 1
 set constraints_after_extraction 1
-set stage_input route
+set stage_input trim
 source [file dirname [info script]]/setup.tcl
 
 # -----------------------------------------------------------------------------
@@ -28,15 +28,11 @@ write_def     $build/final.def
 write_verilog $build/final.v
 
 # -----------------------------------------------------------------------------
-# Timing on extracted wires
+# Extracted wires
 # -----------------------------------------------------------------------------
 
+# Timed by final_report.tcl, under each mode's constraints in a session of
+# its own
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_sdc $::env(FLOW_SDC)
+write_spef $build/final.spef
 report_design_area
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end

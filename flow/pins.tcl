@@ -109,6 +109,9 @@ if {[info exists west_clock_y]} {
     set west_y $west_clock_y
 }
 set east_y [expr {$die_height / 2}]
+if {[info exists east_clock_y]} {
+    set east_y $east_clock_y
+}
 place_pin -pin_name reg_clk   -layer $side_pin_layer -location [list 0 [nearest_track $side_pin_layer [expr {$west_y + 1.0}]]] -force_to_die_boundary
 place_pin -pin_name reg_rst_n -layer $side_pin_layer -location [list 0 [nearest_track $side_pin_layer [expr {$west_y + 3.0}]]] -force_to_die_boundary
 place_pin -pin_name scan_clk  -layer $side_pin_layer -location [list 0 [nearest_track $side_pin_layer [expr {$west_y - 1.0}]]] -force_to_die_boundary

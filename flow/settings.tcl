@@ -141,10 +141,17 @@ set sram_gate_cells     {ICGx4_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASA
 set sram_copy_cells     {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                          BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# A copy that lands further than sram_copy_balance ps from its target is
-# also tried on the nearest sram_leaf_count other leaves within
-# sram_leaf_reach um of its pin
-set sram_copy_balance   5
+# A copy whose pin keeps less than sram_room_goal ps from either end of the
+# registers' spread at some corner is also tried on the nearest
+# sram_leaf_count other leaves within sram_leaf_reach um of its pin, and
+# then padded
+set sram_room_goal      6
+# After routing, a pin with less room than sram_trim_goal ps at some corner
+# is trimmed by the drives of its copy and gate
+set sram_trim_goal      3
+set sram_trim_rounds    3
+set sram_late_pads      {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+                         BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # Tree levels above a leaf's input from which a copy may be fed
 set sram_feed_levels    1

@@ -40,6 +40,12 @@ set lane_east_flush     0
 # them into
 set west_clock_y        51.96
 
+# phy_clk and phy_rst_n keep the base design's heights on the east edge too.
+# At the middle of the taller die they stood 5.4 um higher, above eight PHY
+# data pins that lie above them in the base, so a chip's wires to either
+# product would cross.
+set east_clock_y        72.36
+
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------

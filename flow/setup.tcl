@@ -15,9 +15,10 @@ set_thread_count $::env(THREADS)
 
 # The macros have one typical view, which serves both corners; the
 # constraints derate it.
-define_corners slow fast
+if {![info exists flow_corners]} { set flow_corners {slow SS fast FF} }
+define_corners {*}[dict keys $flow_corners]
 
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} $flow_corners {
     foreach vt {LVT RVT SLVT} {
         foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                             OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
