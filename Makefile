@@ -277,14 +277,17 @@ HANDOFF_VIEWS    := frltx.gds frltx.lef frltx.spef frltx.v $(HANDOFF_SCENES:%=fr
 HANDOFF_FLOW     := flow/handoff.tcl flow/handoff_corner.tcl
 HANDOFF_TIMING   := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/slack_$(scene)_block.txt \
                         $(HANDOFF_WORK)/slack_$(scene)_plain.txt $(HANDOFF_WORK)/arcs_$(scene).txt)
-HANDOFF_CHECK    := scripts/handoff_check.py scripts/handoff_place.py
+HANDOFF_CHECK    := scripts/handoff_check.py scripts/handoff_place.py scripts/layout_def.py
+HANDOFF_SETTINGS := $(filter flow/settings%.tcl,$(FLOW_COMMON))
 HANDOFF_ARGS     := --layout $(BUILD)/final.def \
                     --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
-                    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+                    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    --settings $(HANDOFF_SETTINGS)
 HANDOFF_NEGATIVE := $(HANDOFF_WORK)/negative
 HANDOFF_CASES    := $(wildcard tests/cases/handoff_check/*.txt)
 
-.PHONY: handoff handoff-check handoff-negative handoff-pins handoff-pins-negative
+.PHONY: handoff handoff-check handoff-negative handoff-pins handoff-pins-negative handoff-order \
+        handoff-order-negative
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
@@ -357,19 +360,36 @@ $(HANDOFF_WORK)/slack_func_SS_plain_at_FF.txt: $(HANDOFF)/frltx_func_SS.sdc flow
 	    > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
 # Every pin of the abstract must stand where release 1.4's stands, on the same
-# layer, with the same direction and use, since the grade takes its slot
-SLOT_PINS := flow/slot_pins.txt
+# layer, with the same direction and use, since the grade takes its slot. LP
+# has an outline of its own and is held to its own table.
+SLOT_PINS    := flow/slot_pins.txt
+PRODUCT_PINS := $(if $(filter 1,$(LONG_PATTERNS)),flow/lp_pins.txt,$(SLOT_PINS))
 
 handoff-pins: $(HANDOFF)/frltx.lef scripts/lef_pins.py
-	python3 scripts/lef_pins.py $< --compare $(SLOT_PINS)
+	python3 scripts/lef_pins.py $< --compare $(PRODUCT_PINS)
 
 # The comparison must find one pin moved by a track
 handoff-pins-negative: $(HANDOFF)/frltx.lef scripts/lef_pins.py
-	mkdir -p build/checks
-	sed -f tests/cases/handoff_pins/moved_pin.sed $< > build/checks/moved_pin.lef
-	! cmp -s $< build/checks/moved_pin.lef
-	! python3 scripts/lef_pins.py build/checks/moved_pin.lef --compare $(SLOT_PINS) > build/checks/moved_pin.log
-	grep '^FAIL axis_tdata\[0\]: ' build/checks/moved_pin.log
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/handoff_pins/moved_pin.sed $< > $(CHECKS)/moved_pin.lef
+	! cmp -s $< $(CHECKS)/moved_pin.lef
+	! python3 scripts/lef_pins.py $(CHECKS)/moved_pin.lef --compare $(PRODUCT_PINS) > $(CHECKS)/moved_pin.log
+	grep '^FAIL axis_tdata\[0\]: ' $(CHECKS)/moved_pin.log
+
+# Every edge must hold its pins in the order of the slot's, so that a chip
+# routes to either product without crossing wires. The move of every pin
+# against the slot is written beside the views.
+handoff-order: $(HANDOFF)/frltx.lef scripts/lef_pins.py
+	python3 scripts/lef_pins.py $< --order $(SLOT_PINS) --moves $(HANDOFF_WORK)/pin_moves.txt
+
+# The order check must find two west pins exchanged
+handoff-order-negative: $(HANDOFF)/frltx.lef scripts/lef_pins.py
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/handoff_pins/swapped_pins.sed $< > $(CHECKS)/swapped_pins.lef
+	! cmp -s $< $(CHECKS)/swapped_pins.lef
+	! python3 scripts/lef_pins.py $(CHECKS)/swapped_pins.lef --order $(SLOT_PINS) \
+	    --moves $(CHECKS)/swapped_pins_moves.txt > $(CHECKS)/swapped_pins.log
+	grep '^FAIL west: ' $(CHECKS)/swapped_pins.log
 
 handoff-check: handoff $(HANDOFF_TIMING) $(HANDOFF_CHECK)
 	python3 scripts/handoff_check.py $(HANDOFF) $(HANDOFF_ARGS) --timing $(HANDOFF_WORK)

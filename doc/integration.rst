@@ -451,7 +451,8 @@ about 60 seconds on four threads.
 ===========  ====================================================================================
 Check        Rule
 ===========  ====================================================================================
-Outline      LEF size and GDS box equal the die of the routed layout, GDS top cell frltx
+Outline      LEF size and GDS box equal the die of the routed layout and the ``die_box`` of the
+             product's flow settings, GDS top cell frltx
 Pins         LEF pin shapes equal the layout's, signal pins on M2 to M7 at one edge
 Supplies     VDD and VSS on M9 only, M1 to M9 blocked
 Ports        LEF, netlist, SPEF and each model have the same ports and directions
@@ -467,6 +468,10 @@ Clocks       each functional model marks exactly the functional clocks, each shi
 Corners      kit operating point and units of each model
 Scan arcs    scan_in and scan_en setup and hold, scan_out clock-to-output, for every bit
 Order        five functional and four shift arcs grow from FF to TT to SS
+Edges        north and south pins on ``edge_pin_layer`` (M7), west and east pins on
+             ``side_pin_layer`` (M6) of the flow settings
+Straps       M9 straps of the LEF as in the layout; every strap on the grid of
+             ``upper_strap_pitch`` has a strap of its net mirrored about the middle of the die
 Placement    the abstract in MY and in R0 on the reference top of section 1.1, each at its first
              legal origin: every signal pin on a track, origin on the site and row grid with
              matching rows, M8 and M9 straps on the top's grid but the one extra VSS strap, clear
@@ -507,8 +512,14 @@ sdc_sources_helper        ``frltx_func_SS.sdc`` and ``frltx_shift_FF.sdc``    pl
                           run a command of the sign-off helper
 pin_off_track             ``cap_in_data[1]`` half an M7 pitch (0.032 um)      R0 and MY placement, tracks and
                           west in LEF                                         capture bus, pin shapes
-pin_on_m5_mirrored        ``core_rst_n`` moved from M7 to the nearest M5      MY placement and tracks, pin shapes,
-                          track in LEF                                        while R0 placement and tracks pass
+pin_on_m5_mirrored        ``core_rst_n`` moved from M7 to the nearest M5      edge pin layers, MY placement and
+                          track in LEF                                        tracks, pin shapes, while R0
+                                                                              placement and tracks pass
+m9_strap_off_symmetry     the eastmost VDD strap moved one pitch west in      strap symmetry, straps against the
+                          LEF, onto its neighbour                             layout, pin shapes, while R0 and MY
+                                                                              straps pass
+m9_strap_off_grid         the eastmost VDD strap moved 0.864 um west in LEF   strap symmetry, R0 and MY placement
+                                                                              and straps
 model_arc_off             setup of ``cap_in_data[5]`` 8 ps up in the          functional TT arcs
                           functional TT model
 sdc_slow_numbers_at_fast  functional slack at FF from the SS file             functional FF worst, input and
@@ -766,21 +777,34 @@ phy         12      144    PHY FIFOs and the PHY start
 
 Derivative LP is design revision 2 at speed grade 1500 with pattern tables
 of 128-bit words, eight characters a word (specification, section 14). It
-is built from the same sources with ``LONG_PATTERNS`` = 1 and has passed RTL
-freeze and a first full pass; it is not released, and no hand-off views are
-made for it yet. What differs for a chip is given in the following table.
+is built from the same sources with ``LONG_PATTERNS`` = 1 by ``make
+PRODUCT=lp``, has passed RTL freeze and a first full pass (run lp-1), and is
+not released. Its hand-off views are made and checked as release 2.0's are
+(section 6), with ``PRODUCT=lp``, into ``build/lp/handoff``. The views and
+every figure of this section come from run lp-1's routed database
+(commit 0086c75) unless another source is named, and will be made again from
+LP's release run.
+
+11.1 Differences from release 2.0
+---------------------------------
+
+What differs for a chip is given in the following table.
 
 ==========================  =================================================================
 Item                        LP against release 2.0
 ==========================  =================================================================
 Outline                     die 248.832 x 155.520 um (38,698 um2), 17.28 um wider and
                             10.80 um taller, so LP does not take release 2.0's slot
-Pins                        the same ports on the same edges, layers and order; the west pins
-                            at the same heights, the east pins at their heights on the east
-                            edge, core_clk and dma_clk at the middle of the north edge, the
-                            capture bus in one M7 window in the middle of the capture band
-M9 straps                   symmetric about the middle of the wider die (11 pitches of
-                            21.6 um), first VDD strap 5.616 um from the west edge
+Pins                        the same ports on the same edges and layers; west and south pins
+                            in place, the east edge 17.28 um east and the north edge
+                            10.80 um north, phy_clk and phy_rst_n out of release 2.0's order
+                            on the east edge (section 11.3)
+M9 straps                   symmetric about the middle of the wider die, 12 VDD and 11 VSS
+                            straps on the 21.6 um grid from x = 5.616 um and one extra VSS
+                            strap, so the top's M9 grid lies 2.16 um west of release 2.0's
+Clock insertion             core_clk up to 326.6 ps at SS in the model (section 11.4)
+Power                       86.4 mW a copy at TT, static IR drop 2.11% (section 11.5)
+Spares                      64 groups, the gates in LVT (section 11.6)
 Register map                ``CONFIG[17:16]`` reads 1 (0 in release 2.0)
 Table load                  one 128-bit pattern word a data beat of a pattern frame (two
                             64-bit words in release 2.0); packet and sequence frames as before
@@ -790,3 +814,221 @@ Clocks, resets, modes       unchanged, and so are the port budgets and the scan 
 
 Software that serves both products reads ``CONFIG[17:16]`` before it loads
 a pattern table, and sends one word a beat on LP and two on release 2.0.
+
+11.2 Outline and placement
+--------------------------
+
+LP is a flat hard block of 248.832 um by 155.520 um (4,608 sites by 576
+rows), with a core of 244.512 um by 151.200 um inside a 2.16 um margin. The
+signal pins are on M7 at the north and south edges and on M6 at the west
+and east edges, and the supply pins on M9, as for release 2.0. The block may
+be placed in R0 and in MY, the east copy of the chip in R0 and the west copy
+in MY, for the reasons given in section 1.1.
+
+The reference top of LP continues LP's own grid in R0: M9 straps centred at
+x = 5.616 um (VDD) and 16.416 um (VSS) and M8 straps at y = 4.16 um (VDD)
+and 14.96 um (VSS), each modulo 21.6 um, with the tracks and rows of
+section 1.1. The legal origins of the lower left corner, from ``make
+handoff-check PRODUCT=lp``, are given in the following table.
+
+===========  ==================  ================  ==================  ==================
+Orientation  x, tracks           y, tracks         x, with straps      y, with straps
+===========  ==================  ================  ==================  ==================
+R0           0 mod 1.728 um      0 mod 8.64 um     0 mod 43.2 um       0 mod 43.2 um
+MY           0.864 mod 1.728 um  0 mod 8.64 um     21.6 mod 43.2 um    0 mod 43.2 um
+MX           0 mod 1.728 um      4.32 mod 8.64 um  0 mod 43.2 um       none
+R180         0.864 mod 1.728 um  4.32 mod 8.64 um  21.6 mod 43.2 um    none
+===========  ==================  ================  ==================  ==================
+
+The check places the west copy in MY at (21.6 um, 43.2 um) and the east
+copy in R0 at (302.4 um, 43.2 um) on one top. MX and R180 are not allowed,
+as for release 2.0. A top whose M9 grid continues release 2.0's (VDD at
+7.776 um modulo 21.6 um) takes LP at no origin in R0 or MY, because the
+2.16 um by which the grids differ is not a multiple of the 1.728 um of the
+tracks and sites. The chip's M9 grid must therefore be laid out for LP, or
+moved by 2.16 um where LP replaces release 2.0.
+
+11.3 Pins
+---------
+
+Every pin keeps its port, edge and layer. Against release 2.0's slot, with
+both blocks at the same origin, the pins move as given in the following
+table. A positive dx is east and a positive dy north.
+
+=====  ======  ==============================================  =====  =========  ========
+Edge   Layer   Ports                                           Pins   dx (um)    dy (um)
+=====  ======  ==============================================  =====  =========  ========
+West   M6      ``axis_*``, ``csr_*``, ``scan_*``, test_mode,   249    0          0
+               reg_clk, reg_rst_n
+South  M7      ``cap_in_*``, bus_clk, bus_rst_n                578    0          0
+East   M6      ``phy_tx_data``, ``phy_tx_valid``               164    +17.280    0
+East   M6      phy_clk                                         1      +17.280    +5.440
+East   M6      phy_rst_n                                       1      +17.280    +5.376
+North  M7      ``cap_out_*``                                   576    0          +10.800
+North  M7      core_clk, dma_clk, core_rst_n, dma_rst_n        4      +8.640     +10.800
+=====  ======  ==============================================  =====  =========  ========
+
+The capture bus keeps its window from x = 32.192 um to x = 69.152 um, bit
+for bit on the same tracks at both edges. The PHY data pins keep their
+heights on the east edge. phy_clk and phy_rst_n stand at the middle of the
+taller east edge (y = 77.776 um and 79.760 um), so phy_clk now lies above
+eight data bits that were above it in release 2.0 (``phy_tx_data[120]``,
+``[123]``, ``[130]``, ``[131]``, ``[132]``, ``[135]``, ``[136]`` and
+``[153]``), and phy_rst_n above six. The PHY's wires to a copy of LP
+therefore cross where those to release 2.0 do not. core_clk, dma_clk and
+their resets stand at the middle of the wider north edge, 8.64 um east of
+their place in release 2.0, and keep their order.
+
+``make handoff-order PRODUCT=lp`` compares the order of the pins along each
+edge with release 2.0's slot (``flow/slot_pins.txt``) and writes the move
+of every pin to ``build/lp/handoff/work/pin_moves.txt``. On run lp-1 the
+west, south and north edges keep the order and the east edge does not. The
+position of every pin of LP is held to ``flow/lp_pins.txt``, generated from
+run lp-1's abstract, by ``make handoff-pins PRODUCT=lp``.
+
+The M9 straps run from y = 2.151 um to y = 153.369 um. The VDD straps are
+centred at x = 5.616 um + k x 21.6 um (k = 0 to 11) and the VSS straps at
+x = 16.416 um + k x 21.6 um (k = 0 to 10), which places both symmetrically
+about x = 124.416 um. One more VSS strap is centred at x = 11.016 um, halfway
+between the first VDD and VSS straps over the SRAMs at the west edge. It is
+clear of the top's straps in R0 and MY and is not reached by the top, as in
+release 2.0. M1 to M9 are blocked over the whole die.
+
+11.4 Clocks
+-----------
+
+The insertion delay of each clock in the timing models is given in the
+following table, earliest and latest, at an input transition of 20 ps and
+without derate (section 6.3). The core_clk figures include the SRAM clock
+pins, whose loads come from the typical-only SRAM views, and are estimates.
+
+==========  =========  =========  =========
+Clock       SS (ps)    TT (ps)    FF (ps)
+==========  =========  =========  =========
+core_clk    255 / 327  194 / 246  156 / 202
+dma_clk     292 / 339  219 / 247  177 / 197
+phy_clk     149 / 180  114 / 136   91 / 111
+bus_clk     202 / 237  152 / 181  125 / 151
+reg_clk     168 / 195  128 / 146  105 / 120
+scan_clk    314 / 390  241 / 295  195 / 245
+==========  =========  =========  =========
+
+The chip's tree should deliver core_clk and dma_clk to the two pins with
+aligned edges, since the block balances dma_clk to core_clk at the crossing
+registers inside (section 2). The clock report of the layout (``make
+check-clocks PRODUCT=lp``, estimated wires and the driving cell of the block
+constraints) gives the register sinks of core_clk 314.7 to 350.8 ps at SS,
+233.2 to 261.6 ps at TT and 186.9 to 213.1 ps at FF, a skew of 36.1 ps at SS,
+within the 380 ps and 60 ps of the specification. At FF the clock pin of
+``u_pattern_table_2`` comes 2.1 ps before the earliest register, which the
+project's rule does not allow. Sign-off still meets hold into that SRAM.
+
+11.5 Power and IR drop
+----------------------
+
+One copy draws 86.4 mW on the workload of the testbench at TT in the
+functional mode, core_clk at 1.5 GHz, so the pair draws 172.7 mW. Of this,
+48.8 mW are the SRAMs (their views and the 2 mW each of the limits), 10.3 mW
+the clock trees and 2.7 mW leakage. Static IR drop within the block is
+2.11% on VDD and 1.97% on VSS (14.8 mV and 13.8 mV) with the M9 straps held
+at their nominal voltage. These are the sign-off command's figures for run
+lp-1. The SRAM parts rest on typical-only abstract views and are estimates,
+and the drop of the top's own grid adds to the block's.
+
+11.6 Spares
+-----------
+
+LP carries 64 groups of spare cells of release 1.3's kinds and naming, placed
+by the main flow after the scan stitch, none in the capture band. The gates
+(two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one AO22x1
+and one BUFx2 a group) are LVT, so a fix in metal alone on a path near zero
+slack is no slower than the cells that repair left there. Each group's
+inputs are tied low by its own TIELOx1 and its gates are kept from repair.
+The spare flop of each group is placed as an LVT SDFHx1, but the layout of
+run lp-1 changes it to RVT (``SDFHx1_ASAP7_75t_R``) during the clock tree
+stages, so the 64 spare flops of run lp-1 are RVT. The groups are given by
+region in the following table.
+
+==========  ======  =====  ==============================================
+Region      Groups  Cells  Units
+==========  ======  =====  ==============================================
+rule_bank   26      312    the rule bank
+lanes       18      216    lanes, assemblers and re-encode buffers
+control     9       108    sequencer, loader, register file, fault log logic
+phy         11      132    PHY FIFOs and the PHY start
+==========  ======  =====  ==============================================
+
+A fix uses a group near the logic that it changes. The inputs that it needs
+are taken off the group's tie net and the output is joined to the net that
+it drives, in the metal and via layers only. A spare flop must also be
+joined to its domain's clock tree and, if it is to be tested, to a chain.
+
+11.7 Hand-off views and checks
+------------------------------
+
+``make handoff PRODUCT=lp`` builds the views of section 6.1 from LP's routed
+database and GDS, in about 2 minutes on four threads. Each timing model is
+written in a session of its own, with only the libraries of its corner, and
+from the block constraints without their ``set_driving_cell`` line. The
+targets of the following table check them.
+
+==================================  ===============================================================
+Target (with ``PRODUCT=lp``)        Check
+==================================  ===============================================================
+``make handoff-check``              the checks of section 6.5, with LP's outline and pin layers from
+                                    its flow settings and its reference top from its layout
+``make handoff-negative``           every case of section 6.5 fails where it should on LP's views
+``make handoff-pins``               every pin as in ``flow/lp_pins.txt``
+``make handoff-pins-negative``      ``axis_tdata[0]`` moved by one M6 track is found
+``make handoff-order``              each edge in the pin order of release 2.0's slot, and the move
+                                    of every pin written
+``make handoff-order-negative``     ``axis_tdata[0]`` and ``axis_tdata[1]`` exchanged is found on the
+                                    west edge
+==================================  ===============================================================
+
+``make signoff PRODUCT=lp`` and ``make release PRODUCT=lp`` run all six. The
+results on run lp-1's views are given in the following table.
+
+==================================  ===============================================================
+Target                              Result on run lp-1
+==================================  ===============================================================
+``make handoff-check``              fails on one item. The functional SS model gives dma_clk a
+                                    least pulse width 5.9 ps above the block's at 80 ps (128.6
+                                    against 122.7 ps low, 112.5 against 106.6 ps high), over the
+                                    5 ps allowed; 3.4 ps above at the sign-off point. Every other
+                                    item passes
+``make handoff-negative``           passes: all eight cases fail on the items that they name
+``make handoff-pins``               passes, 1,575 pins
+``make handoff-pins-negative``      passes
+``make handoff-order``              fails on the east edge (phy_clk and phy_rst_n); west, south
+                                    and north pass
+``make handoff-order-negative``     passes
+==================================  ===============================================================
+
+The pulse width of the model is the larger, so a top that times LP with it
+asks more of dma_clk than the block needs. At 750 MHz the high and low
+phases are about 667 ps, far above either figure.
+
+The timing of the plain constraints against the block constraints at every
+corner is given in the following table, from the layout tool's extraction.
+The slack of every data input differs by 0.08 ps at most.
+
+=====  ======  ======================  ======================  ==============================
+Mode   Corner  Setup, block / plain    Hold, block / plain     Outputs, plain lower by
+=====  ======  ======================  ======================  ==============================
+func   SS      12.392 / 12.392 ps      36.136 / 36.136 ps      26.0 to 43.3 ps
+func   TT      113.810 / 113.811 ps    24.197 / 24.197 ps      18.7 to 31.3 ps
+func   FF      156.131 / 156.146 ps    13.310 / 13.310 ps      14.9 to 24.8 ps
+shift  SS      166.429 / 166.429 ps    36.136 / 36.136 ps      12.6 to 33.0 ps
+shift  TT      315.484 / 315.484 ps    24.197 / 24.197 ps      9.3 to 28.3 ps
+shift  FF      398.629 / 398.629 ps    13.310 / 13.310 ps      7.3 to 22.8 ps
+=====  ======  ======================  ======================  ==============================
+
+The functional setup slack at SS is 12.4 ps with the layout tool's
+extraction, where sign-off gives 20.9 ps for run lp-1. Every data, reset
+and scan arc of the six models lies within 1.0 ps of the block at both
+points. The clock arcs lie within 3.4 ps at the sign-off point. At 80 ps
+they lie within the allowed 5 ps or 2%, dma_clk's pulse width at SS aside,
+and the least period of scan_clk at FF is 10.3 ps below the block's
+(within 2% of it). The five functional and four shift arcs of the corner
+order grow from FF to TT to SS.

@@ -29,6 +29,8 @@ def read_case(path):
             edits.append(("append", words[1], line.split(None, 2)[2]))
         elif words[0] == "move" and len(words) == 5:
             edits.append(("move", words[1], words[2], float(words[3]), float(words[4])))
+        elif words[0] == "strap" and len(words) == 5 and words[3] in ("east", "west"):
+            edits.append(("strap", words[1], words[2], words[3], float(words[4])))
         elif words[0] == "layer" and len(words) == 4:
             edits.append(("layer", words[1], words[2], words[3]))
         elif words[0] == "arc" and len(words) == 6:
@@ -62,6 +64,21 @@ def move_pin(text, pin, dx, dy):
     block, count = re.subn(r"(RECT\s+)([-\d.\s]+?)(\s*;)", shift, match.group(1))
     if not count:
         raise CaseError(f"pin {pin} has no RECT")
+    return text[:match.start()] + block + text[match.end():]
+
+
+def move_strap(text, pin, side, dx):
+    """The LEF with the east- or westmost RECT of one pin moved by dx um along x."""
+    match = find_pin(text, pin)
+    rects = list(re.finditer(r"(RECT\s+)([-\d.\s]+?)(\s*;)", match.group(1)))
+    if not rects:
+        raise CaseError(f"pin {pin} has no RECT")
+    rects.sort(key=lambda rect: float(rect.group(2).split()[0]))
+    rect = rects[-1] if side == "east" else rects[0]
+    values = [float(value) for value in rect.group(2).split()]
+    moved = [values[0] + dx, values[1], values[2] + dx, values[3]]
+    block = (match.group(1)[:rect.start()] + rect.group(1) + " ".join(f"{value:.3f}" for value in moved)
+             + rect.group(3) + match.group(1)[rect.end():])
     return text[:match.start()] + block + text[match.end():]
 
 
@@ -168,6 +185,8 @@ def build(case, views, folder):
                 text = change_layer(text, *edit[2:])
             elif kind == "arc":
                 text = shift_arc(text, *edit[2:])
+            elif kind == "strap":
+                text = move_strap(text, *edit[2:])
             else:
                 text = move_pin(text, *edit[2:])
             target.write_text(text)

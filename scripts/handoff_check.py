@@ -11,6 +11,7 @@ from pathlib import Path
 import klayout.db
 
 from handoff_place import PlaceError, check_placement
+from layout_def import read_setting_lines
 
 DESIGN = "frltx"
 CORNERS = ["SS", "TT", "FF"]
@@ -481,12 +482,18 @@ def pin_sides(shapes, die):
     return sides
 
 
-def check_layout_views(report, views, layout):
+def check_layout_views(report, views, layout, settings):
     die, def_pins = read_def_pins(layout)
     die_size = (die[2] - die[0], die[3] - die[1])
     size, lef_pins, obstruction_layers = read_lef(views / f"{DESIGN}.lef")
     report.item("lef size", size == die_size,
                 f"LEF {size[0] / 1000} x {size[1] / 1000} um, die {die_size[0] / 1000} x {die_size[1] / 1000} um")
+
+    # The outline that the product's flow settings freeze
+    frozen = tuple(round(float(value) * 1000) for value in settings["die_box"])
+    report.item("outline settings", die == frozen and size == (frozen[2] - frozen[0], frozen[3] - frozen[1]),
+                f"die_box {' '.join(f'{value / 1000:g}' for value in frozen)} um of the settings, "
+                f"layout {' '.join(f'{value / 1000:g}' for value in die)} um")
 
     missing = set(def_pins) - set(lef_pins)
     extra = set(lef_pins) - set(def_pins)
@@ -918,11 +925,16 @@ def main():
     parser.add_argument("--tech-lef", required=True, help="the platform's technology LEF")
     parser.add_argument("--timing", required=True, type=Path,
                         help="folder of the port slack tables of both constraint sets and of the arc tables")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="flow settings of the product, read in order, later ones overriding")
     options = parser.parse_args()
 
     report = Report()
     try:
-        signals = check_layout_views(report, options.views, options.layout)
+        settings = {}
+        for path in options.settings:
+            settings.update(read_setting_lines(path))
+        signals = check_layout_views(report, options.views, options.layout, settings)
         netlist = check_ports(report, options.views, signals)
         check_constraints(report, options.views)
         check_sdc_timing(report, options.views, options.timing)
@@ -932,7 +944,7 @@ def main():
         check_corner_order(report, shift_libraries, ORDERED_SHIFT_ARCS, "shift corner order")
         check_arcs(report, {"func": libraries, "shift": shift_libraries}, options.timing)
         size, pins, _ = read_lef(options.views / f"{DESIGN}.lef")
-        check_placement(report, size, pins, options.layout, options.tracks, options.tech_lef)
+        check_placement(report, size, pins, options.layout, options.tracks, options.tech_lef, settings)
     except (OSError, ParseError, PlaceError, ValueError, IndexError, KeyError) as error:
         report.item("views readable", False, str(error))
 

@@ -16,12 +16,11 @@ ORIENTATIONS = ALLOWED + REPORTED
 
 # Reference top: origin at 0,0, the platform's tracks, rows from the origin
 # with an N row at every even multiple of the row height, and M8 and M9
-# straps 1.6 um wide and 21.6 um apart that continue the block's own grid in
-# R0, each net and layer at the offset that most of the block's straps
+# straps of the block's width and pitch (upper_strap_width and
+# upper_strap_pitch of the flow settings) that continue the block's own grid
+# in R0, each net and layer at the offset that most of the block's straps
 # share, in nm
 SUPPLY_NETS = ("VDD", "VSS")
-STRAP_PITCH = 21600
-STRAP_WIDTH = 1600
 STRAP_SPACING = 1000
 STRAP_LAYERS = {"M8": "y", "M9": "x"}
 
@@ -77,7 +76,7 @@ def read_directions(path):
     return directions
 
 
-def read_layout(path):
+def read_layout(path, strap_width):
     """Rows (x, y, orientation), site step and supply straps of the routed DEF."""
     rows = []
     straps = []
@@ -98,7 +97,7 @@ def read_layout(path):
                 net = line.split()[1]
             elif inside and net in SUPPLY_NETS:
                 match = stripe.search(line)
-                if match and int(match.group(2)) == STRAP_WIDTH:
+                if match and int(match.group(2)) == strap_width:
                     layer, _, x0, y0 = match.groups()[:4]
                     centre = int(x0) if layer == "M9" else int(y0)
                     straps.append((net, layer, centre))
@@ -143,19 +142,22 @@ def lcm(*numbers):
 
 
 class Block:
-    def __init__(self, size, pins, layout, tracks, directions):
+    def __init__(self, size, pins, layout, tracks, directions, strap_pitch, strap_width):
         self.size = size
-        self.rows, self.site, self.row_height, self.straps = read_layout(layout)
+        self.pitch = strap_pitch
+        self.width = strap_width
+        self.rows, self.site, self.row_height, self.straps = read_layout(layout, strap_width)
         self.tracks = tracks
         self.directions = directions
         self.signals = {name: pin for name, pin in pins.items() if pin["use"] == "SIGNAL"}
         self.m9 = sorted({(name, "M9", (box[0] + box[2]) // 2)
                           for name, pin in pins.items() if name in SUPPLY_NETS
                           for layer, box in pin["shapes"] if layer == "M9"})
-        missing = [strap for strap in self.straps if strap[1] == "M9" and strap not in self.m9]
-        if missing or not self.m9:
-            raise PlaceError(f"M9 straps of the layout without LEF pin: {missing[:3]}")
-        self.top = top_grid(self.straps)
+        if not self.m9:
+            raise PlaceError("no M9 strap in the VDD and VSS pins of the LEF")
+        layout_m9 = {strap for strap in self.straps if strap[1] == "M9"}
+        self.unmatched = sorted(layout_m9 ^ set(self.m9))
+        self.top = top_grid(self.straps, self.pitch)
         self.extra = {strap for strap in self.strap_items() if not self.on_top(*strap)}
 
         self.shapes = []
@@ -216,17 +218,17 @@ class Block:
         return misses
 
     def on_top(self, net, layer, placed):
-        return (placed - self.top[(net, layer)]) % STRAP_PITCH == 0
+        return (placed - self.top[(net, layer)]) % self.pitch == 0
 
     # A strap off its net's grid is left alone by the top if it keeps the
     # spacing to the top's straps of both nets
     def clear_of_top(self, layer, placed):
-        gap = STRAP_WIDTH + STRAP_SPACING
-        return all(abs((placed - offset + STRAP_PITCH // 2) % STRAP_PITCH - STRAP_PITCH // 2) >= gap
+        gap = self.width + STRAP_SPACING
+        return all(abs((placed - offset + self.pitch // 2) % self.pitch - self.pitch // 2) >= gap
                    for (_, strap_layer), offset in self.top.items() if strap_layer == layer)
 
     def period(self, axis):
-        moduli = [STRAP_PITCH, self.site if axis == "x" else 2 * self.row_height]
+        moduli = [self.pitch, self.site if axis == "x" else 2 * self.row_height]
         for _, layer, _, pin_axis in self.pin_items():
             if pin_axis == axis:
                 moduli += [pitch for _, pitch in self.tracks[layer][axis]]
@@ -264,12 +266,12 @@ class Block:
         return groups
 
 
-def top_grid(straps):
+def top_grid(straps, pitch):
     """Offset of the top's straps, per net and layer, where most of the block's lie."""
     grid = {}
     for net in SUPPLY_NETS:
         for layer in STRAP_LAYERS:
-            offsets = Counter(centre % STRAP_PITCH for strap_net, strap_layer, centre in straps
+            offsets = Counter(centre % pitch for strap_net, strap_layer, centre in straps
                               if (strap_net, strap_layer) == (net, layer))
             if not offsets:
                 raise PlaceError(f"no {net} strap on {layer} in the layout")
@@ -332,7 +334,7 @@ def check_placed(report, block, orientation, origin):
         else:
             stray.append(f"{net} {layer} at {placed / 1000:g}")
     report.item(f"{orientation} supply straps", not stray,
-                f"{on_grid_count} on the top's {STRAP_PITCH / 1000:g} um grid; not reached by the top, clear "
+                f"{on_grid_count} on the top's {block.pitch / 1000:g} um grid; not reached by the top, clear "
                 f"of its straps: {', '.join(extra) or 'none'}; off the grid: {', '.join(stray[:4]) or 'none'}")
 
     # Capture bus: bit n enters on the south edge and leaves on the north
@@ -381,14 +383,56 @@ def first_origin(block, found, orientation, axis, start):
     return min(value + period * max(0, -((value - start) // period)) for value in choices)
 
 
-def check_placement(report, size, pins, layout, tracks_path, tech_lef):
-    block = Block(size, pins, layout, read_tracks(tracks_path), read_directions(tech_lef))
+def pin_edge(box, size):
+    x0, y0, x1, y1 = box
+    touched = [edge for edge, touches in (("west", x0 <= 0), ("east", x1 >= size[0]), ("south", y0 <= 0),
+                                          ("north", y1 >= size[1])) if touches]
+    return touched[0] if len(touched) == 1 else "inside" if not touched else "corner"
+
+
+def check_edges_and_straps(report, block, settings):
+    """What R0 and MY both rest on: the pin layer of each edge, the M9 straps
+    of the abstract as in the layout, and the strap grid symmetric about the
+    middle of the die, so that a mirrored copy meets the same top grid."""
+    layers = {"north": settings["edge_pin_layer"], "south": settings["edge_pin_layer"],
+              "west": settings["side_pin_layer"], "east": settings["side_pin_layer"]}
+    counts = Counter()
+    wrong = []
+    for name, layer, box, _ in block.pin_items():
+        edge = pin_edge(box, block.size)
+        counts[(edge, layer)] += 1
+        if layers.get(edge) != layer:
+            wrong.append(f"{name} ({edge}, {layer})")
+    report.item("edge pin layers", not wrong,
+                ", ".join(f"{count} {edge} on {layer}" for (edge, layer), count in sorted(counts.items()))
+                + f"; north and south on {layers['north']}, west and east on {layers['west']}; "
+                f"elsewhere {len(wrong)} {', '.join(wrong[:4])}")
+
+    report.item("supply straps = layout", not block.unmatched,
+                f"{len(block.m9)} M9 straps in the LEF; in one of LEF and layout only: "
+                + (", ".join(f"{net} at {centre / 1000:g}" for net, _, centre in block.unmatched[:4]) or "none"))
+
+    middle = block.size[0] / 2
+    grid = {(net, centre) for net, layer, centre in block.m9 if (net, layer, centre) not in block.extra}
+    single = sorted((net, centre) for net, centre in grid if (net, block.size[0] - centre) not in grid)
+    extra = sorted((net, centre) for net, layer, centre in block.m9 if (net, layer, centre) in block.extra)
+    report.item("M9 strap symmetry", bool(grid) and not single,
+                f"{len(grid)} straps on the {block.pitch / 1000:g} um grid, mirrored about x = {middle / 1000:g} um; "
+                f"without a mirror image: {len(single)} "
+                + ", ".join(f"{net} at {centre / 1000:g}" for net, centre in single[:4])
+                + "; off the grid: " + (", ".join(f"{net} at {centre / 1000:g}" for net, centre in extra) or "none"))
+
+
+def check_placement(report, size, pins, layout, tracks_path, tech_lef, settings):
+    pitch, width = (round(float(settings[name]) * 1000) for name in ("upper_strap_pitch", "upper_strap_width"))
+    block = Block(size, pins, layout, read_tracks(tracks_path), read_directions(tech_lef), pitch, width)
+    check_edges_and_straps(report, block, settings)
     found = {orientation: {axis: block.solve(orientation, axis) for axis in ("x", "y")}
              for orientation in ORIENTATIONS}
 
     print()
     print("Straps of the reference top, centred from its origin at these offsets modulo "
-          f"{STRAP_PITCH / 1000:g} um:")
+          f"{block.pitch / 1000:g} um:")
     for layer, axis in STRAP_LAYERS.items():
         print(f"  {layer}  {axis}  " + ", ".join(f"{net} {block.top[(net, layer)] / 1000:g} um"
                                               for net in SUPPLY_NETS))

@@ -268,8 +268,9 @@ SLVT and utilization checks), runs the project's checks on it (floorplan,
 density, the negative cases, the reset check on the RTL and on the netlist,
 scan flush and capture, equivalence with its negative case, the bench at the
 grade's clocks, the timed re-arm run, the model's tests), builds the
-hand-off views with their check, negative cases and the pin comparison with
-release 1.4 (the base design only), draws the picture, signs off the
+hand-off views with their check, negative cases and the pin comparison
+(with release 1.4 for the base design, with its own table and release 2.0's
+pin order for LP), draws the picture, signs off the
 product's configuration and runs the SRAM gate check on its workload. `make release` does the same with the
 sign-off command's release bars.
 
@@ -284,8 +285,12 @@ the plain constraints against its own at every corner, and holds every arc
 of the models to the block timed in place; `make handoff-negative` shows the
 check failing on faulty view sets. `make handoff-pins` holds every pin of
 the LEF to release 1.4's (`flow/slot_pins.txt`, generated from release run
-1.4's abstract by `scripts/lef_pins.py`). The integration notes describe the
-views and, in section 10, what the grade changes for the chip.
+1.4's abstract by `scripts/lef_pins.py`). With `PRODUCT=lp` the views go to
+`build/lp/handoff`, `make handoff-pins` holds LP's pins to
+`flow/lp_pins.txt` (from run lp-2's abstract), and `make handoff-order`
+holds the pin order of every edge to the slot's and lists how far each pin
+moves. The integration notes describe the views, in section 10 what the
+grade changes for the chip, and in section 11 derivative LP.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make flow`, `make density`, `make
