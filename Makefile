@@ -204,12 +204,13 @@ $(BUILD)/density.rpt: $(BUILD)/place.def scripts/region_density.py flow/settings
 # adds a table of both.
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
 POWER_OUT     ?= $(BUILD)/power
+POWER_LIMITS  ?= $(SIGNOFF_CONFIG:.toml=.limits.toml)
 
 .PHONY: power-breakdown
 
 power-breakdown: scripts/power_breakdown.py scripts/power_pins.tcl
 	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(BUILD)/final.odb --timer '$(PNR_COMMAND)' \
-	    --out $(POWER_OUT) $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
+	    --out $(POWER_OUT) --limits $(POWER_LIMITS) $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 include checks.mk
 
@@ -262,6 +263,50 @@ power-estimate: $(BUILD)/$(POWER_STAGE).odb scripts/power_estimate.tcl
 	    POWER_PORTS=$(SIGNOFF_RUN)/power/ports.sdc $(PNR_COMMAND) scripts/power_estimate.tcl \
 	    > $(BUILD)/power_$(POWER_STAGE).log 2>&1 || { tail -20 $(BUILD)/power_$(POWER_STAGE).log; exit 1; }
 	@tail -5 $(BUILD)/power_$(POWER_STAGE).log
+
+# Routed wire length by class of net, which must add up to the router's
+# total. WIRE_SIGNOFF, the sign-off run of the same layout, adds its total
+# and the nets' switching power.
+WIRE_LEF     = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeram7_256x34, \
+                   $(PLATFORM_DIR)/lef/$(macro).lef)
+WIRE_SIGNOFF ?=
+WIRE_ARGS     = --lef $(WIRE_LEF) --router-log $(BUILD)/route.log \
+                $(if $(WIRE_SIGNOFF),--report $(WIRE_SIGNOFF)/report.json --power $(WIRE_SIGNOFF)/power/instances.tsv)
+
+.PHONY: wire-classes wire-classes-negative
+
+wire-classes: $(BUILD)/final.def scripts/wire_classes.py
+	python3 scripts/wire_classes.py $(BUILD)/final.def $(WIRE_ARGS)
+
+# The classes must miss the router's total once wires are dropped
+wire-classes-negative: $(BUILD)/final.def scripts/wire_classes.py
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/wire_classes/lost_wires.sed $(BUILD)/final.def > $(CHECKS)/lost_wires.def
+	! cmp -s $(BUILD)/final.def $(CHECKS)/lost_wires.def
+	! python3 scripts/wire_classes.py $(CHECKS)/lost_wires.def $(WIRE_ARGS) > $(CHECKS)/lost_wires.log 2>&1
+	grep "^FAIL  total .* of the router's log" $(CHECKS)/lost_wires.log
+
+# Congestion map of a fresh global route on a stage's DEF, with the pattern
+# tables outlined, and its small copy for the documents. The picture session
+# ends with status 0 even after an error, so its log and picture decide.
+CONGESTION_STAGE ?= cts
+CONGESTION_OUT   ?= $(BUILD)/congestion
+
+.PHONY: congestion-picture
+
+congestion-picture: $(BUILD)/$(CONGESTION_STAGE).def scripts/congestion_picture.tcl
+	@mkdir -p $(CONGESTION_OUT)
+	rm -f $(CONGESTION_OUT)/congestion.png
+	CONGESTION_DEF=$(BUILD)/$(CONGESTION_STAGE).def CONGESTION_PNG=$(CONGESTION_OUT)/congestion.png \
+	    CONGESTION_REPORT=$(CONGESTION_OUT)/congestion.rpt CONGESTION_GRID=$(CONGESTION_OUT)/grid.csv \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui scripts/congestion_picture.tcl \
+	    > $(CONGESTION_OUT)/picture.log 2>&1 || { tail -20 $(CONGESTION_OUT)/picture.log; exit 1; }
+	! grep -E '^(Error|\[ERROR)' $(CONGESTION_OUT)/picture.log
+	test -s $(CONGESTION_OUT)/congestion.png
+	grep '^pattern table ' $(CONGESTION_OUT)/picture.log
+	convert $(CONGESTION_OUT)/congestion.png -resize 960x -colors 64 $(CONGESTION_OUT)/congestion_small.png
 
 # -----------------------------------------------------------------------------
 # Hand-off views

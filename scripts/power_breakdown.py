@@ -553,18 +553,20 @@ class Breakdown:
     # -------------------------------------------------------------------------
 
     def unit_sums(self):
-        """Cells, registers, clock pins and other power of every unit."""
-        sums = defaultdict(lambda: [0, 0, 0.0, 0.0])
+        """Cells, registers, clock pins, other power, and of it the nets' switching, of every unit."""
+        sums = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
         for name, unit in self.units.items():
             row = sums[unit]
             row[0] += 1
             row[1] += name in self.registers
             row[2] += self.clock_pin(name)
             row[3] += self.total(name) - self.clock_pin(name)
+            row[4] += self.power[name][1]
         for name in self.tree_cells:
             row = sums[("Clock", "Clock-tree cells")]
             row[0] += 1
             row[3] += self.total(name)
+            row[4] += self.power[name][1]
         for name, locked in self.locked.items():
             sums[("Locked", "SRAMs, locked")][3] += locked
         known = {(f"Lane {lane}", part) for lane in range(LANES) for part in LANE_PARTS}
@@ -575,6 +577,26 @@ class Breakdown:
             raise Failure(f"cells in no unit of the table: {sorted(stray)}")
         self.near("units against the total", sum(row[2] + row[3] for row in sums.values()), self.figures["power_mw"])
         return sums
+
+    # -------------------------------------------------------------------------
+    # SRAMs, clock trees, signal nets and cells
+    # -------------------------------------------------------------------------
+
+    def parts(self):
+        """The clock nets' switching stays with the tree cells that drive them, a signal net's with its driver."""
+        tree = [name for name in self.layout.master if name in self.tree_cells]
+        logic = [name for name in self.layout.master if name not in self.tree_cells and name not in self.macros]
+        rows = [
+            (f"SRAMs ({len(self.macros)}), locked power included",
+             sum(self.total(name) for name in self.macros) + sum(self.locked.values())),
+            ("Clock trees, cells", sum(self.power[name][0] + self.power[name][2] for name in tree)),
+            ("Clock trees, nets", sum(self.power[name][1] for name in tree)),
+            ("Clock trees, register clock pins", sum(self.clock_pin(name) for name in self.registers)),
+            ("Signal nets", sum(self.power[name][1] for name in logic)),
+            ("Cells", sum(self.total(name) - self.power[name][1] - self.clock_pin(name) for name in logic)),
+        ]
+        self.near("parts against the total", sum(value for _, value in rows), self.figures["power_mw"])
+        return rows
 
     # -------------------------------------------------------------------------
     # Clock trees
@@ -667,13 +689,19 @@ class Breakdown:
             figures[("Kind", label)] = value
         for label, value in group_rows:
             figures[("Group", label)] = value
+        for label, value in self.parts():
+            figures[("Part", label)] = value
         sums = self.unit_sums()
         for part, plural in LANE_PARTS.items():
-            figures[("Unit", plural)] = sum(sum(sums[(f"Lane {lane}", part)][2:]) for lane in range(LANES))
+            figures[("Unit", plural)] = sum(sum(sums[(f"Lane {lane}", part)][2:4]) for lane in range(LANES))
         for name, _ in SHARED_UNITS:
-            figures[("Unit", name)] = sum(sums[("Shared", name)][2:])
+            figures[("Unit", name)] = sum(sums[("Shared", name)][2:4])
         for name, _ in SRAM_KINDS:
-            figures[("Unit", name)] = sum(sums[("SRAM", name)][2:])
+            figures[("Unit", name)] = sum(sums[("SRAM", name)][2:4])
+        for part, plural in LANE_PARTS.items():
+            figures[("Signal nets", plural)] = sum(sums[(f"Lane {lane}", part)][4] for lane in range(LANES))
+        for name, _ in SHARED_UNITS:
+            figures[("Signal nets", name)] = sums[("Shared", name)][4]
         trees, _ = self.tree_sums()
         for clock in FUNCTION_CLOCKS + (SCAN_CLOCK,):
             figures[("Tree", clock)] = sum(trees[clock].values())
@@ -722,6 +750,13 @@ def report(breakdown):
         lines.append(("Total", f"{total:.2f}", "100.0"))
         out.append(table(title, [first, "Power", "Share %"], lines))
 
+    # SRAMs, clock trees, signal nets and cells
+    lines = [(label, f"{value:.2f}", share(value, total)) for label, value in breakdown.parts()]
+    lines.append(("Total", f"{total:.2f}", "100.0"))
+    out.append(table("Power by part, mW. A net's switching power is counted with the cell that drives it, so the "
+                     "clock nets go with the tree cells and the SRAMs' read data nets with the SRAMs:",
+                     ["Part", "Power", "Share %"], lines))
+
     # SRAMs
     rows = breakdown.srams()
     lines = [(kind, count, f"{100.0 * enabled:.1f}", f"{clock:.3f}", f"{other:.3f}", f"{leakage:.3f}",
@@ -739,7 +774,7 @@ def report(breakdown):
     lines = []
     for part, plural in LANE_PARTS.items():
         rows = [sums[(f"Lane {lane}", part)] for lane in range(LANES)]
-        lines.append((f"{plural} ({LANES})", [sum(row[index] for row in rows) for index in range(4)]))
+        lines.append((f"{plural} ({LANES})", [sum(row[index] for row in rows) for index in range(5)]))
     for name, _ in SHARED_UNITS:
         lines.append((name, sums[("Shared", name)]))
     count = Counter(breakdown.units[name] for name in breakdown.macros)
@@ -747,18 +782,19 @@ def report(breakdown):
         lines.append((f"{name} ({count[('SRAM', name)]})", sums[("SRAM", name)]))
     lines.append((breakdown.locked_label(), sums[("Locked", "SRAMs, locked")]))
     lines.append(("Clock-tree cells", sums[("Clock", "Clock-tree cells")]))
-    rows = [(label, row[0], row[1], f"{row[2]:.3f}", f"{row[3]:.3f}", f"{row[2] + row[3]:.3f}",
+    rows = [(label, row[0], row[1], f"{row[2]:.3f}", f"{row[3]:.3f}", f"{row[4]:.3f}", f"{row[2] + row[3]:.3f}",
              share(row[2] + row[3], total)) for label, row in lines]
-    column = [sum(row[index] for _, row in lines) for index in range(4)]
-    rows.append(("Total", column[0], column[1], f"{column[2]:.3f}", f"{column[3]:.3f}",
+    column = [sum(row[index] for _, row in lines) for index in range(5)]
+    rows.append(("Total", column[0], column[1], f"{column[2]:.3f}", f"{column[3]:.3f}", f"{column[4]:.3f}",
                  f"{column[2] + column[3]:.3f}", share(column[2] + column[3], total)))
-    out.append(table("Power by unit, mW. Clock pins are those of the unit's registers and SRAMs:",
-                     ["Unit", "Cells", "Registers", "Clock pins", "Other", "Total", "Share %"], rows))
+    out.append(table("Power by unit, mW. Clock pins are those of the unit's registers and SRAMs, Other is the "
+                     "rest, and Nets is the part of Other that switches the unit's output nets:",
+                     ["Unit", "Cells", "Registers", "Clock pins", "Other", "Nets", "Total", "Share %"], rows))
 
     rows = []
     for part in list(LANE_PARTS) + ["Total"]:
         parts = list(LANE_PARTS) if part == "Total" else [part]
-        values = [sum(sum(sums[(f"Lane {lane}", name)][2:]) for name in parts) for lane in range(LANES)]
+        values = [sum(sum(sums[(f"Lane {lane}", name)][2:4]) for name in parts) for lane in range(LANES)]
         pins = sum(sums[(f"Lane {lane}", name)][2] for name in parts for lane in range(LANES))
         rows.append((part, *(f"{value:.3f}" for value in values), f"{pins:.3f}"))
     out.append(table("Power of each lane, mW, and the clock-pin power of the four lanes' registers:",
