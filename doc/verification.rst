@@ -1209,3 +1209,18 @@ words of super-block 1 wrong on both products).
 * How soon a table write reaches a lane read of the same word, closer than
   the reference's super-block: the new words of ``load_traffic`` are written
   about 150 PHY words before the lanes first read them.
+
+11.3 Known gaps
+---------------
+
+The testbench is locked again as it stood at LP's first full pass, and the
+closure and release 2.1 change nothing in it. Two gaps stay open:
+
+* ``load_traffic`` loads words while a lane sends them, but writes each word
+  with the contents that it already holds, so no run checks a write of new
+  contents meeting a lane's read of the same word. The specification leaves
+  the order of the two free, and a check would have to accept either word.
+* The windows of the timed starts in ``registers`` and ``rearm_edges`` come
+  from the core_clk and reg_clk periods (section 10.2), and assume the
+  runs' phy_clk rate: at another phy_clk rate the start's latency moves and
+  the window can miss the change of outcome.
