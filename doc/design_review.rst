@@ -802,3 +802,214 @@ listed below with what covers them. Run lp-1 is the first full pass.
      - note
      - None: LP synthesizes to about 68,900 cells.
      - trial synthesis
+
+8. Derivative LP: hand-off views
+================================
+
+LP's hand-off views of run lp-2 (abstract, GDS, netlist, SPEF, the six
+timing models and the six plain constraint files) were read by a reviewer
+with no part in them, as a chip integrator would read them, against run
+lp-2's routed DEF and the integration notes. The reviewer compared every
+pin, layer and rectangle of the abstract with the DEF and every GDS label
+with the abstract, placed the pins on the platform's tracks at the origins
+of section 11.2 of the integration notes, timed the block flat in a fresh
+stand-alone timer session (OpenSTA, netlist, SPEF and the plain constraints,
+no helper script) in both modes at SS, TT and FF, timed a top that only
+instantiates the model with the same constraints and compared the slack of
+every port, read the model tables for insertion, pulse width, least period
+and corner order, and routed a small top to one pin of each edge. Not run:
+routing in MY, a top of two copies, the sign-off command, power and IR drop,
+and any timer other than OpenSTA and the layout tool.
+
+Nothing was found against the pins (1,575 equal to the DEF's, on tracks in
+R0 and MY, every edge in release 2.0's order, the capture bus straight), the
+outline, the M9 straps, the corner order of the models (each corner written
+with its own delays) or the reading of the plain files. The findings are
+listed below with what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 27 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The reset arcs of every model are optimistic under the hand-off
+       SDC. The SDC bounds each reset input by ``set_max_delay 666
+       -ignore_clock_latency``. Each model's reset arc, however, is the
+       path plus recovery less the capture clock's insertion
+       (``core_rst_n`` to core_clk -64.9 ps at the first index of
+       frltx_SS.lib). With the model the top gains that insertion
+       back: ``core_rst_n`` has 647.2 ps of slack with the model and
+       440.1 ps flat (func SS). Across the five resets the model is
+       138 to 279 ps optimistic in func at SS, 82 to 168 ps at FF,
+       and 327 to 331 ps in shift at SS. A top whose reset reaches
+       ``core_rst_n`` 500 ps after its source passes with the model
+       (+147.2 ps) and misses the block's own bound (-59.9 ps flat).
+     - major
+     - None in release 2.1. The models of every release since 1.1 carry
+       the reset inputs' recovery arcs with the clock insertion, which
+       is the flops' own check, while the constraints' bound ignores the
+       clock latency; the README lists this among the open items and
+       section 11 of the integration notes tells the integrator to keep
+       the bound on the reset nets at the top.
+     - Open; the README's open items and the integration notes, section
+       11.7.
+   * - V2
+     - The plain shift SDC leaves scan ports unconstrained in a
+       stand-alone timer. Read with the netlist and SPEF in OpenSTA
+       3.1.0, ``check_setup`` reports 10,778 unconstrained endpoints
+       at each of SS, TT and FF. Among them are ``scan_in[9]``,
+       ``[10]`` and ``[11]``, ``scan_out[2]``, ``[3]``, ``[4]``,
+       ``[9]``, ``[10]`` and ``[11]``, and 7,303 scan flop SI pins.
+       ``u_fault_log_logic.read_addr[5]`` has scan_clk at its clock
+       pin and SE at 1, yet its SI is unchecked. The layout tool
+       times the same ports (``scan_out[3]`` hold +22.7 ps at FF in
+       its plain session), so the file's coverage depends on the
+       timer. With ``scan_en`` freed and given a scan_clk input
+       delay, the stand-alone timer finds no unconstrained endpoint,
+       with a worst hold of +13.8 ps at FF and +43.3 ps at SS.
+     - major
+     - None in release 2.1: the plain files follow the signed-off shift
+       mode, which holds ``scan_en`` at 1, and freeing it there changes
+       the sign-off's constraints of both products. The layout tool
+       times the SI inputs under these constraints, in the flow's final
+       report and in the hand-off check's block and plain sessions.
+     - Open; the README's open items and the integration notes, section
+       11.7; the final report's shift figures of runs lp-2 and grade-3.
+   * - V3
+     - ``scan_en`` is not timed at a top that follows the notes. The
+       shift models carry a ``scan_en`` setup of 1,270 ps at SS (848
+       TT, 618 FF) and a hold of 261 ps (203, 171). The plain shift SDC
+       holds ``scan_en`` at 1, so a top that reads it never checks
+       these arcs (the top-with-model session shows ``scan_en`` as a
+       constant). Section 11 gives no shift figures. Section 6.3 asks
+       the top to settle ``scan_en`` 0.63 ns before the edge, which is
+       640 ps short of LP's need at SS.
+     - minor
+     - Section 11.7 of the integration notes gives LP's ``scan_en``
+       setup and hold from the shift models at every corner, to be met
+       by the top's own constraint on the enable.
+     - Integration notes, section 11.7.
+   * - V4
+     - With the functional model and the functional plain SDC, a top
+       has 21 unconstrained endpoints at every corner. They are
+       ``scan_out[15:0]`` and the five reset pins of the instance.
+       The SDC sets output delays on ``scan_out``, but the functional
+       model has no arc to it. Flat, ``scan_out`` is constant in
+       functional mode (``scan_out_gate_<n>`` holds it low), so the
+       flat block reports no unconstrained endpoint, only the 64
+       unclocked spare flops. A top whose flow fails on unconstrained
+       endpoints, as this project's CI does, stops here.
+     - minor
+     - Section 11.7 of the integration notes lists the endpoints that a
+       top sees unconstrained with the functional model, and why.
+     - Integration notes, section 11.7.
+   * - V5
+     - Some data arcs differ from the block by more than the check's
+       5 ps at the top. The hold of ``axis_tvalid`` is 8.1 ps
+       pessimistic at func SS, 6.0 ps at TT and 4.3 ps at FF (99.2
+       against 107.3 ps of slack at SS). Setup of ``axis_tdata[1]`` is
+       7.6 ps pessimistic at SS (``axis_tdata[0]`` 7.6 ps as well),
+       ``cap_in_*`` hold 3.8 ps in shift SS, and every output 2 to
+       4 ps in setup. All of these err on the
+       safe side. Section 11.7 states that every data arc lies within
+       1.0 ps of the block.
+     - note
+     - Section 11.7 gives the hand-off check's figures of the release
+       run and these figures at a top, all on the safe side.
+     - ``make handoff-check PRODUCT=lp`` (arcs within 5 ps or 2% at the
+       sign-off point and at 80 ps); integration notes, section 11.7.
+   * - V6
+     - The models' least pulse width is far above the block's. The
+       model asks for 136.9 ps high on bus_clk at func SS (276.8 ps of
+       slack at the pin), while the worst pulse width check of any
+       clock in the flat block leaves 352.5 ps (60.4 ps low at a
+       bus_clk flop). In shift at SS the model asks 178.3 ps on
+       scan_clk against 60.4 ps flat. The model drops the clock
+       reconvergence credit (39.4 ps on the flat check). This is safe
+       at LP's periods.
+     - note
+     - Section 11.7 says that the models' pulse widths are bounds.
+     - Integration notes, section 11.7.
+   * - V7
+     - The Liberty header disagrees with the abstract. The cell area
+       is 24,364.52 um2 in all six models against the 38,698.4 um2 of
+       the LEF, so a top's area report undercounts each copy by
+       14,334 um2. The models also carry no ``operating_conditions``
+       group, which the kit libraries have.
+     - note
+     - None in release 2.1; the models of release 2.0 have the same
+       header. Section 11.7 gives the die area to count.
+     - Open; the README's open items.
+   * - V8
+     - The abstract has no ``SYMMETRY`` statement, although sections
+       1.1 and 11.2 make MY legal for the west copy. The layout tool's
+       ``place_macro`` places it in MY all the same (reads symmetry
+       X = Y = R90 = 0). A placer that keeps to the LEF's symmetry
+       would allow R0 only.
+     - note
+     - None in release 2.1; release 2.0's abstract has none either.
+       Section 11.2 tells the integrator to allow MY in the placer.
+     - Open; the README's open items and the integration notes,
+       section 11.2.
+   * - V9
+     - The netlist holds fill and tap cells (``FILLER*``,
+       ``TAPCELL_ASAP7_75t_R``) that have no Liberty view, so a timer
+       reading frltx.v prints seven warnings and makes them black
+       boxes. A SPEF read also reports 979 drivers without
+       parasitics: 704 spare cell outputs, 249 full adder carry
+       outputs and 26 unused sequence table read bits, all without a
+       load. Section 6.1 names 267 such drivers for release 2.0.
+     - note
+     - Section 11.7 lists the warnings and their cause.
+     - Integration notes, section 11.7.
+   * - V10
+     - Section 11 still gives run lp-1's pins. In lp-2's abstract
+       phy_clk lies at y = 72.336 um and phy_rst_n at 74.384 um,
+       each at release 2.0's height (dy 0, not +5.440 and +5.376 um),
+       and every edge keeps release 2.0's order. The paragraph on
+       crossing PHY wires, the east edge row of the difference table
+       (11.1) and the failed ``make handoff-order`` (11.7) therefore
+       no longer hold. Every other move of section 11.3 holds: west
+       and south pins in place, 166 east pins +17.280 um in x, 576
+       north bus pins +10.800 um in y, and the four north clock and
+       reset pins +8.640 and +10.800 um.
+     - note
+     - Sections 11.1, 11.3 and 11.7 renewed from LP's release run.
+     - ``make handoff-order PRODUCT=lp`` and ``make handoff-pins
+       PRODUCT=lp`` in the release run.
+   * - V11
+     - Section 11.4 gives lp-1's insertion. lp-2's models at 20 ps
+       without derate, earliest / latest, in ps at SS, TT and FF:
+       core_clk 264.1 / 337.9, 198.4 / 254.1, 161.1 / 207.1; dma_clk
+       287.9 / 340.0, 215.2 / 247.5, 171.2 / 196.6; phy_clk 149.7 /
+       179.7, 112.1 / 133.9, 88.8 / 108.5; bus_clk 195.2 / 236.7, 147.2
+       / 180.8, 121.0 / 149.7; reg_clk 124.0 / 160.5, 96.1 / 119.6,
+       76.2 / 96.9; scan_clk 335.8 / 416.0, 255.9 / 314.9, 208.9 /
+       261.6. reg_clk fell by 34 to 44 ps at SS, and core_clk now
+       reaches 337.9 ps (section 11.1 gives 326.6 ps). lp-2's clock
+       report gives core_clk registers 318.9 to 359.0 ps at SS, a skew
+       of 40.1 ps, with all 20 SRAM clock pins inside the spread at
+       every corner. The FF miss of ``u_pattern_table_2`` is gone.
+     - note
+     - Section 11.4 renewed from LP's release run.
+     - ``make check-clocks PRODUCT=lp`` in the release run.
+   * - V12
+     - Sections 11.6 and 11.7 give lp-1's spares and slacks. In lp-2
+       all 64 spare flops are LVT (``SDFHx1_ASAP7_75t_L``), not RVT,
+       with 26, 18, 9 and 11 groups as stated. lp-2's own plain and
+       block sessions give a setup / hold of 30.387 / 43.283 ps at
+       func SS, 117.698 / 28.510 ps at TT and 157.749 / 14.326 ps at
+       FF. In shift they give 309.324 / 43.283, 416.618 / 28.027 and
+       479.357 / 12.129 ps. The section gives 12.392 ps for setup at
+       func SS and 166.429 ps in shift. The stand-alone timer agrees
+       within 0.4 ps in func and on shift setup. Its shift hold is
+       higher (47.632 against 43.283 ps at SS, 13.821 against
+       12.129 ps at FF), because of the paths that V2 leaves out.
+     - note
+     - Sections 11.6 and 11.7 renewed from LP's release run.
+     - ``make handoff-check PRODUCT=lp`` in the release run.

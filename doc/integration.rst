@@ -772,18 +772,16 @@ control     9       108    sequencer, loader, register file, fault log logic
 phy         12      144    PHY FIFOs and the PHY start
 ==========  ======  =====  ==============================================
 
-11. Derivative LP (in development)
-==================================
+11. Derivative LP (release 2.1)
+===============================
 
 Derivative LP is design revision 2 at speed grade 1500 with pattern tables
 of 128-bit words, eight characters a word (specification, section 14). It
 is built from the same sources with ``LONG_PATTERNS`` = 1 by ``make
-PRODUCT=lp``, has passed RTL freeze and a first full pass (run lp-1), and is
-not released. Its hand-off views are made and checked as release 2.0's are
-(section 6), with ``PRODUCT=lp``, into ``build/lp/handoff``. The views and
-every figure of this section come from run lp-1's routed database
-(commit 0086c75) unless another source is named, and will be made again from
-LP's release run.
+PRODUCT=lp`` and is released with the base design as release 2.1. Its
+hand-off views are made and checked as the base design's are (section 6),
+with ``PRODUCT=lp``, into ``build/lp/handoff``. Every figure of this
+section comes from LP's release run 2.1 unless another source is named.
 
 11.1 Differences from release 2.0
 ---------------------------------
@@ -795,16 +793,17 @@ Item                        LP against release 2.0
 ==========================  =================================================================
 Outline                     die 248.832 x 155.520 um (38,698 um2), 17.28 um wider and
                             10.80 um taller, so LP does not take release 2.0's slot
-Pins                        the same ports on the same edges and layers; west and south pins
-                            in place, the east edge 17.28 um east and the north edge
-                            10.80 um north, phy_clk and phy_rst_n out of release 2.0's order
-                            on the east edge (section 11.3)
+Pins                        the same ports on the same edges and layers, in release 2.0's
+                            order on every edge; west and south pins in place, the east edge
+                            17.28 um east and the north edge 10.80 um north (section 11.3)
 M9 straps                   symmetric about the middle of the wider die, 12 VDD and 11 VSS
                             straps on the 21.6 um grid from x = 5.616 um and one extra VSS
                             strap, so the top's M9 grid lies 2.16 um west of release 2.0's
-Clock insertion             core_clk up to 326.6 ps at SS in the model (section 11.4)
-Power                       86.4 mW a copy at TT, static IR drop 2.11% (section 11.5)
-Spares                      64 groups, the gates in LVT (section 11.6)
+Clock insertion             core_clk up to 331 ps at SS in the model (section 11.4)
+Power                       86.7 mW a copy at TT, static IR drop 2.19% (section 11.5)
+Spares                      64 groups in LVT, flops included (section 11.6)
+Shift timing                ``scan_en`` to settle 1.27 ns before the scan_clk edge at SS,
+                            0.63 ns on release 2.0 (section 11.7)
 Register map                ``CONFIG[17:16]`` reads 1 (0 in release 2.0)
 Table load                  one 128-bit pattern word a data beat of a pattern frame (two
                             64-bit words in release 2.0); packet and sequence frames as before
@@ -842,7 +841,9 @@ R180         0.864 mod 1.728 um  4.32 mod 8.64 um  21.6 mod 43.2 um    none
 
 The check places the west copy in MY at (21.6 um, 43.2 um) and the east
 copy in R0 at (302.4 um, 43.2 um) on one top. MX and R180 are not allowed,
-as for release 2.0. A top whose M9 grid continues release 2.0's (VDD at
+as for release 2.0. The abstract carries no ``SYMMETRY`` statement, as
+release 2.0's carries none: a placer that keeps to the LEF's symmetry must
+be told that MY is allowed. A top whose M9 grid continues release 2.0's (VDD at
 7.776 um modulo 21.6 um) takes LP at no origin in R0 or MY, because the
 2.16 um by which the grids differ is not a multiple of the 1.728 um of the
 tracks and sites. The chip's M9 grid must therefore be laid out for LP, or
@@ -861,30 +862,25 @@ Edge   Layer   Ports                                           Pins   dx (um)   
 West   M6      ``axis_*``, ``csr_*``, ``scan_*``, test_mode,   249    0          0
                reg_clk, reg_rst_n
 South  M7      ``cap_in_*``, bus_clk, bus_rst_n                578    0          0
-East   M6      ``phy_tx_data``, ``phy_tx_valid``               164    +17.280    0
-East   M6      phy_clk                                         1      +17.280    +5.440
-East   M6      phy_rst_n                                       1      +17.280    +5.376
+East   M6      ``phy_tx_*``, phy_clk, phy_rst_n                166    +17.280    0
 North  M7      ``cap_out_*``                                   576    0          +10.800
 North  M7      core_clk, dma_clk, core_rst_n, dma_rst_n        4      +8.640     +10.800
 =====  ======  ==============================================  =====  =========  ========
 
 The capture bus keeps its window from x = 32.192 um to x = 69.152 um, bit
-for bit on the same tracks at both edges. The PHY data pins keep their
-heights on the east edge. phy_clk and phy_rst_n stand at the middle of the
-taller east edge (y = 77.776 um and 79.760 um), so phy_clk now lies above
-eight data bits that were above it in release 2.0 (``phy_tx_data[120]``,
-``[123]``, ``[130]``, ``[131]``, ``[132]``, ``[135]``, ``[136]`` and
-``[153]``), and phy_rst_n above six. The PHY's wires to a copy of LP
-therefore cross where those to release 2.0 do not. core_clk, dma_clk and
-their resets stand at the middle of the wider north edge, 8.64 um east of
-their place in release 2.0, and keep their order.
+for bit on the same tracks at both edges. The PHY pins, phy_clk and
+phy_rst_n among them, keep their heights on the east edge, which LP's
+settings hold (``east_clock_y``) where the middle of the taller edge would
+lie 5.4 um higher. core_clk, dma_clk and their resets stand at the middle
+of the wider north edge, 8.64 um east of their place in release 2.0, and
+keep their order.
 
 ``make handoff-order PRODUCT=lp`` compares the order of the pins along each
 edge with release 2.0's slot (``flow/slot_pins.txt``) and writes the move
-of every pin to ``build/lp/handoff/work/pin_moves.txt``. On run lp-1 the
-west, south and north edges keep the order and the east edge does not. The
-position of every pin of LP is held to ``flow/lp_pins.txt``, generated from
-run lp-1's abstract, by ``make handoff-pins PRODUCT=lp``.
+of every pin to ``build/lp/handoff/work/pin_moves.txt``; every edge keeps
+release 2.0's order. The position of every pin of LP is held to
+``flow/lp_pins.txt``, generated from the abstract of run lp-2 (whose layout
+LP's release run rebuilt), by ``make handoff-pins PRODUCT=lp``.
 
 The M9 straps run from y = 2.151 um to y = 153.369 um. The VDD straps are
 centred at x = 5.616 um + k x 21.6 um (k = 0 to 11) and the VSS straps at
@@ -898,55 +894,54 @@ release 2.0. M1 to M9 are blocked over the whole die.
 -----------
 
 The insertion delay of each clock in the timing models is given in the
-following table, earliest and latest, at an input transition of 20 ps and
+following table, earliest and latest, for the rising clock edge on which
+every arc of the models is timed, at an input transition of 20 ps and
 without derate (section 6.3). The core_clk figures include the SRAM clock
 pins, whose loads come from the typical-only SRAM views, and are estimates.
 
 ==========  =========  =========  =========
 Clock       SS (ps)    TT (ps)    FF (ps)
 ==========  =========  =========  =========
-core_clk    255 / 327  194 / 246  156 / 202
-dma_clk     292 / 339  219 / 247  177 / 197
-phy_clk     149 / 180  114 / 136   91 / 111
-bus_clk     202 / 237  152 / 181  125 / 151
-reg_clk     168 / 195  128 / 146  105 / 120
-scan_clk    314 / 390  241 / 295  195 / 245
+core_clk    273 / 331  205 / 250  167 / 205
+dma_clk     288 / 318  215 / 239  173 / 193
+phy_clk     162 / 180  121 / 134  98 / 109
+bus_clk     199 / 234  152 / 180  126 / 149
+reg_clk     145 / 161  108 / 120  88 / 97
+scan_clk    336 / 398  257 / 304  212 / 254
 ==========  =========  =========  =========
 
 The chip's tree should deliver core_clk and dma_clk to the two pins with
 aligned edges, since the block balances dma_clk to core_clk at the crossing
 registers inside (section 2). The clock report of the layout (``make
-check-clocks PRODUCT=lp``, estimated wires and the driving cell of the block
-constraints) gives the register sinks of core_clk 314.7 to 350.8 ps at SS,
-233.2 to 261.6 ps at TT and 186.9 to 213.1 ps at FF, a skew of 36.1 ps at SS,
-within the 380 ps and 60 ps of the specification. At FF the clock pin of
-``u_pattern_table_2`` comes 2.1 ps before the earliest register, which the
-project's rule does not allow. Sign-off still meets hold into that SRAM.
+check-clocks PRODUCT=lp``, extracted wires, the derates and the driving
+cell of the block constraints) gives the core_clk registers 318.9 to
+359.0 ps at SS, 236.5 to 269.1 ps at TT and 191.7 to 219.5 ps at FF, a skew
+of 40.1 ps at SS, within the 380 ps and 60 ps of the specification, and
+every SRAM clock pin inside the registers' spread at every corner.
 
 11.5 Power and IR drop
 ----------------------
 
-One copy draws 86.4 mW on the workload of the testbench at TT in the
-functional mode, core_clk at 1.5 GHz, so the pair draws 172.7 mW. Of this,
-48.8 mW are the SRAMs (their views and the 2 mW each of the limits), 10.3 mW
+One copy draws 86.7 mW on the workload of the testbench at TT in the
+functional mode, core_clk at 1.5 GHz, so a pair draws 173.3 mW. Of this,
+48.8 mW are the SRAMs (their views and the 2 mW each of the limits), 10.6 mW
 the clock trees and 2.7 mW leakage. Static IR drop within the block is
-2.11% on VDD and 1.97% on VSS (14.8 mV and 13.8 mV) with the M9 straps held
-at their nominal voltage. These are the sign-off command's figures for run
-lp-1. The SRAM parts rest on typical-only abstract views and are estimates,
-and the drop of the top's own grid adds to the block's.
+2.19% on VDD and 1.93% on VSS (15.4 mV and 13.5 mV) with
+the M9 straps held at their nominal voltage. These are the sign-off
+command's figures for LP's release run. The SRAM parts rest on typical-only
+abstract views and are estimates, and the drop of the top's own grid adds
+to the block's.
 
 11.6 Spares
 -----------
 
 LP carries 64 groups of spare cells of release 1.3's kinds and naming, placed
-by the main flow after the scan stitch, none in the capture band. The gates
-(two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one AO22x1
-and one BUFx2 a group) are LVT, so a fix in metal alone on a path near zero
-slack is no slower than the cells that repair left there. Each group's
-inputs are tied low by its own TIELOx1 and its gates are kept from repair.
-The spare flop of each group is placed as an LVT SDFHx1, but the layout of
-run lp-1 changes it to RVT (``SDFHx1_ASAP7_75t_R``) during the clock tree
-stages, so the 64 spare flops of run lp-1 are RVT. The groups are given by
+by the main flow after the scan stitch, none in the capture band. Every
+spare is LVT: two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1,
+one AO22x1, one BUFx2 and one SDFHx1 a group, so a fix in metal alone on a
+path near zero slack is no slower than the cells that repair left there.
+Each group's inputs, the flop's clock among them, are tied low by its own
+TIELOx1, and every spare is kept from repair. The groups are given by
 region in the following table.
 
 ==========  ======  =====  ==============================================
@@ -970,7 +965,9 @@ joined to its domain's clock tree and, if it is to be tested, to a chain.
 database and GDS, in about 2 minutes on four threads. Each timing model is
 written in a session of its own, with only the libraries of its corner, and
 from the block constraints without their ``set_driving_cell`` line. The
-targets of the following table check them.
+targets of the following table check them, and ``make signoff PRODUCT=lp``
+and ``make release PRODUCT=lp`` run all six; each passed in LP's release
+run.
 
 ==================================  ===============================================================
 Target (with ``PRODUCT=lp``)        Check
@@ -986,49 +983,139 @@ Target (with ``PRODUCT=lp``)        Check
                                     west edge
 ==================================  ===============================================================
 
-``make signoff PRODUCT=lp`` and ``make release PRODUCT=lp`` run all six. The
-results on run lp-1's views are given in the following table.
-
-==================================  ===============================================================
-Target                              Result on run lp-1
-==================================  ===============================================================
-``make handoff-check``              fails on one item. The functional SS model gives dma_clk a
-                                    least pulse width 5.9 ps above the block's at 80 ps (128.6
-                                    against 122.7 ps low, 112.5 against 106.6 ps high), over the
-                                    5 ps allowed; 3.4 ps above at the sign-off point. Every other
-                                    item passes
-``make handoff-negative``           passes: all eight cases fail on the items that they name
-``make handoff-pins``               passes, 1,575 pins
-``make handoff-pins-negative``      passes
-``make handoff-order``              fails on the east edge (phy_clk and phy_rst_n); west, south
-                                    and north pass
-``make handoff-order-negative``     passes
-==================================  ===============================================================
-
-The pulse width of the model is the larger, so a top that times LP with it
-asks more of dma_clk than the block needs. At 750 MHz the high and low
-phases are about 667 ps, far above either figure.
-
 The timing of the plain constraints against the block constraints at every
 corner is given in the following table, from the layout tool's extraction.
-The slack of every data input differs by 0.08 ps at most.
+The slack of every data input differs by 0.19 ps at most.
 
 =====  ======  ======================  ======================  ==============================
 Mode   Corner  Setup, block / plain    Hold, block / plain     Outputs, plain lower by
 =====  ======  ======================  ======================  ==============================
-func   SS      12.392 / 12.392 ps      36.136 / 36.136 ps      26.0 to 43.3 ps
-func   TT      113.810 / 113.811 ps    24.197 / 24.197 ps      18.7 to 31.3 ps
-func   FF      156.131 / 156.146 ps    13.310 / 13.310 ps      14.9 to 24.8 ps
-shift  SS      166.429 / 166.429 ps    36.136 / 36.136 ps      12.6 to 33.0 ps
-shift  TT      315.484 / 315.484 ps    24.197 / 24.197 ps      9.3 to 28.3 ps
-shift  FF      398.629 / 398.629 ps    13.310 / 13.310 ps      7.3 to 22.8 ps
+func   SS      30.387 / 30.387 ps      43.283 / 43.283 ps      24.7 to 43.3 ps
+func   TT      117.697 / 117.698 ps    28.510 / 28.510 ps      17.3 to 31.2 ps
+func   FF      157.748 / 157.749 ps    14.326 / 14.326 ps      13.5 to 29.6 ps
+shift  SS      309.324 / 309.324 ps    43.283 / 43.283 ps      12.6 to 66.7 ps
+shift  TT      416.618 / 416.618 ps    28.510 / 28.027 ps      9.5 to 35.9 ps
+shift  FF      479.357 / 479.357 ps    12.129 / 12.129 ps      7.6 to 23.1 ps
 =====  ======  ======================  ======================  ==============================
 
-The functional setup slack at SS is 12.4 ps with the layout tool's
-extraction, where sign-off gives 20.9 ps for run lp-1. Every data, reset
-and scan arc of the six models lies within 1.0 ps of the block at both
-points. The clock arcs lie within 3.4 ps at the sign-off point. At 80 ps
-they lie within the allowed 5 ps or 2%, dma_clk's pulse width at SS aside,
-and the least period of scan_clk at FF is 10.3 ps below the block's
-(within 2% of it). The five functional and four shift arcs of the corner
-order grow from FF to TT to SS.
+Every data, reset and scan arc of the six models lies within 1.0 ps of the
+block timed in place, at the sign-off point and at 80 ps, and every clock
+arc within 3.5 ps, but for the least period of scan_clk at FF, which the
+shift model gives 10.1 ps below the block's (within 2% of it). Timed at a top that holds only the model, with
+the plain constraints, some data arcs are pessimistic by more than that,
+all on the safe side: the hold of ``axis_tvalid`` by 8.1 ps at func SS (6.0
+at TT, 4.3 at FF), the setup of ``axis_tdata[0]`` and ``[1]`` by 7.6 ps at
+SS, and every output by 2 to 4 ps in setup. The models' least pulse widths
+are bounds, not the block's figures: at func SS the model asks 137.3 ps high
+on bus_clk, where the block's worst pulse width check leaves 352.5 ps of
+slack.
+
+The interface figures of section 6.3 for LP are given in the following
+tables, read from LP's models in the same way: at an input transition of
+20 ps and a load of 5 fF, each table interpolated between its index points
+(the load tables of ``scan_out[8]``, ``[10]`` and ``[11]`` in the shift
+models start at 5.9 to 6.5 fF and are extrapolated; none of them sets a
+figure).
+
+Clock-to-output delays are given in the following table as the latest over
+the ports of an interface and, after the slash, the earliest. The latest is
+taken from the arcs without an ``sdf_cond`` and the earliest from those with
+one, each over the rise and fall tables.
+
+=============  ============================  =========  =========  =========  =========
+Interface      Outputs                       Clock      SS (ps)    TT (ps)    FF (ps)
+=============  ============================  =========  =========  =========  =========
+Table load     axis_tready                   dma_clk    491 / 445  352 / 324  274 / 255
+Register port  csr_ack, csr_rdata            reg_clk    360 / 294  250 / 209  189 / 160
+PHY            phy_tx_data, phy_tx_valid     phy_clk    372 / 304  261 / 217  197 / 168
+Capture bus    cap_out_data, cap_out_ecc     bus_clk    443 / 332  314 / 245  241 / 193
+=============  ============================  =========  =========  =========  =========
+
+The input setup and hold times are given in the following table, each the
+largest over the ports of an interface and over rising and falling data,
+setup before the slash. Both transitions (clock and data) are 20 ps.
+
+=============  ============================  =========  =========  =========  =========
+Interface      Inputs                        Clock      SS (ps)    TT (ps)    FF (ps)
+=============  ============================  =========  =========  =========  =========
+Table load     axis_tdata, tvalid, tlast     dma_clk    275 / 179  159 / 148  100 / 130
+Register port  csr_req, write, addr, wdata   reg_clk    278 / 42   180 / 40   124 / 37
+Capture bus    cap_in_data, cap_in_ecc       bus_clk    110 / 67   47 / 70    18 / 72
+=============  ============================  =========  =========  =========  =========
+
+In scan shift mode the ``frltx_shift`` models give the timing of the ports on
+scan_clk. The figures are read in the same way and given in the following
+table, clock-to-output as latest and earliest, setup and hold as the largest
+over the ports, and the scan_clk insertion delay as earliest and latest.
+
+=========================================  ===============  ===========  ===========  ===========
+Ports                                      Figure           SS (ps)      TT (ps)      FF (ps)
+=========================================  ===============  ===========  ===========  ===========
+scan_out[15:0]                             clock to output  657 / 484    477 / 362    376 / 292
+other outputs                              clock to output  598 / 479    437 / 357    346 / 285
+scan_in[15:0]                              setup / hold     -66 / 269    -73 / 217    -79 / 191
+scan_en                                    setup / hold     1270 / 261   848 / 203    618 / 171
+other data inputs                          setup / hold     229 / 260    116 / 210    59 / 183
+scan_clk                                   insertion        336 / 398    257 / 304    212 / 254
+=========================================  ===============  ===========  ===========  ===========
+
+The other outputs are ``axis_tready``, ``csr_ack``, ``csr_rdata``,
+``phy_tx_*`` and ``cap_out_*``, and the other data inputs ``axis_tdata``,
+``axis_tvalid``, ``axis_tlast``, ``csr_req``, ``csr_write``, ``csr_addr``,
+``csr_wdata`` and ``cap_in_*``.
+
+The least pulse widths and periods of the clocks are given in the following
+table. They are check figures, so they carry the block's derates. The pulse
+widths are read at a clock transition of 20 ps, and the periods are scalar.
+
+==========  ======  =================  =========  =========  =========
+Clock       Model   Least              SS (ps)    TT (ps)    FF (ps)
+==========  ======  =================  =========  =========  =========
+core_clk    func    high pulse width   156.7      106.8      80.7
+core_clk    func    low pulse width    158.9      102.6      74.0
+core_clk    func    period             636.3      454.2      387.3
+dma_clk     func    high pulse width   132.8      96.3       74.6
+dma_clk     func    low pulse width    126.5      82.0       60.7
+dma_clk     func    period             730.0      500.3      375.1
+phy_clk     func    high pulse width   113.5      79.7       61.9
+phy_clk     func    low pulse width    81.5       54.1       39.7
+phy_clk     func    period             1116.5     790.6      611.6
+bus_clk     func    high pulse width   137.3      95.2       71.2
+bus_clk     func    low pulse width    103.5      70.7       52.2
+bus_clk     func    period             688.0      471.0      355.3
+reg_clk     func    high pulse width   120.3      81.0       62.8
+reg_clk     func    low pulse width    75.0       51.7       38.5
+reg_clk     func    period             877.3      687.7      580.4
+scan_clk    shift   high pulse width   157.9      108.7      84.0
+scan_clk    shift   low pulse width    178.4      116.6      85.1
+scan_clk    shift   period             1084.5     768.8      616.8
+==========  ======  =================  =========  =========  =========
+
+A top that uses these views should know the following.
+
+- ``scan_en`` settles 1.27 ns at SS (0.85 ns at TT, 0.62 ns at FF) before the scan_clk edge at the block's pin,
+  against 0.63 ns on release 2.0. The plain shift constraints hold it at 1,
+  as the signed-off shift mode does, so a top that reads them does not time
+  the enable: the top must constrain it itself.
+- A stand-alone OpenSTA session that reads the plain shift constraints with
+  the netlist and SPEF reports about 10,800 unconstrained endpoints, the
+  SI inputs of 7,303 scan flops and nine scan ports among them, at every
+  corner. The layout tool times them under the same files, and they pass
+  in the flow's final report and in the hand-off check's sessions. A flat
+  timing of the block in another timer should free ``scan_en`` in shift and
+  give it a scan_clk input delay, which leaves no endpoint unconstrained.
+- With the functional model and the functional plain constraints, a top
+  sees 21 unconstrained endpoints: ``scan_out[15:0]``, which the
+  constraints give an output delay and the functional model no arc (the
+  block holds them low in the functional mode), and the five reset pins.
+- The reset inputs' recovery arcs in the models count from the clock pin
+  and include the clock insertion, while the block constraints bound each
+  reset by ``set_max_delay 666 -ignore_clock_latency``. A top that times the
+  resets against the models alone gains the insertion back (up to 279 ps
+  at func SS); the top should keep the block's bound on its reset nets.
+- The models give the cells' area, 24,364.52 um2; the block takes its die,
+  38,698.35 um2.
+- A timer that reads ``frltx.v`` reports the fill and tap cells, which have
+  no timing view, as black boxes, and a SPEF read names about 980 drivers
+  without parasitics, each without a load: spare cell outputs, full adder
+  carries that synthesis left unused and unused SRAM read bits.

@@ -65,6 +65,9 @@ release-20  3ba25e1   sign-off     +21.4      0       +12.8  0         0      12
 lp-0        ba4eb3d+  placement    -79.5      -       -      -         -      -         derivative_lp.rst
 lp-1        0086c75   sign-off     +20.9      0       +12.9  0         0      12,562    derivative_lp.rst
 grade-2     0086c75   sign-off     +26.8      0       +14.6  0         0      11,931    grade_2.rst
+grade-t1    8937ae5+  routing      +16.8      0       +11.1  0         0      -         lp_closure.rst
+lp-2        92f4fa6   sign-off     +29.1      0       +12.0  0         0      12,497    lp_closure.rst
+grade-3     92f4fa6   sign-off     +48.2      0       +14.9  0         0      11,997    lp_closure.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -166,3 +169,10 @@ the whole sign-off of ``signoff/frltx_lp.toml`` with ``--record``.
 Run grade-2 is the base design laid out again from the same sources, whose
 netlist keeps release 2.0's cells but not its names, signed off with
 ``--record``.
+
+Run grade-t1 is the base design with the tree stage choosing each SRAM's
+clock copy against SS, TT and FF on estimated wires and no trim after
+routing; its slack is the flow's own final report, and its clock report
+found three SRAM clock pins after the latest register at SS, which led to
+the SRAM clock trim. Runs lp-2 and grade-3 are the closed flow on both
+products, each read by the whole sign-off with ``--record``.
