@@ -1119,3 +1119,85 @@ A top that uses these views should know the following.
   no timing view, as black boxes, and a SPEF read names about 980 drivers
   without parasitics, each without a load: spare cell outputs, full adder
   carries that synthesis left unused and unused SRAM read bits.
+
+12. Release 2.1, base design
+============================
+
+Release 2.1's base design takes the slot of releases 1.0 to 2.0 with the
+same outline, the same straps and every pin as release 1.4 has it (``make
+handoff-pins``: 1,575 of 1,575). Its netlist is release 2.0's cell for cell
+with other names inside the pattern table wrappers, and its layout is new:
+the SRAM clock copies are chosen against SS and FF and trimmed on the
+routed layout at SS, TT and FF, and the spare flops are held from repair.
+Every view is therefore renewed, and the figures below replace those of
+sections 6.3 and 10 for release 2.1. They come from the base design's
+release run 2.1, read from its models as in section 6.3, at an input
+transition of 20 ps and a load of 5 fF, each table interpolated between its
+index points.
+
+Clock-to-output delays are given in the following table as the latest over
+the ports of an interface and, after the slash, the earliest. The latest is
+taken from the arcs without an ``sdf_cond`` and the earliest from those with
+one, each over the rise and fall tables.
+
+=============  ============================  =========  =========  =========  =========
+Interface      Outputs                       Clock      SS (ps)    TT (ps)    FF (ps)
+=============  ============================  =========  =========  =========  =========
+Table load     axis_tready                   dma_clk    466 / 427  333 / 309  258 / 241
+Register port  csr_ack, csr_rdata            reg_clk    327 / 281  232 / 204  179 / 159
+PHY            phy_tx_data, phy_tx_valid     phy_clk    380 / 306  270 / 221  208 / 173
+Capture bus    cap_out_data, cap_out_ecc     bus_clk    432 / 345  305 / 252  233 / 199
+=============  ============================  =========  =========  =========  =========
+
+The input setup and hold times are given in the following table, each the
+largest over the ports of an interface and over rising and falling data,
+setup before the slash. Both transitions (clock and data) are 20 ps.
+
+=============  ============================  =========  =========  =========  =========
+Interface      Inputs                        Clock      SS (ps)    TT (ps)    FF (ps)
+=============  ============================  =========  =========  =========  =========
+Table load     axis_tdata, tvalid, tlast     dma_clk    292 / 148  173 / 124  111 / 110
+Register port  csr_req, write, addr, wdata   reg_clk    251 / 42   158 / 42   107 / 42
+Capture bus    cap_in_data, cap_in_ecc       bus_clk    72 / 84    25 / 76    4 / 75
+=============  ============================  =========  =========  =========  =========
+
+The insertion delay of each clock is given in the following table, earliest
+and latest, for the rising clock edge on which every arc of the models is
+timed. The core_clk figures include the SRAM clock pins and are estimates.
+
+==========  =========  =========  =========
+Clock       SS (ps)    TT (ps)    FF (ps)
+==========  =========  =========  =========
+core_clk    224 / 275  169 / 207  137 / 172
+dma_clk     248 / 277  188 / 209  153 / 171
+phy_clk     167 / 194  127 / 147  105 / 121
+bus_clk     197 / 227  151 / 173  124 / 143
+reg_clk     133 / 150  103 / 115  85 / 95
+==========  =========  =========  =========
+
+In scan shift mode the ``frltx_shift`` models give the timing of the ports on
+scan_clk. The figures are read in the same way and given in the following
+table, clock-to-output as latest and earliest, setup and hold as the largest
+over the ports, and the scan_clk insertion delay as earliest and latest.
+
+=========================================  ===============  ===========  ===========  ===========
+Ports                                      Figure           SS (ps)      TT (ps)      FF (ps)
+=========================================  ===============  ===========  ===========  ===========
+scan_out[15:0]                             clock to output  525 / 440    387 / 326    309 / 262
+other outputs                              clock to output  534 / 436    383 / 322    298 / 257
+scan_in[15:0]                              setup / hold     -75 / 239    -78 / 183    -74 / 154
+scan_en                                    setup / hold     656 / 186    409 / 148    272 / 134
+other data inputs                          setup / hold     247 / 230    135 / 184    77 / 157
+scan_clk                                   insertion        292 / 345    221 / 261    181 / 216
+=========================================  ===============  ===========  ===========  ===========
+
+``scan_en`` settles 0.66 ns before the scan_clk edge at SS (0.41 ns at TT,
+0.27 ns at FF). The clock report of the layout gives the core_clk registers
+268.3 to 299.2 ps at SS, 198.9 to 223.4 ps at TT and 160.8 to 183.6 ps at
+FF, a skew of 30.9 ps at SS, with every SRAM clock pin inside the
+registers' spread at every corner. One copy draws 83.7 mW on the workload
+at TT, and the static IR drop within the block is 2.12% on VDD and 2.11%
+on VSS. The points of section 11.7 that a top must know come from the
+constraints and the model writer, which both products share, so they are
+expected to hold for the base design's views too, with other figures; the
+review of section 8 of the design review read LP's views only.

@@ -30,16 +30,16 @@ Derivative LP (long patterns) is the same design at the 1.5 GHz grade with
 pattern tables of 128-bit words, eight characters a word and 2,048
 characters a lane, where the base design holds four characters in a 64-bit
 word and 1,024 characters a lane. The top parameter ``LONG_PATTERNS``
-chooses the product: 0 builds the base design (release 2.0), 1 builds LP.
-Both build from one source tree, and everything else, every port, clock,
-reset and mode included, is the same. Section 14 gives every difference.
-Release 2.0 is the released design; LP is in development.
+chooses the product: 0 builds the base design, 1 builds LP. Both build
+from one source tree, and everything else, every port, clock, reset and
+mode included, is the same. Section 14 gives every difference. Release 2.1
+releases both products; release 2.0 was the base design alone.
 
 The RTL is frozen at commit baa3cf7. Any later change to it needs a reason
 from a report, a review or a failing test, named in its commit message.
 Derivative LP's RTL is frozen at commit cb7f61c under the same rule.
 
-This specification describes design revision 2 (releases 1.4 and 2.0), which reads 2
+This specification describes design revision 2 (releases 1.4, 2.0 and 2.1), which reads 2
 in ``CONFIG[15:12]``. Revision 1 (release 1.3) added ``CONTROL.rearm``, with
 which every start arms each rule afresh (section 5.5). Revision 2 adds
 ``STATUS.rearmed`` (``STATUS[6]``), which shows whether the last start
