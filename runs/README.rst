@@ -68,6 +68,8 @@ grade-2     0086c75   sign-off     +26.8      0       +14.6  0         0      11
 grade-t1    8937ae5+  routing      +16.8      0       +11.1  0         0      -         lp_closure.rst
 lp-2        92f4fa6   sign-off     +29.1      0       +12.0  0         0      12,497    lp_closure.rst
 grade-3     92f4fa6   sign-off     +48.2      0       +14.9  0         0      11,997    lp_closure.rst
+release-21  149d7a5   sign-off     +48.2      0       +14.9  0         0      11,997    release_2_1.rst
+rel-21-lp   149d7a5   sign-off     +29.1      0       +12.0  0         0      12,497    release_2_1.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading
@@ -176,3 +178,5 @@ routing; its slack is the flow's own final report, and its clock report
 found three SRAM clock pins after the latest register at SS, which led to
 the SRAM clock trim. Runs lp-2 and grade-3 are the closed flow on both
 products, each read by the whole sign-off with ``--record``.
+Runs release-21 and rel-21-lp rebuilt the layouts of grade-3 and lp-2 byte
+for byte from a fresh clone of release 2.1, side by side.

@@ -374,6 +374,6 @@ LP's limits.
 * Power is 1.9 mW above release 2.0's, against a plan of 2 mW below.
 * No hand-off views are made for LP yet.
 
-.. image:: ../doc/lp_layout.png
-
-The picture is run lp-1's routed layout (``make picture-final PRODUCT=lp``).
+The picture of run lp-1's routed layout (``make picture-final PRODUCT=lp``)
+is ``doc/lp_layout.png`` at commit afefc52; the file now holds LP's release
+run 2.1.

@@ -307,7 +307,8 @@ Hold at FF fell from +14.7 ps (capture ranks) to +9.7 ps, now at the data
 inputs of re-encode buffer 0, whose clock arrives through its gate. The
 hold cells rose from 3.61% to 3.93% of the cell area, within the guard of
 5%, and the LVT cells by 647. The IR drop fell with the current of the SRAM
-clocks. The picture of the routed layout is ``doc/layout.png``.
+clocks. The picture of the routed layout is ``doc/layout.png`` at the run's
+commit.
 
 5. Not checked
 ==============

@@ -116,7 +116,8 @@ limit. The IR drop rose by 0.08 points on each rail, because the M9 straps
 over the capture band moved. The worst VDD point stays at the band's south
 input buffers (66.96, 4.05 um).
 
-The picture of the routed design is doc/layout.png, drawn from this layout.
+The picture of the routed design is doc/layout.png at the run's commit,
+drawn from this layout.
 
 4. Not checked
 ==============
