@@ -106,8 +106,9 @@ phase. phy_clk sets the lane rate: 75 MHz for 3 Gbit/s up to 300 MHz for
 =========
 
 Each reset may be asserted at any time, alone or with others, and must stay
-low for at least 120 ns. After ``core_rst_n`` or ``dma_rst_n`` the DMA engine must
-start its next transfer with a header beat. After any reset the register
+low for at least 120 ns. After ``dma_rst_n`` the DMA engine starts its next
+transfer at a header beat. After ``core_rst_n`` it sends the rest of a frame in
+progress, which the loader drops, and then a header. After any reset the register
 port accepts a request once ``csr_ack`` is low and the reset has ended.
 
 4. Bring-up sequence

@@ -97,7 +97,8 @@ A transfer has four phases:
 4. The block clears ``csr_ack``. A new request may start in the next cycle.
 
 ``csr_rdata`` keeps the value of the last read until the next read completes,
-and is 0 after a write. A request takes about 10 reg_clk cycles. Unmapped
+and is 0 after a write and after a reset of the register port (``reg_rst_n`` or
+``core_rst_n``). A request takes about 10 reg_clk cycles. Unmapped
 addresses read 0, ignore writes and are acknowledged.
 
 3.2 Register map
@@ -117,17 +118,19 @@ Address                  Name               Access  Content
                                                     (reset 0)
 0x0003                   COMMAND            WO      [0] sequence swap, [1] fault-log swap, [2] clear counters; reads 0
 0x0004                   STATUS             RO      [0] running, [1] swap_pending, [2] active sequence table,
-                                                    [3] filling fault log, [4] filling log full, [5] PHY started,
-                                                    [6] rearmed (the last start re-armed the rules, reset 0)
-0x0005                   SUPERBLOCK         RO      [15:0] super-block number of the read pass
+                                                    [3] filling fault log (reset 0), [4] filling log full,
+                                                    [5] PHY started, [6] rearmed (the last start re-armed the
+                                                    rules, reset 0)
+0x0005                   SUPERBLOCK         RO      [15:0] super-block that the read pass sends, kept after a stop
 0x0006                   ACTIVE_CYCLES      RO      core cycles in which the lanes advanced (wraps)
 0x0007                   HELD_CYCLES        RO      core cycles in which the lanes ran but were held (wraps)
 0x0008 to 0x000B         LANE_CHARS_0 to 3  RO      characters sent by lane n (wraps)
 0x000C                   LOG_STATUS         RO      [8:0] records in the read-side log, [9] read-side log full,
                                                     [24:16] records in the filling log
 0x000D                   LOG_DROPPED        RO      records dropped by the read-side log (saturates)
-0x0800 + 8r + w          RULE r word w      RW/RO   w0 to w3 configuration (RW), w4 [0] armed and [31:16] next
-                                                    occurrence (RO), w5 [15:0] remaining count (RO), w6 and w7 read 0
+0x0800 + 8r + w          RULE r word w      RW/RO   w0 to w3 configuration (RW, reset 0), w4 [0] armed and [31:16]
+                                                    next occurrence (RO, reset 0), w5 [15:0] remaining count (RO,
+                                                    reset 0), w6 and w7 read 0
 0x1000 + 2n + h          LOG_WINDOW         RO      record n (0 to 255) of the read-side log, h = 0 low word, 1 high
 =======================  =================  ======  ==================================================================
 
@@ -146,16 +149,18 @@ or more. Revision 0 (releases 1.0 to 1.2) reads 0 there, ignores a write of
 ``STATUS.rearmed`` is 1 from a start that re-armed the rules until the next
 start, and 0 from a start that did not and after the core reset
 (specification, section 5.6). It is found in a block whose ``CONFIG[15:12]``
-reads 2 or more. Revisions 0 and 1 read 0 in ``STATUS[6]``, so STATUS reads
-0x40 on revision 2 with the block idle after a re-armed run.
+reads 2 or more. Revisions 0 and 1 read 0 in ``STATUS[6]``, so ``STATUS[6]``
+reads 1 on revision 2 with the block idle after a re-armed run.
 ``CONFIG[17:16]`` reads 1 in derivative LP and 0 in the base design and in
 every release up to 2.0, so software that reads it tells the products apart
 and learns the pattern word size: a pattern table holds 1024 <<
 ``pattern_word`` characters (specification, section 14.5).
 ``COMMAND[2]`` clears ACTIVE_CYCLES, HELD_CYCLES and the LANE_CHARS counters.
 LOG_DROPPED is cleared by the core reset and when its log becomes the filling
-one at a swap. A window read of a record at or above the read-side count
-returns 0. LANE_CHARS counts every position of every block that the lane
+one at a swap. The records of a block are posted in one core cycle but enter
+the filling log one a core cycle in lane order, so a read of
+``LOG_STATUS[24:16]`` can show part of a block. A window read of a record at
+or above the read-side count returns 0. LANE_CHARS counts every position of every block that the lane
 sends, parity included. The rule fields are defined in the specification,
 section 5.
 
@@ -207,6 +212,7 @@ register write and a running rule               The new value applies from the n
 register write to CONTROL.run and a stop        Setting ``run`` before the write pass ends its super-block
 in progress                                     cancels the stop, with no start. Setting it later makes a
                                                 start 6 core cycles after ``STATUS.running`` clears.
+                                                Clearing ``run`` again before that start cancels it.
 rule word 0 write and a re-arming start         Order free, with one outcome: the rule is armed from the
                                                 written word 0.
 rule word 1, 2 or 3 write and a re-arming       Order free. The start re-arms the rule with either the old or

@@ -141,11 +141,12 @@ Reset         Effect
 ============  ======================================================================================
 core_rst_n    The sequencer stops and every core register returns to its reset value. Rules are
               disabled, counters and both fault logs are cleared, and the active sequence table is
-              table 0. The PHY FIFOs are emptied and ``phy_tx_valid`` goes low. ``axis_tready`` goes
-              low. A frame in progress is abandoned, and after the reset the loader discards beats
-              up to and including the next ``axis_tlast`` before it looks for a header. ``csr_ack``
-              is never raised for a request that the core side did not complete. A request still
-              held after the reset is served as a new request once both sides are out of reset.
+              table 0. Table contents are kept. The PHY FIFOs are emptied and ``phy_tx_valid`` goes
+              low. ``axis_tready`` goes low. After the reset the loader discards the remaining beats
+              of a frame in progress up to and including its ``axis_tlast`` before it looks for a
+              header. ``csr_ack`` is never raised for a request that the core side did not
+              complete. A request still held after the reset is served as a new request once both
+              sides are out of reset.
 dma_rst_n     The loader returns to idle on both sides and ``axis_tready`` goes low. Table words
               already written are kept. The sender must restart at a header beat.
 phy_rst_n     The PHY FIFO read sides and output registers reset, and ``phy_tx_valid`` goes low.
@@ -283,9 +284,10 @@ scrambler and after content faults, and before parity faults.
 3.4 16b/18b code
 ----------------
 
-Each character is sent as an 18-bit code word {header, payload}. The code
-table is given below. The headers 00 and 11 never occur, and a sink treats
-them as code errors.
+Each character is sent as an 18-bit code word {header, payload}. The header is
+bits 17:16 of the code word, so data (01) sets bit 16 and control (10) sets
+bit 17. The code table is given below. The headers 00 and 11 never occur, and
+a sink treats them as code errors.
 
 ================================  ========  ===================================
 Character                         Header    Payload
@@ -365,10 +367,12 @@ stopped the swap takes effect at once, unless a sequence-table frame is being
 loaded, in which case it takes effect at the end of that frame. While it runs,
 the swap takes effect at the next super-block boundary of the write pass at
 which the loader is not inside a sequence-table frame, and the next
-super-block starts at entry 0 of the new table. ``swap_pending`` clears when the
-swap takes effect. While it is set the loader holds ``axis_tready`` low before
-the first data beat of a sequence-table frame, so a load sent right after a
-swap command waits for the swap.
+super-block starts at entry 0 of the new table. A swap that comes after the
+write pass has ended its last super-block takes effect when the lanes have
+stopped. ``swap_pending`` clears when the swap takes effect. While it is set
+the loader holds ``axis_tready`` low before the first data beat of a
+sequence-table frame, so a load sent right after a swap command waits for the
+swap.
 
 4.4 Start and stop
 ------------------
@@ -473,7 +477,10 @@ coefficients of (x + 1)(x + a)(x + a^2), from x^3 down. The error polynomial of
 that codeword is then v (x + 1)(x + a)(x + a^2), whose syndromes S0, S1 and S2
 are 0 and whose S3 is not. No error of one or two bytes has these syndromes,
 because one error gives S0 = v and two errors with S0 = 0 need equal
-locations. A two-error decoder therefore always detects the block.
+locations. A two-error decoder therefore always detects the block. The
+outcome holds where the FEC_UNCORR rule wins all eight parity positions of its
+lane; a lower-numbered rule that matches a parity position leaves the block
+with no guaranteed outcome.
 
 FEC_CORR changes are limited so that the outcome is always a correction. In
 each lane and block at most two bytes of each codeword are changed by
@@ -682,7 +689,7 @@ on phy_clk with Gray-coded pointers. The write side flags almost-full at 12
 words. The flag reaches the lanes two cycles later, in which two more words
 can be written, so 14 words is the most that a FIFO holds. The read side is
 never starved at 12 Gbit/s, because the lanes refill a word in about 2.2 core
-cycles while the PHY takes one every 4.5.
+cycles while the PHY takes one every 5 (4.5 at the 1.35 GHz grade).
 
 The four read sides start together. The core side sets a start flag when every
 active FIFO holds at least 8 words, and one synchronizer takes it to phy_clk.
@@ -710,10 +717,11 @@ Bits       Field
 [15:8]     first word address (sequence: [14:8])
 =========  ===================================================================
 
-A data beat holds two pattern words (word n in [63:0]; in LP one pattern
-word of 128 bits), four packet words (word n in [31:0]) or two sequence
-entries (entry n in [63:0]). Addresses
-wrap within the table. A header with ``axis_tlast`` set is an empty frame.
+Other bits, bit 15 of a sequence header included, are ignored. A data beat
+holds two pattern words (word n in [63:0]; in LP one pattern word of 128
+bits), four packet words (word n in [31:0]) or two sequence entries (entry n
+in [63:0]). Addresses wrap within the table. A header with ``axis_tlast`` set
+is an empty frame.
 
 Pattern and packet table writes use cycles in which the lane does not read
 that table, so a load never stalls a lane. The order of a table write and a

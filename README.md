@@ -122,7 +122,7 @@ Base design (`signoff/frltx_1500.toml`, the slot of releases 1.0 to 2.0):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane characters per 1000 unheld core cycles | at least 1000 | 1000 (and 1000 at 1.5 GHz in `make bench-grade` and the power workload) | bench `test=workload` |
+| Lane characters per 1000 unheld core cycles in the steady state of a run | at least 1000 | 1000 (and 1000 at 1.5 GHz in `make bench-grade` and the power workload) | bench `test=workload` |
 | PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload` |
 | Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +48.2 ps | sign-off |
 | Setup at SS, shift | no negative slack | +325.3 ps | sign-off |
@@ -145,7 +145,7 @@ Derivative LP (`signoff/frltx_lp.toml`, an outline of its own):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane characters and PHY words per 1000 cycles | at least 1000 each | 1000, 1000 | bench `test=workload` |
+| Lane characters and PHY words per 1000 cycles in the steady state of a run | at least 1000 each | 1000, 1000 | bench `test=workload` |
 | Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +29.1 ps | sign-off |
 | Setup at SS, shift | no negative slack | +314.2 ps | sign-off |
 | Hold at SS, TT and FF, both modes | no negative slack | +12.0 ps worst (shift FF; +14.2 ps in func) | sign-off |
