@@ -39,7 +39,7 @@ model-test:
 # periods. The registers run's timed starts take their window of delays from
 # the core_clk and reg_clk periods, so every run must pass here.
 BENCH_GRADE_DIR  := $(CHECKS)/bench_grade
-BENCH_GRADE_RUNS := workload resets reset_min three_lanes capture registers
+BENCH_GRADE_RUNS := workload resets reset_min three_lanes capture registers reset_read reset_frame
 
 bench-grade:
 	rm -rf $(BENCH_GRADE_DIR)
@@ -88,7 +88,7 @@ bench-edges:
 # Every run of both sign-off benches, on each product, at the grade's core_clk
 # period. A run passes only with BENCH PASS as its last line.
 BENCH_RUNS     := workload model decode burst log loads resets reset_min three_lanes capture registers scan \
-                  table_wrap table_loop load_traffic fault_every product_field
+                  table_wrap table_loop load_traffic fault_every product_field reset_read reset_frame
 BENCH_BASE_DIR := $(CHECKS)/bench_base
 BENCH_LP_DIR   := $(CHECKS)/bench_lp
 

@@ -137,8 +137,9 @@ foreach {clock first last budget} {
 set reset_inputs [get_ports {core_rst_n dma_rst_n phy_rst_n bus_rst_n reg_rst_n}]
 
 # The reset inputs are asynchronous and reach only the asynchronous pins of the
-# reset synchronizers. One core_clk period bounds each path, the shortest clock
-# that a synchronizer of every reset input runs on.
+# reset synchronizers. One core_clk period, the shortest period of any
+# synchronizer's clock, bounds each path; bus_rst_n reaches only the bus_clk
+# synchronizer.
 set_max_delay 666 -ignore_clock_latency -from $reset_inputs
 # Release is resynchronized, so removal at the synchronizers is not checked
 set_false_path -hold -from $reset_inputs

@@ -142,11 +142,12 @@ Reset         Effect
 core_rst_n    The sequencer stops and every core register returns to its reset value. Rules are
               disabled, counters and both fault logs are cleared, and the active sequence table is
               table 0. Table contents are kept. The PHY FIFOs are emptied and ``phy_tx_valid`` goes
-              low. ``axis_tready`` goes low. After the reset the loader discards the remaining beats
-              of a frame in progress up to and including its ``axis_tlast`` before it looks for a
-              header. ``csr_ack`` is never raised for a request that the core side did not
-              complete. A request still held after the reset is served as a new request once both
-              sides are out of reset.
+              low. ``axis_tready`` goes low. A frame in progress is abandoned, and after the reset
+              the loader discards the remaining beats of a frame in progress up to and including
+              its ``axis_tlast`` before it looks for a header. ``csr_ack`` is never raised for a
+              request that the core side did not complete, and goes low when the register port's
+              reg_clk side enters reset. A request still held after the reset is served as a new
+              request once both sides are out of reset.
 dma_rst_n     The loader returns to idle on both sides and ``axis_tready`` goes low. Table words
               already written are kept. The sender must restart at a header beat.
 phy_rst_n     The PHY FIFO read sides and output registers reset, and ``phy_tx_valid`` goes low.

@@ -77,7 +77,8 @@ with every second rising edge of core_clk.
 
 Every run starts with all five resets low for 120 ns while every clock runs,
 which is the specification's minimum length. Every later reset pulse is also
-exactly 120 ns long, and no edge of a reset falls on a clock edge. Inputs
+120 ns long. An edge of such a pulse that would fall on a clock edge is moved
+7 ps later, so no edge of a reset falls on a clock edge. Inputs
 change 0.1 ns after the rising edge of their clock, and outputs are sampled
 at that time.
 
@@ -991,6 +992,12 @@ and their result are given in the following table.
    * - ``registers``
      - every register, the timed races of section 9.4
      - pass
+   * - ``reset_read``
+     - ``core_rst_n`` across the round trip of a register read
+     - pass
+   * - ``reset_frame``
+     - ``core_rst_n`` at each dma_clk cycle of the last beat of a frame
+     - pass
 
 The other six runs of the sign-off bench pass at 0.66667 ns as well, in the
 simulator and in Verilator.
@@ -1116,11 +1123,11 @@ the following table.
        three loops of the one-word segment
 
 The design description allows twelve runs, and both list twelve, so the
-five runs form an extra bench of each sign-off configuration, which counts
-for coverage and mutants but not for the bench check. ``make bench-lp``
-runs all seventeen runs on LP with the simulator, ``make bench-base`` on the
-base design, and ``make bench-all`` both. Each fails on any run whose last
-line is not ``BENCH PASS``.
+five runs and the two of section 12 form an extra bench of each sign-off
+configuration, which counts for coverage and mutants but not for the bench
+check. ``make bench-lp`` runs all nineteen runs on LP with the simulator,
+``make bench-base`` on the base design, and ``make bench-all`` both. Each
+fails on any run whose last line is not ``BENCH PASS``.
 
 11.2 Results
 ------------
@@ -1213,8 +1220,9 @@ words of super-block 1 wrong on both products).
 11.3 Known gaps
 ---------------
 
-The testbench is locked again as it stood at LP's first full pass, and the
-closure and release 2.1 change nothing in it. Two gaps stay open:
+The testbench was locked again as it stood at LP's first full pass, and the
+closure and release 2.1 changed nothing in it. Section 12 adds two runs. Two
+gaps stay open:
 
 * ``load_traffic`` loads words while a lane sends them, but writes each word
   with the contents that it already holds, so no run checks a write of new
@@ -1224,3 +1232,113 @@ closure and release 2.1 change nothing in it. Two gaps stay open:
   from the core_clk and reg_clk periods (section 10.2), and assume the
   runs' phy_clk rate: at another phy_clk rate the start's latency moves and
   the window can miss the change of outcome.
+
+12. Core reset at the crossings
+===============================
+
+Two runs place ``core_rst_n`` alone, for 120 ns, against a transfer that
+crosses into core_clk: a register read in ``reset_read`` and the last beat of
+a table frame in ``reset_frame``. Both run on both products and belong to the
+extra bench of each sign-off configuration, with the runs of section 11.1.
+
+12.1 Runs
+---------
+
+The runs are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``reset_read``
+     - Reads of ID and CONFIG, with the fall of ``core_rst_n`` from 5.25 ns
+       before ``csr_req`` rises to 84.75 ns after it, in steps of 0.5 ns (181
+       steps a register, 362 trials). ``csr_ack`` rises 40 ns after the
+       request and falls about 80 ns after it. The requester alternates from
+       step to step between clearing ``csr_req`` at the acknowledge and
+       holding it 6 cycles past it, in opposite order for the two registers,
+       so each step is tried with both.
+     - ``csr_rdata`` equals ID, or CONFIG of the product, in every reg_clk
+       cycle with ``csr_ack`` set. Every read is acknowledged, and a request
+       still held when ``core_rst_n`` rises is acknowledged again after it.
+   * - ``reset_frame``
+     - A packet frame for all lanes whose header is taken, then its last beat
+       offered so that it can be taken on each dma_clk edge from 3 before to
+       5 after the edge that precedes the fall of ``core_rst_n``, with the
+       fall 0.3 ns and 1.0 ns after that edge (18 trials). A beat that is not
+       taken is held over the reset. After the reset a new frame writes 8
+       words of every packet table, and the sequence of table 1 sends them
+       for one super-block.
+     - Every PHY word against the reference, whose tables hold the new
+       words. The first 16 characters of the reference's super-block are
+       those of the new words, and the new words differ from the ones that
+       they replace.
+
+The interrupted frame of ``reset_frame`` writes packet words 200 to 203,
+which no sequence sends, because a beat taken in the first edges after the
+fall may or may not reach the tables.
+
+12.2 Reach of the sweeps
+------------------------
+
+Each run fails unless its sweep reached the case that it was written for, as
+seen at the ports. In ``reset_read`` each register must see ``csr_ack`` rise
+while ``core_rst_n`` is low with each requester, and each requester must have
+a request held over the reset and acknowledged after it. In ``reset_frame``
+the last beat must be taken on each of the first three dma_clk edges after
+the fall, on one of them with ``axis_tready`` falling on that edge, and at
+least one last beat must be held over the reset. The third edge is the last
+on which the specification lets the port take a beat. With the fall 0.3 ns
+after a dma_clk edge, ``axis_tready`` already falls on the second edge.
+
+12.3 Results
+------------
+
+Both runs pass on both products at 0.66667 ns, in the simulator and in
+Verilator. The cases reached, which are the same on both products, are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - ``reset_read``
+     - ``reset_frame``
+   * - ``csr_ack`` rose in the reset, ID and CONFIG
+     - 40 and 40 trials
+     -
+   * - request held over the reset and acknowledged after it, requester
+       clearing at the acknowledge and holding on
+     - 51 and 171 trials
+     -
+   * - last beat taken on edge 1, 2 and 3 after the fall
+     -
+     - 2, 2 and 1 trials
+   * - last beat taken as ``axis_tready`` fell
+     -
+     - 2 trials
+   * - last beat held over the reset
+     -
+     - 5 trials
+   * - simulated time
+     - 137 us
+     - 76 us
+   * - time in Verilator
+     - 3.9 s
+     - 2.2 s
+
+12.4 Not covered
+----------------
+
+* Whether the data of a beat taken after ``core_rst_n`` falls reaches the
+  tables, since the interrupted frame writes words that are not sent.
+* The fall of ``core_rst_n`` against a chosen core_clk edge in
+  ``reset_read``: the phase of core_clk against reg_clk drifts from trial to
+  trial and is not swept.
+* Writes across the reset, which ``reset_min`` places at each reg_clk cycle
+  only, and a fall of ``core_rst_n`` within the 7 ps by which the bench
+  moves a reset edge off a clock edge.

@@ -101,7 +101,6 @@ module frltx_csr_port (
     if (csr_core_rst) begin
       request_busy   <= 1'b0;
       response_level <= 1'b0;
-      response_hold  <= '0;
       req_valid      <= 1'b0;
       req_write      <= 1'b0;
       req_addr       <= '0;
@@ -120,12 +119,21 @@ module frltx_csr_port (
       if (rsp_valid && request_busy) begin
         request_busy   <= 1'b0;
         response_level <= 1'b1;
-        response_hold  <= rsp_rdata;
       end
 
       if (!request_seen && response_level) begin
         response_level <= 1'b0;
       end
+    end
+  end
+
+  // The read data has no reset. The reg side is reset through its own
+  // synchronizer some reg_clk cycles after this side, and until then it can
+  // still take a response that response_level raised before the reset, so the
+  // data of that response must stay until the next one.
+  always_ff @(posedge core_clk) begin
+    if (!csr_core_rst && rsp_valid && request_busy) begin
+      response_hold <= rsp_rdata;
     end
   end
 

@@ -124,14 +124,13 @@ module frltx_table_loader
   // Only dma_rst clears the frame state. After a reset of the core side alone
   // the rest of the interrupted frame is dropped up to its tlast. axis_tready
   // is a register and falls one cycle into the reset, so a beat taken in that
-  // cycle still moves the frame state.
+  // cycle still moves the frame state: a beat that ends the frame leaves the
+  // loader idle, and any other frame state becomes FRAME_DROP.
   always_ff @(posedge dma_clk) begin
     if (dma_rst) begin
       frame_state <= FRAME_IDLE;
     end else if (loader_dma_rst) begin
-      if (frame_next != FRAME_IDLE) begin
-        frame_state <= FRAME_DROP;
-      end
+      frame_state <= (frame_next == FRAME_IDLE) ? FRAME_IDLE : FRAME_DROP;
     end else begin
       frame_state <= frame_next;
     end

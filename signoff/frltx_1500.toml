@@ -21,9 +21,10 @@ gds   = "$build/final.gds"
 workload = "test=workload +period_ns=0.66667"
 
 # The design description holds twelve runs at most, so the runs of the
-# pattern tables form a bench of their own, which counts for coverage and
-# mutants
+# pattern tables and of the core reset at the crossings form a bench of their
+# own, which counts for coverage and mutants
 [[extra_bench]]
 top      = "frltx_tb"
 files    = ["tb/frltx_tb_ref_pkg.sv", "tb/frltx_tb_board_pkg.sv", "tb/frltx_tb.sv"]
-plusargs = ["+test=table_wrap", "+test=table_loop", "+test=load_traffic", "+test=fault_every", "+test=product_field"]
+plusargs = ["+test=table_wrap", "+test=table_loop", "+test=load_traffic", "+test=fault_every", "+test=product_field",
+            "+test=reset_read", "+test=reset_frame"]

@@ -104,7 +104,7 @@ reason = "acknowledge level back into reg_clk through u_response_sync"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr_port.response_hold"]
-reason = "read data is loaded on the core_clk edge that raises response_level and held until the next request, and the reg side takes it on the synchronized response"
+reason = "read data is loaded on the core_clk edge that raises response_level and, having no reset, held until the core side serves the next request, so the reg side takes it on the synchronized response even after a core-side reset has cleared response_level"
 
 # ------------------------------------------------------------------------------
 # PHY FIFOs, core_clk and phy_clk

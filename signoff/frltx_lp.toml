@@ -20,10 +20,11 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # The design description holds twelve runs at most, so the runs of the
-# pattern tables form a bench of their own, which counts for coverage and
-# mutants
+# pattern tables and of the core reset at the crossings form a bench of their
+# own, which counts for coverage and mutants
 [[extra_bench]]
 top      = "frltx_tb"
 files    = ["tb/frltx_tb_ref_pkg.sv", "tb/frltx_tb_board_pkg.sv", "tb/frltx_tb.sv"]
-plusargs = ["+test=table_wrap", "+test=table_loop", "+test=load_traffic", "+test=fault_every", "+test=product_field"]
+plusargs = ["+test=table_wrap", "+test=table_loop", "+test=load_traffic", "+test=fault_every", "+test=product_field",
+            "+test=reset_read", "+test=reset_frame"]
 defines  = { FRLTX_LP = 1 }
