@@ -543,9 +543,12 @@ that a setup or hold time holds the path from the pin, the setup or hold
 time of the register and the insertion delay of the capturing clock, as a
 model arc does. A clock-to-output arc is the earliest or latest arrival at
 the output, an insertion delay the earliest or latest register clock pin,
-and a least period or pulse width the timer's own check. The check arcs are
-timed under the derates of the block constraints and the delay arcs without,
-as the models hold them (section 6.1).
+and a least period or pulse width the timer's own check. The model writer
+gives a pulse width no credit for the clock path that its two edges share,
+so the pulse widths are timed without that credit too; the block's own
+check, with it, asks less, and the session's log gives both figures. The
+check arcs are timed under the derates of the block constraints and the
+delay arcs without, as the models hold them (section 6.1).
 
 Every arc is timed at two points. At the sign-off point each input has the
 slews that the driving cell of the block constraints (``BUFx2_ASAP7_75t_R``)

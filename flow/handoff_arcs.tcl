@@ -91,6 +91,32 @@ proc record {point type side pin related edge value first second} {
         $point $type $side $pin $related $edge $value $first $second]
 }
 
+# Worst pulse width check of each clock and level, with or without the
+# credit of the common clock path
+proc pulse_widths {credit} {
+    sta::set_crpr_enabled $credit
+    with_output_to_variable text {report_check_types -min_pulse_width -verbose -max_count 1000000 -digits 4}
+    sta::set_crpr_enabled 1
+    set widths {}
+    foreach check [lrange [split [string map [list "\nPin: " \x01] "\n$text"] \x01] 1 end] {
+        if {![regexp {clock (\S+) \((?:rise|fall) edge\)} $check -> name]} {
+            error "unparsed pulse width check: $check"
+        }
+        set times [regexp -all -inline -line {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)} $check]
+        if {[llength $times] != 4
+                || ![regexp {([-0-9.]+)\s+required pulse width \((high|low)\)} $check -> required level]
+                || ![regexp {([-0-9.]+)\s+actual pulse width} $check -> actual]} {
+            error "unparsed pulse width check: $check"
+        }
+        set value [expr {$required + [lindex $times 3] - [lindex $times 1] - $actual}]
+        set key $name,$level
+        if {![dict exists $widths $key] || $value > [dict get $widths $key]} {
+            dict set widths $key $value
+        }
+    }
+    return $widths
+}
+
 # -----------------------------------------------------------------------------
 # Checks, under the derates of the constraints
 # -----------------------------------------------------------------------------
@@ -160,30 +186,19 @@ foreach point $points {
     }
 
     # Pulse widths: the pin's own limit and what its clock path takes off the
-    # ideal pulse, the worst pin of each clock
-    with_output_to_variable text {report_check_types -min_pulse_width -verbose -max_count 1000000 -digits 4}
-    set widths {}
-    foreach check [lrange [split [string map [list "\nPin: " \x01] "\n$text"] \x01] 1 end] {
-        if {![regexp {clock (\S+) \((?:rise|fall) edge\)} $check -> name]} {
-            error "unparsed pulse width check: $check"
-        }
-        set times [regexp -all -inline -line {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)} $check]
-        if {[llength $times] != 4
-                || ![regexp {([-0-9.]+)\s+required pulse width \((high|low)\)} $check -> required level]
-                || ![regexp {([-0-9.]+)\s+actual pulse width} $check -> actual]} {
-            error "unparsed pulse width check: $check"
-        }
-        set value [expr {$required + [lindex $times 3] - [lindex $times 1] - $actual}]
-        set key $name,$level
-        if {![dict exists $widths $key] || $value > [dict get $widths $key]} {
-            dict set widths $key $value
-        }
-    }
+    # ideal pulse, the worst pin of each clock. The model writer gives no
+    # credit for the clock path that the opening and closing edges share, so
+    # the arc is timed without it; the log gives the credit, by which the
+    # block's own check asks less than the model.
+    set widths [pulse_widths 0]
+    set credited [pulse_widths 1]
     foreach key [lsort [dict keys $widths]] {
         lassign [split $key ,] name level
         set port [get_full_name [get_property [get_clocks $name] sources]]
         set edge [expr {$level eq "high" ? "rise" : "fall"}]
         record $point min_pulse_width - $port $port $edge [dict get $widths $key] [slew $port $edge max] -
+        puts [format "pulse width %-7s %-9s %-4s %9.3f ps, %9.3f ps with the common path credit" $point $name \
+                  $level [dict get $widths $key] [dict get $credited $key]]
     }
 }
 
