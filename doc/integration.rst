@@ -1205,3 +1205,42 @@ on VSS. The points of section 11.7 that a top must know come from the
 constraints and the model writer, which both products share, so they are
 expected to hold for the base design's views too, with other figures; the
 review of section 8 of the design review read LP's views only.
+
+13. Core reset mend (after release 2.1)
+=======================================
+
+The head after release 2.1 mends two faults that a core reset alone caused
+in both products (specification, section 2.2): a register read acknowledged
+just after ``core_rst_n`` fell could return 0, and a frame whose last beat
+the loader took in the first dma_clk cycle of its reset made it drop the
+next frame. Pins, modes, constraints and the register map are unchanged,
+and section 3 holds as written. Both products were laid out again (runs
+grade-4 and lp-3), so every view is renewed. Their checks pass at every
+corner; the base design keeps its 1,575 pins as release 1.4 has them, and
+LP its pins of ``flow/lp_pins.txt`` in release 2.0's order. The other
+figures of sections 11 and 12 are release 2.1's and were not read again from
+the new views.
+
+The insertion delays of the new models, read as in section 11.4, are given
+in the following table, earliest and latest at SS, TT and FF. A top that
+was balanced to release 2.1's views must be balanced again; the base
+design's phy_clk moves most, by about 30 ps.
+
+==========  =================  =================  =================  =================  =================  =================
+Clock       Base, SS (ps)      Base, TT (ps)      Base, FF (ps)      LP, SS (ps)        LP, TT (ps)        LP, FF (ps)
+==========  =================  =================  =================  =================  =================  =================
+core_clk    228 / 286          173 / 215          141 / 176          261 / 330          197 / 250          161 / 207
+dma_clk     258 / 284          195 / 214          158 / 174          287 / 314          215 / 236          174 / 191
+phy_clk     201 / 219          153 / 168          126 / 139          157 / 174          119 / 132          97 / 108
+bus_clk     194 / 221          148 / 169          122 / 139          203 / 237          154 / 183          127 / 152
+reg_clk     126 / 141          94 / 106           75 / 86            135 / 154          104 / 120          86 / 101
+scan_clk    305 / 365          231 / 276          188 / 226          320 / 391          243 / 297          199 / 245
+==========  =================  =================  =================  =================  =================  =================
+
+The clock report of the layouts gives the core_clk registers 271.2 to
+310.7 ps at SS on the base design (a skew of 39.5 ps) and 303.8 to
+357.8 ps on LP (54.0 ps), with every SRAM clock pin inside the registers'
+spread at every corner. The models' pulse widths leave out the credit of
+the clock path that both edges share (section 6.6), so they ask more than
+the block: up to 5.3 ps on LP's dma_clk and 9.4 ps on its scan_clk at SS,
+and 4.2 ps on the base design's scan_clk.

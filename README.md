@@ -14,17 +14,42 @@ at speed grade 1500 (a 1.5 GHz core clock), built from the same sources: the
 base design, in the slot of releases 1.0 to 2.0 (one die, the same pins and
 the same straps), and derivative LP (long patterns, `make PRODUCT=lp`), with
 pattern tables of 128-bit words, eight characters a word, in an outline of
-its own. Release 1.4 stays the 1.35 GHz block.
+its own. Release 1.4 stays the 1.35 GHz block. The head holds both products
+with two core reset faults mended since release 2.1, each laid out and
+signed off again.
 
-![Routed layout of the base design, release 2.1](doc/layout.png)
+![Routed layout of the base design, run grade-4](doc/layout.png)
 
-The picture shows the routed layout of the base design in release run 2.1
-(wires on M2 to M4, `make picture-final`): the fault log and
+The picture shows the routed layout of the base design in run grade-4 at
+the head (wires on M2 to M4, `make picture-final`): the fault log and
 sequence-table SRAMs in the control column on the west, the capture band
 with the bus wires running north, the lane array with two rows of SRAM pairs
 facing their channels and the rule bank between them, and the PHY strip on
-the east. LP's layout in its release run 2.1, with its four tall pattern
-tables, is [doc/lp_layout.png](doc/lp_layout.png).
+the east. LP's layout in run lp-3, with its four tall pattern tables, is
+[doc/lp_layout.png](doc/lp_layout.png).
+
+## Since release 2.1
+
+Commit f4687d9 mends two faults that a core reset alone caused at the clock
+crossings of both products (specification, section 2.2): a register read
+acknowledged just after `core_rst_n` fell returned 0, because the core-side
+reset cleared the read data that the reg side was about to take; and a
+frame whose last beat was taken in the first dma_clk cycle of the loader's
+reset made the loader drop the sender's next frame. The testbench gains a
+run for each, `reset_read` and `reset_frame` (verification plan, section
+12), which fail on the RTL before the mend and pass after it on both
+products. Both products were laid out again from that commit and signed off
+with `--record`: run grade-4 (base design) and run lp-3 (LP) each ended
+**SIGNOFF PASS** with 28 checks passed and nothing pending, the record check
+not being judged in a run that writes the record. Their hand-off views pass
+their checks, with the models' pulse widths timed as the model writer
+gives them since commit 7d59b2a (integration notes, section 6.6). The
+targets tables below hold these runs' figures; the story, the tests and the
+figures against release 2.1 are in
+[runs/core_reset.rst](runs/core_reset.rst). Both layouts come from the
+sources by `make flow`; no ECO script or patch is involved. To rebuild them,
+check out 7d59b2a and run `make signoff THREADS=6` and `make signoff
+PRODUCT=lp THREADS=6` (the layout depends on the thread count).
 
 ## Releases
 
@@ -108,12 +133,13 @@ has since gained LP's limits and test cases, which commit 3ba25e1 of release
 2.0 lacks, so its release run would stop at the lock check too; that was not
 run.
 
-## Targets of release 2.1
+## Targets at the head
 
 The targets and the measured figures of both products are listed below.
-Each figure comes from the product's release run 2.1 (commit 149d7a5), whose
-layout equals that of the product's closure run (grade-3 or lp-2, same
-sources); `runs/` holds the records. The closure of LP and what it changed
+Each figure comes from run grade-4 (base design) or lp-3 (LP), laid out
+from commit f4687d9 with the core reset mend ([runs/core_reset.rst](runs/core_reset.rst));
+release 2.1's figures are in [runs/release_2_1.rst](runs/release_2_1.rst),
+and `runs/` holds the records. The closure of LP and what it changed
 in the shared flow are in [runs/lp_closure.rst](runs/lp_closure.rst), LP's
 power and wire against the base in
 [runs/lp_power_wire.rst](runs/lp_power_wire.rst).
@@ -124,20 +150,20 @@ Base design (`signoff/frltx_1500.toml`, the slot of releases 1.0 to 2.0):
 |---|---|---|---|
 | Lane characters per 1000 unheld core cycles in the steady state of a run | at least 1000 | 1000 (and 1000 at 1.5 GHz in `make bench-grade` and the power workload) | bench `test=workload` |
 | PHY words per 1000 phy_clk cycles | at least 1000 | 1000 | bench `test=workload` |
-| Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +48.2 ps | sign-off |
-| Setup at SS, shift | no negative slack | +325.3 ps | sign-off |
-| Hold at SS, TT and FF, both modes | no negative slack | +14.9 ps worst (FF) | sign-off |
-| Clock skew within each domain, SS | at most 60 ps | 36.5 ps (core_clk; 30.9 ps by `make check-clocks`) | sign-off |
-| Insertion delay of every functional tree, SS | at most 380 ps | 299.2 ps core_clk, 290.0 dma_clk, 260.5 bus_clk, 214.5 phy_clk, 168.6 reg_clk | `make check-clocks` |
+| Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +33.1 ps | sign-off |
+| Setup at SS, shift | no negative slack | +374.4 ps | sign-off |
+| Hold at SS, TT and FF, both modes | no negative slack | +15.8 ps worst (FF) | sign-off |
+| Clock skew within each domain, SS | at most 60 ps | 34.0 ps (core_clk; 39.5 ps by `make check-clocks`) | sign-off |
+| Insertion delay of every functional tree, SS | at most 380 ps | 310.7 ps core_clk, 299.4 dma_clk, 254.8 bus_clk, 241.0 phy_clk, 159.1 reg_clk | `make check-clocks` |
 | SRAM clock pins inside the core_clk registers' spread | every corner | 20 of 20 at SS, TT and FF | `make check-clocks` |
-| Hold-fix buffers and delay cells | under 7% of cell area | 4.18% | `make check-hold` |
-| SLVT share of cells | at most 28% | 9.97% | `make check-vt` |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.12%, VSS 2.11% | sign-off |
+| Hold-fix buffers and delay cells | under 7% of cell area | 4.26% | `make check-hold` |
+| SLVT share of cells | at most 28% | 10.63% | `make check-vt` |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.28%, VSS 2.35% | sign-off |
 | DRC, kit deck | no rule beyond a stock block's | none, on the 72 of the die's 360 windows that the deck judged | sign-off |
-| Region density before tree, repair and hold cells | under about 65% | 60.1%, 19.4%, 63.7%, 64.4% | `make density` |
+| Region density before tree, repair and hold cells | under about 65% | 60.5%, 19.4%, 63.8%, 64.3% | `make density` |
 | Outline and slot | die of 231.552 x 144.720 um, at most 33,511 um2; every pin as in release 1.4 | 33,510 um2; 1,575 of 1,575 pins as release 1.4's | sign-off, `make handoff-pins` |
-| Placed instances | about 80,000 (the project's own figure) | 84,676 (81,907 cells with 768 spares, 2,749 taps, 20 SRAMs) | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | sign-off |
+| Placed instances | about 80,000 (the project's own figure) | 85,003 (82,234 cells with 768 spares, 2,749 taps, 20 SRAMs) | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | sign-off |
 | RTL line and branch coverage | 90% each | 99.6%, 99.6% | sign-off |
 | Power on the workload, TT, core_clk 1.5 GHz | at most 133.7 mW (the project's goal since release 1.2) | 83.7 mW (SRAMs at 2 mW each on top of their Liberty power) | sign-off |
 
@@ -146,33 +172,37 @@ Derivative LP (`signoff/frltx_lp.toml`, an outline of its own):
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane characters and PHY words per 1000 cycles in the steady state of a run | at least 1000 each | 1000, 1000 | bench `test=workload` |
-| Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +29.1 ps | sign-off |
-| Setup at SS, shift | no negative slack | +314.2 ps | sign-off |
-| Hold at SS, TT and FF, both modes | no negative slack | +12.0 ps worst (shift FF; +14.2 ps in func) | sign-off |
-| Clock skew within each domain, SS | at most 60 ps | 37.0 ps (core_clk; 40.1 ps by `make check-clocks`) | sign-off |
-| Insertion delay of every functional tree, SS | at most 380 ps | 359.0 ps core_clk, 336.0 dma_clk, 269.4 bus_clk, 199.3 phy_clk, 179.1 reg_clk | `make check-clocks PRODUCT=lp` |
+| Setup at SS with 5% OCV, func, core_clk 666.67 ps | no negative slack | +23.4 ps | sign-off |
+| Setup at SS, shift | no negative slack | +291.8 ps | sign-off |
+| Hold at SS, TT and FF, both modes | no negative slack | +12.9 ps worst (FF, both modes) | sign-off |
+| Clock skew within each domain, SS | at most 60 ps | 49.5 ps (core_clk; 54.0 ps by `make check-clocks`) | sign-off |
+| Insertion delay of every functional tree, SS | at most 380 ps | 357.8 ps core_clk, 331.4 dma_clk, 271.8 bus_clk, 193.1 phy_clk, 172.3 reg_clk | `make check-clocks PRODUCT=lp` |
 | SRAM clock pins inside the core_clk registers' spread | every corner | 20 of 20 at SS, TT and FF | `make check-clocks PRODUCT=lp` |
-| Hold-fix cells | under 7% of cell area | 4.21% | `make check-hold PRODUCT=lp` |
-| SLVT share of cells | at most 28% | 8.94% | `make check-vt PRODUCT=lp` |
-| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.19%, VSS 1.93% | sign-off |
+| Hold-fix cells | under 7% of cell area | 4.01% | `make check-hold PRODUCT=lp` |
+| SLVT share of cells | at most 28% | 8.30% | `make check-vt PRODUCT=lp` |
+| Static IR drop per rail, 2 mW per SRAM | within 3% | VDD 2.17%, VSS 1.99% | sign-off |
 | DRC, kit deck | no rule beyond a stock block's | none, on the 80 of the die's 400 windows that the deck judged | sign-off |
-| Region density before tree, repair and hold cells | under about 65% | 57.3%, 18.5%, 60.8%, 60.8% | `make density PRODUCT=lp` |
+| Region density before tree, repair and hold cells | under about 65% | 56.4%, 18.4%, 60.7%, 60.9% | `make density PRODUCT=lp` |
 | Outline | die of 248.832 x 155.520 um, at most 38,699 um2 (LP's limits) | 38,698 um2; pins as `flow/lp_pins.txt`, every edge in release 2.0's pin order | sign-off, `make handoff-pins handoff-order PRODUCT=lp` |
-| Cells | at most 137,000 (LP's limits) | 68,862 synthesized, 85,826 placed with 768 spares | sign-off |
+| Cells | at most 137,000 (LP's limits) | 69,959 synthesized, 85,717 placed with 768 spares | sign-off |
 | Mutants, coverage | 85% of 30, 70% of 20; 90% | 28 of 30, 17 of 20; 99.6%, 99.6% | sign-off |
-| Power on the workload, TT | at most 133.7 mW | 86.7 mW | sign-off |
+| Power on the workload, TT | at most 133.7 mW | 87.1 mW | sign-off |
 
 The size target of about 80,000 placed instances is the project's own
 figure; the locked `cells` setting bounds only what synthesis settings can do
-to the count (67,790 synthesized cells of the base design against its
+to the count (67,847 synthesized cells of the base design against its
 bound).
 
-LP's closure kept run lp-1's margins but three, each within the spread
-between two layouts of one netlist: hold falls from +12.9 to +12.0 ps, on a
-scan input that repair took to its 10 ps margin; core_clk insertion rises
-from 350.8 to 359.0 ps, the tree builder's result on the placement that
-LP's moved east clock pins gave; and IR drop rises from 2.11 to 2.19%
-(runs/lp_closure.rst, section 5).
+Against release 2.1, the new layouts give up margin in a few figures, each
+the result of a new placement and tree rather than of the mend's few
+registers: the base design's setup falls from +48.2 to +33.1 ps, its
+core_clk insertion rises from 299.2 to 310.7 ps and its IR drop from 2.12
+to 2.35%; LP's setup falls from +29.1 to +23.4 ps and its core_clk skew
+rises from 37.0 to 49.5 ps, a spread of the whole tree (the 1st to 99th
+percentile of its registers span 41 ps at SS), within the 60 ps limit. LP's
+synthesized cells rise by 1,097 over release 2.1's, about 800 of them in
+the four PHY FIFOs, which synthesis now maps as it does on the base design
+(runs/core_reset.rst, section 3).
 
 ## Open items and estimates
 
@@ -180,8 +210,7 @@ Nothing is pending in either configuration: `tb/pending`, the one list of
 open items, holds only its locked row `*`. What stays open, estimated or
 weak is the following.
 
-Testbench (locked, unchanged since LP's first full pass; verification plan,
-section 11.3):
+Testbench (verification plan, sections 11.3 and 12.4):
 
 - `load_traffic` does not check a write of new contents meeting a lane's
   read of the same word; the specification leaves that order free.
@@ -191,17 +220,26 @@ section 11.3):
   cannot be placed from the ports. Rule numbers above `RULE_COUNT` other
   than `RULE_COUNT` and 63, and the rule state right after a start at a
   slow phy_clk, are not checked.
+- `reset_frame` reaches the failing case, a last beat taken on the third
+  dma_clk edge after `core_rst_n` falls, in one trial of its 18, with two
+  places of the fall; it does not check the words of the interrupted
+  frame, and sends the next frame only after the reset. `reset_read` does
+  not sweep the phase of core_clk against reg_clk, and places writes
+  across the reset only as `reset_min` does.
 - The design descriptions hold twelve runs at most, so the five runs added
   for LP (`table_wrap`, `table_loop`, `load_traffic`, `fault_every`,
-  `product_field`) stand in an extra bench of both configurations, which
+  `product_field`) and the two core reset runs (`reset_read`,
+  `reset_frame`) stand in an extra bench of both configurations, which
   counts for coverage and mutants but not for the sign-off's bench check;
-  `make bench-all` runs all seventeen on both products.
+  `make bench-all` runs all nineteen on both products.
 - Two mutants of all logic and three of control logic survive the
-  sign-off's draw on LP (28 of 30 and 17 of 20; verification plan, section
-  7.2), and the same with one more of all logic on the base design (27 of
-  30, below): none of the five can change an output under the port
+  sign-off's draw on both products (28 of 30 and 17 of 20; verification
+  plan, section 7.2): none of the five can change an output under the port
   sequences that the interface allows, but each is too deep for the
-  equivalence proof to finish.
+  equivalence proof to finish. The base design's draw sets aside by rule
+  mutant 28 (the reset condition of `u_assembler_2.packet_read_q` held
+  inactive), as run grade-2's did; release 2.1's draw kept it as a third
+  survivor, and no run is known to catch it.
 
 Estimates of the kit and the flow:
 
@@ -221,7 +259,10 @@ Estimates of the kit and the flow:
   the clock insertion (up to 279 ps optimistic against the bound on LP at
   func SS; design review, section 8, V1). The least period of scan_clk in the
   shift models is the timer's own, because the model writer gives a longer
-  one. The models' area is the cells', not the die's.
+  one. The models' pulse widths leave out the credit of the clock path that
+  both edges share, so they ask more than the block does (up to 9.4 ps on
+  LP's scan_clk at SS; integration notes, section 6.6). The models' area is
+  the cells', not the die's.
 - The plain shift constraints hold `scan_en` at 1, as the signed-off shift
   mode does: a stand-alone OpenSTA session that reads them flat reports
   about 10,800 unconstrained endpoints (the SI inputs of the scan flops
@@ -237,20 +278,22 @@ Estimates of the kit and the flow:
   see it; `make check-sram-gates` compares each gate's open share with its
   chip enable on the sign-off's workload, after the sign-off.
 
-Left by release 2.1:
+Left open:
 
-- LP's power is 86.7 mW, 3.0 mW above the base design's 83.7 mW at release
-  2.1, where its plan expected about 2 mW below release 2.0's: the halved
+- LP's power is 87.1 mW, 3.4 mW above the base design's 83.7 mW at the
+  head (86.7 and 83.7 mW at release 2.1), where its plan expected about 2 mW
+  below release 2.0's: the halved
   pattern reads save 0.38 mW and the larger die costs about 2 mW of clock
   tree and capture bus (runs/lp_power_wire.rst). No floorplan setting within
   the frozen outline and pins was shown to pay; the one candidate, the
   capture bus's placement buffers kept in the band (about 0.24 mW at the
   tree stage), was not taken. The assemblers' capture registers clocked on
   every cycle while they hold (2.36 mW of clock pins) are an RTL matter.
-- Against run lp-1, LP's hold falls from +12.9 to +12.0 ps and its core_clk
-  insertion rises from 350.8 to 359.0 ps (within 380); the base design's
-  SLVT share rises from 7.08% (run grade-2) to 9.97% with its new trees.
-  Each is within what two layouts of one netlist differ by.
+- The head's layouts give up margin against release 2.1 in setup (both
+  products), LP's core_clk skew (49.5 ps of 60) and the base design's
+  insertion and IR drop (targets, above). Each is within what two layouts
+  of nearly one netlist have differed by in this project; no run sought to
+  win it back.
 - The SRAM clock trim places each SRAM clock pin on extracted wires, but
   with the SRAMs' typical-only clock pin loads, so its room is an estimate
   too. The tree stage takes the fast corner's late arrival from its early
@@ -260,11 +303,6 @@ Left by release 2.1:
   (integration notes, section 11.2). No chip top with LP's models was timed
   beyond the reviewer's top of one model, and no top of two copies or
   routing in MY was tried.
-- The base design's mutant draw at release 2.1 catches 27 of 30 (LP's 28):
-  a third survivor holds the reset condition of
-  `u_assembler_2.packet_read_q` inactive, which run grade-2's draw had set
-  aside by rule. The testbench is locked in this release, so it stays a
-  listed survivor without a new test (runs/release_2_1.rst).
 
 Limits:
 
