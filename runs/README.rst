@@ -72,6 +72,8 @@ release-21  149d7a5   sign-off     +48.2      0       +14.9  0         0      11
 rel-21-lp   149d7a5   sign-off     +29.1      0       +12.0  0         0      12,497    release_2_1.rst
 grade-4     f4687d9   sign-off     +33.1      0       +15.8  0         0      11,987    core_reset.rst
 lp-3        f4687d9   sign-off     +23.4      0       +12.9  0         0      12,487    core_reset.rst
+grade-4c    e328e83   sign-off     +33.1      0       +15.8  0         0      11,987    core_reset.rst
+lp-3c       e328e83   sign-off     +23.4      0       +12.9  0         0      12,487    core_reset.rst
 ==========  ========  ===========  =========  ======  =====  ========  =====  ========  ==========================
 
 The slack of the flow and sign-off runs is the sign-off command's own reading

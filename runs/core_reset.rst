@@ -170,6 +170,26 @@ assemblers 2 and 3). The base design's draw of mutants sets aside mutant 28
 by rule, as run grade-2's did, where release 2.1's draw kept it as a third
 survivor.
 
+3.1 From a fresh clone
+----------------------
+
+Once the records were committed (commit e328e83), a fresh clone of that
+commit with ``build/`` a link to an empty folder ran ``make signoff
+THREADS=6`` and ``make signoff PRODUCT=lp THREADS=6`` side by side, without
+``--record``: runs grade-4c and lp-3c. Their synthesized netlists and DEF
+are byte for byte those of grade-4 and lp-3 (``cmp``), and they ended in 77
+and 79 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS frltx_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS frltx_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as the table above and every project check, hand-off
+check and SRAM gate check passing. The pulse width timing of the hand-off
+check was already that of commit 7d59b2a in both.
+
 4. Project checks
 =================
 

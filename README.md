@@ -41,7 +41,10 @@ run for each, `reset_read` and `reset_frame` (verification plan, section
 products. Both products were laid out again from that commit and signed off
 with `--record`: run grade-4 (base design) and run lp-3 (LP) each ended
 **SIGNOFF PASS** with 28 checks passed and nothing pending, the record check
-not being judged in a run that writes the record. Their hand-off views pass
+not being judged in a run that writes the record. From a fresh clone of the
+commit that holds their records (e328e83), `make signoff THREADS=6` and
+`make signoff PRODUCT=lp THREADS=6` rebuilt both layouts byte for byte and
+ended **SIGNOFF PASS** with 29 checks passed, the record check among them. Their hand-off views pass
 their checks, with the models' pulse widths timed as the model writer
 gives them since commit 7d59b2a (integration notes, section 6.6). The
 targets tables below hold these runs' figures; the story, the tests and the
